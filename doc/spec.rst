@@ -245,9 +245,13 @@ credits and sends a header packet only while the count is above zero. Each heade
 sent takes one credit and each LCRD received returns one. LCRD indices must arrive in
 turn (A, B, C, D, A, ...). One out of turn is ignored and counted as an error.
 
-On LBAD the transmitter finishes the word in progress, sends LRTY, and then sends
-again every header that it holds, oldest first, under its own number. A data packet
-header sent again is followed by its whole payload again.
+On LBAD the transmitter finishes the packet in progress (a data packet header with
+its whole payload), sends LRTY, and then sends again every header that it holds and
+that is not acknowledged, oldest first, under its own number. A header sent again
+after LBAD takes no credit and needs none, because the receiver still holds the
+entry that the first copy took. A data packet header sent again is followed by its
+whole payload again, and the packet counts as fully sent only when the last word of
+that latest copy has been sent.
 
 Link commands have priority over header packets at every packet boundary, LGOOD and
 LBAD ahead of LCRD. A transmitter holding a complete packet and a credit never sends
@@ -277,8 +281,11 @@ header without a payload gives its payload buffer back at once.
 Advertisement after a restart
 -----------------------------
 
-When a port leaves its port reset, each end first sends LGOOD with the number of the
-last header that it accepted (7 if it has accepted none since the chip reset), then
+A link restarts at both ends whenever it comes back to U0, after a PCLK stop or
+after U1, U2 or U3. The port reset is therefore also held while the link is out of
+U0, and released 16 PCLK cycles after the link is back in U0 (and, after a PCLK
+stop, 16 PCLK cycles after the new PhyStatus as well). When a port leaves its port
+reset, each end first sends LGOOD with the number of the last header that it accepted (7 if it has accepted none since the chip reset), then
 LCRD for each credit that it can give, starting again at A. Each end sets the far
 end's credit count to zero before the advertisement and counts the LCRDs that
 follow.
@@ -290,6 +297,14 @@ from the advertised number. So a packet whose header reached the far end but who
 payload was cut is sent again whole under the next number, and the far end drops the
 cut copy. A packet whose header never reached the far end is sent with its payload
 under the number that the far end expects. No packet is sent both ways.
+
+Two losses cannot be seen by the transmitter and are left to the host's protocol
+layer. A payload that was fully sent before a stop but lost in flight after its
+header was acknowledged is dropped like one with a bad CRC-32, and the host's timeout
+recovers the packet. A packet whose LGOOD is lost, followed by a LBAD and a stop that
+cuts the replayed copy, is delivered twice, and the far end drops the second copy by
+its data sequence number. The block has no link command timers: a lost LCRD or LGOOD
+stalls the link until link training brings it through another return to U0.
 
 Forwarding
 ==========
@@ -304,13 +319,17 @@ headers with port number 0 or above 4, are dropped and counted
 (``DROP_COUNT``). A header for a port that is disabled (``CTRL.PORT_EN``) is dropped
 and counted as well.
 
-A data packet is granted a transmit buffer of its partition, or answered with NRDY
-and discarded, while its header is decoded. So the upstream receive ring never holds
+A data packet is granted a transmit buffer and a descriptor entry of its partition,
+or answered with NRDY and discarded, while its header is decoded. It is answered with
+NRDY when the port has no buffer credit, no header credit, or a header waiting. So the upstream receive ring never holds
 a payload without a destination, and it drains as it fills. Payload words are
 forwarded to the granted partition as they arrive, followed by a good or abort mark.
 A cut or bad payload is marked abort, and the partition frees the buffer without
-sending. A header without a payload waits for a descriptor entry of its port and
-takes no buffer.
+sending. A header without a payload takes no buffer. Without a header credit, or behind a
+waiting header of its port, it waits in that port's wait queue of four entries, and
+the decode goes on. A header without payload for a port whose wait queue is full is
+dropped and counted (``DROP_COUNT``), so the decode never stalls and the ring never
+holds a payload that cannot move.
 
 The scheduler grants one header per cycle. It checks the target port's credits and
 takes them in the same cycle, so back-to-back headers to different ports are granted
@@ -364,7 +383,11 @@ device address (256 entries). Two devices on one port whose addresses share bit 
 share entries, and the ERDY then goes to the device address last answered with NRDY.
 
 Without contention, the ERDY appears on the upstream PIPE at most 14 core cycles
-after the ``pclk_dn`` edge that frees the transmit buffer. The plan is 12:
+after the ``pclk_dn`` edge that frees the transmit buffer. That edge comes one
+``pclk_dn`` cycle after the edge at which the PIPE input register captures the second
+word of the LGOOD that acknowledges the buffer's header, or is the edge that loads
+DPPEND into the PIPE output register, whichever is later. The ERDY appears when its
+HPSTART word is loaded into the upstream PIPE output register. The plan is 12:
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +419,8 @@ bits 14:8 the device address, bits 4:0 the data sequence number of the last data
 packet decoded. Every decoded data packet reads and writes its entry. The SRAM is
 read on port A and written on port B, and the pipeline takes one read-modify-write
 a cycle. A read of an entry with a write in flight, including a read and a write of
-one address in one cycle, takes the newest value by bypass.
+one address in one cycle, takes the newest value by bypass. After reset the entries are
+cleared one a cycle, and no header is decoded until all 256 are clear.
 
 Clocks
 ======
@@ -701,3 +725,260 @@ Port reset
 stop flag of ``hub_pclk_monitor``. It drives the divided toggle in the PCLK control
 domain, the port reset of the PCLK domain through its repeater, and ``port_up`` in
 ``clk_core``. ``hub_pclk_monitor`` takes the toggle and drives the stop flag.
+
+Protocol models
+===============
+
+The link's ordering and replay rules and the ``hub_ep_state`` pipeline with the
+scheduler's credit counters are model-checked with Rumur, an explicit-state checker
+for Murphi. There are two models, ``link.m`` and ``ep_pipeline.m``, and a runner,
+``run.sh``, which generates, compiles and runs both (at most four threads, five
+minutes each), prints each verdict with the states explored, and exits nonzero
+unless both pass. With ``--selftest`` it checks a copy of each model with one rule
+changed, and both copies must fail.
+
+Each model has a few rule choices as constants. The models as kept hold the rules
+given below, and a choice turned back to the reading that failed reproduces its
+counterexample.
+
+Link model
+----------
+
+The link model is one direction of a link. The transmitting end loads packets into
+its header buffer, numbers them, and sends headers, payloads and LRTY. The receiving
+end accepts, repeats, ignores and drops headers under the receiver rules, delivers
+whole packets to its application, and answers with LGOOD, LBAD and LCRD, including
+the advertisement. Both wires are FIFOs that lose their contents at a stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - packets
+     - 3: a data packet, a header without payload, a data packet
+   * - transmit header buffer, receive header entries, link credits
+     - 2 each
+   * - header sequence numbers
+     - 0 to 7, four-number repeat window
+   * - items in flight
+     - 3 forward (header, payload, LRTY), 4 back (link commands)
+   * - faults
+     - 3 PCLK stops (either end, at any point), 2 headers with a bad CRC, 2 link
+       commands dropped (LGOOD, LBAD, LCRD or LRTY)
+
+A payload is one item, so a payload is cut when the stop falls between its header
+and its end. A stop clears both wires and the PCLK state of both ends: the
+transmitter's packet in progress, a pending LRTY, the receiver's packet in progress
+and its wait for LRTY. It keeps the ``clk_core`` state listed under 'Stop and
+restart': sequence numbers, the header buffer with each entry's acknowledged and
+fully sent marks, and the receiver's header entries. Credit counts and LCRD indices
+start again from zero and A.
+
+The checks are:
+
+- ownership: a header buffer entry is freed only after the far end has accepted its
+  header, and never while its payload is being sent.
+- data: the application receives each packet whole, in order, and once. A packet may
+  be missing only in the case of counterexample 5 below, and may arrive twice only
+  in the case of counterexample 6, and the model checks that each case arises in
+  exactly that way.
+- unexpected messages: a header or LRTY inside a data packet, a payload without a
+  header, a header without a credit or a free entry, a sequence error, LRTY without
+  LBAD, an LGOOD for a number not sent, and an LCRD out of turn when no link command
+  was lost are errors.
+- deadlock freedom: from every reachable state, once faults end, a state is
+  reachable in which every packet has been delivered (or lost as in counterexample
+  5) and the header buffer is empty. Rumur checks this as a liveness property (a
+  good state reachable from every state). A fault-free run must never need the
+  timer, and no state other than the final one may be without an enabled step.
+
+Link commands are queued in the order in which they are generated. The priority of
+LGOOD and LBAD over LCRD only reorders commands waiting together, so the model covers
+a subset of those orders. The reverse direction carries no packets, so its
+advertisement is left out. Framing, CRCs, SKP, link power states and credits of
+payload buffers separate from header entries are left out.
+
+Endpoint state and credit model
+-------------------------------
+
+The model fires one rule a ``clk_core`` cycle. A cycle takes at most one decoded
+header (a data packet with its port and endpoint entry, or a header without payload
+with its port), and at most one partition's descriptor entry and buffer pulses.
+
+The ``hub_ep_state`` pipeline, as modelled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - decode cycle
+     - address on SRAM port A, captured at the edge
+   * - S1
+     - SRAM read data out
+   * - S2
+     - read data registered, bypass, modify, write on port B at the end of the cycle
+
+A request read at edge t writes at edge t + 2. The write of the request one ahead
+(edge t + 1) is missed by its read, and the write of the request two ahead falls at
+edge t, in the cycle of its read. The model returns undefined data for a read and a
+write of one address at one edge. S2 therefore takes the newest of the two last
+writes (one register each for address and data) in place of the read data. An
+entry holds one of two values and the modify step advances it, so a stale value
+is always seen.
+
+The scheduler checks the registered header and buffer credits of the port and takes
+them in the cycle of the grant. Returns pass the partition's output register and are
+added in the next cycle, and a grant and a return in one cycle move the count by the
+sum. A header without payload that finds no header credit waits in a one-entry slot
+of its port. Waiting slots are served in round robin in cycles without a new grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - ports
+     - 2
+   * - endpoint entries
+     - 2, shared by both ports
+   * - header credits
+     - 2 a port (stands for ``DESC_DEPTH``; the counter logic does not depend on it)
+   * - buffer credits
+     - 2 a port
+
+The checks are: each read in S2 sees the newest value of its entry, and never
+undefined data; no credit count goes below zero or above its maximum; the credit
+count, the returns in flight and the entries and buffers held by the partition add
+up to the maximum in every cycle, so no grant or return is lost; no grant reaches a
+partition without a free entry or buffer; and every waiting header is granted in
+some continuation (liveness).
+
+Returns of two partitions in one cycle, the top's input register on the credit path,
+the NRDY and ERDY records and the down stream's words are left out. Entries are not
+tied to ports as the real index is, so the model covers more collisions than the
+design can produce.
+
+Decisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - decision
+   * - link
+     - After a restart the transmitter ignores LCRD and LBAD until the advertised
+       LGOOD arrives. If that LGOOD was dropped, the timer restarts the link.
+   * - link
+     - The timer is longer than any round trip, so it expires only on a quiet link
+       where neither end can move.
+   * - link
+     - Headers are numbered when they enter the header buffer, and renumbered from
+       the advertised number after a restart.
+   * - link
+     - A payload that the transmitter finished before a stop but that was lost in
+       flight is not sent again (counterexample 5).
+   * - endpoint state
+     - The pipeline has three stages and two writes in flight, as in the table above.
+   * - endpoint state
+     - A data packet whose port has no header credit is answered with NRDY, like one
+       without a buffer credit. 'Downstream' names only the buffer.
+   * - endpoint state
+     - A header without payload for a port whose wait slot is taken holds the decode
+       for that cycle. The specification names no such stall, and it stops the
+       upstream receive ring from draining, so the number of wait slots a port needs
+       is still open.
+   * - endpoint state
+     - The SRAM starts with known contents. The specification does not say how the
+       valid bits are cleared after reset.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - verdict
+     - states
+     - rules fired
+     - time
+   * - link
+     - pass
+     - 462,516
+     - 1,490,514
+     - 3 s
+   * - endpoint state and credits
+     - pass
+     - 750,384
+     - 21,132,144
+     - 88 s
+
+Times are for four threads, with liveness. Before the returns of two ports in one
+cycle were left out, the endpoint model took 287 s for 1,433,592 states.
+
+Counterexamples
+---------------
+
+Each counterexample below was found by the link model under the rule as first read.
+The models now hold the rule in the last column. The endpoint model passed at its
+first run. With either bypass removed it fails: two data packets to one entry in
+consecutive cycles (the second misses the first write), and two data packets to one
+entry with one cycle between (the read collides with the write).
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - trace
+     - rule
+   * - 1
+     - The far end's PCLK stops after it has given the near end one credit. The far
+       end zeroes its credits and advertises LGOOD 7, but the near end, whose PCLK
+       ran on, does not restart, sends a header on its old credit, and the far end
+       accepts a header without a credit. When only the near end stops, it waits for
+       an advertisement that never comes.
+     - Both ends restart whenever the link comes back to U0, whether or not their own
+       PCLK stopped: each empties its PCLK datapath, zeroes the far end's credit
+       count and advertises.
+   * - 2
+     - One credit is given. The first header is sent (credits 0) and arrives with a
+       bad CRC. After LBAD and LRTY the transmitter needs a credit to send it again,
+       but the receiver still counts that credit as given and sends no LCRD.
+     - A header sent again after LBAD takes no credit and needs none.
+   * - 3
+     - A data packet is sent whole and its header arrives with a bad CRC. After LRTY
+       its header is sent again and accepted, and the LGOOD arrives before the
+       payload has been sent again. The entry is acknowledged and marked fully sent
+       from the first copy, so it is freed while its payload is being sent.
+     - Fully sent refers to the latest copy. Sending a header again clears the mark,
+       and it is set again when that copy's last payload word is sent.
+   * - 4
+     - LBAD arrives between a data packet header and its payload. LRTY sent after
+       the word in progress starts inside the data packet.
+     - On LBAD the transmitter finishes the packet in progress, a data packet header
+       with its whole payload, and then sends LRTY.
+   * - 5
+     - A data packet's header is accepted and its payload is in flight when the PCLK
+       stops. The advertisement acknowledges the header and the transmitter sent the
+       whole payload, so the packet is freed and never delivered.
+     - The transmitter cannot see this loss. Such a packet is dropped like a payload
+       with a bad CRC-32, and the host recovers it by its own timeout.
+   * - 6
+     - A data packet is delivered, its LGOOD is dropped, and the next header has a
+       bad CRC. The replay sends the packet again as a repeat, and a stop cuts its
+       payload. The advertisement acknowledges it but its latest copy was not fully
+       sent, so it is sent again under a new number and delivered twice.
+     - The transmitter sees the same as when the first header had the bad CRC and
+       the cut copy is the only one accepted, so it sends the packet again. The far
+       end's protocol layer drops the second copy by its data sequence number. The
+       model checks that this needs a dropped link command.
+   * - 7
+     - An LCRD is dropped. Every later LCRD is out of turn and ignored, and the link
+       stalls for good. A dropped LGOOD for the last header, LBAD, LRTY or
+       advertised LGOOD stalls it as well.
+     - The link has a timer. When a header is held with no credit, or the oldest sent
+       header is unacknowledged, or the advertisement is missing, for longer than
+       any round trip, the link restarts as after a return to U0.

@@ -1,0 +1,211 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it and
+worked concrete cases through it. Each row gives the failing case, its severity, the
+fix taken into the specification, and the test or run that must show the fix. The
+second table holds the cases of a later reading of the plan. Status is as of the
+latest run recorded in runs/.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22 10
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+     - status
+   * - R1-1
+     - A device bursts four 1,024-byte data packets on four link credits while the
+       upstream link serves three other ports. Two payload buffers free only after
+       about 1,330 cycles, so the third and fourth payloads arrive with no buffer.
+     - high
+     - A link credit is given only while a header entry and room for one maximum-size
+       payload are both free. A header without a payload returns its room at once.
+     - bench run ``burst``
+     - open
+   * - R1-2
+     - Four headers granted in consecutive cycles each read and write the endpoint
+       state. On a single-port SRAM the third read meets the first write-back.
+     - medium
+     - Two-port 256x16 SRAM, read on port A and written on port B, with bypass of both
+       writes in flight, a read and a write of one address in one cycle included.
+     - ``hub_ep_state`` unit bench, endpoint pipeline model, bench run ``nrdy_erdy``
+     - open
+   * - R1-3
+     - The 268-cycle throughput figure left out the ACK packets, their link commands
+       and SKP, so no realistic bench could meet it.
+     - medium
+     - The workload is IN traffic with one ACK a packet, 268 words, limit 270. The
+       bench fails on an idle word while a complete packet and a credit are held.
+     - bench run ``workload``, ``FIGURE payload_cycles``
+     - open
+   * - R1-4
+     - Per-port ERDY records cannot cover every endpoint that can receive NRDY, so
+       one endpoint behind a downstream hub never gets its ERDY.
+     - high
+     - One NRDY record per endpoint entry (256), and a ready-made next ERDY header per
+       port.
+     - bench run ``nrdy_erdy``, more endpoints on one port than there are ports
+     - open
+   * - R1-5
+     - An NRDY decided in the cycle of a drain misses the drain pulse, and its ERDY
+       waits for the next drain or for ever.
+     - medium
+     - ERDY is level-sensitive: sent while a record is pending and the port has a free
+       buffer, both updated in the same stage.
+     - bench run ``nrdy_erdy``, drain and header at offsets of -3 to +3 cycles
+     - open
+   * - R2-1
+     - ``pclk_us`` stops after a good, acknowledged packet is in the receive ring.
+       Flushing the ``clk_core`` copy of the write pointer empties the ring, and the
+       host never resends. Resetting only the read pointer resends headers ahead of
+       the advertisement, and resetting both loses a queued ERDY.
+     - high
+     - Committed pointers move only at the end of a good packet and are kept in
+       ``clk_core`` through a port reset. A ``clk_core`` to PCLK FIFO is emptied on
+       both sides and refilled only by the header buffer's replay. An NRDY record is
+       cleared only when its ERDY is taken into the transmit path, which replays it
+       after a stop.
+     - bench runs ``stop_restart`` and ``review``, link model
+     - open
+   * - R2-2
+     - A downstream PCLK stops three words into a payload whose header never reached
+       the device. Replaying the header and also resending under a new number
+       delivers it twice, and sending only the new number sends the device to
+       Recovery on every retry.
+     - high
+     - After a restart the transmitter decides from the advertised number: resend
+       whole under the next number if the far end holds the header, otherwise replay
+       the header with its full payload, never both. A buffer is freed only when its
+       header is acknowledged and its last word sent.
+     - link model with the header-never-received branch, bench runs ``stop_restart``
+       and ``review``
+     - open
+   * - R2-3
+     - A data packet for a port in U1 fills the one-payload upstream receive ring for
+       the whole exit time, and the next packet for a port in U0 is lost.
+     - high
+     - A deferred packet moves at once into its partition's transmit buffer and waits
+       in that partition's descriptor queue. Without a free buffer the hub answers
+       NRDY. The ring never holds a deferred payload.
+     - bench run ``deferral``
+     - open
+   * - R2-4
+     - The upstream port is in U3 with ``pclk_us`` stopped and its domain in reset. A
+       device's wake waits for an exit request that only ``pclk_us`` could raise.
+     - high
+     - Exit requests are driven from ``clk_core`` outside every port reset, and the
+       link state is synchronized into ``clk_core``.
+     - bench run ``deferral``: remote wake with ``pclk_us`` stopped, and a header for a
+       port in U2 with its PCLK stopped
+     - open
+   * - R2-5
+     - The monitor watches a toggle that the port reset clears, and the release
+       counter is in the same reset, so a port never leaves reset after its first
+       stop.
+     - high
+     - Each PCLK domain has a control reset on ``rst_n`` alone for the toggle. The port
+       is reported up only after the release is synchronized back.
+     - bench run ``stop_restart``, port reset unit bench, four-state run
+     - open
+   * - R3-1
+     - The top's grid has only TopMetal1 and TopMetal2, and TopVia1 lands on Metal5,
+       so no via reaches the Metal4 supply pins of the top's three SRAMs.
+     - high
+     - Metal5 straps over each top SRAM in its VDD! and VDDARRAY! bands, tied up to
+       TopMetal2.
+     - CI supply check on the top's placed design, then the sign-off grid and macros
+       checks
+     - open
+   * - R3-2
+     - 3,800 x 1,900 um held only 45.6% of the top's own area, and left no room under
+       the partitions for about 320 port buffers and antenna cells. Detoured through
+       the channels, the PIPE output path reached 2.57 to 2.73 ns against 2.56.
+     - high
+     - The outline is derived from 54% with corrected sizes, a 20 um band under the
+       partitions, and a north strip of about 230 um proved at global route before
+       the partition's pin order is frozen.
+     - top placement run, the utilization script, PIPE output slack in the first full
+       pass
+     - open
+   * - R3-3
+     - Outlines sized from synthesis plus 15% end at 55 to 57% (partition) and 58 to
+       60% (top) once scan and the tree and repair are in.
+     - medium
+     - Size from the synthesized area x 1.12 x 1.18, and check again after the first
+       scan insertion.
+     - first synthesis and placement records in runs/
+     - open
+   * - R3-4
+     - With SRAM clocks balanced to their channel registers, every SRAM data and
+       address input misses hold at the fast corner by 0.25 to 0.30 ns.
+     - medium
+     - Each SRAM clock pin is placed about 0.3 ns ahead of its channel registers.
+     - clock tree run of the partition: hold repair count and SRAM pin arrivals
+     - open
+
+Second reading
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22 10
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+     - status
+   * - S-1
+     - After a port's first start, its PhyStatus capture and release counter keep
+       their values through a stop, so on a restart with an unstable clock the port
+       leaves reset as soon as toggles return.
+     - high
+     - The stop flag clears the PhyStatus capture and the release counter, with a
+       synchronized release. Only the divided toggle stays on the control reset.
+     - port reset unit bench, bench run ``review`` (unstable clock before PhyStatus)
+     - open
+   * - S-2
+     - A packet whose first 200 words have left the one-payload upstream transmit
+       ring is cut by a ``pclk_us`` stop after the ring has refilled with the next
+       packet, so it cannot be sent again whole. Holding the ring instead costs about
+       256 cycles a packet.
+     - high
+     - A partition keeps each packet until the top returns its credit, after the
+       header is acknowledged and the payload fully sent. A packet to be sent again
+       is fetched from the partition again (``up_rewind``).
+     - bench run ``review`` (stop 200 words into a packet), ``stop_restart``
+     - open
+   * - S-3
+     - The upstream receive ring holds one maximum-size payload, so only one link
+       credit can be given, and OUT traffic runs at about half rate.
+     - high
+     - The upstream receiver ties its credits to header entries alone and forwards
+       payload words as they arrive to the buffer already granted, with a good or
+       abort end word.
+     - bench run ``out_traffic``, ``FIGURE out_payload_cycles``
+     - open
+   * - S-4
+     - A committed Gray pointer that jumps by a whole packet changes several bits at
+       once, so the far side can read a value that is neither the old nor the new one.
+     - high
+     - A Gray packet count that moves by one per packet crosses, and each packet's end
+       is held in a small buffer read only after the count has arrived.
+     - link unit benches, bench runs ``stop_restart`` and ``random``
+     - open
+   * - S-5
+     - An ERDY can be granted ahead of its own NRDY by the upstream round robin, so
+       the host sees the ERDY first and waits for ever.
+     - high
+     - The record is set only when the upstream arbiter has taken the NRDY into the
+       ordered transmit path.
+     - ``hub_erdy`` unit bench, bench run ``nrdy_erdy``
+     - open
