@@ -106,7 +106,8 @@ are 32 bits with one K flag a byte, and byte 0 is bits 7:0. A word is a K word w
 all four flags are set, and a data word when none is. A word with mixed flags, or
 with ``rx_status`` nonzero, is a framing error. Idle is the data word 0 (logical
 idle). Words with ``rx_valid`` low are ignored. A word of four SKP symbols (K28.1) is
-dropped wherever it appears between packets.
+dropped wherever it appears between packets. A receiver drops one inside a packet as
+well.
 
 Framing words
 -------------
@@ -255,23 +256,29 @@ that latest copy has been sent.
 
 Link commands have priority over header packets at every packet boundary, LGOOD and
 LBAD ahead of LCRD. A transmitter holding a complete packet and a credit never sends
-idle.
+idle. A transmitter starts no packet and no link command while its link is out of U0.
 
 Receiver rules
 --------------
 
 A receiver expects header sequence numbers in turn. A header packet with good CRC-16
-and CRC-5 and the expected number is accepted: LGOOD with its number is sent, and the
-expected number moves on. One with a bad CRC, or a framing error inside it, is
+and CRC-5 and the expected number is accepted. A header without a payload is
+acknowledged at once: LGOOD with its number is sent, and the expected number moves
+on. A data packet header is acknowledged only when its payload has arrived whole with
+a good CRC-32, so that an acknowledged packet has always been received whole. A
+payload with a bad CRC-32, a framing error, a wrong length or a DPPABORT is answered
+with LBAD like a bad header, and the packet comes again by the replay. One with a bad CRC, or a framing error inside it, is
 answered with LBAD, and every header packet is then ignored until LRTY is received.
 A header with good CRCs and an older number (one of the four before the expected
 one) is a repeat: it is dropped, and LGOOD with its number is sent again. Any other
-number is a sequence error: it is dropped and counted, and nothing is sent.
+number is a sequence error: it is dropped and counted, and nothing is sent. The
+LGOODs of headers accepted before a bad header are sent ahead of its LBAD.
 
 The data payload of a dropped, repeated or ignored header is dropped too. A payload
-with a bad CRC-32 or a framing error, a DPPABORT, or one cut by a stop, is dropped,
-and its header with it. This is counted, and nothing is sent: the host recovers such
-a packet by its own timeout.
+cut by a stop is dropped with its header, which was never acknowledged, and the
+transmitter sends the packet again after the advertisement. Bad payloads are counted.
+A payload whose number of data words differs from ``ceil(length / 4)`` of its header,
+or exceeds 256, is a framing error.
 
 A receiver sends LCRD for an entry once the entry is free again. The number of
 credits that it has given and not yet had used up is never more than its free header
@@ -288,7 +295,8 @@ stop, 16 PCLK cycles after the new PhyStatus as well). When a port leaves its po
 reset, each end first sends LGOOD with the number of the last header that it accepted (7 if it has accepted none since the chip reset), then
 LCRD for each credit that it can give, starting again at A. Each end sets the far
 end's credit count to zero before the advertisement and counts the LCRDs that
-follow.
+follow. A transmitter sends no header packet after a restart until it has received
+the far end's advertisement.
 
 A transmitter decides from the advertised number what it still owes. Headers up to
 that number are acknowledged. Every packet that is not both acknowledged and, if it
@@ -298,12 +306,14 @@ payload was cut is sent again whole under the next number, and the far end drops
 cut copy. A packet whose header never reached the far end is sent with its payload
 under the number that the far end expects. No packet is sent both ways.
 
-Two losses cannot be seen by the transmitter and are left to the host's protocol
-layer. A payload that was fully sent before a stop but lost in flight after its
-header was acknowledged is dropped like one with a bad CRC-32, and the host's timeout
-recovers the packet. A packet whose LGOOD is lost, followed by a LBAD and a stop that
-cuts the replayed copy, is delivered twice, and the far end drops the second copy by
-its data sequence number. The block has no link command timers: a lost LCRD or LGOOD
+The first branch arises only with a far end that acknowledges a data packet header
+before its payload, as USB 3.2 allows. Such a far end can also lose a payload in
+flight at a stop after acknowledging its header, which the transmitter cannot see,
+and its protocol layer recovers that packet by timeout. The hub's own receivers
+acknowledge only whole packets, so neither case arises on a link between two of
+them. One duplicate remains possible: a packet whose LGOOD is lost, followed by a
+LBAD and a stop that cuts the replayed copy, is delivered twice, and the far end
+drops the second copy by its data sequence number. The block has no link command timers: a lost LCRD or LGOOD
 stalls the link until link training brings it through another return to U0.
 
 Forwarding

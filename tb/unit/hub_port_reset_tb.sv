@@ -1,0 +1,342 @@
+`timescale 1ns / 1ps
+
+module hub_port_reset_tb;
+
+  logic       clk_core = 1'b0;
+  logic       pclk = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       core_rst_n;
+  logic       test_mode = 1'b0;
+  logic       phy_status = 1'b0;
+  logic       toggle;
+  logic       stopped;
+  logic [1:0] port_rst_n;
+  logic       port_up;
+
+  int errors = 0;
+
+  // core reset as the partition builds it
+  hub_reset_sync u_core_sync (
+    .clk(clk_core),
+    .rst_in_n(rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(core_rst_n)
+  );
+
+  hub_pclk_monitor u_monitor (
+    .clk_core(clk_core),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .toggle(toggle),
+    .stopped(stopped)
+  );
+
+  hub_port_reset #(
+    .GROUPS(2)
+  ) u_dut (
+    .clk_core(clk_core),
+    .core_rst_n(core_rst_n),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .phy_status(phy_status),
+    .stopped(stopped),
+    .toggle(toggle),
+    .port_rst_n(port_rst_n),
+    .port_up(port_up)
+  );
+
+  always #4.0 clk_core = ~clk_core;
+
+  // pclk generator: run, stop, or jitter with short gaps
+  typedef enum int {PCLK_STOP, PCLK_RUN, PCLK_UNSTABLE} pclk_mode_t;
+  pclk_mode_t pclk_mode = PCLK_RUN;
+  real        pclk_half = 4.0;
+
+  initial begin
+    forever begin
+      if (pclk_mode == PCLK_RUN) begin
+        #(pclk_half) pclk = 1'b1;
+        #(pclk_half) pclk = 1'b0;
+      end else if (pclk_mode == PCLK_UNSTABLE) begin
+        #(2.5 + ($urandom % 40) / 10.0) pclk = 1'b1;
+        #(2.5 + ($urandom % 40) / 10.0) pclk = 1'b0;
+        if ($urandom % 16 == 0) begin
+          #(20.0 + ($urandom % 40));
+        end
+      end else begin
+        #1.0;
+      end
+    end
+  end
+
+  int pclk_edges = 0;
+  always @(posedge pclk) pclk_edges++;
+
+  int core_cycles = 0;
+  always @(posedge clk_core) core_cycles++;
+
+  // pclk edge of the last release of port reset copy 0
+  int release_edge = -1;
+  always @(posedge port_rst_n[0]) release_edge = pclk_edges;
+
+  task automatic fail(input string what);
+    errors++;
+    $display("FAIL %0t: %s", $time, what);
+  endtask
+
+  // invariants in functional mode
+  always @(negedge clk_core) begin
+    if (!test_mode) begin
+      if (port_up && (port_rst_n != 2'b11)) begin
+        fail("port_up while the port reset is asserted");
+      end
+      if (port_up && stopped) begin
+        fail("port_up while stopped");
+      end
+      if (port_rst_n[0] != port_rst_n[1]) begin
+        fail("repeater copies differ");
+      end
+      if (stopped && port_rst_n != 2'b00) begin
+        fail("stop flag does not hold the port reset");
+      end
+    end
+  end
+
+  // invariants in test mode, checked on every change
+  always @(rst_n or port_rst_n or stopped or test_mode) begin
+    #0.01;
+    if (test_mode) begin
+      if (port_rst_n != {rst_n, rst_n}) begin
+        fail("test mode: port reset differs from rst_n");
+      end
+      if (u_dut.control_rst_n != rst_n || u_dut.start_rst_n != rst_n || core_rst_n != rst_n) begin
+        fail("test mode: a synchronized reset differs from rst_n");
+      end
+      if (stopped) begin
+        fail("test mode: stop flag asserted");
+      end
+    end
+  end
+
+  // one phystatus pulse, returns the pclk edge that captures it
+  task automatic pulse_phy(input int cycles, output int capture_edge);
+    @(negedge pclk);
+    phy_status = 1'b1;
+    capture_edge = pclk_edges + 1;
+    repeat (cycles) @(negedge pclk);
+    phy_status = 1'b0;
+  endtask
+
+  // expects the port reset released exactly 17 pclk edges after the capture edge
+  task automatic expect_release(input int capture_edge, input string where);
+    int start;
+    start = core_cycles;
+    while (port_rst_n != 2'b11 && core_cycles - start < 200) begin
+      @(posedge pclk or posedge clk_core);
+    end
+    if (port_rst_n != 2'b11) begin
+      fail({where, ": port reset not released"});
+    end else if (release_edge - capture_edge < 16 || release_edge - capture_edge > 17) begin
+      fail($sformatf("%s: released %0d pclk edges after phystatus", where, release_edge - capture_edge));
+    end
+    start = core_cycles;
+    while (!port_up && core_cycles - start < 6) begin
+      @(posedge clk_core);
+    end
+    #1;
+    if (!port_up) begin
+      fail({where, ": port_up not set"});
+    end
+  endtask
+
+  // no release for a while
+  task automatic expect_held(input int cycles, input string where);
+    repeat (cycles) begin
+      @(posedge clk_core);
+      if (port_rst_n != 2'b00 || port_up) begin
+        fail({where, ": port reset released without a new phystatus"});
+        break;
+      end
+    end
+  endtask
+
+  // stops pclk for a number of core cycles and reports when the flag rose
+  task automatic stop_pclk(input int cycles, output int flag_delay);
+    int last_edge_cycle;
+    @(negedge pclk);
+    pclk_mode = PCLK_STOP;
+    last_edge_cycle = core_cycles;
+    flag_delay = -1;
+    repeat (cycles) begin
+      @(posedge clk_core);
+      #0.5;
+      if (stopped && flag_delay < 0) begin
+        flag_delay = core_cycles - last_edge_cycle;
+      end
+    end
+  endtask
+
+  int capture;
+  int delay;
+  int toggles_in_reset;
+  logic toggle_seen;
+
+  initial begin
+    if ($test$plusargs("trace")) begin
+      $dumpfile("hub_port_reset_tb.vcd");
+      $dumpvars(0, hub_port_reset_tb);
+    end
+
+    // cold start, a phystatus inside rst_n is ignored
+    #30;
+    phy_status = 1'b1;
+    #40;
+    phy_status = 1'b0;
+    #40;
+    rst_n = 1'b1;
+    expect_held(60, "cold start");
+    pulse_phy(1, capture);
+    expect_release(capture, "cold start");
+
+    // a gap shorter than the stop time is not a stop
+    stop_pclk(12, delay);
+    pclk_mode = PCLK_RUN;
+    if (delay >= 0 || port_rst_n != 2'b11) begin
+      fail("a 12-cycle gap was taken as a stop");
+    end
+    repeat (40) @(posedge clk_core);
+    if (!port_up) begin
+      fail("port down after a short gap");
+    end
+
+    // stop, then a restart on an unsettled clock
+    stop_pclk(40, delay);
+    if (delay < 17 || delay > 21) begin
+      fail($sformatf("stop flag %0d core cycles after the last pclk edge", delay));
+    end
+    if (port_rst_n != 2'b00 || port_up) begin
+      fail("port reset not asserted by the stop");
+    end
+    pclk_mode = PCLK_UNSTABLE;
+    toggles_in_reset = 0;
+    toggle_seen = toggle;
+    repeat (300) begin
+      @(posedge pclk);
+      #0.1;
+      if (toggle != toggle_seen && port_rst_n == 2'b00) begin
+        toggles_in_reset++;
+      end
+      toggle_seen = toggle;
+      if (port_rst_n != 2'b00) begin
+        fail("port reset released on an unsettled clock");
+        break;
+      end
+    end
+    if (toggles_in_reset < 250) begin
+      fail("toggle does not run under the port reset");
+    end
+    if (stopped) begin
+      fail("stop flag not cleared after the restart");
+    end
+    pclk_mode = PCLK_RUN;
+    repeat (20) @(posedge pclk);
+    pulse_phy(3, capture);
+    expect_release(capture, "restart after an unsettled clock");
+
+    // stop during the settle count clears the count
+    stop_pclk(30, delay);
+    pclk_mode = PCLK_RUN;
+    repeat (40) @(posedge pclk);
+    pulse_phy(1, capture);
+    repeat (8) @(posedge pclk);
+    stop_pclk(30, delay);
+    if (delay < 0) begin
+      fail("second stop not seen");
+    end
+    pclk_mode = PCLK_RUN;
+    expect_held(100, "restart after a stop inside the settle count");
+    pulse_phy(1, capture);
+    expect_release(capture, "restart after a stop inside the settle count");
+
+    // phystatus seen while the stop flag still holds the capture is lost
+    stop_pclk(30, delay);
+    pclk_mode = PCLK_RUN;
+    pulse_phy(1, capture);
+    expect_held(80, "phystatus before the stop flag cleared");
+    pulse_phy(1, capture);
+    expect_release(capture, "phystatus after the stop flag cleared");
+
+    // chip reset while running
+    repeat (10) @(posedge clk_core);
+    #1;
+    rst_n = 1'b0;
+    #0.1;
+    if (port_rst_n != 2'b00 || port_up) begin
+      fail("rst_n does not assert the port reset at once");
+    end
+    #120;
+    rst_n = 1'b1;
+    expect_held(60, "after rst_n");
+    pulse_phy(2, capture);
+    expect_release(capture, "after rst_n");
+
+    // slow and fast pclk within spread spectrum, no stop over a long run
+    pclk_half = 4.02;
+    repeat (3000) begin
+      @(posedge clk_core);
+      if (stopped) begin
+        fail("stop seen on a slow pclk");
+        break;
+      end
+    end
+    pclk_half = 3.99;
+    repeat (3000) begin
+      @(posedge clk_core);
+      if (stopped) begin
+        fail("stop seen on a fast pclk");
+        break;
+      end
+    end
+    pclk_half = 4.0;
+
+    // test mode: rst_n alone, no stop
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    #100;
+    rst_n = 1'b1;
+    repeat (5) @(posedge clk_core);
+    stop_pclk(60, delay);
+    if (delay >= 0) begin
+      fail("test mode: stop flag asserted");
+    end
+    if (port_rst_n != 2'b11) begin
+      fail("test mode: port reset asserted without rst_n");
+    end
+    pclk_half = 20.0;
+    pclk_mode = PCLK_RUN;
+    repeat (20) @(posedge pclk);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk_core);
+    rst_n = 1'b1;
+    repeat (3) @(posedge pclk);
+    if (port_rst_n != 2'b11) begin
+      fail("test mode: port reset not released with rst_n");
+    end
+
+    if (errors == 0) begin
+      $display("PASS hub_port_reset_tb");
+    end else begin
+      $display("FAIL hub_port_reset_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #2ms;
+    $display("FAIL hub_port_reset_tb: watchdog");
+    $finish;
+  end
+
+endmodule

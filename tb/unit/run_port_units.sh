@@ -1,0 +1,47 @@
+#!/bin/bash
+# builds and runs the unit benches of the partition's own units; BENCHES, RTL_DIR, OUT_DIR and
+# SEED may be overridden
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
+out=${OUT_DIR:-$root/build/port/unit}
+seed=${SEED:-1}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+benches=${BENCHES:-"hub_port_reset_tb hub_desc_queue_tb hub_port_if_tb hub_port_tb"}
+
+link_units="hub_sram_2p_256x32 hub_payload_buf hub_pipe_rx hub_pipe_tx hub_link_core hub_link_pclk hub_link hub_link_group"
+declare -A units=(
+  [hub_port_reset_tb]="hub_sync hub_reset_sync hub_reset_repeat hub_pclk_monitor hub_port_reset"
+  [hub_desc_queue_tb]="hub_desc_queue"
+  [hub_port_if_tb]="hub_sync hub_desc_queue hub_port_if"
+  [hub_port_tb]="hub_sync hub_reset_sync hub_reset_repeat hub_pclk_monitor hub_port_reset hub_desc_queue hub_port_if $link_units hub_port"
+)
+declare -A extras=(
+  [hub_port_tb]="+define+FUNCTIONAL $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $root/tb/hub_tb_pkg.sv $root/tb/hub_tb_phy.sv $root/tb/hub_tb_link.sv"
+)
+
+passed=0
+failed=0
+mkdir -p "$out"
+for bench in $benches; do
+  files="$rtl/hub_pkg.sv"
+  for unit in ${units[$bench]}; do
+    files="$files $rtl/$unit.sv"
+  done
+  log=$out/$bench.log
+  rm -rf "$out/obj_$bench"
+  if timeout 900 verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+       --top-module "$bench" -Mdir "$out/obj_$bench" ${extras[$bench]:-} $files "$root/tb/unit/$bench.sv" \
+       > "$out/$bench.build.log" 2>&1 \
+     && timeout 900 "$out/obj_$bench/V$bench" +verilator+seed+$seed > "$log" 2>&1 \
+     && grep -q "^PASS $bench" "$log"; then
+    echo "pass $bench"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $bench (logs in $out)"
+    grep -h -m 5 "ERROR\|FAIL\|%Error\|Assertion" "$out/$bench.build.log" "$log" 2>/dev/null
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
