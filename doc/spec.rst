@@ -483,9 +483,13 @@ A PCLK domain (each ``pclk_dn`` and ``pclk_us``) has two resets:
 
 - the control reset, from ``rst_n`` alone, clears only the divided toggle that the
   monitor watches.
-- the port reset clears the rest of the domain. It is asserted by ``rst_n``, and by
-  the monitor's stop flag while the clock is stopped. It is released 16 PCLK cycles
-  after PhyStatus reports the clock stable following the later of the two.
+- the port reset clears the rest of the domain. It is asserted by ``rst_n``, by the
+  monitor's stop flag while the clock is stopped, and by a hold flag in ``clk_core``
+  while the link state is out of U0. It is released 16 PCLK cycles after PhyStatus
+  reports the clock stable following a chip reset or a stop, and after the hold has
+  ended. The hold ends after two samples of U0 in ``clk_core`` and reaches the PCLK
+  domain through a synchronizer, so a return to U0 releases the port 21 to 25 PCLK
+  cycles later.
 
 The stop flag also clears the PhyStatus capture and the release counter, and its
 release into the PCLK domain is synchronized. So every restart waits for a new
@@ -495,7 +499,8 @@ The monitor in ``clk_core`` watches the divided toggle through a synchronizer. I
 declares the clock stopped after 16 ``clk_core`` cycles without a change and clears
 the flag as soon as toggles return. The port is reported up in ``clk_core``
 (``sts_port_up``, register ``PORT_STATUS``) only after the port reset's release has
-been synchronized back. PhyStatus is a pulse of one PCLK cycle or more.
+been synchronized back, and it is reported down in the cycle in which the stop flag
+or the hold asserts the port reset. PhyStatus is a pulse of one PCLK cycle or more.
 
 Minimum reset lengths
 ---------------------

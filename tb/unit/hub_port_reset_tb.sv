@@ -8,6 +8,7 @@ module hub_port_reset_tb;
   logic       core_rst_n;
   logic       test_mode = 1'b0;
   logic       phy_status = 1'b0;
+  logic [1:0] link_state = 2'd0;
   logic       toggle;
   logic       stopped;
   logic [1:0] port_rst_n;
@@ -40,6 +41,7 @@ module hub_port_reset_tb;
     .rst_n(rst_n),
     .test_mode(test_mode),
     .phy_status(phy_status),
+    .link_state(link_state),
     .stopped(stopped),
     .toggle(toggle),
     .port_rst_n(port_rst_n),
@@ -266,6 +268,36 @@ module hub_port_reset_tb;
     expect_held(80, "phystatus before the stop flag cleared");
     pulse_phy(1, capture);
     expect_release(capture, "phystatus after the stop flag cleared");
+
+    // a return to U0 with the clock running restarts the port without phystatus
+    repeat (10) @(posedge clk_core);
+    link_state = 2'd1;
+    repeat (8) @(posedge pclk);
+    #0.1;
+    if (port_rst_n != 2'b00) begin
+      fail("port reset not asserted out of U0");
+    end
+    repeat (6) @(posedge clk_core);
+    #0.1;
+    if (port_up) begin
+      fail("port_up still set out of U0");
+    end
+    expect_held(40, "link in U1");
+    // two synchronizers and the two-sample filter add 5 to 7 edges to the 16
+    @(negedge pclk);
+    link_state = 2'd0;
+    capture = pclk_edges;
+    while (port_rst_n != 2'b11 && pclk_edges - capture < 60) begin
+      @(posedge pclk);
+    end
+    if (release_edge - capture < 21 || release_edge - capture > 25) begin
+      fail($sformatf("return to U0: released %0d pclk edges after U0", release_edge - capture));
+    end
+    repeat (6) @(posedge clk_core);
+    #0.1;
+    if (!port_up) begin
+      fail("return to U0: port_up not set");
+    end
 
     // chip reset while running
     repeat (10) @(posedge clk_core);
