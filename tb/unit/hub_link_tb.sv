@@ -1,0 +1,672 @@
+`timescale 1ns/1ps
+
+// partition link group against a link partner: traffic both ways, LBAD and LRTY,
+// credits, and PCLK stops in both directions
+module hub_link_tb;
+  import hub_pkg::*;
+
+  logic clk_core = 1'b0;
+  logic pclk = 1'b0;
+  logic pclk_run = 1'b1;
+  logic rst_n = 1'b0;
+  logic phy_status = 1'b0;
+  real  pclk_half = 4.02;
+
+  always #4.0 clk_core = !clk_core;
+
+  always begin
+    #(pclk_half);
+    if (pclk_run) begin
+      pclk = !pclk;
+    end
+  end
+
+  // resets and port reset
+  logic core_rst_n;
+  logic toggle;
+  logic stopped;
+  logic port_rst_n;
+  logic port_up;
+
+  hub_reset_sync u_core_reset (
+    .clk(clk_core),
+    .rst_in_n(rst_n),
+    .test_mode(1'b0),
+    .rst_out_n(core_rst_n)
+  );
+
+  hub_pclk_monitor u_monitor (
+    .clk_core(clk_core),
+    .rst_n(core_rst_n),
+    .test_mode(1'b0),
+    .toggle(toggle),
+    .stopped(stopped)
+  );
+
+  hub_port_reset u_port_reset (
+    .clk_core(clk_core),
+    .core_rst_n(core_rst_n),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .phy_status(phy_status),
+    .stopped(stopped),
+    .toggle(toggle),
+    .port_rst_n(port_rst_n),
+    .port_up(port_up)
+  );
+
+  // device under test
+  logic [31:0] pipe_tx_data;
+  logic [3:0]  pipe_tx_datak;
+  logic [31:0] pipe_rx_data;
+  logic [3:0]  pipe_rx_datak;
+  logic        pipe_rx_valid;
+  logic [2:0]  pipe_rx_status;
+  logic        tx_desc_valid = 1'b0;
+  logic        tx_desc_ready;
+  logic [95:0] tx_desc_header = '0;
+  logic        tx_desc_payload = 1'b0;
+  logic        tx_desc_buffer = 1'b0;
+  logic        txbuf_wr_en = 1'b0;
+  logic        txbuf_wr_buffer = 1'b0;
+  logic [7:0]  txbuf_wr_addr = '0;
+  logic [31:0] txbuf_wr_data = '0;
+  logic        tx_buffer_free;
+  logic        tx_buffer_free_index;
+  logic        rx_pkt_valid;
+  logic        rx_pkt_ready = 1'b0;
+  logic [95:0] rx_pkt_header;
+  logic        rx_pkt_payload;
+  logic        rx_pkt_buffer;
+  logic [8:0]  rx_pkt_words;
+  logic        rxbuf_rd_en = 1'b0;
+  logic        rxbuf_rd_buffer = 1'b0;
+  logic [7:0]  rxbuf_rd_addr = '0;
+  logic [31:0] rxbuf_rd_data;
+  logic        rx_release = 1'b0;
+  logic        rx_rewind = 1'b0;
+  logic        link_held;
+  logic        sts_hdr_error;
+  logic        sts_payload_error;
+  logic        sts_retry;
+  logic        sts_link_error;
+
+  hub_link_group u_dut (
+    .clk_core(clk_core),
+    .core_rst_n(core_rst_n),
+    .pclk_dn(pclk),
+    .pclk_rst_n(port_rst_n),
+    .link_state(LINK_U0),
+    .port_up(port_up),
+    .port_stop(stopped),
+    .pipe_tx_data(pipe_tx_data),
+    .pipe_tx_datak(pipe_tx_datak),
+    .pipe_rx_data(pipe_rx_data),
+    .pipe_rx_datak(pipe_rx_datak),
+    .pipe_rx_valid(pipe_rx_valid),
+    .pipe_rx_status(pipe_rx_status),
+    .tx_desc_valid(tx_desc_valid),
+    .tx_desc_ready(tx_desc_ready),
+    .tx_desc_header(tx_desc_header),
+    .tx_desc_payload(tx_desc_payload),
+    .tx_desc_buffer(tx_desc_buffer),
+    .txbuf_wr_en(txbuf_wr_en),
+    .txbuf_wr_buffer(txbuf_wr_buffer),
+    .txbuf_wr_addr(txbuf_wr_addr),
+    .txbuf_wr_data(txbuf_wr_data),
+    .tx_buffer_free(tx_buffer_free),
+    .tx_buffer_free_index(tx_buffer_free_index),
+    .rx_pkt_valid(rx_pkt_valid),
+    .rx_pkt_ready(rx_pkt_ready),
+    .rx_pkt_header(rx_pkt_header),
+    .rx_pkt_payload(rx_pkt_payload),
+    .rx_pkt_buffer(rx_pkt_buffer),
+    .rx_pkt_words(rx_pkt_words),
+    .rxbuf_rd_en(rxbuf_rd_en),
+    .rxbuf_rd_buffer(rxbuf_rd_buffer),
+    .rxbuf_rd_addr(rxbuf_rd_addr),
+    .rxbuf_rd_data(rxbuf_rd_data),
+    .rx_release(rx_release),
+    .rx_rewind(rx_rewind),
+    .link_held(link_held),
+    .sts_hdr_error(sts_hdr_error),
+    .sts_payload_error(sts_payload_error),
+    .sts_retry(sts_retry),
+    .sts_link_error(sts_link_error)
+  );
+
+  hub_link_partner #(
+    .CREDIT_LIMIT(2),
+    .ENTRIES(4)
+  ) u_partner (
+    .pclk(pclk),
+    .port_rst_n(port_rst_n),
+    .in_data(pipe_tx_data),
+    .in_k(pipe_tx_datak),
+    .out_data(pipe_rx_data),
+    .out_k(pipe_rx_datak),
+    .out_valid(pipe_rx_valid),
+    .out_status(pipe_rx_status)
+  );
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("%0t ERROR: %s", $realtime, message);
+  endfunction
+
+  // downstream
+
+  int  down_q [$];
+  int  down_sent [$];
+  bit  down_busy = 0;
+  bit  buffer_busy [2];
+  int  frees = 0;
+  int  data_down = 0;
+  int  hdr_errors = 0;
+  int  pay_errors = 0;
+  int  retries = 0;
+  int  link_errors = 0;
+  realtime last_done_change = 0;
+
+  always @(posedge clk_core) begin
+    if (tx_buffer_free) begin
+      if (!buffer_busy[tx_buffer_free_index]) begin
+        fail($sformatf("buffer %0d freed while not in use", tx_buffer_free_index));
+      end
+      buffer_busy[tx_buffer_free_index] = 0;
+      frees++;
+      if ($realtime - last_done_change > 32.0) begin
+        fail($sformatf("buffer free %0t ns after the freeing edge", $realtime - last_done_change));
+      end
+    end
+    if (sts_hdr_error) hdr_errors++;
+    if (sts_payload_error) pay_errors++;
+    if (sts_retry) retries++;
+    if (sts_link_error) link_errors++;
+  end
+
+  initial begin : down_driver
+    int id;
+    int length;
+    int slot;
+    bit data;
+    forever begin
+      @(posedge clk_core);
+      if (down_q.size() > 0) begin
+        down_busy = 1;
+        id = down_q[0];
+        data = u_partner.is_data(u_partner.pkt_dw0[id]);
+        length = u_partner.length_of(id);
+        slot = 0;
+        if (data) begin
+          while (buffer_busy[0] && buffer_busy[1]) begin
+            @(posedge clk_core);
+          end
+          slot = buffer_busy[0] ? 1 : 0;
+          buffer_busy[slot] = 1;
+          data_down++;
+          for (int i = 0; i < u_partner.words_of(length); i++) begin
+            txbuf_wr_en <= 1'b1;
+            txbuf_wr_buffer <= 1'(slot);
+            txbuf_wr_addr <= 8'(i);
+            txbuf_wr_data <= u_partner.payload_word(id, i, length);
+            @(posedge clk_core);
+          end
+          txbuf_wr_en <= 1'b0;
+        end
+        void'(down_q.pop_front());
+        tx_desc_valid <= 1'b1;
+        tx_desc_header <= u_partner.header_of(id);
+        tx_desc_payload <= data;
+        tx_desc_buffer <= 1'(slot);
+        @(posedge clk_core);
+        while (!tx_desc_ready) begin
+          @(posedge clk_core);
+        end
+        tx_desc_valid <= 1'b0;
+        down_sent.push_back(id);
+        down_busy = 0;
+      end
+    end
+  end
+
+  // upstream
+
+  int  up_expect [$];
+  int  up_got [$];
+  bit  hold_release = 0;
+  int  release_wait = 3;
+  int  rewind_after = -1;
+
+  initial begin : up_consumer
+    int id;
+    int words;
+    bit payload;
+    bit buffer;
+    logic [95:0] header;
+    forever begin
+      @(posedge clk_core);
+      if (rx_pkt_valid) begin
+        rx_pkt_ready <= 1'b1;
+        header = rx_pkt_header;
+        payload = rx_pkt_payload;
+        buffer = rx_pkt_buffer;
+        words = int'(rx_pkt_words);
+        @(posedge clk_core);
+        rx_pkt_ready <= 1'b0;
+        id = int'(header[79:64]);
+        if (header !== u_partner.header_of(id)) begin
+          fail($sformatf("upstream header %h does not match packet %0d", header, id));
+        end
+        if (payload != u_partner.is_data(header[31:0])) begin
+          fail($sformatf("upstream packet %0d payload flag %0d", id, payload));
+        end
+        if (payload && words != u_partner.words_of(u_partner.length_of(id))) begin
+          fail($sformatf("upstream packet %0d has %0d words", id, words));
+        end
+        // read data is checked half a cycle after the edge that follows the enable
+        if (payload) begin
+          @(negedge clk_core);
+          for (int i = 0; i <= words; i++) begin
+            if (i > 0 && rxbuf_rd_data !== u_partner.payload_word(id, i - 1, u_partner.length_of(id))) begin
+              fail($sformatf("upstream packet %0d word %0d is %h", id, i - 1, rxbuf_rd_data));
+            end
+            rxbuf_rd_en = i < words;
+            rxbuf_rd_buffer = buffer;
+            rxbuf_rd_addr = 8'(i);
+            @(negedge clk_core);
+          end
+          rxbuf_rd_en = 1'b0;
+          @(posedge clk_core);
+        end
+        up_got.push_back(id);
+        if (rewind_after == id) begin
+          rewind_after = -1;
+          rx_rewind <= 1'b1;
+          @(posedge clk_core);
+          rx_rewind <= 1'b0;
+        end else begin
+          while (hold_release) begin
+            @(posedge clk_core);
+          end
+          repeat (release_wait) @(posedge clk_core);
+          rx_release <= 1'b1;
+          @(posedge clk_core);
+          rx_release <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // freeing edge on the PCLK side
+
+  bit lgood_edge;
+  bit end_edge;
+  bit step_edge;
+  logic [2:0] done_last = '0;
+  int done_changes = 0;
+
+  always @(posedge pclk) begin
+    lgood_edge = u_dut.u_pipe_rx.lc_valid && u_dut.u_pipe_rx.lc_type == LC_LGOOD;
+    end_edge = u_dut.u_pipe_tx.pkt_end;
+  end
+
+  always @(negedge pclk) begin
+    if (u_dut.u_link.u_pclk.tx_done_gray != done_last) begin
+      done_changes++;
+      last_done_change = $realtime;
+      if (!lgood_edge && !end_edge && !step_edge && u_dut.u_link.u_pclk.tx_state == 3'd1) begin
+        fail("done moved on an edge that neither loaded a packet end nor followed an LGOOD");
+      end
+      step_edge = 1;
+    end else begin
+      step_edge = 0;
+    end
+    done_last = u_dut.u_link.u_pclk.tx_done_gray;
+  end
+
+  // helpers
+
+  // idle must hold for a hundred cycles in a row
+  task automatic wait_idle(input int limit);
+    int count;
+    int quiet;
+    count = 0;
+    quiet = 0;
+    while (quiet < 100 && count < limit) begin
+      @(negedge clk_core);
+      count++;
+      if (down_q.size() > 0 || down_busy || tx_desc_valid || link_held || u_partner.new_q.size() > 0 ||
+          u_partner.held_id.size() > 0 || up_got.size() < up_expect.size()) begin
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    if (count >= limit) begin
+      fail("traffic did not finish");
+    end
+  endtask
+
+  task automatic phy_start();
+    repeat (20) @(posedge pclk);
+    phy_status <= 1'b1;
+    @(posedge pclk);
+    phy_status <= 1'b0;
+  endtask
+
+  int restarts = 0;
+
+  task automatic stop_clock(input int core_cycles);
+    int adverts;
+    adverts = u_partner.adverts_seen;
+    pclk_run = 1'b0;
+    repeat (core_cycles) @(posedge clk_core);
+    if (port_up) begin
+      fail("port still up with its clock stopped");
+    end
+    pclk_run = 1'b1;
+    phy_start();
+    repeat (100) @(posedge clk_core);
+    if (u_partner.adverts_seen != adverts + 1 || !port_up) begin
+      fail("no advertisement after the restart");
+    end
+    restarts++;
+  endtask
+
+  task automatic check_lists(input string name);
+    int down_got;
+    down_got = u_partner.got_q.size();
+    if (down_got != down_sent.size()) begin
+      fail($sformatf("%s: %0d packets reached the partner, %0d sent", name, down_got, down_sent.size()));
+    end
+    for (int i = 0; i < down_got && i < down_sent.size(); i++) begin
+      if (u_partner.got_q[i] != down_sent[i]) begin
+        fail($sformatf("%s: partner packet %0d is %0d, %0d sent", name, i, u_partner.got_q[i], down_sent[i]));
+      end
+    end
+    if (up_got.size() != up_expect.size()) begin
+      fail($sformatf("%s: %0d packets up, %0d expected", name, up_got.size(), up_expect.size()));
+    end
+    for (int i = 0; i < up_got.size() && i < up_expect.size(); i++) begin
+      if (up_got[i] != up_expect[i]) begin
+        fail($sformatf("%s: upstream packet %0d is %0d, %0d expected", name, i, up_got[i], up_expect[i]));
+      end
+    end
+    if (frees != data_down) begin
+      fail($sformatf("%s: %0d buffers freed for %0d data packets", name, frees, data_down));
+    end
+    $display("%0t %s: %0d down, %0d up, %0d frees, errors so far %0d", $realtime, name, down_sent.size(),
+             up_got.size(), frees, errors + u_partner.errors);
+  endtask
+
+  int next_id = 1;
+
+  function automatic int new_packet(input bit data, input int length);
+    int id;
+    id = next_id;
+    next_id++;
+    u_partner.define(id, data, length);
+    return id;
+  endfunction
+
+  task automatic send_down(input bit data, input int length);
+    down_q.push_back(new_packet(data, length));
+  endtask
+
+  task automatic send_up(input bit data, input int length, input bit expected);
+    int id;
+    id = new_packet(data, length);
+    u_partner.new_q.push_back(id);
+    if (expected) begin
+      up_expect.push_back(id);
+    end
+  endtask
+
+  // watch the hub's output for the start of a packet
+  int tx_hpstarts = 0;
+
+  always @(negedge pclk) begin
+    if (pipe_tx_datak == 4'hF && pipe_tx_data == W_HPSTART) begin
+      tx_hpstarts++;
+    end
+  end
+
+  int partner_hpstarts = 0;
+
+  always @(negedge pclk) begin
+    if (pipe_rx_datak == 4'hF && pipe_rx_data == W_HPSTART && pipe_rx_valid) begin
+      partner_hpstarts++;
+    end
+  end
+
+  // scenes
+
+  initial begin
+    int id;
+    int start;
+    int seq_before;
+    int got_before;
+    int hdr_before;
+
+    void'($value$plusargs("pclk_half=%f", pclk_half));
+    repeat (5) @(posedge clk_core);
+    rst_n = 1'b1;
+    phy_start();
+    repeat (100) @(posedge clk_core);
+    if (!port_up) begin
+      fail("port not up after reset");
+    end
+    if (u_partner.adverts_seen != 1 || u_partner.last_advert != 7) begin
+      fail($sformatf("advertisement after chip reset: %0d seen, number %0d", u_partner.adverts_seen,
+                     u_partner.last_advert));
+    end
+
+    // traffic both ways
+    send_down(1, 1024);
+    send_down(0, 0);
+    send_down(1, 5);
+    send_down(1, 0);
+    send_down(1, 333);
+    send_down(0, 0);
+    send_up(1, 1024, 1);
+    send_up(0, 0, 1);
+    send_up(1, 7, 1);
+    send_up(1, 0, 1);
+    send_up(0, 0, 1);
+    send_up(1, 64, 1);
+    wait_idle(20000);
+    check_lists("basic");
+
+    // many packets both ways, SKP words from the partner
+    u_partner.skip_rate = 10;
+    for (int i = 0; i < 24; i++) begin
+      send_down(($urandom_range(3) != 0), $urandom_range(1024));
+      send_up(($urandom_range(3) != 0), $urandom_range(1024), 1);
+    end
+    wait_idle(100000);
+    u_partner.skip_rate = 0;
+    check_lists("mixed");
+
+    // the partner answers a header with LBAD: LRTY and replay
+    u_partner.corrupt_next = 1;
+    for (int i = 0; i < 6; i++) begin
+      send_down(i % 2, 40 * i);
+    end
+    wait_idle(20000);
+    if (u_partner.lbad_sent != 1 || u_partner.lrty_seen != 1 || retries != 1) begin
+      fail($sformatf("LBAD: %0d sent, %0d LRTY seen, %0d retry events", u_partner.lbad_sent, u_partner.lrty_seen,
+                     retries));
+    end
+    check_lists("lbad");
+
+    // the hub receives a bad header: LBAD, then the partner's LRTY and replay
+    id = new_packet(1, 100);
+    u_partner.pkt_inject[id] = 1;
+    u_partner.new_q.push_back(id);
+    up_expect.push_back(id);
+    send_up(0, 0, 1);
+    send_up(1, 12, 1);
+    wait_idle(20000);
+    if (u_partner.lbad_seen != 1 || hdr_errors != 1) begin
+      fail($sformatf("bad header: %0d LBAD at the partner, %0d header errors", u_partner.lbad_seen, hdr_errors));
+    end
+    check_lists("lrty");
+
+    // a bad CRC-32 and a DPPABORT: counted, answered with LBAD, and received whole on the replay
+    id = new_packet(1, 200);
+    u_partner.pkt_inject[id] = 2;
+    u_partner.new_q.push_back(id);
+    up_expect.push_back(id);
+    wait_idle(20000);
+    id = new_packet(1, 20);
+    u_partner.pkt_inject[id] = 4;
+    u_partner.new_q.push_back(id);
+    up_expect.push_back(id);
+    send_up(1, 16, 1);
+    wait_idle(20000);
+    if (pay_errors != 2 || u_partner.lbad_seen != 3) begin
+      fail($sformatf("payload errors: %0d counted, %0d LBAD at the partner", pay_errors, u_partner.lbad_seen));
+    end
+    check_lists("payload errors");
+
+    // credits: the receive side holds two payloads at most
+    hold_release = 1;
+    for (int i = 0; i < 5; i++) begin
+      send_up(1, 256, 1);
+    end
+    repeat (3000) @(posedge clk_core);
+    if (up_got.size() > up_expect.size() - 3) begin
+      fail($sformatf("credits: %0d packets taken while releases were held", up_got.size()));
+    end
+    hold_release = 0;
+    wait_idle(20000);
+    check_lists("credits");
+
+    // rewind: the oldest unreleased packet is offered again
+    send_up(1, 24, 1);
+    send_up(0, 0, 1);
+    rewind_after = next_id - 2;
+    void'(up_expect.pop_back());
+    up_expect.push_back(next_id - 2);
+    up_expect.push_back(next_id - 1);
+    wait_idle(20000);
+    check_lists("rewind");
+
+    // freeing edge order: LGOOD long after DPPEND
+    u_partner.lgood_delay = 400;
+    send_down(1, 1024);
+    send_down(1, 8);
+    wait_idle(20000);
+    u_partner.lgood_delay = 0;
+    check_lists("late lgood");
+
+    // PCLK stop in the payload: the partner holds the cut header, the packet goes again under the next number
+    wait_idle(1000);
+    start = tx_hpstarts;
+    seq_before = u_partner.got_seq_q.size();
+    got_before = u_partner.got_q.size();
+    send_down(1, 1024);
+    while (tx_hpstarts == start) @(negedge pclk);
+    repeat (60) @(negedge pclk);
+    u_partner.hold_credits = 1;
+    stop_clock(60);
+    repeat (300) @(posedge clk_core);
+    if (u_partner.got_seq_q.size() != seq_before + 1) begin
+      fail("cut payload: sent again before the partner gave a credit");
+    end
+    u_partner.hold_credits = 0;
+    wait_idle(20000);
+    if (u_partner.got_seq_q.size() != seq_before + 2) begin
+      fail($sformatf("cut payload: %0d headers accepted, 2 expected", u_partner.got_seq_q.size() - seq_before));
+    end else if (u_partner.got_seq_q[seq_before + 1] != (u_partner.got_seq_q[seq_before] + 1) % 8) begin
+      fail("cut payload: not sent again under the next number");
+    end
+    check_lists("stop in payload");
+
+    // a restart that acknowledges sent packets: what follows still waits for a credit
+    u_partner.lgood_delay = 600;
+    seq_before = u_partner.got_seq_q.size();
+    send_down(0, 0);
+    send_down(1, 4);
+    while (u_partner.got_seq_q.size() < seq_before + 2) @(posedge clk_core);
+    repeat (20) @(posedge clk_core);
+    u_partner.hold_credits = 1;
+    u_partner.lgood_delay = 0;
+    pclk_run = 1'b0;
+    send_down(0, 0);
+    stop_clock(60);
+    repeat (300) @(posedge clk_core);
+    if (u_partner.got_seq_q.size() != seq_before + 2) begin
+      fail("restart: a header went out before the partner gave a credit");
+    end
+    u_partner.hold_credits = 0;
+    wait_idle(20000);
+    check_lists("restart with acknowledged packets");
+
+    // PCLK stop in the header: the header never reached the partner, it goes again under its own number
+    start = tx_hpstarts;
+    seq_before = u_partner.got_seq_q.size();
+    hdr_before = u_partner.rx_expected;
+    send_down(1, 512);
+    while (tx_hpstarts == start) @(negedge pclk);
+    repeat (1) @(negedge pclk);
+    stop_clock(60);
+    wait_idle(20000);
+    if (u_partner.got_seq_q.size() != seq_before + 1) begin
+      fail($sformatf("cut header: %0d headers accepted, 1 expected", u_partner.got_seq_q.size() - seq_before));
+    end else if (u_partner.got_seq_q[seq_before] != hdr_before) begin
+      fail("cut header: not sent under the number the partner expects");
+    end
+    check_lists("stop in header");
+
+    // PCLK stop while the partner sends a payload: the hub drops the cut copy
+    start = partner_hpstarts;
+    send_up(1, 1024, 1);
+    send_up(0, 0, 1);
+    while (partner_hpstarts == start) @(negedge pclk);
+    repeat (100) @(negedge pclk);
+    stop_clock(80);
+    wait_idle(20000);
+    check_lists("stop in upstream payload");
+
+    // stop with traffic in both directions
+    for (int i = 0; i < 10; i++) begin
+      send_down(1, 1024);
+      send_up(1, 1024, 1);
+    end
+    repeat (700) @(posedge clk_core);
+    stop_clock(50);
+    repeat (1500) @(posedge clk_core);
+    stop_clock(70);
+    wait_idle(100000);
+    check_lists("stops under load");
+
+    if (done_changes < frees) begin
+      fail($sformatf("%0d done changes for %0d frees", done_changes, frees));
+    end
+    if (link_errors != 0) begin
+      fail($sformatf("%0d link errors", link_errors));
+    end
+    errors += u_partner.errors;
+    $display("restarts %0d, done changes %0d, frees %0d, LBAD sent %0d, LBAD seen %0d, repeats %0d, most credits %0d",
+             restarts, done_changes, frees, u_partner.lbad_sent, u_partner.lbad_seen, u_partner.repeats_seen,
+             u_partner.max_credits);
+    if (errors == 0) begin
+      $display("PASS hub_link_tb");
+    end else begin
+      $display("FAIL hub_link_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("FAIL hub_link_tb: watchdog");
+    $finish;
+  end
+
+endmodule
