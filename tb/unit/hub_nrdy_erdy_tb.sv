@@ -1,0 +1,548 @@
+module hub_nrdy_erdy_tb;
+  import hub_pkg::*;
+
+  logic             clk = 1'b0;
+  logic             rst_n = 1'b0;
+
+  always #4 clk = ~clk;
+
+  // ---------------------------------------------------------------- the top's clk_core units
+  logic [3:0]       cfg_port_enable = 4'hF;
+  logic [2:0]       cfg_hub_depth = 3'd1;
+  logic             dn_hdr_valid;
+  logic             dn_hdr_ready;
+  logic [95:0]      dn_hdr;
+  logic             dn_pay_valid;
+  logic             dn_pay_ready;
+  logic [31:0]      dn_pay_data;
+  logic [1:0]       dn_pay_kind;
+  logic             route_valid;
+  logic             route_ready;
+  logic [95:0]      route_header;
+  logic [1:0]       route_port;
+  logic             route_payload;
+  logic             route_drop;
+  logic             drop_event;
+  logic [3:0]       down_valid;
+  logic [3:0]       down_ready_q;
+  logic [3:0][31:0] down_data;
+  logic [3:0][1:0]  down_kind;
+  logic [3:0]       credit_hdr_q;
+  logic [3:0]       credit_buf_q;
+  logic             nrdy_valid;
+  logic             nrdy_ready;
+  logic [95:0]      nrdy_header;
+  logic [7:0]       nrdy_index;
+  logic             ep_ready;
+  logic             ep_update_valid;
+  logic [7:0]       ep_update_index;
+  logic [6:0]       ep_update_address;
+  logic [4:0]       ep_update_sequence;
+  logic [3:0]       buffer_free;
+  logic [3:0]       grant_event;
+  logic             lookup_valid;
+  logic             lookup_ready;
+  logic [7:0]       lookup_index;
+  logic             result_valid;
+  logic             result_lookup;
+  logic [7:0]       result_index;
+  logic [15:0]      result_entry;
+  logic [3:0]       erdy_valid;
+  logic [3:0]       erdy_ready;
+  logic [3:0][95:0] erdy_header;
+  logic [3:0]       nrdy_event;
+  logic             erdy_event;
+  logic [3:0]       up_ready;
+  logic [3:0]       up_credit;
+  logic [3:0]       up_rewind;
+  logic             us_hdr_valid;
+  logic             us_hdr_ready;
+  logic [95:0]      us_hdr;
+  logic [2:0]       us_hdr_src;
+  logic             us_hdr_payload;
+  logic             us_pay_valid;
+  logic             us_pay_ready = 1'b1;
+  logic [31:0]      us_pay_data;
+  logic             us_pay_last;
+  logic             pending;
+
+  hub_route u_route (
+    .clk, .rst_n, .cfg_port_enable, .cfg_hub_depth, .dn_hdr_valid, .dn_hdr_ready, .dn_hdr,
+    .route_valid, .route_ready, .route_header, .route_port, .route_payload, .route_drop, .drop_event
+  );
+
+  hub_sched u_sched (
+    .clk, .rst_n, .route_valid, .route_ready, .route_header, .route_port, .route_payload, .route_drop,
+    .dn_pay_valid, .dn_pay_ready, .dn_pay_data, .dn_pay_kind,
+    .down_valid, .down_ready(down_ready_q), .down_data, .down_kind,
+    .down_credit_hdr(credit_hdr_q), .down_credit_buf(credit_buf_q),
+    .nrdy_valid, .nrdy_ready, .nrdy_header, .nrdy_index,
+    .ep_ready, .ep_update_valid, .ep_update_index, .ep_update_address, .ep_update_sequence,
+    .buffer_free, .grant_event
+  );
+
+  hub_ep_state u_ep_state (
+    .clk, .rst_n, .ready(ep_ready),
+    .update_valid(ep_update_valid), .update_index(ep_update_index), .update_address(ep_update_address),
+    .update_sequence(ep_update_sequence),
+    .lookup_valid, .lookup_ready, .lookup_index,
+    .result_valid, .result_lookup, .result_index, .result_entry
+  );
+
+  hub_erdy u_erdy (
+    .clk, .rst_n, .nrdy_taken(nrdy_valid && nrdy_ready), .nrdy_index, .nrdy_address(nrdy_header[31:25]),
+    .buffer_free, .erdy_valid, .erdy_ready, .erdy_header,
+    .lookup_valid, .lookup_ready, .lookup_index, .result_valid, .result_lookup, .result_entry,
+    .nrdy_event, .erdy_event
+  );
+
+  hub_up_arb u_up_arb (
+    .clk, .rst_n,
+    .up_valid(4'd0), .up_ready, .up_data('0), .up_kind('0), .up_credit, .up_rewind,
+    .nrdy_valid, .nrdy_ready, .nrdy_header, .erdy_valid, .erdy_ready, .erdy_header,
+    .us_hdr_valid, .us_hdr_ready, .us_hdr, .us_hdr_src, .us_hdr_payload,
+    .us_pay_valid, .us_pay_ready, .us_pay_data, .us_pay_last,
+    .us_done_valid(1'b0), .us_done_src(3'd0), .us_rewind(4'd0), .pending
+  );
+
+  int     errors = 0;
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ---------------------------------------------------------------- link: headers and payloads from the host
+  logic [95:0] link_headers [$];
+  logic [33:0] pay_stream [$];
+  int          hdr_ready_percent = 100;
+
+  function automatic logic [7:0] entry_of(input int port, input logic [3:0] endpoint, input logic direction,
+                                          input logic [6:0] address);
+    return {2'(port), endpoint, direction, address[0]};
+  endfunction
+
+  // a data packet, route tier 1 selects the port
+  task automatic send_data(input int port, input logic [6:0] address, input logic [3:0] endpoint,
+                           input logic direction, input int length);
+    logic [95:0] header;
+    header = {$urandom, $urandom, $urandom};
+    header[4:0] = TYPE_DP;
+    header[12:9] = 4'(port + 1);
+    header[31:25] = address;
+    header[43:40] = endpoint;
+    header[44] = direction;
+    header[63:48] = 16'(length);
+    link_headers.push_back(header);
+    for (int w = 0; w < (length + 3) / 4; w++) begin
+      pay_stream.push_back({KIND_PAYLOAD, $urandom});
+    end
+    pay_stream.push_back({KIND_END_GOOD, 32'd0});
+  endtask
+
+  always @(negedge clk) begin
+    dn_hdr_valid = link_headers.size() != 0;
+    dn_hdr = dn_hdr_valid ? link_headers[0] : '0;
+    dn_pay_valid = pay_stream.size() != 0;
+    dn_pay_data = dn_pay_valid ? pay_stream[0][31:0] : '0;
+    dn_pay_kind = dn_pay_valid ? pay_stream[0][33:32] : '0;
+    us_hdr_ready = int'($urandom % 100) < hdr_ready_percent;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dn_hdr_valid && dn_hdr_ready) begin
+        void'(link_headers.pop_front());
+      end
+      if (dn_pay_valid && dn_pay_ready) begin
+        void'(pay_stream.pop_front());
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- partitions: credits under control
+  int  header_due [4][$];
+  int  buffer_due [4][$];
+  bit  hold_buffers [4];
+  int  credit_delay_max = 20;
+  int  words_seen [4];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      down_ready_q <= 4'd0;
+    end else begin
+      down_ready_q <= 4'hF;
+    end
+  end
+
+  // every packet returns its header credit, and a data packet its buffer credit at the end word
+  for (genvar p = 0; p < 4; p++) begin : g_partition
+    always @(posedge clk) begin
+      if (rst_n && down_valid[p]) begin
+        if (down_kind[p] == KIND_HEADER) begin
+          words_seen[p]++;
+          if (words_seen[p] == 3) begin
+            header_due[p].push_back(int'(cycle) + 1 + int'($urandom % credit_delay_max));
+            words_seen[p] = 0;
+          end
+        end else if (down_kind[p][1]) begin
+          buffer_due[p].push_back(int'(cycle) + 1 + int'($urandom % credit_delay_max));
+        end
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_hdr_q <= 4'd0;
+      credit_buf_q <= 4'd0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        credit_hdr_q[p] <= 1'b0;
+        credit_buf_q[p] <= 1'b0;
+        if (header_due[p].size() != 0 && header_due[p][0] <= cycle) begin
+          void'(header_due[p].pop_front());
+          credit_hdr_q[p] <= 1'b1;
+        end
+        if (!hold_buffers[p] && buffer_due[p].size() != 0 && buffer_due[p][0] <= cycle) begin
+          void'(buffer_due[p].pop_front());
+          credit_buf_q[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- host: NRDY and ERDY as sent
+  bit          pending_record [256];
+  logic [6:0]  last_nrdy_address [256];
+  int          nrdy_count = 0;
+  int          erdy_count = 0;
+  longint      last_nrdy_cycle [256];
+  longint      last_erdy_cycle [256];
+  int          erdy_for [256];
+  logic [3:0]  sent_kind [$];
+  longint      sent_cycle [$];
+  longint      credit_mark = -1;
+
+  always @(posedge clk) begin
+    if (rst_n && credit_buf_q[1] && credit_mark < 0) begin
+      credit_mark = cycle;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && us_hdr_valid && us_hdr_ready) begin
+      logic [7:0] entry;
+      int         port;
+      if (us_hdr_src != 3'd4) begin
+        $display("ERROR: header from source %0d", us_hdr_src);
+        errors++;
+      end
+      if (us_hdr[4:0] != TYPE_TP || us_hdr[24:5] != 20'd0 || us_hdr[95:64] != 32'd0 || us_hdr_payload) begin
+        $display("ERROR: malformed transaction packet %h", us_hdr);
+        errors++;
+      end
+      if (nrdy_valid && nrdy_ready) begin
+        port = int'(nrdy_index[7:6]);
+        entry = nrdy_index;
+        if (us_hdr[35:32] != TP_NRDY || entry != entry_of(port, us_hdr[43:40], us_hdr[44], us_hdr[31:25])) begin
+          $display("ERROR: NRDY %h for entry %h", us_hdr, entry);
+          errors++;
+        end
+        sent_kind.push_back(TP_NRDY);
+        sent_cycle.push_back(cycle);
+        pending_record[entry] = 1'b1;
+        last_nrdy_address[entry] = us_hdr[31:25];
+        last_nrdy_cycle[entry] = cycle;
+        nrdy_count++;
+      end else begin
+        port = -1;
+        for (int p = 0; p < 4; p++) begin
+          if (erdy_ready[p]) begin
+            port = p;
+          end
+        end
+        entry = entry_of(port, us_hdr[43:40], us_hdr[44], us_hdr[31:25]);
+        if (port < 0 || us_hdr[35:32] != TP_ERDY || us_hdr[57:53] != 5'd1) begin
+          $display("ERROR: ERDY %h", us_hdr);
+          errors++;
+        end else if (!pending_record[entry]) begin
+          $display("ERROR: ERDY for entry %h without an NRDY before it", entry);
+          errors++;
+        end else if (us_hdr[31:25] != last_nrdy_address[entry]) begin
+          $display("ERROR: ERDY for entry %h to device %0d, last NRDY went to %0d", entry, us_hdr[31:25],
+                   last_nrdy_address[entry]);
+          errors++;
+        end
+        if (port >= 0 && u_sched.buffer_credits[port] == 0) begin
+          $display("ERROR: ERDY for port %0d without a free buffer", port);
+          errors++;
+        end
+        sent_kind.push_back(TP_ERDY);
+        sent_cycle.push_back(cycle);
+        pending_record[entry] = 1'b0;
+        last_erdy_cycle[entry] = cycle;
+        erdy_for[entry]++;
+        erdy_count++;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- helpers
+  task automatic sync();
+    @(posedge clk);
+    #1;
+  endtask
+
+  task automatic settle(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // fill a port: two data packets granted and their buffers kept
+  task automatic fill_port(input int port);
+    hold_buffers[port] = 1'b1;
+    sync();
+    send_data(port, 7'd100, 4'd15, 1'b0, 8);
+    send_data(port, 7'd100, 4'd15, 1'b0, 8);
+    settle(30);
+    if (u_sched.buffer_credits[port] != 0) begin
+      $display("ERROR: port %0d not full", port);
+      errors++;
+    end
+  endtask
+
+  function automatic int records_pending();
+    int count;
+    count = 0;
+    for (int i = 0; i < 256; i++) begin
+      count += int'(pending_record[i]);
+    end
+    return count;
+  endfunction
+
+  task automatic drain_all();
+    for (int p = 0; p < 4; p++) begin
+      hold_buffers[p] = 1'b0;
+    end
+    hdr_ready_percent = 100;
+    settle(400);
+    if (records_pending() != 0 || u_erdy.pending != '0) begin
+      $display("ERROR: %0d records without an ERDY", records_pending());
+      errors++;
+    end
+  endtask
+
+  // ---------------------------------------------------------------- tests
+  initial begin
+    for (int i = 0; i < 256; i++) begin
+      pending_record[i] = 1'b0;
+      erdy_for[i] = 0;
+      last_nrdy_cycle[i] = -1;
+      last_erdy_cycle[i] = -1;
+    end
+    for (int p = 0; p < 4; p++) begin
+      hold_buffers[p] = 1'b0;
+      words_seen[p] = 0;
+    end
+    dn_hdr_valid = 1'b0;
+    dn_pay_valid = 1'b0;
+    repeat (3) @(posedge clk);
+    rst_n = 1'b1;
+    while (!ep_ready) begin
+      @(negedge clk);
+    end
+
+    // an NRDY, then an ERDY once a buffer drains
+    $display("%0t: NRDY then ERDY", $time);
+    fill_port(0);
+    sync();
+    send_data(0, 7'd21, 4'd3, 1'b1, 64);
+    settle(20);
+    if (nrdy_count != 1 || erdy_count != 0) begin
+      $display("ERROR: %0d NRDY and %0d ERDY, want 1 and 0", nrdy_count, erdy_count);
+      errors++;
+    end
+    drain_all();
+    if (erdy_count != 1) begin
+      $display("ERROR: %0d ERDY after the drain", erdy_count);
+      errors++;
+    end
+
+    // the ERDY leaves in the cycle after the registered buffer credit, with nothing else held
+    $display("%0t: ERDY timing", $time);
+    fill_port(1);
+    sync();
+    send_data(1, 7'd33, 4'd4, 1'b0, 4);
+    settle(20);
+    credit_mark = -1;
+    hold_buffers[1] = 1'b0;
+    settle(20);
+    if (sent_kind[sent_kind.size() - 1] != TP_ERDY || sent_cycle[sent_cycle.size() - 1] != credit_mark + 1) begin
+      $display("ERROR: ERDY handed over %0d cycles after the registered credit, want 1",
+               sent_cycle[sent_cycle.size() - 1] - credit_mark);
+      errors++;
+    end
+    drain_all();
+
+    // a drain from three cycles before to three cycles after the decision, and after the NRDY is taken
+    $display("%0t: drain offsets", $time);
+    for (int stall = 0; stall < 2; stall++) begin
+      for (int offset = -3; offset <= 3; offset++) begin
+        int before_nrdy;
+        int before_erdy;
+        logic [7:0] entry;
+        fill_port(2);
+        before_nrdy = nrdy_count;
+        before_erdy = erdy_count;
+        hdr_ready_percent = stall ? 0 : 100;
+        entry = entry_of(2, 4'(offset + 4), 1'b1, 7'(40 + offset));
+        sync();
+        // the scheduler decides in the cycle after the next three edges; the registered
+        // credit lands in that cycle for offset 0
+        fork
+          begin
+            repeat (3) @(posedge clk);
+            #1;
+            send_data(2, 7'(40 + offset), 4'(offset + 4), 1'b1, 16);
+          end
+          begin
+            repeat (3 + offset) @(posedge clk);
+            #1;
+            hold_buffers[2] = 1'b0;
+            buffer_due[2][0] = 0;
+            @(posedge clk);
+            #1;
+            hold_buffers[2] = 1'b1;
+          end
+          begin
+            repeat (8) @(posedge clk);
+            #1;
+            hdr_ready_percent = 100;
+          end
+        join
+        settle(60);
+        if (nrdy_count != before_nrdy && erdy_for[entry] == 0) begin
+          $display("ERROR: drain at offset %0d (stall %0d): NRDY without its ERDY", offset, stall);
+          errors++;
+        end
+        if (nrdy_count == before_nrdy && erdy_count != before_erdy) begin
+          $display("ERROR: drain at offset %0d: ERDY without an NRDY", offset);
+          errors++;
+        end
+        if (nrdy_count != before_nrdy && last_erdy_cycle[entry] <= last_nrdy_cycle[entry]) begin
+          $display("ERROR: drain at offset %0d: ERDY not after its NRDY", offset);
+          errors++;
+        end
+        $display("  offset %0d stall %0d: %s", offset, stall, nrdy_count != before_nrdy ? "NRDY, ERDY" : "granted");
+        drain_all();
+      end
+    end
+
+    // more endpoints on one port than there are ports, each gets its ERDY
+    $display("%0t: many endpoints on one port", $time);
+    fill_port(3);
+    sync();
+    for (int e = 0; e < 9; e++) begin
+      send_data(3, 7'(64 + 2 * e), 4'(e), 1'(e % 2), 8);
+    end
+    settle(60);
+    if (records_pending() != 9) begin
+      $display("ERROR: %0d records, want 9", records_pending());
+      errors++;
+    end
+    drain_all();
+    for (int e = 0; e < 9; e++) begin
+      if (erdy_for[entry_of(3, 4'(e), 1'(e % 2), 7'(64 + 2 * e))] == 0) begin
+        $display("ERROR: endpoint %0d never got its ERDY", e);
+        errors++;
+      end
+    end
+
+    // back-to-back packets to one endpoint entry from two devices, then to other ports
+    $display("%0t: one entry back to back", $time);
+    fill_port(0);
+    fill_port(2);
+    sync();
+    send_data(0, 7'd10, 4'd1, 1'b0, 4);
+    send_data(0, 7'd11, 4'd2, 1'b0, 4);
+    send_data(0, 7'd12, 4'd2, 1'b0, 4);
+    send_data(0, 7'd20, 4'd2, 1'b0, 4);
+    send_data(2, 7'd30, 4'd2, 1'b0, 4);
+    send_data(1, 7'd40, 4'd2, 1'b0, 4);
+    send_data(3, 7'd50, 4'd2, 1'b0, 4);
+    settle(60);
+    drain_all();
+    if (erdy_for[entry_of(0, 4'd2, 1'b0, 7'd20)] != 1) begin
+      $display("ERROR: entry shared by devices 12 and 20 got %0d ERDYs", erdy_for[entry_of(0, 4'd2, 1'b0, 7'd20)]);
+      errors++;
+    end
+
+    // an NRDY and a waiting ERDY of one endpoint: the NRDY goes first
+    $display("%0t: NRDY ahead of ERDY", $time);
+    fill_port(1);
+    sync();
+    send_data(1, 7'd77, 4'd9, 1'b1, 4);
+    settle(20);
+    hdr_ready_percent = 0;
+    send_data(1, 7'd77, 4'd9, 1'b1, 4);
+    settle(10);
+    hold_buffers[1] = 1'b0;
+    buffer_due[1][0] = 0;
+    settle(10);
+    if (!(nrdy_valid && erdy_valid[1])) begin
+      $display("ERROR: NRDY and ERDY not waiting together");
+      errors++;
+    end
+    hold_buffers[1] = 1'b1;
+    begin
+      int sent_before;
+      sent_before = sent_kind.size();
+      hdr_ready_percent = 100;
+      settle(10);
+      if (sent_kind.size() != sent_before + 2 || sent_kind[sent_before] != TP_NRDY || sent_kind[sent_before + 1] != TP_ERDY) begin
+        $display("ERROR: NRDY and ERDY of one endpoint not sent in that order");
+        errors++;
+      end
+    end
+    drain_all();
+
+    // random traffic on every port, buffers held and drained at random
+    $display("%0t: random traffic", $time);
+    for (int round = 0; round < 300; round++) begin
+      int port;
+      port = int'($urandom % 4);
+      if ($urandom % 4 == 0) begin
+        hold_buffers[port] = !hold_buffers[port];
+      end
+      hdr_ready_percent = 50 + int'($urandom % 51);
+      repeat (1 + $urandom % 4) begin
+        logic [3:0] endpoint;
+        logic       direction;
+        endpoint = 4'($urandom % 6);
+        direction = 1'($urandom);
+        send_data(int'($urandom % 4), 7'({endpoint, direction, 2'b01}), endpoint, direction, int'($urandom % 40));
+      end
+      settle(int'($urandom % 30));
+    end
+    drain_all();
+
+    $display("hub_nrdy_erdy_tb: %0d NRDY, %0d ERDY", nrdy_count, erdy_count);
+    if (erdy_count == 0 || nrdy_count < erdy_count) begin
+      $display("ERROR: counts");
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("PASS hub_nrdy_erdy_tb");
+    end else begin
+      $display("FAIL hub_nrdy_erdy_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #100ms;
+    $display("FAIL hub_nrdy_erdy_tb: timeout");
+    $finish;
+  end
+
+endmodule
