@@ -167,7 +167,8 @@ Partition ports
    * - ``cfg_enable``
      - in
      - 1
-     - port enabled, quasi-static
+     - port enabled, quasi-static; while it is low the partition raises no exit
+       request
    * - ``sts_port_up``
      - out
      - 1
@@ -238,8 +239,8 @@ other responses are OKAY.
      - ``PORT_STATUS``
      - RO
      - 0
-     - byte K for downstream port K: bit 0 up, bits 2:1 link state, bit 3 exit
-       requested. Bits 28:24 the same for the upstream port
+     - bits 8K+3 to 8K for downstream port K: up, link state (two bits), exit
+       requested, from the lowest bit. Bits 31:28 the same for the upstream port
    * - 0x00C
      - ``SCRATCH``
      - RW
@@ -313,3 +314,26 @@ Collisions
        second packet's values
    * - NRDY and ERDY for one endpoint waiting together
      - the NRDY is always sent first
+
+Testbench conventions
+=====================
+
+The top-level testbench fills the points that the specification leaves open as follows.
+
+- A PCLK is stopped at its minimum length when no rising edge comes for 160 ns (one period and 152 ns), and a gap of 56 ns or less is not a stop.
+- PhyStatus is a pulse of one to three PCLK cycles that comes at least 12 cycles after the clock restarts or ``rst_n`` rises, and the 16 cycles count from the first edge that captures it.
+- A far end counts a packet as fully sent once the hub's PIPE input register has held its last word for two PCLK edges, and a stop within that time makes it send the packet again whole under the next number.
+- A second delivery of such a packet is accepted only when the hub's advertisement acknowledged its header.
+- A restart ends a wait for LRTY at both ends, and no LRTY is sent after a restart.
+- DPPABORT takes the place of the CRC-32 word and is not followed by DPPEND.
+- Every data packet carries a payload, and one of length 0 is DPPSTART, the CRC-32 word and DPPEND.
+- A header sent again after LBAD takes no new credit, and a header sent again after a restart takes one.
+- A partition gives at most two credits and the upstream port at most four, and both give all of them whenever the hub holds nothing of that far end.
+- Bits of an NRDY or ERDY header that the specification does not list are zero.
+- A sequence error or an out-of-turn LCRD may add one to the error counter of its port.
+- A line error is injected into one transmission only, and the packet sent again is clean.
+- The host keeps at most one data packet in flight for each endpoint, and sends a packet again as a new one after the ERDY that follows its NRDY.
+- The upstream transmitter holds a packet once its last word has been at its partition for its payload words plus 44 core cycles and the previous upstream packet started its payload words plus 20 core cycles before, and holds a credit 8 core cycles after the LCRD reached it.
+- In the cycle after the hub's first word following a port reset, the far end sends its own first word, and an AXI access waiting across the end of ``rst_n`` is taken at the first ``aclk`` edge that the slave allows.
+- The hub sends nothing on a PIPE from the 12th PCLK cycle after its link leaves U0 until the link is back in U0.
+- A read and a write presented in one cycle are both taken at one edge, and a write's data may be taken while an earlier write response waits, though its address may not.

@@ -298,6 +298,10 @@ end's credit count to zero before the advertisement and counts the LCRDs that
 follow. A transmitter sends no header packet after a restart until it has received
 the far end's advertisement.
 
+Link training takes a link out of U0 with its PCLK running (U1 or U2) only when both
+ends are idle and every header is acknowledged, as the U1 and U2 entry handshakes of
+USB 3.2 ensure. A PCLK stop may come at any time.
+
 A transmitter decides from the advertised number what it still owes. Headers up to
 that number are acknowledged. Every packet that is not both acknowledged and, if it
 has a payload, fully sent before the stop is sent again, oldest first, numbered on
@@ -381,7 +385,8 @@ direction, and DW2 zero. The endpoint's pending record is set only when the upst
 arbiter has taken the NRDY into the ordered transmit path, so an ERDY can never
 overtake its NRDY.
 
-While a port has a pending record and a free transmit buffer, the hub sends an ERDY
+While a port has a pending record, a free transmit buffer and a free descriptor
+entry, and no header waiting, the hub sends an ERDY
 for one of that port's pending endpoints: subtype ERDY, NumP 1, route string 0,
 device address, endpoint number and direction of the NRDY, and DW2 zero. The record
 is cleared when the ERDY is taken into the transmit path. The ERDY is sent again by
@@ -390,7 +395,8 @@ drain in the same cycle as an NRDY, or before it, still leads to an ERDY.
 
 Each endpoint entry is indexed by port, endpoint number, direction and bit 0 of the
 device address (256 entries). Two devices on one port whose addresses share bit 0
-share entries, and the ERDY then goes to the device address last answered with NRDY.
+share entries, and the ERDY then goes to the device address last answered with NRDY
+on that entry.
 
 Without contention, the ERDY appears on the upstream PIPE at most 14 core cycles
 after the ``pclk_dn`` edge that frees the transmit buffer. That edge comes one
@@ -425,8 +431,13 @@ Endpoint state
 --------------
 
 ``hub_ep_state`` holds an entry of 16 bits for each endpoint index: bit 15 valid,
-bits 14:8 the device address, bits 4:0 the data sequence number of the last data
-packet decoded. Every decoded data packet reads and writes its entry. The SRAM is
+bits 14:8 the device address, bit 7 set when the entry's last NRDY has not yet been
+followed by a granted packet of that device, and bits 4:0 the data sequence number
+of the last data packet decoded. Every decoded data packet reads and writes its
+entry. A packet answered with NRDY writes its address and sequence number and sets
+bit 7. A granted packet writes its sequence number, and writes its address and
+clears bit 7 unless bit 7 is set for another device address, so that the ERDY
+reaches the device that was answered with NRDY. The SRAM is
 read on port A and written on port B, and the pipeline takes one read-modify-write
 a cycle. A read of an entry with a write in flight, including a read and a write of
 one address in one cycle, takes the newest value by bypass. After reset the entries are
