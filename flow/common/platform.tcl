@@ -1,0 +1,24 @@
+set ::env(TECH_LEF) $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+set ::env(SC_LEF) $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+set ::env(SLOW_LIB_FILES) [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set ::env(DONT_USE_CELLS) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# tracks on the cells' grid, 0.48 across and 0.42 up
+set ::env(TRACK_PITCHES) {
+  Metal1 0.48 0.48
+  Metal2 0.48 0.42
+  Metal3 0.48 0.42
+  Metal4 0.48 0.42
+  Metal5 0.48 0.42
+  TopMetal1 2.28 2.28
+  TopMetal2 4.0 4.0
+}
+
+# each plain flop and its scan twin
+set ::env(SCAN_FLOP_MAP) {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set ::env(SCAN_OUT_GATE) {sg13g2_and2_1 A B X}
