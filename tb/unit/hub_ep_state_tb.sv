@@ -4,6 +4,7 @@ module hub_ep_state_tb;
   logic        rst_n = 1'b0;
   logic        ready;
   logic        update_valid;
+  logic        update_nrdy;
   logic [7:0]  update_index;
   logic [6:0]  update_address;
   logic [4:0]  update_sequence;
@@ -31,6 +32,16 @@ module hub_ep_state_tb;
   int          checked = 0;
   int          same_cycle_collisions = 0;
   int          bypass_hits = 0;
+  int          kept_addresses = 0;
+
+  // entry written by a data packet: NRDY takes the entry, a grant leaves another device's NRDY
+  function automatic logic [15:0] next_entry(input logic [15:0] entry, input logic nrdy, input logic [6:0] address,
+                                              input logic [4:0] seq_number);
+    if (!nrdy && entry[15] && entry[7] && entry[14:8] != address) begin
+      return {1'b1, entry[14:8], 1'b1, 2'd0, seq_number};
+    end
+    return {1'b1, address, nrdy, 2'd0, seq_number};
+  endfunction
 
   // reference: requests in issue order, each result is the entry before its own write
   always @(posedge clk) begin
@@ -52,7 +63,10 @@ module hub_ep_state_tb;
       end
       if (update_valid) begin
         expected.push_back('{1'b0, update_index, model[update_index]});
-        model[update_index] = {1'b1, update_address, 3'd0, update_sequence};
+        if (!update_nrdy && model[update_index][7] && model[update_index][14:8] != update_address) begin
+          kept_addresses++;
+        end
+        model[update_index] = next_entry(model[update_index], update_nrdy, update_address, update_sequence);
       end else if (lookup_valid && lookup_ready) begin
         expected.push_back('{1'b1, lookup_index, model[lookup_index]});
       end
@@ -74,8 +88,10 @@ module hub_ep_state_tb;
     lookup_valid = 1'b0;
   endtask
 
-  task automatic update(input logic [7:0] index, input logic [6:0] address, input logic [4:0] seq_number);
+  task automatic update(input logic [7:0] index, input logic [6:0] address, input logic [4:0] seq_number,
+                        input logic nrdy = 1'b0);
     update_valid = 1'b1;
+    update_nrdy = nrdy;
     update_index = index;
     update_address = address;
     update_sequence = seq_number;
@@ -83,6 +99,7 @@ module hub_ep_state_tb;
 
   initial begin
     idle();
+    update_nrdy = 1'b0;
     update_index = '0;
     update_address = '0;
     update_sequence = '0;
@@ -149,6 +166,40 @@ module hub_ep_state_tb;
     idle();
     repeat (4) @(negedge clk);
 
+    // two devices on one entry: a grant of the second keeps the first one's NRDY, at every
+    // spacing from back-to-back to past the bypass
+    for (int gap = 0; gap <= 3; gap++) begin
+      logic [7:0] index;
+      index = 8'h30 + 8'(gap);
+      @(negedge clk);
+      update(index, 7'd20, 5'd1, 1'b1);
+      for (int g = 0; g < gap; g++) begin
+        @(negedge clk);
+        idle();
+      end
+      @(negedge clk);
+      update(index, 7'd22, 5'd2);
+      @(negedge clk);
+      idle();
+      lookup_valid = 1'b1;
+      lookup_index = index;
+      @(negedge clk);
+      update(index, 7'd20, 5'd3);
+      @(negedge clk);
+      update(index, 7'd22, 5'd4);
+      @(negedge clk);
+      idle();
+      lookup_valid = 1'b1;
+      lookup_index = index;
+      @(negedge clk);
+      idle();
+      repeat (4) @(negedge clk);
+      if (model[index] != {1'b1, 7'd22, 1'b0, 2'd0, 5'd4}) begin
+        $display("ERROR: model of entry %h is %h", index, model[index]);
+        errors++;
+      end
+    end
+
     // a lookup waits while updates come every cycle
     lookup_valid = 1'b1;
     lookup_index = 8'h25;
@@ -165,8 +216,9 @@ module hub_ep_state_tb;
     for (int cycle = 0; cycle < 20000; cycle++) begin
       @(negedge clk);
       update_valid = ($urandom % 3) == 0;
+      update_nrdy = ($urandom % 3) == 0;
       update_index = 8'($urandom % 6) + ((($urandom % 2) == 0) ? 8'd0 : 8'd64);
-      update_address = 7'($urandom);
+      update_address = ($urandom % 4 == 0) ? 7'($urandom) : 7'(2 * ($urandom % 2) + 8);
       update_sequence = 5'($urandom);
       lookup_valid = ($urandom % 2) == 0;
       lookup_index = 8'($urandom % 6) + ((($urandom % 2) == 0) ? 8'd0 : 8'd64);
@@ -189,12 +241,13 @@ module hub_ep_state_tb;
       $display("ERROR: %0d results missing", expected.size());
       errors++;
     end
-    if (same_cycle_collisions == 0 || bypass_hits == 0) begin
-      $display("ERROR: collisions not exercised (%0d same-edge, %0d bypassed)", same_cycle_collisions, bypass_hits);
+    if (same_cycle_collisions == 0 || bypass_hits == 0 || kept_addresses < 4) begin
+      $display("ERROR: collisions not exercised (%0d same-edge, %0d bypassed, %0d addresses kept)",
+               same_cycle_collisions, bypass_hits, kept_addresses);
       errors++;
     end
-    $display("hub_ep_state_tb: %0d results checked, %0d same-edge read and write, %0d bypassed",
-             checked, same_cycle_collisions, bypass_hits);
+    $display("hub_ep_state_tb: %0d results checked, %0d same-edge read and write, %0d bypassed, %0d addresses kept",
+             checked, same_cycle_collisions, bypass_hits, kept_addresses);
     if (errors == 0) begin
       $display("PASS hub_ep_state_tb");
     end else begin

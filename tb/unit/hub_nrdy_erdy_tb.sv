@@ -35,11 +35,13 @@ module hub_nrdy_erdy_tb;
   logic [7:0]       nrdy_index;
   logic             ep_ready;
   logic             ep_update_valid;
+  logic             ep_update_nrdy;
   logic [7:0]       ep_update_index;
   logic [6:0]       ep_update_address;
   logic [4:0]       ep_update_sequence;
-  logic [3:0]       buffer_free;
+  logic [3:0]       port_room;
   logic [3:0]       grant_event;
+  logic             overflow_event;
   logic             lookup_valid;
   logic             lookup_ready;
   logic [7:0]       lookup_index;
@@ -77,21 +79,22 @@ module hub_nrdy_erdy_tb;
     .down_valid, .down_ready(down_ready_q), .down_data, .down_kind,
     .down_credit_hdr(credit_hdr_q), .down_credit_buf(credit_buf_q),
     .nrdy_valid, .nrdy_ready, .nrdy_header, .nrdy_index,
-    .ep_ready, .ep_update_valid, .ep_update_index, .ep_update_address, .ep_update_sequence,
-    .buffer_free, .grant_event
+    .ep_ready, .ep_update_valid, .ep_update_nrdy, .ep_update_index, .ep_update_address, .ep_update_sequence,
+    .port_room, .grant_event, .overflow_event
   );
 
   hub_ep_state u_ep_state (
     .clk, .rst_n, .ready(ep_ready),
-    .update_valid(ep_update_valid), .update_index(ep_update_index), .update_address(ep_update_address),
+    .update_valid(ep_update_valid), .update_nrdy(ep_update_nrdy), .update_index(ep_update_index),
+    .update_address(ep_update_address),
     .update_sequence(ep_update_sequence),
     .lookup_valid, .lookup_ready, .lookup_index,
     .result_valid, .result_lookup, .result_index, .result_entry
   );
 
   hub_erdy u_erdy (
-    .clk, .rst_n, .nrdy_taken(nrdy_valid && nrdy_ready), .nrdy_index, .nrdy_address(nrdy_header[31:25]),
-    .buffer_free, .erdy_valid, .erdy_ready, .erdy_header,
+    .clk, .rst_n, .nrdy_held(nrdy_valid), .nrdy_taken(nrdy_valid && nrdy_ready), .nrdy_index, .nrdy_address(nrdy_header[31:25]),
+    .port_room, .erdy_valid, .erdy_ready, .erdy_header,
     .lookup_valid, .lookup_ready, .lookup_index, .result_valid, .result_lookup, .result_entry,
     .nrdy_event, .erdy_event
   );
@@ -140,6 +143,17 @@ module hub_nrdy_erdy_tb;
     pay_stream.push_back({KIND_END_GOOD, 32'd0});
   endtask
 
+  // a header-only transaction packet
+  task automatic send_header(input int port, input logic [6:0] address, input logic [3:0] endpoint);
+    logic [95:0] header;
+    header = {$urandom, $urandom, $urandom};
+    header[4:0] = TYPE_TP;
+    header[12:9] = 4'(port + 1);
+    header[31:25] = address;
+    header[43:40] = endpoint;
+    link_headers.push_back(header);
+  endtask
+
   always @(negedge clk) begin
     dn_hdr_valid = link_headers.size() != 0;
     dn_hdr = dn_hdr_valid ? link_headers[0] : '0;
@@ -164,6 +178,7 @@ module hub_nrdy_erdy_tb;
   int  header_due [4][$];
   int  buffer_due [4][$];
   bit  hold_buffers [4];
+  bit  hold_headers [4];
   int  credit_delay_max = 20;
   int  words_seen [4];
 
@@ -200,7 +215,7 @@ module hub_nrdy_erdy_tb;
       for (int p = 0; p < 4; p++) begin
         credit_hdr_q[p] <= 1'b0;
         credit_buf_q[p] <= 1'b0;
-        if (header_due[p].size() != 0 && header_due[p][0] <= cycle) begin
+        if (!hold_headers[p] && header_due[p].size() != 0 && header_due[p][0] <= cycle) begin
           void'(header_due[p].pop_front());
           credit_hdr_q[p] <= 1'b1;
         end
@@ -274,8 +289,10 @@ module hub_nrdy_erdy_tb;
                    last_nrdy_address[entry]);
           errors++;
         end
-        if (port >= 0 && u_sched.buffer_credits[port] == 0) begin
-          $display("ERROR: ERDY for port %0d without a free buffer", port);
+        if (port >= 0 && (u_sched.buffer_credits[port] == 0 || u_sched.header_credits[port] == 0
+                          || u_sched.waiting[port])) begin
+          $display("ERROR: ERDY for port %0d with %0d buffer and %0d header credits, waiting %0d", port,
+                   u_sched.buffer_credits[port], u_sched.header_credits[port], u_sched.waiting[port]);
           errors++;
         end
         sent_kind.push_back(TP_ERDY);
@@ -323,6 +340,7 @@ module hub_nrdy_erdy_tb;
   task automatic drain_all();
     for (int p = 0; p < 4; p++) begin
       hold_buffers[p] = 1'b0;
+      hold_headers[p] = 1'b0;
     end
     hdr_ready_percent = 100;
     settle(400);
@@ -342,6 +360,7 @@ module hub_nrdy_erdy_tb;
     end
     for (int p = 0; p < 4; p++) begin
       hold_buffers[p] = 1'b0;
+      hold_headers[p] = 1'b0;
       words_seen[p] = 0;
     end
     dn_hdr_valid = 1'b0;
@@ -477,6 +496,75 @@ module hub_nrdy_erdy_tb;
       errors++;
     end
 
+    // a packet refused for lack of a header credit gets no ERDY until a credit is back
+    $display("%0t: no ERDY while header credits are out", $time);
+    begin
+      int         before_nrdy;
+      logic [7:0] entry;
+      hold_headers[1] = 1'b1;
+      sync();
+      for (int i = 0; i < DESC_DEPTH; i++) begin
+        send_header(1, 7'd5, 4'(i));
+      end
+      settle(3 * DESC_DEPTH + 20);
+      if (u_sched.header_credits[1] != 0 || u_sched.buffer_credits[1] != 2) begin
+        $display("ERROR: port 1 has %0d header and %0d buffer credits, want 0 and 2", u_sched.header_credits[1],
+                 u_sched.buffer_credits[1]);
+        errors++;
+      end
+      before_nrdy = nrdy_count;
+      entry = entry_of(1, 4'd6, 1'b1, 7'd45);
+      send_data(1, 7'd45, 4'd6, 1'b1, 8);
+      settle(60);
+      if (nrdy_count != before_nrdy + 1 || erdy_for[entry] != 0) begin
+        $display("ERROR: %0d NRDY and %0d ERDY with the header credits out, want 1 and 0", nrdy_count - before_nrdy,
+                 erdy_for[entry]);
+        errors++;
+      end
+      hold_headers[1] = 1'b0;
+      settle(60);
+      if (erdy_for[entry] != 1) begin
+        $display("ERROR: %0d ERDY after the header credits came back, want 1", erdy_for[entry]);
+        errors++;
+      end
+      drain_all();
+    end
+
+    // two devices on one entry: a packet of the second device granted while the first one's ERDY
+    // waits for its lookup leaves the ERDY with the first device
+    $display("%0t: two devices on one entry, the second granted", $time);
+    begin
+      logic [7:0] entry;
+      entry = entry_of(0, 4'd5, 1'b0, 7'd20);
+      fill_port(0);
+      sync();
+      send_data(0, 7'd10, 4'd1, 1'b0, 4);
+      send_data(0, 7'd20, 4'd5, 1'b0, 4);
+      settle(30);
+      if (!u_erdy.built[0] || u_erdy.built_entry[0] == entry[5:0] || !pending_record[entry]) begin
+        $display("ERROR: the first ERDY is not built ahead of the one looked up");
+        errors++;
+      end
+      hdr_ready_percent = 0;
+      sync();
+      hold_buffers[0] = 1'b0;
+      buffer_due[0][0] = 0;
+      @(posedge clk);
+      #1;
+      hold_buffers[0] = 1'b1;
+      send_data(0, 7'd22, 4'd5, 1'b0, 4);
+      settle(30);
+      if (u_sched.buffer_credits[0] != 0) begin
+        $display("ERROR: the packet of the second device was not granted");
+        errors++;
+      end
+      drain_all();
+      if (erdy_for[entry] != 1) begin
+        $display("ERROR: %0d ERDY for the shared entry, want 1", erdy_for[entry]);
+        errors++;
+      end
+    end
+
     // an NRDY and a waiting ERDY of one endpoint: the NRDY goes first
     $display("%0t: NRDY ahead of ERDY", $time);
     fill_port(1);
@@ -513,6 +601,12 @@ module hub_nrdy_erdy_tb;
       port = int'($urandom % 4);
       if ($urandom % 4 == 0) begin
         hold_buffers[port] = !hold_buffers[port];
+      end
+      if ($urandom % 6 == 0) begin
+        hold_headers[port] = !hold_headers[port];
+      end
+      repeat ($urandom % 3) begin
+        send_header(int'($urandom % 4), 7'($urandom), 4'($urandom));
       end
       hdr_ready_percent = 50 + int'($urandom % 51);
       repeat (1 + $urandom % 4) begin

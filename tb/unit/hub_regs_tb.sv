@@ -32,7 +32,7 @@ module hub_regs_tb;
   logic            us_port_up = 1'b0;
   logic [1:0]      us_link_state = 2'd0;
   logic            us_exit_req = 1'b0;
-  logic            drop_event = 1'b0;
+  logic [1:0]      drop_event = 2'b00;
   logic [2:0]      us_error_event = 3'd0;
   logic            erdy_event = 1'b0;
   logic [3:0]      down_packet_event = 4'd0;
@@ -146,6 +146,18 @@ module hub_regs_tb;
     check({what, " response"}, 32'(response), 32'(want_response));
   endtask
 
+  // carry flags of every counter against its value
+  for (genvar c = 0; c < 19; c++) begin : g_flags
+    assert property (@(posedge clk_core) disable iff (!count_rst_n[0] || !count_rst_n[1])
+      dut.g_counter[c].low_full == &dut.g_counter[c].value[7:2]
+      && dut.g_counter[c].byte_full == {&dut.g_counter[c].value[31:24], &dut.g_counter[c].value[23:16],
+                                        &dut.g_counter[c].value[15:8]})
+    else begin
+      $display("ERROR: carry flags of counter %0d disagree with its value", c);
+      errors++;
+    end
+  end
+
   // ---------------------------------------------------------------- counter events in clk_core
   task automatic core_step();
     @(posedge clk_core);
@@ -154,7 +166,7 @@ module hub_regs_tb;
 
   task automatic pulse_all(input int times);
     repeat (times) begin
-      drop_event = 1'b1;
+      drop_event = 2'b01;
       us_error_event = 3'b001;
       erdy_event = 1'b1;
       down_packet_event = 4'hF;
@@ -162,7 +174,7 @@ module hub_regs_tb;
       nrdy_event = 4'hF;
       port_error_event = {3'b001, 3'b010, 3'b100, 3'b001};
       core_step();
-      drop_event = 1'b0;
+      drop_event = 2'b00;
       us_error_event = 3'd0;
       erdy_event = 1'b0;
       down_packet_event = 4'd0;
@@ -254,8 +266,19 @@ module hub_regs_tb;
     us_port_up = 1'b1;
     us_link_state = 2'd2;
     us_exit_req = 1'b1;
-    // the upstream field at bits 28:24 covers the low half of port 3's byte
-    expect_read("PORT_STATUS", 12'h008, 32'h0D0C0B00, OKAY);
+    expect_read("PORT_STATUS", 12'h008, 32'hD70C0B00, OKAY);
+    port_up = 4'b1111;
+    port_link_state = {2'd3, 2'd3, 2'd3, 2'd3};
+    port_exit_req = 4'b1111;
+    us_link_state = 2'd3;
+    expect_read("PORT_STATUS all set", 12'h008, 32'hFF0F0F0F, OKAY);
+    us_port_up = 1'b0;
+    us_link_state = 2'd1;
+    us_exit_req = 1'b0;
+    port_up = 4'b0000;
+    port_link_state = {2'd0, 2'd0, 2'd2, 2'd0};
+    port_exit_req = 4'b1000;
+    expect_read("PORT_STATUS one field each", 12'h008, 32'h28000400, OKAY);
 
     // every counter counts; two and three events of one cycle count in full
     $display("%0t: counters", $time);
@@ -271,19 +294,24 @@ module hub_regs_tb;
       expect_read($sformatf("ERROR_COUNT_%0d", k), 12'(44 + 16 * k), 32'd5, OKAY);
     end
     core_step();
+    drop_event = 2'b11;
     us_error_event = 3'b111;
     port_error_event[2] = 3'b111;
     port_error_event[1] = 3'b011;
     core_step();
+    drop_event = 2'b10;
     us_error_event = 3'b000;
     port_error_event = '0;
+    core_step();
+    drop_event = 2'b00;
     repeat (2) aclk_step();
+    expect_read("DROP_COUNT two at once and the second alone", 12'h010, 32'd8, OKAY);
     expect_read("US_ERROR_COUNT three at once", 12'h014, 32'd8, OKAY);
     expect_read("ERROR_COUNT_2 three at once", 12'h04C, 32'd8, OKAY);
     expect_read("ERROR_COUNT_1 two at once", 12'h03C, 32'd7, OKAY);
 
     // a write clears a counter, a read does not
-    expect_read("DROP_COUNT again", 12'h010, 32'd5, OKAY);
+    expect_read("DROP_COUNT again", 12'h010, 32'd8, OKAY);
     expect_write("DROP_COUNT clear", 12'h010, 32'h1234, 4'hF, 2, OKAY);
     expect_read("DROP_COUNT cleared", 12'h010, 32'd0, OKAY);
     for (int c = 0; c < 19; c++) begin
@@ -425,8 +453,47 @@ module hub_regs_tb;
     // counters stop at all ones
     $display("%0t: saturation", $time);
     core_step();
+    // the carry flags kept beside each value are set with it, and a carry out of the low byte
+    // reaches the upper bytes
+    dut.g_counter[3].value = 32'h00FF_FFFE;
+    dut.g_counter[3].low_full = 1'b1;
+    dut.g_counter[3].byte_full = 3'b011;
+    core_step();
+    down_packet_event = 4'h1;
+    core_step();
+    down_packet_event = 4'h0;
+    repeat (2) aclk_step();
+    expect_read("DOWN_PACKETS_0 across a byte", 12'h020, 32'h00FF_FFFF, OKAY);
+    core_step();
+    down_packet_event = 4'h1;
+    core_step();
+    down_packet_event = 4'h0;
+    repeat (2) aclk_step();
+    expect_read("DOWN_PACKETS_0 across three bytes", 12'h020, 32'h0100_0000, OKAY);
+    dut.g_counter[3].value = 32'h00FF_00FF;
+    dut.g_counter[3].low_full = 1'b1;
+    dut.g_counter[3].byte_full = 3'b010;
+    core_step();
+    down_packet_event = 4'h1;
+    core_step();
+    down_packet_event = 4'h0;
+    repeat (2) aclk_step();
+    expect_read("DOWN_PACKETS_0 into a byte that is not full", 12'h020, 32'h00FF_0100, OKAY);
+    dut.g_counter[3].value = 32'h0000_00F6;
+    dut.g_counter[3].low_full = 1'b0;
+    dut.g_counter[3].byte_full = 3'b000;
+    core_step();
+    down_packet_event = 4'h1;
+    repeat (3) core_step();
+    down_packet_event = 4'h0;
+    repeat (2) aclk_step();
+    expect_read("DOWN_PACKETS_0 to 0xF9", 12'h020, 32'h0000_00F9, OKAY);
     dut.g_counter[2].value = 32'hFFFF_FFFD;
+    dut.g_counter[2].low_full = 1'b1;
+    dut.g_counter[2].byte_full = 3'b111;
     dut.g_counter[1].value = 32'hFFFF_FFFD;
+    dut.g_counter[1].low_full = 1'b1;
+    dut.g_counter[1].byte_full = 3'b111;
     core_step();
     pulse_all(4);
     core_step();

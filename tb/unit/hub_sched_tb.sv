@@ -33,11 +33,13 @@ module hub_sched_tb;
   logic [7:0]       nrdy_index;
   logic             ep_ready;
   logic             ep_update_valid;
+  logic             ep_update_nrdy;
   logic [7:0]       ep_update_index;
   logic [6:0]       ep_update_address;
   logic [4:0]       ep_update_sequence;
-  logic [3:0]       buffer_free;
+  logic [3:0]       port_room;
   logic [3:0]       grant_event;
+  logic             overflow_event;
 
   always #4 clk = ~clk;
 
@@ -68,6 +70,8 @@ module hub_sched_tb;
   int          nrdys = 0;
   int          grants = 0;
   int          drops = 0;
+  int          overflows = 0;
+  int          overflow_events = 0;
 
   function automatic logic [95:0] make_header(input logic [4:0] kind, input int port, input logic [6:0] address,
                                               input logic [3:0] endpoint, input logic direction,
@@ -129,6 +133,7 @@ module hub_sched_tb;
   logic [7:0]  update_index_q [$];
   logic [6:0]  update_address_q [$];
   logic [4:0]  update_sequence_q [$];
+  logic        update_nrdy_q [$];
 
   always @(posedge clk) begin
     if (rst_n && route_valid && route_ready) begin
@@ -144,11 +149,26 @@ module hub_sched_tb;
           errors++;
         end
         drops++;
+      end else if (dut.in_overflow) begin
+        // only a header-only packet, only on a full wait queue of a port that cannot take it now
+        if (packet.data || dut.wait_count[packet.port] != 4
+            || (dut.header_credits[packet.port] != 0 && !dut.waiting[packet.port])) begin
+          $display("ERROR: %h dropped with %0d waiting and %0d header credits", packet.header,
+                   dut.wait_count[packet.port], dut.header_credits[packet.port]);
+          errors++;
+        end
+        overflows++;
       end else begin
         if (packet.data) begin
           update_index_q.push_back({2'(packet.port), packet.header[43:40], packet.header[44], packet.header[25]});
           update_address_q.push_back(packet.header[31:25]);
           update_sequence_q.push_back(packet.header[36:32]);
+          update_nrdy_q.push_back(dut.in_nrdy);
+        end
+        if (!packet.data && dut.in_wait != (dut.header_credits[packet.port] == 0 || dut.waiting[packet.port])) begin
+          $display("ERROR: header-only packet for port %0d queued %0d with %0d header credits and waiting %0d",
+                   packet.port, dut.in_wait, dut.header_credits[packet.port], dut.waiting[packet.port]);
+          errors++;
         end
         if (dut.in_nrdy) begin
           // only without a credit of the port, or behind a header waiting for one
@@ -173,8 +193,9 @@ module hub_sched_tb;
         $display("ERROR: endpoint update without a data packet");
         errors++;
       end else if (ep_update_index != update_index_q.pop_front() || ep_update_address != update_address_q.pop_front()
-                   || ep_update_sequence != update_sequence_q.pop_front()) begin
-        $display("ERROR: endpoint update %h %h %h", ep_update_index, ep_update_address, ep_update_sequence);
+                   || ep_update_sequence != update_sequence_q.pop_front() || ep_update_nrdy != update_nrdy_q.pop_front()) begin
+        $display("ERROR: endpoint update %h %h %h %0d", ep_update_index, ep_update_address, ep_update_sequence,
+                 ep_update_nrdy);
         errors++;
       end
     end
@@ -362,10 +383,11 @@ module hub_sched_tb;
     errors++;
   end
 
-  // grants seen at the output
+  // grants and overflow drops seen at the outputs
   always @(posedge clk) begin
     if (rst_n) begin
       grants += $countones(grant_event);
+      overflow_events += int'(overflow_event);
     end
   end
 
@@ -523,6 +545,41 @@ module hub_sched_tb;
     wait_idle();
     check_full_credits("after waiting headers");
 
+    // a full wait queue: the fifth waiting header is dropped and counted, and headers to other
+    // ports go on without a stall
+    $display("%0t: %s", $time, "a full wait queue");
+    hold_credits[1] = 1'b1;
+    for (int i = 0; i < DESC_DEPTH + 4; i++) begin
+      send(TYPE_TP, 1, 0, 1'b0, 7'd9, 4'(i), 1'b0);
+    end
+    repeat (3 * DESC_DEPTH + 30) @(negedge clk);
+    if (dut.wait_count[1] != 4 || dut.header_credits[1] != 0 || overflows != 0) begin
+      $display("ERROR: %0d headers waiting at port 1 and %0d dropped, want 4 and 0", dut.wait_count[1], overflows);
+      errors++;
+    end
+    sync();
+    for (int i = 0; i < 12; i++) begin
+      send(TYPE_TP, (i + 1) % 4, 0, 1'b0, 7'd9, 4'(i), 1'b0);
+    end
+    stall_cycles = 0;
+    @(negedge clk);
+    while ((link_headers.size() != 0 || route_valid) && stall_cycles < 100) begin
+      #1;
+      if (route_valid && !route_ready) begin
+        stall_cycles++;
+      end
+      @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+    if (stall_cycles != 0 || overflows != 3 || overflow_events != 3 || dut.wait_count[1] != 4) begin
+      $display("ERROR: full wait queue: %0d stall cycles, %0d dropped, %0d counted, %0d waiting, want 0, 3, 3, 4",
+               stall_cycles, overflows, overflow_events, dut.wait_count[1]);
+      errors++;
+    end
+    hold_credits[1] = 1'b0;
+    wait_idle();
+    check_full_credits("after a full wait queue");
+
     // waiting headers of all four ports are served in turn
     $display("%0t: %s", $time, "waiting headers of all four ports are served in turn");
     for (int p = 0; p < 4; p++) begin
@@ -596,13 +653,13 @@ module hub_sched_tb;
       $display("ERROR: %0d NRDYs and %0d headers left", expect_nrdy.size(), sent.size());
       errors++;
     end
-    if (back_to_back == 0 || nrdys == 0 || grants != delivered) begin
-      $display("ERROR: coverage: %0d back-to-back grants, %0d NRDYs, %0d grants against %0d delivered",
-               back_to_back, nrdys, grants, delivered);
+    if (back_to_back == 0 || nrdys == 0 || grants != delivered || overflows < 3 || overflows != overflow_events) begin
+      $display("ERROR: coverage: %0d back-to-back grants, %0d NRDYs, %0d grants against %0d delivered, %0d dropped on a full wait queue against %0d counted",
+               back_to_back, nrdys, grants, delivered, overflows, overflow_events);
       errors++;
     end
-    $display("hub_sched_tb: %0d packets delivered, %0d NRDY, %0d dropped, %0d back-to-back grants",
-             delivered, nrdys, drops, back_to_back);
+    $display("hub_sched_tb: %0d packets delivered, %0d NRDY, %0d dropped, %0d dropped on a full wait queue, %0d back-to-back grants",
+             delivered, nrdys, drops, overflows, back_to_back);
     if (errors == 0) begin
       $display("PASS hub_sched_tb");
     end else begin
