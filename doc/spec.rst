@@ -265,14 +265,17 @@ A receiver expects header sequence numbers in turn. A header packet with good CR
 and CRC-5 and the expected number is accepted. A header without a payload is
 acknowledged at once: LGOOD with its number is sent, and the expected number moves
 on. A data packet header is acknowledged only when its payload has arrived whole with
-a good CRC-32, so that an acknowledged packet has always been received whole. A
-payload with a bad CRC-32, a framing error, a wrong length or a DPPABORT is answered
-with LBAD like a bad header, and the packet comes again by the replay. One with a bad CRC, or a framing error inside it, is
-answered with LBAD, and every header packet is then ignored until LRTY is received.
-A header with good CRCs and an older number (one of the four before the expected
-one) is a repeat: it is dropped, and LGOOD with its number is sent again. Any other
-number is a sequence error: it is dropped and counted, and nothing is sent. The
-LGOODs of headers accepted before a bad header are sent ahead of its LBAD.
+a good CRC-32, and the expected number moves on only then, so that an acknowledged
+packet has always been received whole.
+
+A header packet with a bad CRC-16 or CRC-5, or a framing error inside it, is answered
+with LBAD. So is a payload with a bad CRC-32, a framing error, a wrong length or a
+DPPABORT. After an LBAD every header packet is ignored until LRTY is received, and the
+packet comes again by the replay. The LGOODs of headers accepted before a bad packet
+are sent ahead of its LBAD. A header with good CRCs and an older number (one of the
+four before the expected one) is a repeat: it is dropped, and LGOOD with its number is
+sent again. Any other number is a sequence error: it is dropped and counted, and
+nothing is sent.
 
 The data payload of a dropped, repeated or ignored header is dropped too. A payload
 cut by a stop is dropped with its header, which was never acknowledged, and the
@@ -280,10 +283,12 @@ transmitter sends the packet again after the advertisement. Bad payloads are cou
 A payload whose number of data words differs from ``ceil(length / 4)`` of its header,
 or exceeds 256, is a framing error.
 
-A receiver sends LCRD for an entry once the entry is free again. The number of
-credits that it has given and not yet had used up is never more than its free header
-entries, and at a partition never more than its free payload buffers either. A
-header without a payload gives its payload buffer back at once.
+A receiver sends LCRD for an entry once the entry is free again. An entry freed by a
+bad packet is not free in this sense: its credit stays given for the replay, which
+takes no new credit. The number of credits that it has given and not yet had used up
+is never more than its free header entries, and at a partition never more than its
+free payload buffers either. A header without a payload gives its payload buffer back
+at once.
 
 Advertisement after a restart
 -----------------------------
@@ -292,7 +297,7 @@ A link restarts at both ends whenever it comes back to U0, after a PCLK stop or
 after U1, U2 or U3. The port reset is therefore also held while the link is out of
 U0, and released 16 PCLK cycles after the link is back in U0 (and, after a PCLK
 stop, 16 PCLK cycles after the new PhyStatus as well). When a port leaves its port
-reset, each end first sends LGOOD with the number of the last header that it accepted (7 if it has accepted none since the chip reset), then
+reset, each end first sends LGOOD with the number of the last header that it acknowledged (7 if it has acknowledged none since the chip reset), then
 LCRD for each credit that it can give, starting again at A. Each end sets the far
 end's credit count to zero before the advertisement and counts the LCRDs that
 follow. A transmitter sends no header packet after a restart until it has received
@@ -312,13 +317,15 @@ under the number that the far end expects. No packet is sent both ways.
 
 The first branch arises only with a far end that acknowledges a data packet header
 before its payload, as USB 3.2 allows. Such a far end can also lose a payload in
-flight at a stop after acknowledging its header, which the transmitter cannot see,
-and its protocol layer recovers that packet by timeout. The hub's own receivers
+flight at a stop, or a bad payload, after acknowledging its header, which the
+transmitter cannot see, and its protocol layer recovers that packet by timeout. The hub's own receivers
 acknowledge only whole packets, so neither case arises on a link between two of
 them. One duplicate remains possible: a packet whose LGOOD is lost, followed by a
 LBAD and a stop that cuts the replayed copy, is delivered twice, and the far end
 drops the second copy by its data sequence number. The block has no link command timers: a lost LCRD or LGOOD
-stalls the link until link training brings it through another return to U0.
+stalls the link until link training brings it through another return to U0, which
+after a lost LGOOD can only be a PCLK stop, since U1 and U2 need every header
+acknowledged.
 
 Forwarding
 ==========
@@ -694,7 +701,7 @@ Partition link
      - its header, whether it has a payload, its receive buffer and data word count
    * - ``rxbuf_rd_en``, ``rxbuf_rd_buffer``, ``rxbuf_rd_addr``, ``rxbuf_rd_data``
      - in, in, in, out
-     - payload read, data one cycle after the enable
+     - payload read, data two cycles after the enable
    * - ``rx_release``
      - in
      - one-cycle pulse: free the oldest unreleased packet's entry and buffer
@@ -749,8 +756,10 @@ Port reset
 
 ``hub_port_reset`` takes ``rst_n``, ``test_mode``, the PCLK and its PhyStatus, and the
 stop flag of ``hub_pclk_monitor``. It drives the divided toggle in the PCLK control
-domain, the port reset of the PCLK domain through its repeater, and ``port_up`` in
-``clk_core``. ``hub_pclk_monitor`` takes the toggle and drives the stop flag.
+domain, the port reset of the PCLK domain, and ``port_up`` in ``clk_core``. The port
+reset leaves through two repeaters released at the same edge: one for the receive
+framing, and one for the transmit framing and the link's PCLK side.
+``hub_pclk_monitor`` takes the toggle and drives the stop flag.
 
 Protocol models
 ===============
@@ -758,10 +767,11 @@ Protocol models
 The link's ordering and replay rules and the ``hub_ep_state`` pipeline with the
 scheduler's credit counters are model-checked with Rumur, an explicit-state checker
 for Murphi. There are two models, ``link.m`` and ``ep_pipeline.m``, and a runner,
-``run.sh``, which generates, compiles and runs both (at most four threads, five
-minutes each), prints each verdict with the states explored, and exits nonzero
-unless both pass. With ``--selftest`` it checks a copy of each model with one rule
-changed, and both copies must fail.
+``run.sh``. The runner checks the link model with each of the two far ends described
+below, then the endpoint model, at most four threads and five minutes each. It prints
+each verdict with the states explored and exits nonzero unless all three pass. With
+``--selftest`` it checks three copies with one rule changed, two of the link model
+and one of the endpoint model, and each must stop with a counterexample.
 
 Each model has a few rule choices as constants. The models as kept hold the rules
 given below, and a choice turned back to the reading that failed reproduces its
@@ -772,9 +782,16 @@ Link model
 
 The link model is one direction of a link. The transmitting end loads packets into
 its header buffer, numbers them, and sends headers, payloads and LRTY. The receiving
-end accepts, repeats, ignores and drops headers under the receiver rules, delivers
-whole packets to its application, and answers with LGOOD, LBAD and LCRD, including
-the advertisement. Both wires are FIFOs that lose their contents at a stop.
+end accepts, repeats, ignores and drops headers and payloads under the receiver
+rules, delivers whole packets to its application, and answers with LGOOD, LBAD and
+LCRD, including the advertisement. Both wires are FIFOs that lose their contents at a
+restart.
+
+The constant ``EARLY_ACK`` selects the far end. When it is false, the far end is a
+hub receiver, which acknowledges a data packet header only after its whole good
+payload. When it is true, the far end acknowledges a data packet header at once, as
+USB 3.2 allows, so a stop can cut a payload whose header is already acknowledged and
+the first branch of the advertisement rule is reached.
 
 .. list-table::
    :header-rows: 1
@@ -782,33 +799,50 @@ the advertisement. Both wires are FIFOs that lose their contents at a stop.
    * - item
      - size
    * - packets
-     - 3: a data packet, a header without payload, a data packet
+     - 4: a data packet, a header without payload, two data packets
    * - transmit header buffer, receive header entries, link credits
-     - 2 each
+     - 3 each
    * - header sequence numbers
      - 0 to 7, four-number repeat window
    * - items in flight
      - 3 forward (header, payload, LRTY), 4 back (link commands)
    * - faults
-     - 3 PCLK stops (either end, at any point), 2 headers with a bad CRC, 2 link
-       commands dropped (LGOOD, LBAD, LCRD or LRTY)
+     - 3 PCLK stops (either end, at any point), 2 headers with a bad CRC, 2 payloads
+       with a bad CRC-32 (hub receiver only), 2 link commands dropped (LGOOD, LBAD,
+       LCRD or LRTY)
 
 A payload is one item, so a payload is cut when the stop falls between its header
-and its end. A stop clears both wires and the PCLK state of both ends: the
-transmitter's packet in progress, a pending LRTY, the receiver's packet in progress
-and its wait for LRTY. It keeps the ``clk_core`` state listed under 'Stop and
-restart': sequence numbers, the header buffer with each entry's acknowledged and
-fully sent marks, and the receiver's header entries. Credit counts and LCRD indices
-start again from zero and A.
+and its end. A bad CRC-32 stands for a DPPABORT and a wrong length as well, since the
+receiver rules treat the three alike. A restart clears both wires and the PCLK state
+of both ends: the transmitter's packet in progress, a pending LRTY, the receiver's
+packet in progress and its wait for LRTY. It keeps the ``clk_core`` state listed
+under 'Stop and restart': sequence numbers, the header buffer with each entry's
+acknowledged and fully sent marks, and the receiver's header entries. Credit counts
+and LCRD indices start again from zero and A.
+
+A restart follows every PCLK stop, which may come at any point. The block has no link
+command timers, so a link that has lost a link command stalls until it next returns
+to U0. The model therefore lets the environment restart the link at any time after a
+link command was lost. That restart is not counted as a fault, and it is not possible
+on a link that has lost nothing since the last restart. A return from U1 or U2 comes
+only on an idle link with every header acknowledged, which is one of the points at
+which a stop is already taken.
 
 The checks are:
 
 - ownership: a header buffer entry is freed only after the far end has accepted its
   header, and never while its payload is being sent.
-- data: the application receives each packet whole, in order, and once. A packet may
-  be missing only in the case of counterexample 5 below, and may arrive twice only
-  in the case of counterexample 6, and the model checks that each case arises in
-  exactly that way.
+- data: the application receives each packet whole, in order, and once. With the
+  hub receiver, no LGOOD and no advertised number covers a packet that was not
+  received whole, and no packet is lost. A packet may arrive twice only in the case
+  of counterexample 6, and only after a replay that needed its LGOOD to be dropped.
+  With the early far end, a packet may also be missing, but only in the case of
+  counterexample 5.
+- reach: cover statements show that both settings reach the duplicate of
+  counterexample 6 and the advertisement branch for a header that never arrived,
+  and that the early far end reaches counterexample 5 and the branch that sends a
+  cut packet whole under the next number. A cover that is never reached fails the
+  run.
 - unexpected messages: a header or LRTY inside a data packet, a payload without a
   header, a header without a credit or a free entry, a sequence error, LRTY without
   LBAD, an LGOOD for a number not sent, and an LCRD out of turn when no link command
@@ -816,14 +850,22 @@ The checks are:
 - deadlock freedom: from every reachable state, once faults end, a state is
   reachable in which every packet has been delivered (or lost as in counterexample
   5) and the header buffer is empty. Rumur checks this as a liveness property (a
-  good state reachable from every state). A fault-free run must never need the
-  timer, and no state other than the final one may be without an enabled step.
+  good state reachable from every state). No state other than the final one may be
+  without an enabled step, so a link that lost no link command must finish without
+  a return to U0.
 
 Link commands are queued in the order in which they are generated. The priority of
 LGOOD and LBAD over LCRD only reorders commands waiting together, so the model covers
 a subset of those orders. The reverse direction carries no packets, so its
-advertisement is left out. Framing, CRCs, SKP, link power states and credits of
-payload buffers separate from header entries are left out.
+advertisement is left out. Framing, CRCs, SKP, link power states other than the
+restart, and credits of payload buffers separate from header entries are left out.
+
+Bad payloads are left out with the early far end. Such a far end drops a bad payload
+after acknowledging its header, and the transmitter cannot see it, so the packet is
+left to the far end's protocol layer like one lost at a stop. With that fault in, the
+model also found the lost packet coming back out of order: a dropped LGOOD, an LBAD
+and a stop that cuts the replay, as in counterexample 6, make the transmitter send it
+again after the packet behind it was delivered.
 
 Endpoint state and credit model
 -------------------------------
@@ -895,17 +937,28 @@ Decisions
    * - model
      - decision
    * - link
-     - After a restart the transmitter ignores LCRD and LBAD until the advertised
-       LGOOD arrives. If that LGOOD was dropped, the timer restarts the link.
+     - The expected number moves on when a header is acknowledged, and the
+       advertisement carries the number of the last header acknowledged. The
+       receiver rules and 'Advertisement after a restart' use "accepted", which for a
+       data packet header holds before its payload has arrived (counterexamples 8 and
+       9).
    * - link
-     - The timer is longer than any round trip, so it expires only on a quiet link
-       where neither end can move.
+     - A bad payload frees its header's entry but keeps that credit given, as a bad
+       header does. No LCRD is sent for the entry, and the replayed header finds the
+       credit (counterexample 10).
+   * - link
+     - After the LBAD for a bad payload, headers are ignored until LRTY, as after a
+       bad header.
+   * - link
+     - A repeated data packet header is acknowledged at once, because its packet was
+       received whole before.
+   * - link
+     - After a restart the transmitter ignores LCRD and LBAD until the advertised
+       LGOOD arrives. If that LGOOD was dropped, the link waits for the next return to
+       U0.
    * - link
      - Headers are numbered when they enter the header buffer, and renumbered from
        the advertised number after a restart.
-   * - link
-     - A payload that the transmitter finished before a stop but that was lost in
-       flight is not sent again (counterexample 5).
    * - endpoint state
      - The pipeline has three stages and two writes in flight, as in the table above.
    * - endpoint state
@@ -931,28 +984,37 @@ Results
      - states
      - rules fired
      - time
-   * - link
+   * - link, hub receiver
      - pass
-     - 462,516
-     - 1,490,514
-     - 3 s
+     - 8,751,670
+     - 39,656,423
+     - 118 s
+   * - link, early far end
+     - pass
+     - 8,633,540
+     - 36,778,044
+     - 101 s
    * - endpoint state and credits
      - pass
      - 750,384
      - 21,132,144
-     - 88 s
+     - 95 s
 
-Times are for four threads, with liveness. Before the returns of two ports in one
-cycle were left out, the endpoint model took 287 s for 1,433,592 states.
+Times are the checker's own, for four threads with liveness, on a shared machine
+where they vary by about a fifth. Before the returns of two ports in one cycle were
+left out, the endpoint model took 287 s for 1,433,592 states. With three packets and
+two entries, the link model with the hub receiver took 7 s for 789,890 states.
 
 Counterexamples
 ---------------
 
-Each counterexample below was found by the link model under the rule as first read.
-The models now hold the rule in the last column. The endpoint model passed at its
-first run. With either bypass removed it fails: two data packets to one entry in
-consecutive cycles (the second misses the first write), and two data packets to one
-entry with one cycle between (the read collides with the write).
+Counterexamples 1 to 7 were found by the link model under the rule as first read,
+when the far end acknowledged every header at once. Counterexamples 8 to 10 were
+found after the receiver came to acknowledge a data packet only with its whole
+payload. The models now hold the rule in the last column. The endpoint model passed
+at its first run. With either bypass removed it fails: two data packets to one entry
+in consecutive cycles (the second misses the first write), and two data packets to
+one entry with one cycle between (the read collides with the write).
 
 .. list-table::
    :header-rows: 1
@@ -978,7 +1040,9 @@ entry with one cycle between (the read collides with the write).
      - A data packet is sent whole and its header arrives with a bad CRC. After LRTY
        its header is sent again and accepted, and the LGOOD arrives before the
        payload has been sent again. The entry is acknowledged and marked fully sent
-       from the first copy, so it is freed while its payload is being sent.
+       from the first copy, so it is freed while its payload is being sent. With the
+       hub receiver the LGOOD comes this early only for a repeat, after the first
+       LGOOD was dropped.
      - Fully sent refers to the latest copy. Sending a header again clears the mark,
        and it is set again when that copy's last payload word is sent.
    * - 4
@@ -987,24 +1051,47 @@ entry with one cycle between (the read collides with the write).
      - On LBAD the transmitter finishes the packet in progress, a data packet header
        with its whole payload, and then sends LRTY.
    * - 5
-     - A data packet's header is accepted and its payload is in flight when the PCLK
-       stops. The advertisement acknowledges the header and the transmitter sent the
-       whole payload, so the packet is freed and never delivered.
-     - The transmitter cannot see this loss. Such a packet is dropped like a payload
-       with a bad CRC-32, and the host recovers it by its own timeout.
+     - A data packet's header is accepted and acknowledged, and its payload is in
+       flight when the PCLK stops. The advertisement acknowledges the header and the
+       transmitter sent the whole payload, so the packet is freed and never
+       delivered.
+     - A hub receiver acknowledges a data packet header only after its whole good
+       payload. With a far end that acknowledges early the loss remains, and that far
+       end's protocol layer recovers the packet by its timeout.
    * - 6
-     - A data packet is delivered, its LGOOD is dropped, and the next header has a
-       bad CRC. The replay sends the packet again as a repeat, and a stop cuts its
-       payload. The advertisement acknowledges it but its latest copy was not fully
-       sent, so it is sent again under a new number and delivered twice.
-     - The transmitter sees the same as when the first header had the bad CRC and
-       the cut copy is the only one accepted, so it sends the packet again. The far
-       end's protocol layer drops the second copy by its data sequence number. The
-       model checks that this needs a dropped link command.
+     - A data packet is delivered, its LGOOD is dropped, and the next header or
+       payload is bad. The replay sends the packet again as a repeat, and a stop cuts
+       its payload. The advertisement acknowledges it but its latest copy was not
+       fully sent, so it is sent again under a new number and delivered twice.
+     - The transmitter sees the same as when the far end holds a cut copy, so it
+       sends the packet again. The far end's protocol layer drops the second copy by
+       its data sequence number.
    * - 7
      - An LCRD is dropped. Every later LCRD is out of turn and ignored, and the link
        stalls for good. A dropped LGOOD for the last header, LBAD, LRTY or
        advertised LGOOD stalls it as well.
-     - The link has a timer. When a header is held with no credit, or the oldest sent
-       header is unacknowledged, or the advertisement is missing, for longer than
-       any round trip, the link restarts as after a return to U0.
+     - The block has no link command timers. The stalled link waits for the next
+       return to U0, which restarts both ends. An earlier version of the model
+       restarted the link by a timer instead.
+   * - 8
+     - A data packet header is accepted and the expected number moves on at once.
+       Its payload has a bad CRC-32 and is answered with LBAD. The replayed header is
+       then a repeat, so it is acknowledged and its payload dropped, and the
+       transmitter frees a packet that was never received. A stop while the whole
+       payload is in flight loses it the same way.
+     - The expected number moves on only when the header is acknowledged, for a data
+       packet header after its whole good payload.
+   * - 9
+     - A stop cuts a payload after its header was accepted, and the advertisement
+       carries the number of that header. The transmitter sends the packet again
+       under the next number, and the receiver, which still expects the cut
+       header's number, drops it as a sequence error. The link stalls, and each
+       return to U0 repeats it. Had the whole payload been sent, the packet would
+       have been freed and lost.
+     - The advertisement carries the number of the last header acknowledged.
+   * - 10
+     - A data packet's payload has a bad CRC-32. Its header's entry is freed, and
+       the credit that the header used stays used up. The replayed header takes no
+       credit, so the receiver finds a header without a credit.
+     - A bad payload keeps its header's credit given, as a bad header does, and no
+       LCRD is sent for the freed entry.

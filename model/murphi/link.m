@@ -2,23 +2,29 @@
 -- payloads, the receiving end answers with link commands
 
 const
-  PKTS: 3;
-  ENTRIES: 2;
+  PKTS: 4;
+  ENTRIES: 3;
   SEQS: 8;
   WINDOW: 4;
   WIRE: 3;
   BACK: 4;
   STOPS: 3;
   HDR_ERRORS: 2;
+  PAY_ERRORS: 2;
   CMD_ERRORS: 2;
 
-  -- rule choices, see the protocol models section of the specification
+  -- far end that acknowledges a data packet header before its payload
+  EARLY_ACK: false;
+
+  -- rule choices
   RESTART_BOTH: true;
   REPLAY_TAKES_CREDIT: false;
   RESEND_CLEARS_SENT: true;
   LRTY_AT_PACKET_END: true;
-  EXACTLY_ONCE: false;
-  TIMEOUT_RESTART: true;
+  EXPECT_AT_ACK: true;
+  ADVERTISE_ACKED: true;
+  BAD_PAYLOAD_KEEPS_CREDIT: true;
+  RETURN_TO_U0: true;
 
 type
   pkt_t: 0..PKTS-1;
@@ -86,11 +92,14 @@ var
   -- faults and checking
   stops_left: 0..STOPS;
   errors_left: 0..HDR_ERRORS;
+  pay_errors_left: 0..PAY_ERRORS;
   cmd_errors_left: 0..CMD_ERRORS;
   calm: boolean;
   dropped: boolean;
+  lgood_dropped: boolean;
   delivered: array [pkt_t] of boolean;
   lost: array [pkt_t] of boolean;
+  resent: array [pkt_t] of boolean;
   dup_ok: array [pkt_t] of boolean;
   accepted: array [pkt_t] of boolean;
   last_delivered: -1..PKTS-1;
@@ -109,6 +118,16 @@ end;
 function covered(s: seq_t; n: seq_t): boolean;
 begin
   return (n + SEQS - s) % SEQS < WINDOW;
+end;
+
+-- number of the data packet header waiting for its payload
+function pending_seq(): seq_t;
+begin
+  if EARLY_ACK | !EXPECT_AT_ACK then
+    return seq_add(expect, SEQS-1);
+  else
+    return expect;
+  end;
 end;
 
 procedure push_fwd(k: item_kind_t; p: pkt_t; s: seq_t);
@@ -209,16 +228,29 @@ end;
 -- both ends come out of their port reset: the advertisement is queued
 -- first, the transmitter waits for it
 procedure restart(side: side_t);
+var
+  advertised: seq_t;
+  in_flight: boolean;
 begin
-  if rx_pay = RX_KEEP then
-    for i := 0 to WIRE-1 do
-      if i < fwd_n then
-        if fwd[i].kind = PAY then
-          assert !EXACTLY_ONCE "payload lost in flight after it was fully sent";
-          lost[rx_pkt] := true;
-        end;
+  in_flight := false;
+  for i := 0 to WIRE-1 do
+    if i < fwd_n then
+      if fwd[i].kind = PAY then
+        in_flight := true;
       end;
     end;
+  end;
+
+  -- only a far end that acknowledged the header can lose a payload here
+  if rx_pay = RX_KEEP & in_flight & EARLY_ACK then
+    lost[rx_pkt] := true;
+  end;
+  cover "payload lost at a stop after an early LGOOD"
+    !EARLY_ACK | (rx_pay = RX_KEEP & in_flight);
+
+  advertised := seq_add(expect, SEQS-1);
+  if !ADVERTISE_ACKED & rx_pay = RX_KEEP then
+    advertised := pending_seq();
   end;
 
   undefine fwd;
@@ -226,6 +258,7 @@ begin
   undefine back;
   back_n := 0;
   dropped := false;
+  lgood_dropped := false;
 
   if RESTART_BOTH | side = FAR then
     if rx_pay = RX_KEEP then
@@ -236,7 +269,7 @@ begin
     ignoring := false;
     given := 0;
     lcrd_give := 0;
-    push_back(LGOOD, seq_add(expect, SEQS-1));
+    push_back(LGOOD, advertised);
   end;
 
   if RESTART_BOTH | side = NEAR then
@@ -254,19 +287,29 @@ procedure advertised(n: seq_t);
 var
   keep: array [idx_t] of entry_t;
   k: count_t;
+  cut: boolean;
 begin
   undefine keep;
   k := 0;
+  cut := false;
   for i := 0 to ENTRIES-1 do
     if i < held then
+      if covered(hb[i].seq, n) then
+        assert EARLY_ACK | delivered[hb[i].pkt] "advertised a packet not received whole";
+      end;
       if covered(hb[i].seq, n) & (!has_payload(hb[i].pkt) | hb[i].full) then
         assert accepted[hb[i].pkt] "buffer freed before the far end accepted its header";
       else
-        -- the far end may hold a whole earlier copy: only a dropped LGOOD
-        -- can hide that from the transmitter
-        if covered(hb[i].seq, n) & delivered[hb[i].pkt] then
-          assert cmd_errors_left < CMD_ERRORS "delivered packet sent again";
-          dup_ok[hb[i].pkt] := true;
+        if covered(hb[i].seq, n) then
+          if delivered[hb[i].pkt] then
+            assert resent[hb[i].pkt] "delivered packet sent again";
+            dup_ok[hb[i].pkt] := true;
+            cover "delivered packet sent again after a stop" true;
+          else
+            cut := true;
+          end;
+        elsif hb[i].sent then
+          cover "header not received sent under the expected number" true;
         end;
         keep[k] := hb[i];
         keep[k].seq := seq_add(n, k + 1);
@@ -277,6 +320,7 @@ begin
       end;
     end;
   end;
+  cover "cut packet sent whole under the next number" !EARLY_ACK | cut;
   hb := keep;
   held := k;
   next_seq := seq_add(n, k + 1);
@@ -308,12 +352,15 @@ begin
   undefine rx_pkt;
   stops_left := STOPS;
   errors_left := HDR_ERRORS;
+  pay_errors_left := PAY_ERRORS;
   cmd_errors_left := CMD_ERRORS;
   calm := false;
   dropped := false;
+  lgood_dropped := false;
   for p: pkt_t do
     delivered[p] := false;
     lost[p] := false;
+    resent[p] := false;
     dup_ok[p] := false;
     accepted[p] := false;
   end;
@@ -355,16 +402,25 @@ rule "send a header"
   tx_state = TX_IDLE & !lbad_seen & send_ptr < held & fwd_n < WIRE &
   (credits > 0 | (hb[send_ptr].sent & !REPLAY_TAKES_CREDIT))
 ==>
+var p: pkt_t;
 begin
+  p := hb[send_ptr].pkt;
   if !hb[send_ptr].sent | REPLAY_TAKES_CREDIT then
     credits := credits - 1;
   end;
-  push_fwd(HDR, hb[send_ptr].pkt, hb[send_ptr].seq);
+
+  -- a packet already delivered is replayed only when its LGOOD was lost
+  if hb[send_ptr].sent & delivered[p] & !dup_ok[p] then
+    assert lgood_dropped "delivered packet replayed";
+    resent[p] := true;
+  end;
+
+  push_fwd(HDR, p, hb[send_ptr].seq);
   hb[send_ptr].sent := true;
   if RESEND_CLEARS_SENT then
     hb[send_ptr].full := false;
   end;
-  if has_payload(hb[send_ptr].pkt) then
+  if has_payload(p) then
     tx_state := TX_PAYLOAD;
   end;
   send_ptr := send_ptr + 1;
@@ -396,6 +452,7 @@ begin
         if i < held then
           assert !(hb[i].seq = n & !hb[i].sent) "LGOOD for a header not sent";
           if covered(hb[i].seq, n) then
+            assert EARLY_ACK | delivered[hb[i].pkt] "LGOOD for a packet not received whole";
             hb[i].acked := true;
           end;
         end;
@@ -407,8 +464,8 @@ begin
       lbad_seen := true;
     end;
   case LCRD:
-    -- the advertised LGOOD was dropped: ignore the credits and let the
-    -- timer restart the link
+    -- the advertised LGOOD was dropped: ignore the credits, the link waits
+    -- for the next return to U0
     if tx_state != TX_ADV then
       if back[0].arg = lcrd_next then
         assert credits < ENTRIES "credit count above its maximum";
@@ -441,13 +498,19 @@ begin
     assert used < ENTRIES "header entry overrun";
     given := given - 1;
     used := used + 1;
-    expect := seq_add(expect, 1);
-    push_back(LGOOD, s);
     accepted[p] := true;
     if has_payload(p) then
       rx_pay := RX_KEEP;
       rx_pkt := p;
+      if EARLY_ACK | !EXPECT_AT_ACK then
+        expect := seq_add(expect, 1);
+      end;
+      if EARLY_ACK then
+        push_back(LGOOD, s);
+      end;
     else
+      expect := seq_add(expect, 1);
+      push_back(LGOOD, s);
       deliver(p);
     end;
   elsif (expect + SEQS - s) % SEQS <= WINDOW then
@@ -478,7 +541,7 @@ begin
 end;
 
 rule "receive a payload"
-  fwd_n > 0 & fwd[0].kind = PAY
+  fwd_n > 0 & back_n < BACK & fwd[0].kind = PAY
 ==>
 begin
   switch rx_pay
@@ -486,9 +549,35 @@ begin
     assert false "payload without a header";
   case RX_KEEP:
     assert fwd[0].pkt = rx_pkt "payload of another packet";
+    if !EARLY_ACK then
+      push_back(LGOOD, pending_seq());
+      if EXPECT_AT_ACK then
+        expect := seq_add(expect, 1);
+      end;
+    end;
     deliver(rx_pkt);
   case RX_DROP:
   end;
+  rx_pay := RX_NONE;
+  undefine rx_pkt;
+  pop_fwd();
+end;
+
+-- stands for an abort or a wrong length as well; the payload of a dropped
+-- header is dropped whatever its CRC
+rule "receive a payload with a bad CRC-32"
+  fwd_n > 0 & back_n < BACK & fwd[0].kind = PAY & rx_pay = RX_KEEP &
+  pay_errors_left > 0 & !calm & !EARLY_ACK
+==>
+begin
+  assert fwd[0].pkt = rx_pkt "payload of another packet";
+  pay_errors_left := pay_errors_left - 1;
+  used := used - 1;
+  if BAD_PAYLOAD_KEEPS_CREDIT then
+    given := given + 1;
+  end;
+  push_back(LBAD, 0);
+  ignoring := true;
   rx_pay := RX_NONE;
   undefine rx_pkt;
   pop_fwd();
@@ -538,6 +627,9 @@ rule "link command dropped on the way back"
 begin
   cmd_errors_left := cmd_errors_left - 1;
   dropped := true;
+  if back[0].kind = LGOOD then
+    lgood_dropped := true;
+  end;
   pop_back();
 end;
 
@@ -550,18 +642,12 @@ begin
   pop_fwd();
 end;
 
--- the timer is taken to be longer than any round trip, so it expires only
--- on a link where neither end can move
-rule "acknowledgement timeout"
-  TIMEOUT_RESTART & fwd_n = 0 & back_n = 0 & used = 0 & given = ENTRIES &
-  !lbad_seen & tx_state != TX_PAYLOAD &
-  (tx_state = TX_ADV | (held > 0 & hb[0].sent & !hb[0].acked) |
-   send_ptr < held) &
-  !(tx_state = TX_IDLE & send_ptr < held &
-    (credits > 0 | (hb[send_ptr].sent & !REPLAY_TAKES_CREDIT)))
+-- the environment's remedy for a lost link command, at any time and not
+-- counted as a fault, so a link that lost nothing must finish without it
+rule "return to U0"
+  RETURN_TO_U0 & dropped
 ==>
 begin
-  assert dropped "timer expired on a link that lost nothing";
   restart(NEAR);
 end;
 
