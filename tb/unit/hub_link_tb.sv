@@ -25,7 +25,7 @@ module hub_link_tb;
   logic core_rst_n;
   logic toggle;
   logic stopped;
-  logic port_rst_n;
+  logic [1:0] port_rst_n;
   logic port_up;
 
   hub_reset_sync u_core_reset (
@@ -43,7 +43,9 @@ module hub_link_tb;
     .stopped(stopped)
   );
 
-  hub_port_reset u_port_reset (
+  hub_port_reset #(
+    .GROUPS(2)
+  ) u_port_reset (
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .pclk(pclk),
@@ -96,7 +98,8 @@ module hub_link_tb;
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .pclk_dn(pclk),
-    .pclk_rst_n(port_rst_n),
+    .pclk_rx_rst_n(port_rst_n[0]),
+    .pclk_tx_rst_n(port_rst_n[1]),
     .link_state(LINK_U0),
     .port_up(port_up),
     .port_stop(stopped),
@@ -141,7 +144,7 @@ module hub_link_tb;
     .ENTRIES(4)
   ) u_partner (
     .pclk(pclk),
-    .port_rst_n(port_rst_n),
+    .port_rst_n(port_rst_n[0]),
     .in_data(pipe_tx_data),
     .in_k(pipe_tx_datak),
     .out_data(pipe_rx_data),
@@ -267,15 +270,15 @@ module hub_link_tb;
         if (payload && words != u_partner.words_of(u_partner.length_of(id))) begin
           fail($sformatf("upstream packet %0d has %0d words", id, words));
         end
-        // read data is checked half a cycle after the edge that follows the enable
+        // read data is checked half a cycle after the second edge that follows the enable
         if (payload) begin
           @(negedge clk_core);
-          for (int i = 0; i <= words; i++) begin
-            if (i > 0 && rxbuf_rd_data !== u_partner.payload_word(id, i - 1, u_partner.length_of(id))) begin
-              fail($sformatf("upstream packet %0d word %0d is %h", id, i - 1, rxbuf_rd_data));
+          for (int i = 0; i <= words + 1; i++) begin
+            if (i > 1 && rxbuf_rd_data !== u_partner.payload_word(id, i - 2, u_partner.length_of(id))) begin
+              fail($sformatf("upstream packet %0d word %0d is %h", id, i - 2, rxbuf_rd_data));
             end
             rxbuf_rd_en = i < words;
-            rxbuf_rd_buffer = buffer;
+            rxbuf_rd_buffer = (i < words) ? buffer : !buffer;
             rxbuf_rd_addr = 8'(i);
             @(negedge clk_core);
           end

@@ -56,6 +56,7 @@ module hub_port_if_tb;
   logic        rxbuf_rd_buffer;
   logic [7:0]  rxbuf_rd_addr;
   logic [31:0] rxbuf_rd_data = '0;
+  logic [31:0] rxbuf_read = '0;
   logic        rx_release;
   logic        rx_rewind;
   logic        tx_desc_valid;
@@ -356,11 +357,13 @@ module hub_port_if_tb;
       if (rx_pkt_valid && rx_pkt_ready) begin
         rx_offered++;
       end
+      // read data two cycles after the enable, and noise in every other cycle
       if (rxbuf_rd_en) begin
-        rxbuf_rd_data <= rxbuf[rxbuf_rd_buffer][rxbuf_rd_addr];
+        rxbuf_read <= rxbuf[rxbuf_rd_buffer][rxbuf_rd_addr];
       end else begin
-        rxbuf_rd_data <= $urandom;
+        rxbuf_read <= $urandom;
       end
+      rxbuf_rd_data <= rxbuf_read;
       if (rx_headers.size() < 4 && ($urandom % 100) < rx_new_percent) begin
         bit payload;
         int buffer;

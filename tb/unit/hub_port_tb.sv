@@ -107,7 +107,6 @@ module hub_port_tb;
     .in_u0(phy_u0),
     .epoch(phy_epoch),
     .reset_epoch(phy_reset_epoch),
-    .phy_status(pipe_phy_status),
     .rx_data(pipe_rx_data),
     .rx_datak(pipe_rx_datak),
     .rx_valid(pipe_rx_valid),
@@ -139,6 +138,7 @@ module hub_port_tb;
   int rewinds = 0;
   int port_downs = 0;
   int exit_cycles = 0;
+  int exits_taken = 0;
 
   // top, down direction
   int          header_credits = DESC_DEPTH;
@@ -384,6 +384,15 @@ module hub_port_tb;
     end
   end
 
+  // returns to U0 while the partition asks for one
+  logic [1:0] link_state_last = 2'd0;
+  always @(posedge clk_core) begin
+    if (link_state_last != 2'd0 && link_state == 2'd0 && link_exit_req) begin
+      exits_taken++;
+    end
+    link_state_last <= link_state;
+  end
+
   // port status
   logic port_up_last = 1'b0;
   always @(posedge clk_core) begin
@@ -467,10 +476,10 @@ module hub_port_tb;
   endtask
 
   task automatic check_test_resets(input string where);
-    logic [6:0] resets;
+    logic [7:0] resets;
     resets = {u_dut.core_rst_sync_n, u_dut.core_rst_n, u_dut.link_core_rst_n, u_dut.monitor_core_rst_n,
               u_dut.pclk_rst_n, u_dut.u_port_reset.control_rst_n, u_dut.u_port_reset.start_rst_n};
-    if (resets !== {7{rst_n}}) begin
+    if (resets !== {8{rst_n}}) begin
       fail($sformatf("%s: resets %b differ from rst_n %b", where, resets, rst_n));
     end
   endtask
@@ -525,7 +534,7 @@ module hub_port_tb;
     check_delivered("after stops");
 
     // U1 and U3: packets wait and the partition asks for an exit
-    exits_before = exit_seen[DEVICE];
+    exits_before = exits_taken;
     lp_request[DEVICE] = 1;
     core_wait(100);
     down_enable = 1'b1;
@@ -541,7 +550,7 @@ module hub_port_tb;
     core_wait(10);
     down_enable = 1'b0;
     wait_quiet(40000, "U3 exit");
-    if (exit_seen[DEVICE] < exits_before + 2) begin
+    if (exits_taken < exits_before + 2) begin
       fail("exit requests not seen by link training");
     end
     check_delivered("after U1 and U3");
