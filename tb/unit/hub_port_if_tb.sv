@@ -27,6 +27,7 @@ module hub_port_if_tb;
   logic        sts_retry;
   logic [1:0]  link_state = LINK_U0;
   logic        link_exit_req;
+  logic        cfg_enable = 1'b1;
   logic        port_up = 1'b1;
   logic        link_held = 1'b0;
   logic        link_hdr_error = 1'b0;
@@ -579,6 +580,21 @@ module hub_port_if_tb;
     wait_cycles(40);
     if (!link_exit_req || desc_empty || u_dut.buffer_busy != 2'b00) begin
       fail("U1: no exit request for queued headers");
+    end
+
+    // a disabled port raises no exit request while it holds the headers
+    @(negedge clk_core) cfg_enable = 1'b0;
+    wait_cycles(2);
+    repeat (20) begin
+      @(negedge clk_core);
+      if (link_exit_req || desc_empty) begin
+        fail("exit request from a disabled port, or headers lost");
+      end
+    end
+    @(negedge clk_core) cfg_enable = 1'b1;
+    wait_cycles(2);
+    if (!link_exit_req) begin
+      fail("no exit request once the port is enabled again");
     end
     link_state = LINK_U0;
     wait_drained(3000, "after U1");
