@@ -322,15 +322,15 @@ The top-level testbench fills the points that the specification leaves open as f
 
 - A PCLK is stopped at its minimum length when no rising edge comes for 160 ns (one period and 152 ns), and a gap of 56 ns or less is not a stop.
 - PhyStatus is a pulse of one to three PCLK cycles that comes at least 12 cycles after the clock restarts or ``rst_n`` rises, and the 16 cycles count from the first edge that captures it.
-- A far end counts a packet as fully sent once the hub's PIPE input register has held its last word for two PCLK edges, and a stop within that time makes it send the packet again whole under the next number.
-- A second delivery of such a packet is accepted only when the hub's advertisement acknowledged its header.
-- A restart ends a wait for LRTY at both ends, and no LRTY is sent after a restart.
+- After a return to U0 with the PCLK running, the 16 cycles count from the first PCLK edge after the return.
+- The hub's advertisement starts within 36 PCLK cycles of PhyStatus or of the return to U0.
+- A far end counts a packet as fully sent once the hub's PIPE input register has captured its last word.
+- The far ends acknowledge a data packet header after its payload, as the hub does, except for two devices in the random run, which acknowledge at the header as USB 3.2 allows.
 - DPPABORT takes the place of the CRC-32 word and is not followed by DPPEND.
 - Every data packet carries a payload, and one of length 0 is DPPSTART, the CRC-32 word and DPPEND.
-- A header sent again after LBAD takes no new credit, and a header sent again after a restart takes one.
 - A partition gives at most two credits and the upstream port at most four, and both give all of them whenever the hub holds nothing of that far end.
 - Bits of an NRDY or ERDY header that the specification does not list are zero.
-- A sequence error or an out-of-turn LCRD may add one to the error counter of its port.
+- A bad payload may add one or two to the error counter of its port, and a sequence error, an out-of-turn LCRD or a malformed link command at most one.
 - A line error is injected into one transmission only, and the packet sent again is clean.
 - The host keeps at most one data packet in flight for each endpoint, and sends a packet again as a new one after the ERDY that follows its NRDY.
 - The upstream transmitter holds a packet once its last word has been at its partition for its payload words plus 44 core cycles and the previous upstream packet started its payload words plus 20 core cycles before, and holds a credit 8 core cycles after the LCRD reached it.

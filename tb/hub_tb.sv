@@ -1,0 +1,1254 @@
+`timescale 1ns/1ps
+
+module hub_tb;
+  import hub_tb_pkg::*;
+
+  localparam int OP_END = 0;
+  localparam int OP_PACKET = 1;
+  localparam int OP_WAIT = 2;
+  localparam int OP_QUIET = 3;
+  localparam int OP_WRITE = 4;
+  localparam int OP_READ = 5;
+  localparam int OP_CONFIG = 6;
+  localparam int OP_LINK = 7;
+  localparam int OP_STOP = 8;
+  localparam int OP_PHASE = 9;
+  localparam int OP_COUNTERS = 10;
+  localparam int OP_RESET = 11;
+
+  localparam int CASE_WORDS = 1 << 17;
+
+  // clocks and reset
+  real period_ns = 8.0;
+  logic clk_core = 1'b0;
+  logic aclk = 1'b0;
+  logic rst_n = 1'b1;
+  bit reset_acted = 0;
+  longint core_cycles = 0;
+
+  // upstream PIPE and sideband
+  logic pclk_us;
+  logic [31:0] pipe_us_tx_data;
+  logic [3:0] pipe_us_tx_datak;
+  logic [31:0] pipe_us_rx_data;
+  logic [3:0] pipe_us_rx_datak;
+  logic pipe_us_rx_valid;
+  logic [2:0] pipe_us_rx_status;
+  logic pipe_us_phy_status;
+  logic [1:0] link_us_state;
+  logic link_us_exit_req;
+
+  // downstream PIPEs and sideband
+  logic pclk_dn [4];
+  logic [31:0] dn_tx_data [4];
+  logic [3:0] dn_tx_datak [4];
+  logic [31:0] dn_rx_data [4];
+  logic [3:0] dn_rx_datak [4];
+  logic dn_rx_valid [4];
+  logic [2:0] dn_rx_status [4];
+  logic dn_phy_status [4];
+  logic [1:0] dn_link_state [4];
+  logic dn_exit_req [4];
+
+  // PHY state seen by the partners
+  logic phy_up [5];
+  logic phy_u0 [5];
+  int phy_epoch [5];
+  int phy_reset_epoch [5];
+
+  // test and scan
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  // AXI4-Lite
+  logic [11:0] awaddr = '0;
+  logic awvalid = 1'b0;
+  logic awready;
+  logic [31:0] wdata = '0;
+  logic [3:0] wstrb = '0;
+  logic wvalid = 1'b0;
+  logic wready;
+  logic [1:0] bresp;
+  logic bvalid;
+  logic bready = 1'b0;
+  logic [11:0] araddr = '0;
+  logic arvalid = 1'b0;
+  logic arready;
+  logic [31:0] rdata;
+  logic [1:0] rresp;
+  logic rvalid;
+  logic rready = 1'b0;
+
+  hub_top dut (
+    .clk_core(clk_core),
+    .aclk(aclk),
+    .pclk_us(pclk_us),
+    .pclk_dn0(pclk_dn[0]),
+    .pclk_dn1(pclk_dn[1]),
+    .pclk_dn2(pclk_dn[2]),
+    .pclk_dn3(pclk_dn[3]),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .pipe_us_tx_data(pipe_us_tx_data),
+    .pipe_us_tx_datak(pipe_us_tx_datak),
+    .pipe_us_rx_data(pipe_us_rx_data),
+    .pipe_us_rx_datak(pipe_us_rx_datak),
+    .pipe_us_rx_valid(pipe_us_rx_valid),
+    .pipe_us_rx_status(pipe_us_rx_status),
+    .pipe_us_phy_status(pipe_us_phy_status),
+    .pipe_dn0_tx_data(dn_tx_data[0]),
+    .pipe_dn0_tx_datak(dn_tx_datak[0]),
+    .pipe_dn0_rx_data(dn_rx_data[0]),
+    .pipe_dn0_rx_datak(dn_rx_datak[0]),
+    .pipe_dn0_rx_valid(dn_rx_valid[0]),
+    .pipe_dn0_rx_status(dn_rx_status[0]),
+    .pipe_dn0_phy_status(dn_phy_status[0]),
+    .pipe_dn1_tx_data(dn_tx_data[1]),
+    .pipe_dn1_tx_datak(dn_tx_datak[1]),
+    .pipe_dn1_rx_data(dn_rx_data[1]),
+    .pipe_dn1_rx_datak(dn_rx_datak[1]),
+    .pipe_dn1_rx_valid(dn_rx_valid[1]),
+    .pipe_dn1_rx_status(dn_rx_status[1]),
+    .pipe_dn1_phy_status(dn_phy_status[1]),
+    .pipe_dn2_tx_data(dn_tx_data[2]),
+    .pipe_dn2_tx_datak(dn_tx_datak[2]),
+    .pipe_dn2_rx_data(dn_rx_data[2]),
+    .pipe_dn2_rx_datak(dn_rx_datak[2]),
+    .pipe_dn2_rx_valid(dn_rx_valid[2]),
+    .pipe_dn2_rx_status(dn_rx_status[2]),
+    .pipe_dn2_phy_status(dn_phy_status[2]),
+    .pipe_dn3_tx_data(dn_tx_data[3]),
+    .pipe_dn3_tx_datak(dn_tx_datak[3]),
+    .pipe_dn3_rx_data(dn_rx_data[3]),
+    .pipe_dn3_rx_datak(dn_rx_datak[3]),
+    .pipe_dn3_rx_valid(dn_rx_valid[3]),
+    .pipe_dn3_rx_status(dn_rx_status[3]),
+    .pipe_dn3_phy_status(dn_phy_status[3]),
+    .link_us_state(link_us_state),
+    .link_us_exit_req(link_us_exit_req),
+    .link_dn0_state(dn_link_state[0]),
+    .link_dn0_exit_req(dn_exit_req[0]),
+    .link_dn1_state(dn_link_state[1]),
+    .link_dn1_exit_req(dn_exit_req[1]),
+    .link_dn2_state(dn_link_state[2]),
+    .link_dn2_exit_req(dn_exit_req[2]),
+    .link_dn3_state(dn_link_state[3]),
+    .link_dn3_exit_req(dn_exit_req[3]),
+    .s_axi_awaddr(awaddr),
+    .s_axi_awvalid(awvalid),
+    .s_axi_awready(awready),
+    .s_axi_wdata(wdata),
+    .s_axi_wstrb(wstrb),
+    .s_axi_wvalid(wvalid),
+    .s_axi_wready(wready),
+    .s_axi_bresp(bresp),
+    .s_axi_bvalid(bvalid),
+    .s_axi_bready(bready),
+    .s_axi_araddr(araddr),
+    .s_axi_arvalid(arvalid),
+    .s_axi_arready(arready),
+    .s_axi_rdata(rdata),
+    .s_axi_rresp(rresp),
+    .s_axi_rvalid(rvalid),
+    .s_axi_rready(rready)
+  );
+
+  // upstream: PHY and host
+  hub_tb_phy #(.SIDE(HOST)) u_phy_us (
+    .rst_n(rst_n),
+    .exit_req(link_us_exit_req),
+    .pclk(pclk_us),
+    .phy_status(pipe_us_phy_status),
+    .link_state(link_us_state),
+    .up(phy_up[HOST]),
+    .in_u0(phy_u0[HOST]),
+    .epoch(phy_epoch[HOST]),
+    .reset_epoch(phy_reset_epoch[HOST])
+  );
+
+  hub_tb_link #(.SIDE(HOST)) u_host (
+    .pclk(pclk_us),
+    .up(phy_up[HOST]),
+    .in_u0(phy_u0[HOST]),
+    .epoch(phy_epoch[HOST]),
+    .reset_epoch(phy_reset_epoch[HOST]),
+    .rx_data(pipe_us_rx_data),
+    .rx_datak(pipe_us_rx_datak),
+    .rx_valid(pipe_us_rx_valid),
+    .rx_status(pipe_us_rx_status),
+    .tx_data(pipe_us_tx_data),
+    .tx_datak(pipe_us_tx_datak)
+  );
+
+  // downstream: PHY and device per port
+  for (genvar k = 0; k < 4; k++) begin : g_port
+    hub_tb_phy #(.SIDE(k)) u_phy (
+      .rst_n(rst_n),
+      .exit_req(dn_exit_req[k]),
+      .pclk(pclk_dn[k]),
+      .phy_status(dn_phy_status[k]),
+      .link_state(dn_link_state[k]),
+      .up(phy_up[k]),
+      .in_u0(phy_u0[k]),
+      .epoch(phy_epoch[k]),
+      .reset_epoch(phy_reset_epoch[k])
+    );
+
+    hub_tb_link #(.SIDE(k)) u_device (
+      .pclk(pclk_dn[k]),
+      .up(phy_up[k]),
+      .in_u0(phy_u0[k]),
+      .epoch(phy_epoch[k]),
+      .reset_epoch(phy_reset_epoch[k]),
+      .rx_data(dn_rx_data[k]),
+      .rx_datak(dn_rx_datak[k]),
+      .rx_valid(dn_rx_valid[k]),
+      .rx_status(dn_rx_status[k]),
+      .tx_data(dn_tx_data[k]),
+      .tx_datak(dn_tx_datak[k])
+    );
+  end
+
+  // clk_core, and aclk rising with every second clk_core edge
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1'b1;
+      aclk = ~aclk;
+      core_cycles++;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  // control outputs are never unknown once reset has acted
+  always @(posedge clk_core) begin
+    if (reset_acted) begin
+      if ($isunknown({awready, wready, arready, bvalid, rvalid, link_us_exit_req, dn_exit_req[0], dn_exit_req[1],
+                      dn_exit_req[2], dn_exit_req[3], pipe_us_tx_datak, dn_tx_datak[0], dn_tx_datak[1],
+                      dn_tx_datak[2], dn_tx_datak[3]})) begin
+        fail($sformatf("unknown control output: ready %b%b%b valid %b%b exit %b%b%b%b%b datak %h %h %h %h %h", awready,
+                       wready, arready, bvalid, rvalid, link_us_exit_req, dn_exit_req[0], dn_exit_req[1],
+                       dn_exit_req[2], dn_exit_req[3], pipe_us_tx_datak, dn_tx_datak[0], dn_tx_datak[1],
+                       dn_tx_datak[2], dn_tx_datak[3]));
+      end
+      if (scan_out !== '0) begin
+        fail($sformatf("scan_out is %h in functional mode", scan_out));
+      end
+    end
+  end
+
+  // the slave's outputs, sampled half a core cycle before each aclk edge
+  logic awready_s = 1'b0;
+  logic wready_s = 1'b0;
+  logic arready_s = 1'b0;
+  logic bvalid_s = 1'b0;
+  logic [1:0] bresp_s = 2'b00;
+  logic rvalid_s = 1'b0;
+  logic [31:0] rdata_s = '0;
+  logic [1:0] rresp_s = 2'b00;
+  always @(negedge clk_core) begin
+    awready_s = awready;
+    wready_s = wready;
+    arready_s = arready;
+    bvalid_s = bvalid;
+    bresp_s = bresp;
+    rvalid_s = rvalid;
+    rdata_s = rdata;
+    rresp_s = rresp;
+  end
+
+  // AXI rules seen at the slave
+  int write_waiting = 0;
+  int read_waiting = 0;
+  always @(posedge aclk) begin
+    if (reset_acted && rst_n === 1'b0 && (awready_s === 1'b1 || wready_s === 1'b1 || arready_s === 1'b1)) begin
+      fail("AXI ready high while rst_n is low");
+    end
+    if (reset_acted && rvalid_s === 1'b1 && $isunknown({rdata_s, rresp_s})) begin
+      fail("AXI read data unknown while rvalid_s is high");
+    end
+    if (reset_acted && bvalid_s === 1'b1 && $isunknown(bresp_s)) begin
+      fail("AXI write response unknown while bvalid_s is high");
+    end
+    if (awvalid && awready_s === 1'b1) begin
+      if (write_waiting != 0) begin
+        fail("AXI write address taken while a write response waits");
+      end
+    end
+    if (arvalid && arready_s === 1'b1) begin
+      if (read_waiting != 0) begin
+        fail("AXI read address taken while a read response waits");
+      end
+    end
+    if (bvalid_s === 1'b1 && !bready) begin
+      write_waiting = 1;
+    end else begin
+      write_waiting = 0;
+    end
+    if (rvalid_s === 1'b1 && !rready) begin
+      read_waiting = 1;
+    end else begin
+      read_waiting = 0;
+    end
+  end
+
+  int trace_axi = 0;
+  initial begin
+    void'($value$plusargs("trace_axi=%d", trace_axi));
+  end
+
+  always @(posedge aclk) begin
+    if (trace_axi != 0 && (awvalid || wvalid || arvalid || bvalid_s === 1'b1 || rvalid_s === 1'b1)) begin
+      $display("%t axi aw %b%b %h w %b%b %h b %b%b %b ar %b%b %h r %b%b %h %b", $realtime, awvalid, awready_s, awaddr,
+               wvalid, wready_s, wdata, bvalid_s, bready, bresp_s, arvalid, arready_s, araddr, rvalid_s, rready, rdata_s, rresp_s);
+    end
+  end
+
+  // the master acts a quarter core cycle after each aclk edge, never at an edge the slave samples
+  task automatic axi_edge();
+    @(posedge aclk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic aclk_cycles(input int count);
+    repeat (count) axi_edge();
+  endtask
+
+  task automatic core_wait(input longint count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // write: order 0 together, 1 address first, 2 data first
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, input int
+                           order, output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    int waited;
+    int lag;
+    address_done = 0;
+    data_done = 0;
+    waited = 0;
+    lag = 1 + $urandom_range(3);
+    axi_edge();
+    if (order != 2) begin
+      awaddr = address;
+      awvalid = 1'b1;
+    end
+    if (order != 1) begin
+      wdata = data;
+      wstrb = strobe;
+      wvalid = 1'b1;
+    end
+    while (!(address_done && data_done)) begin
+      axi_edge();
+      waited++;
+      if (awvalid && awready_s === 1'b1) begin
+        address_done = 1;
+        awvalid = 1'b0;
+      end
+      if (wvalid && wready_s === 1'b1) begin
+        data_done = 1;
+        wvalid = 1'b0;
+      end
+      if (order == 1 && !wvalid && !data_done && waited >= lag) begin
+        wdata = data;
+        wstrb = strobe;
+        wvalid = 1'b1;
+      end
+      if (order == 2 && !awvalid && !address_done && waited >= lag) begin
+        awaddr = address;
+        awvalid = 1'b1;
+      end
+      if (waited > 2000) begin
+        fail($sformatf("AXI write to %h never accepted", address));
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        response = 2'bxx;
+        return;
+      end
+    end
+    axi_write_response(response);
+  endtask
+
+  task automatic axi_write_response(output logic [1:0] response);
+    int waited;
+    waited = 0;
+    if ($urandom_range(3) == 0) begin
+      aclk_cycles($urandom_range(3));
+    end
+    bready = 1'b1;
+    forever begin
+      axi_edge();
+      if (bvalid_s === 1'b1 && bready) begin
+        response = bresp_s;
+        bready = 1'b0;
+        break;
+      end
+      waited++;
+      if (waited > 2000) begin
+        fail("AXI write response never came");
+        bready = 1'b0;
+        response = 2'bxx;
+        break;
+      end
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    waited = 0;
+    axi_edge();
+    araddr = address;
+    arvalid = 1'b1;
+    forever begin
+      axi_edge();
+      if (arvalid && arready_s === 1'b1) begin
+        arvalid = 1'b0;
+        break;
+      end
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("AXI read of %h never accepted", address));
+        arvalid = 1'b0;
+        data = 'x;
+        response = 2'bxx;
+        return;
+      end
+    end
+    axi_read_data(data, response);
+  endtask
+
+  task automatic axi_read_data(output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    waited = 0;
+    if ($urandom_range(3) == 0) begin
+      aclk_cycles($urandom_range(3));
+    end
+    rready = 1'b1;
+    forever begin
+      axi_edge();
+      if (rvalid_s === 1'b1 && rready) begin
+        data = rdata_s;
+        response = rresp_s;
+        rready = 1'b0;
+        break;
+      end
+      waited++;
+      if (waited > 2000) begin
+        fail("AXI read data never came");
+        rready = 1'b0;
+        data = 'x;
+        response = 2'bxx;
+        break;
+      end
+    end
+  endtask
+
+  // a read and a write of one register presented in one cycle
+  task automatic axi_read_write(input logic [11:0] address, input logic [31:0] data, output logic [31:0] previous,
+                                output logic [1:0] read_response, output logic [1:0] write_response);
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    int waited;
+    address_done = 0;
+    data_done = 0;
+    read_done = 0;
+    waited = 0;
+    axi_edge();
+    awaddr = address;
+    awvalid = 1'b1;
+    wdata = data;
+    wstrb = 4'hF;
+    wvalid = 1'b1;
+    araddr = address;
+    arvalid = 1'b1;
+    while (!(address_done && data_done && read_done)) begin
+      axi_edge();
+      waited++;
+      if (awvalid && awready_s === 1'b1) begin
+        address_done = 1;
+        awvalid = 1'b0;
+      end
+      if (wvalid && wready_s === 1'b1) begin
+        data_done = 1;
+        wvalid = 1'b0;
+      end
+      if (arvalid && arready_s === 1'b1) begin
+        read_done = 1;
+        arvalid = 1'b0;
+      end
+      if (read_done != address_done || read_done != data_done) begin
+        fail($sformatf("a read and a write of %h offered in one cycle were not taken in one cycle", address));
+      end
+      if (waited > 2000) begin
+        fail("AXI read and write in one cycle never accepted");
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        arvalid = 1'b0;
+        return;
+      end
+    end
+    fork
+      axi_write_response(write_response);
+      axi_read_data(previous, read_response);
+    join
+  endtask
+
+  // counters and their tallies
+  int error_base [SIDES];
+
+  function automatic logic [11:0] counter_address(input int index);
+    if (index == 0) begin
+      return 12'h010;
+    end else if (index == 1) begin
+      return 12'h014;
+    end else if (index == 2) begin
+      return 12'h018;
+    end
+    return 12'(12'h020 + 12'h010 * ((index - 3) / 4) + 12'h004 * ((index - 3) % 4));
+  endfunction
+
+  task automatic check_counters(input bit clear);
+    logic [31:0] value;
+    logic [1:0] response;
+    int low;
+    int high;
+    int port;
+    for (int index = 0; index < 19; index++) begin
+      axi_read(counter_address(index), value, response);
+      port = (index - 3) / 4;
+      if (index == 0) begin
+        low = tally_drop;
+        high = low;
+      end else if (index == 1) begin
+        low = tally_error[HOST] + lbad_received[HOST] + lbad_sent[HOST] - error_base[HOST];
+        high = low + tally_error_extra[HOST];
+      end else if (index == 2) begin
+        low = tally_erdy;
+        high = low;
+      end else if ((index - 3) % 4 == 0) begin
+        low = tally_down[port];
+        high = low + tally_down_extra[port];
+      end else if ((index - 3) % 4 == 1) begin
+        low = tally_up[port];
+        high = low;
+      end else if ((index - 3) % 4 == 2) begin
+        low = tally_nrdy[port];
+        high = low;
+      end else begin
+        low = tally_error[port] + lbad_received[port] + lbad_sent[port] - error_base[port];
+        high = low + tally_error_extra[port];
+      end
+      if (response !== 2'b00 || $isunknown(value) || int'(value) < low || int'(value) > high) begin
+        fail($sformatf("counter at %h reads %0d (response %b), %0d to %0d expected", counter_address(index), value,
+                       response, low, high));
+      end
+      if (clear) begin
+        axi_write(counter_address(index), 32'hFFFF_FFFF, 4'hF, 0, response);
+        if (response !== 2'b00) begin
+          fail($sformatf("clearing the counter at %h answered %b", counter_address(index), response));
+        end
+      end
+    end
+    if (clear) begin
+      clear_tallies();
+    end
+  endtask
+
+  function automatic void zero_tally(input logic [11:0] address);
+    for (int index = 0; index < 19; index++) begin
+      if (counter_address(index) == address) begin
+        if (index == 0) begin
+          tally_drop = 0;
+        end else if (index == 2) begin
+          tally_erdy = 0;
+        end else if (index >= 3 && (index - 3) % 4 == 0) begin
+          tally_down[(index - 3) / 4] = 0;
+        end else if (index >= 3 && (index - 3) % 4 == 1) begin
+          tally_up[(index - 3) / 4] = 0;
+        end else if (index >= 3 && (index - 3) % 4 == 2) begin
+          tally_nrdy[(index - 3) / 4] = 0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void clear_tallies();
+    tally_drop = 0;
+    tally_erdy = 0;
+    for (int k = 0; k < 4; k++) begin
+      tally_down[k] = 0;
+      tally_up[k] = 0;
+      tally_nrdy[k] = 0;
+      tally_down_extra[k] = 0;
+    end
+    for (int s = 0; s < SIDES; s++) begin
+      tally_error[s] = 0;
+      tally_error_extra[s] = 0;
+      error_base[s] = lbad_received[s] + lbad_sent[s];
+    end
+  endfunction
+
+  // every packet settled and every link idle
+  task automatic quiet(input int limit);
+    longint start;
+    bit busy;
+    start = core_cycles;
+    forever begin
+      settle_drops();
+      busy = unresolved(-1) != 0 || pending_entries() != 0;
+      for (int s = 0; s < SIDES; s++) begin
+        busy = busy || partner_busy[s] || list_size(skip_list(s)) != 0;
+      end
+      if (!busy) begin
+        break;
+      end
+      if (core_cycles - start > limit) begin
+        fail($sformatf("no quiet point after %0d cycles: %0d packets unresolved, %0d NRDY records pending", limit,
+                       unresolved(-1), pending_entries()));
+        for (int s = 0; s < SIDES; s++) begin
+          if (partner_busy[s]) begin
+            fail($sformatf("side %0d still busy: %0d queued", s, list_size(tx_list(s))));
+          end
+        end
+        for (int i = 1, shown = 0; i < next_serial && shown < 6; i++) begin
+          if (pkt_state[i] == ST_QUEUED && pkt_outcome[i] != OUT_DROP_ROUTE && pkt_outcome[i] != OUT_DROP_ERROR) begin
+            fail($sformatf("packet %0d from side %0d to side %0d (%0d bytes, sent %0d) is unresolved", i, pkt_source[i],
+                           pkt_target[i], pkt_length[i], pkt_sent[i]));
+            shown++;
+          end
+        end
+        return;
+      end
+      core_wait(16);
+    end
+    core_wait(200);
+    for (int s = 0; s < SIDES; s++) begin
+      if (phy_up[s] && phy_u0[s] && credits_seen[s] != cfg_full[s] && !cfg_hold_credits[s]) begin
+        fail($sformatf("side %0d holds %0d credits of the hub at a quiet point, %0d expected", s, credits_seen[s],
+                       cfg_full[s]));
+      end
+    end
+    if (link_us_exit_req !== 1'b0 || dn_exit_req[0] !== 1'b0 || dn_exit_req[1] !== 1'b0 || dn_exit_req[2] !== 1'b0 ||
+        dn_exit_req[3] !== 1'b0) begin
+      fail("an exit request is high while the hub holds nothing");
+    end
+  endtask
+
+  // case file
+  logic [31:0] case_words [CASE_WORDS];
+  int record = 0;
+
+  function automatic logic [31:0] word(input int index);
+    return case_words[record * 8 + index];
+  endfunction
+
+  real erdy_worst = 0;
+  int erdy_trials = 0;
+  logic [31:0] collision_before = 0;
+
+  task automatic run_packet();
+    int serial;
+    serial = add_packet(int'(word(4)), int'(word(0)[23:16]), int'(word(0)[15:8]), int'(word(0)[7:0]), word(2), word(3),
+                        int'(word(5)), word(6), int'(word(7)));
+    if (serial > 0) begin
+      list_push(tx_list(int'(word(0)[23:16])), serial);
+    end
+  endtask
+
+  task automatic run_config();
+    int side;
+    int value;
+    side = int'(word(0)[23:16]);
+    value = int'(word(2));
+    case (int'(word(0)[15:8]))
+      0: cfg_hold_credits[side] = value != 0;
+      1: cfg_hold_lgood[side] = value != 0;
+      2: cfg_lgood_delay[side] = value;
+      3: cfg_release_min[side] = value;
+      4: cfg_release_max[side] = value;
+      5: cfg_skip_rate[side] = value;
+      6: cfg_invalid_rate[side] = value;
+      7: cfg_advert_wait[side] = value;
+      8: cfg_host_acks = value != 0;
+      9: cfg_idle_check = value != 0;
+      10: cfg_depth = value;
+      11: cfg_entries[side] = value;
+      12: request_rogue[side] += value;
+      13: request_repeat[side] += value;
+      14: request_blank[side] = value;
+      15: free_armed[side] = value != 0;
+      16: request_bad_credit[side] += value;
+      17: auto_exit[side] = value != 0;
+      18: exit_delay[side] = value;
+      19: cfg_upstream_allowance = value;
+      20: settle_min = value;
+      21: settle_max = value;
+      22: tally_error_extra[side] += value;
+      23: measure_starts = value != 0;
+      24: cfg_ack_on_header[side] = value != 0;
+      25: cfg_coalesce_lgood[side] = value != 0;
+      26: request_bad_command[side] += value;
+      default: fail($sformatf("case file: unknown setting %0d", word(0)[15:8]));
+    endcase
+  endtask
+
+  task automatic run_write();
+    logic [1:0] response;
+    axi_write(word(2)[11:0], word(3), word(4)[3:0], int'(word(0)[23:16]), response);
+    if (response !== word(5)[1:0]) begin
+      fail($sformatf("write of %h to %h answered %b, %b expected", word(3), word(2), response, word(5)[1:0]));
+    end
+  endtask
+
+  task automatic run_read();
+    logic [31:0] value;
+    logic [1:0] response;
+    axi_read(word(2)[11:0], value, response);
+    if (response !== word(5)[1:0] || ((value ^ word(3)) & word(4)) !== 32'd0) begin
+      fail($sformatf("read of %h gave %h (response %b), %h under mask %h expected (response %b)", word(2), value,
+                     response, word(3), word(4), word(5)[1:0]));
+    end
+  endtask
+
+  task automatic run_link();
+    int side;
+    side = int'(word(0)[23:16]);
+    lp_clock_stop[side] = word(0)[7:0] != 0;
+    exit_delay[side] = int'(word(2));
+    auto_exit[side] = word(3) != 0;
+    lp_request[side] = int'(word(0)[15:8]);
+  endtask
+
+  task automatic run_stop();
+    int side;
+    side = int'(word(0)[23:16]);
+    unstable_request[side] = int'(word(3));
+    stop_request[side] = real'(word(2)) / 1000.0;
+  endtask
+
+  task automatic run_reset();
+    chip_reset(real'(word(2)) / 1000.0, word(3));
+  endtask
+
+  // chip reset, with a register access waiting across its end
+  task automatic chip_reset(input real low, input logic [31:0] scratch);
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    lose_in_flight();
+    clear_tallies();
+    for (int s = 0; s < SIDES; s++) begin
+      error_base[s] = lbad_received[s] + lbad_sent[s];
+    end
+    cfg_depth = 0;
+    if (scratch != 0) begin
+      fork
+        begin
+          #(low - 1.0);
+          awaddr = 12'h00C;
+          awvalid = 1'b1;
+          wdata = scratch;
+          wstrb = 4'hF;
+          wvalid = 1'b1;
+          araddr = 12'h000;
+          arvalid = 1'b1;
+        end
+      join_none
+    end
+    #(low);
+    rst_n = 1'b1;
+    if (scratch != 0) begin
+      reset_access(scratch);
+    end
+  endtask
+
+  task automatic reset_access(input logic [31:0] data);
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [1:0] write_response;
+    address_done = 0;
+    data_done = 0;
+    read_done = 0;
+    for (int waited = 0; waited < 100 && !(address_done && data_done && read_done); waited++) begin
+      axi_edge();
+      if (awvalid && awready_s === 1'b1) begin
+        address_done = 1;
+        awvalid = 1'b0;
+      end
+      if (wvalid && wready_s === 1'b1) begin
+        data_done = 1;
+        wvalid = 1'b0;
+      end
+      if (arvalid && arready_s === 1'b1) begin
+        read_done = 1;
+        arvalid = 1'b0;
+      end
+    end
+    if (!(address_done && data_done && read_done)) begin
+      fail("register access waiting at the end of reset was not taken");
+      awvalid = 1'b0;
+      wvalid = 1'b0;
+      arvalid = 1'b0;
+      return;
+    end
+    fork
+      axi_write_response(write_response);
+      axi_read_data(value, response);
+    join
+    if (write_response !== 2'b00 || response !== 2'b00 || value !== 32'h5448_5542) begin
+      fail($sformatf("access at the end of reset: read ID %h (%b), write %b", value, response, write_response));
+    end
+    axi_read(12'h00C, value, response);
+    if (value !== data) begin
+      fail($sformatf("SCRATCH written at the end of reset reads %h, %h expected", value, data));
+    end
+  endtask
+
+  // background stops: each PCLK at random, +seed decides
+  task automatic stopper(input int span, input int rate);
+    longint finish;
+    int side;
+    finish = core_cycles + span;
+    while (core_cycles < finish) begin
+      core_wait(1 + $urandom_range(2 * rate));
+      side = $urandom_range(4);
+      if (stop_request[side] == 0 && !phy_held[side] && phy_up[side] && phy_u0[side]) begin
+        if ($urandom_range(7) == 0) begin
+          stop_request[side] = 8.0 + $urandom_range(40);
+        end else begin
+          stop_request[side] = 160.0 + $urandom_range(400);
+        end
+      end
+    end
+  endtask
+
+  task automatic run_phase();
+    int id;
+    int side;
+    int offset;
+    real value;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] write_response;
+    longint start;
+    id = int'(word(0)[23:16]);
+    case (id)
+      // print the upstream payload rate over the steady part
+      1: begin
+        report_rate("payload_cycles", host_data_starts, int'(word(2)), int'(word(3)), 270.0);
+      end
+      // ERDY latency from the freeing edge: once the NRDY is in, free one buffer and time the ERDY
+      3: begin
+        side = int'(word(2));
+        start = core_cycles;
+        while (!(pending_entries() > 0 || core_cycles - start > 20000)) begin
+          @(posedge clk_core);
+        end
+        offset = erdy_seen;
+        free_time[side] = 0;
+        free_armed[side] = 1;
+        cfg_hold_credits[side] = 0;
+        start = core_cycles;
+        while (!(erdy_seen > offset || core_cycles - start > 20000)) begin
+          @(posedge clk_core);
+        end
+        if (erdy_seen <= offset) begin
+          fail($sformatf("no ERDY after the buffer of port %0d was freed", side));
+        end else if (free_time[side] == 0) begin
+          fail($sformatf("the bench saw no freeing edge on port %0d", side));
+        end else begin
+          value = (erdy_time - free_time[side]) / 8.0;
+          erdy_trials++;
+          $display("erdy trial %0d: port %0d, freed at %0t ns, ERDY HPSTART at %0t ns, %0.2f cycles", erdy_trials,
+                   side, free_time[side], erdy_time, value);
+          if (value > erdy_worst) begin
+            erdy_worst = value;
+          end
+          if (value > 14.0) begin
+            fail($sformatf("ERDY came %0.2f core cycles after the freeing edge of port %0d, 14 allowed", value, side));
+          end
+          if (value < 0.0) begin
+            fail($sformatf("ERDY on port %0d came before its buffer was freed", side));
+          end
+        end
+      end
+      4: begin
+        $display("FIGURE erdy_cycles %0.2f", erdy_worst);
+      end
+      // release held LGOODs of a port at an offset to the next record
+      5: begin
+        side = int'(word(2));
+        offset = int'($signed(word(3)));
+        if (offset >= 0) begin
+          cfg_hold_lgood[side] = 0;
+          core_wait(offset);
+        end else begin
+          fork
+            begin
+              core_wait(-offset);
+              cfg_hold_lgood[side] = 0;
+            end
+          join_none
+        end
+      end
+      // stop a PCLK as soon as a packet has been acknowledged and fully sent
+      6: begin
+        start = core_cycles;
+        while (!(pkt_acked[word(3)] || core_cycles - start > 20000)) begin
+          @(posedge clk_core);
+        end
+        if (!pkt_acked[word(3)]) begin
+          fail($sformatf("packet %0d was never acknowledged", word(3)));
+        end
+        core_wait(int'(word(5)));
+        stop_request[word(2)] = real'(word(4)) / 1000.0;
+      end
+      // stop a PCLK three words into a payload whose header the device lost
+      7: begin
+        start = core_cycles;
+        while (!(header_stop_hit || core_cycles - start > 20000)) begin
+          @(posedge clk_core);
+        end
+        if (!header_stop_hit) begin
+          fail("the device never saw the payload of the lost header");
+        end
+        header_stop_hit = 0;
+        stop_request[word(2)] = real'(word(4)) / 1000.0;
+      end
+      // stop pclk_us 200 words into an upstream payload with more packets complete behind it
+      8: begin
+        start = core_cycles;
+        while (!((host_rx_data_packets >= int'(word(2)) && host_payload_index >= int'(word(3))) || core_cycles - start > 40000)) begin
+          @(posedge clk_core);
+        end
+        if (host_payload_index < int'(word(3))) begin
+          fail("the upstream payload to cut never came");
+        end
+        stop_request[HOST] = real'(word(4)) / 1000.0;
+      end
+      // wait for an exit request to have a value
+      9: begin
+        side = int'(word(2));
+        start = core_cycles;
+        while (!(exit_value(side) === word(3)[0] || core_cycles - start > int'(word(4)))) begin
+          @(posedge clk_core);
+        end
+        if (exit_value(side) !== word(3)[0]) begin
+          fail($sformatf("exit request of side %0d is not %0d after %0d cycles", side, word(3)[0], word(4)));
+        end
+      end
+      // exit request must hold its value for a while
+      10: begin
+        side = int'(word(2));
+        start = core_cycles;
+        while (core_cycles - start < int'(word(4))) begin
+          @(posedge clk_core);
+          if (exit_value(side) !== word(3)[0]) begin
+            fail($sformatf("exit request of side %0d left %0d", side, word(3)[0]));
+            break;
+          end
+        end
+      end
+      // stop a PCLK a number of cycles after a packet completes at a side, its own or another
+      11: begin
+        side = int'(word(2));
+        start = core_cycles;
+        offset = (word(5) != 0) ? receptions[side] : completions[side];
+        while (!(((word(5) != 0) ? receptions[side] : completions[side]) != offset || core_cycles - start > 20000)) begin
+          @(posedge clk_core);
+        end
+        core_wait(int'(word(3)));
+        stop_request[(word(6) != 0) ? int'(word(6)) - 1 : side] = real'(word(4)) / 1000.0;
+      end
+      // read and clearing write of a counter in one cycle
+      12: begin
+        core_wait(int'(word(3)));
+        axi_read_write(word(2)[11:0], 32'd0, collision_before, response, write_response);
+        if (response !== 2'b00 || write_response !== 2'b00) begin
+          fail("read and write in one cycle answered with an error");
+        end
+      end
+      // the events before and after the clearing write add up
+      13: begin
+        axi_read(word(2)[11:0], data, response);
+        if (collision_before + data !== word(3)) begin
+          fail($sformatf("counter at %h: %0d before the clear and %0d after it, %0d events in all", word(2),
+                         collision_before, data, word(3)));
+        end
+        axi_write(word(2)[11:0], 32'd0, 4'hF, 0, response);
+        zero_tally(word(2)[11:0]);
+      end
+      // read and write of one register in one cycle: the read sees the old value
+      14: begin
+        axi_read_write(word(2)[11:0], word(3), data, response, write_response);
+        if (data !== word(4) || response !== 2'b00 || write_response !== 2'b00) begin
+          fail($sformatf("read in the cycle of a write to %h gave %h, %h expected", word(2), data, word(4)));
+        end
+      end
+      // one write and one read kept waiting for their responses while more are offered
+      15: begin
+        outstanding(word(2)[11:0], word(3));
+      end
+      // random stops in the background
+      16: begin
+        fork
+          stopper(int'(word(2)), int'(word(3)));
+        join_none
+      end
+      // downstream rate measured on the upstream receiver
+      17: begin
+        report_rate("out_payload_cycles", host_send_starts, int'(word(2)), int'(word(3)), 270.0);
+      end
+      // advertisements after each restart counted whole
+      18: begin
+        for (int s = 0; s < SIDES; s++) begin
+          if (restarts[s] < int'(word(2))) begin
+            fail($sformatf("side %0d restarted %0d times, %0d expected", s, restarts[s], word(2)));
+          end
+        end
+      end
+      // chip reset a number of cycles after a packet completes at a side
+      19: begin
+        side = int'(word(2));
+        start = core_cycles;
+        offset = (word(5) != 0) ? receptions[side] : completions[side];
+        while (!(((word(5) != 0) ? receptions[side] : completions[side]) != offset || core_cycles - start > 20000)) begin
+          @(posedge clk_core);
+        end
+        core_wait(int'(word(3)));
+        chip_reset(real'(word(4)) / 1000.0, 0);
+      end
+      default: fail($sformatf("case file: unknown phase %0d", id));
+    endcase
+  endtask
+
+  function automatic logic exit_value(input int side);
+    if (side == HOST) begin
+      return link_us_exit_req;
+    end
+    return dn_exit_req[side];
+  endfunction
+
+  task automatic report_rate(input string name, ref realtime starts [$], input int skip_first, input int skip_last,
+                             input real limit);
+    real rate;
+    int first;
+    int last;
+    first = skip_first;
+    last = starts.size() - 1 - skip_last;
+    if (last - first < 4) begin
+      fail($sformatf("%s: only %0d packets to measure", name, starts.size()));
+      return;
+    end
+    rate = (starts[last] - starts[first]) / (8.0 * (last - first));
+    $display("FIGURE %s %0.2f", name, rate);
+    if (rate > limit) begin
+      fail($sformatf("%s is %0.2f, the limit is %0.0f", name, rate, limit));
+    end
+  endtask
+
+  // a second request while a response waits is not taken
+  task automatic outstanding(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    logic [1:0] response;
+    int waited;
+
+    // first write, its response left waiting
+    axi_edge();
+    awaddr = address;
+    awvalid = 1'b1;
+    wdata = data;
+    wstrb = 4'hF;
+    wvalid = 1'b1;
+    for (waited = 0; (awvalid || wvalid) && waited < 1000; waited++) begin
+      axi_edge();
+      if (awvalid && awready_s === 1'b1) begin
+        awvalid = 1'b0;
+      end
+      if (wvalid && wready_s === 1'b1) begin
+        wvalid = 1'b0;
+      end
+    end
+    for (waited = 0; bvalid_s !== 1'b1 && waited < 1000; waited++) begin
+      axi_edge();
+    end
+
+    // a second write offered meanwhile
+    awaddr = address;
+    awvalid = 1'b1;
+    wdata = ~data;
+    wvalid = 1'b1;
+    repeat (8) begin
+      axi_edge();
+      if (awvalid && awready_s === 1'b1) begin
+        fail("a write address was taken while the previous write response waited");
+        awvalid = 1'b0;
+      end
+      if (wvalid && wready_s === 1'b1) begin
+        wvalid = 1'b0;
+      end
+    end
+    axi_write_response(response);
+    for (waited = 0; (awvalid || wvalid) && waited < 1000; waited++) begin
+      axi_edge();
+      if (awvalid && awready_s === 1'b1) begin
+        awvalid = 1'b0;
+      end
+      if (wvalid && wready_s === 1'b1) begin
+        wvalid = 1'b0;
+      end
+    end
+    axi_write_response(response);
+    axi_read(address, value, response);
+    if (value !== ~data) begin
+      fail($sformatf("write offered behind a waiting response left %h, %h expected", value, ~data));
+    end
+
+    // first read, its data left waiting, and a second read offered meanwhile
+    axi_edge();
+    araddr = address;
+    arvalid = 1'b1;
+    for (waited = 0; arvalid && waited < 1000; waited++) begin
+      axi_edge();
+      if (arvalid && arready_s === 1'b1) begin
+        arvalid = 1'b0;
+      end
+    end
+    for (waited = 0; rvalid_s !== 1'b1 && waited < 1000; waited++) begin
+      axi_edge();
+    end
+    arvalid = 1'b1;
+    repeat (8) begin
+      axi_edge();
+      if (arvalid && arready_s === 1'b1) begin
+        fail("a read address was taken while the previous read data waited");
+        arvalid = 1'b0;
+      end
+    end
+    axi_read_data(value, response);
+    if (value !== ~data) begin
+      fail($sformatf("first read behind a second request gave %h, %h expected", value, ~data));
+    end
+    for (waited = 0; arvalid && waited < 1000; waited++) begin
+      axi_edge();
+      if (arvalid && arready_s === 1'b1) begin
+        arvalid = 1'b0;
+      end
+    end
+    axi_read_data(value, response);
+    if (value !== ~data) begin
+      fail($sformatf("second read gave %h, %h expected", value, ~data));
+    end
+  endtask
+
+  // verdict
+  task automatic finish_run();
+    final_check();
+    if (lost_count != 0) begin
+      $display("%0d packets lost to chip resets", lost_count);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    int limit_us;
+    limit_us = 2000;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(1000.0 * limit_us);
+    fail($sformatf("watchdog: the run did not end within %0d us (record %0d)", limit_us, record));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // sequencer
+  initial begin
+    string test;
+    string path;
+    int op;
+    int seed;
+    $timeformat(-9, 1, "", 0);
+    reset_scoreboard();
+    for (int i = 0; i < CASE_WORDS; i++) begin
+      case_words[i] = 32'd0;
+    end
+    for (int s = 0; s < SIDES; s++) begin
+      error_base[s] = 0;
+    end
+    test = "random";
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    void'($value$plusargs("verbose=%d", verbose));
+    path = {"tests/cases/", test, ".hex"};
+    $readmemh(path, case_words);
+    if (case_words[0][31:24] == 8'd0 && case_words[8][31:24] == 8'd0) begin
+      fail($sformatf("case file %s is missing or empty", path));
+      finish_run();
+    end
+
+    // packets made while running take serials above those of the case file
+    for (int i = 0; i < CASE_WORDS; i += 8) begin
+      if (case_words[i][31:24] == 8'(OP_PACKET) && int'(case_words[i + 4]) >= next_serial) begin
+        next_serial = int'(case_words[i + 4]) + 1;
+      end
+    end
+
+    // reset at its minimum length from whatever state the design starts in; the
+    // falling edge comes before any clock edge, as at power-up
+    #0.5;
+    rst_n = 1'b0;
+    #100.5;
+    reset_acted = 1;
+    reset_done = 1;
+    rst_n = 1'b1;
+
+    forever begin
+      op = int'(word(0)[31:24]);
+      if (word(1) != 0) begin
+        core_wait(word(1));
+      end
+      case (op)
+        OP_END: break;
+        OP_PACKET: run_packet();
+        OP_WAIT: begin
+        end
+        OP_QUIET: quiet(int'(word(2)));
+        OP_WRITE: run_write();
+        OP_READ: run_read();
+        OP_CONFIG: run_config();
+        OP_LINK: run_link();
+        OP_STOP: run_stop();
+        OP_PHASE: run_phase();
+        OP_COUNTERS: check_counters(word(0)[23:16] != 0);
+        OP_RESET: run_reset();
+        default: fail($sformatf("case file: unknown operation %0d at record %0d", op, record));
+      endcase
+      record++;
+      if (errors >= 40) begin
+        break;
+      end
+    end
+    finish_run();
+  end
+
+endmodule
