@@ -86,6 +86,7 @@ SET_MEASURE = 23
 SET_ACK_ON_HEADER = 24
 SET_COALESCE_LGOOD = 25
 SET_BAD_COMMAND = 26
+SET_DROP_CREDIT = 27
 
 # bench phases
 PH_PAYLOAD_RATE = 1
@@ -106,6 +107,7 @@ PH_STOPPER = 16
 PH_OUT_RATE = 17
 PH_RESTARTS = 18
 PH_RESET_AFTER_PACKET = 19
+PH_PORT_SETTLED = 20
 
 # registers
 REG_ID = 0x000
@@ -643,10 +645,30 @@ def nrdy_erdy():
                     data_dw1(64, 3 + trial, 0, trial), 64, MAY_NRDY, 3, delay=10)
         case.config(3, SET_HOLD_CREDITS, 0, delay=70)
         case.hub.drain(3)
+        # the packet answered with NRDY comes again after its ERDY, and must not take a buffer of the next trial
+        case.phase(PH_PORT_SETTLED, 3, 40000)
         case.wait(400)
         case.config(3, SET_HOLD_CREDITS, 1)
         case.stop(3, MIN_STOP_PS)
         case.wait(200)
+    # two NRDYs in a row while the upstream transmitter streams payloads: the second decode must not
+    # wait for the first NRDY long enough for its own payload to fill the upstream receive ring
+    for index in range(4):
+        for port in (0, 1, 2):
+            case.device_data(port, 1024)
+    case.wait(600)
+    case.host_data(3, 64, endpoint=6, spaced=True)
+    case.host_data(3, 64, endpoint=7, spaced=True, delay=10)
+    for endpoint in range(8, 14):
+        case.host_data(3, 1024, endpoint=endpoint, spaced=True)
+    case.wait(3000)
+    case.config(3, SET_HOLD_CREDITS, 0)
+    case.hub.drain(3)
+    case.phase(PH_PORT_SETTLED, 3, 40000)
+    case.config(3, SET_HOLD_CREDITS, 1)
+    case.stop(3, MIN_STOP_PS)
+    case.wait(200)
+
     # a granted packet of another device on the entry must not redirect the ERDY that is still waiting
     case.hub.withheld[3] = True
     case.host_data(3, 64, endpoint=1, address=address_of(3, 2), spaced=True)
@@ -708,6 +730,33 @@ def errors():
         if side < 4:
             case.host_data(side, 64, spaced=True, delay=gap)
             case.device_data(side, 64)
+    case.quiet()
+    case.counters()
+
+    # the replay after LBAD takes no credit: the device gives one credit and rejects the first header
+    case.config(1, SET_ENTRIES, 1)
+    case.stop(1, MIN_STOP_PS)
+    case.wait(300)
+    case.host_data(1, 256, inject=INJ_FAR_CRC, spaced=True)
+    case.host_data(1, 64, spaced=True, delay=20)
+    case.quiet()
+    case.config(1, SET_ENTRIES, 4)
+    case.stop(1, MIN_STOP_PS)
+    case.wait(300)
+
+    # LBAD during a full payload: the payload ends with DPPEND before the LRTY
+    case.host_data(2, MAX_PAYLOAD, inject=INJ_FAR_CRC, spaced=True)
+    case.host_data(2, 64, spaced=True, delay=20)
+    case.quiet()
+
+    # a bad payload and the header behind it: LBAD, the header ignored, both accepted once after LRTY,
+    # and LGOOD 0 only once the second copy is in whole
+    case.device_data(3, 512, inject=INJ_PAYLOAD_CRC)
+    case.device_data(3, 64)
+    case.quiet()
+
+    # a bad payload alone: its credit stays given, so no LCRD comes for its entry before the replay
+    case.device_data(0, 512, inject=INJ_PAYLOAD_CRC)
     case.quiet()
     case.counters()
     return case
@@ -870,6 +919,31 @@ def review():
             case.device_data(port, 200)
         case.stop(side, MIN_STOP_PS + 100_000, unstable=40, delay=100)
         case.quiet()
+    case.counters()
+
+    # a return to U0 with the PCLK running restarts both ends: the hub advertises again and its held
+    # packet waits for the device's new LCRDs, which come late
+    case.config(0, SET_ADVERT_WAIT, 30)
+    case.link(0, 1, auto_exit=0)
+    case.wait(200)
+    case.hub.deferred[0] = True
+    case.host_data(0, 256, spaced=True)
+    case.host_tp(0, delay=10)
+    case.wait(300)
+    case.link(0, 0)
+    case.hub.deferred[0] = False
+    case.quiet()
+    case.config(0, SET_ADVERT_WAIT, 4)
+
+    # a dropped LCRD leaves every later one out of turn; the link stalls until a return to U0, after
+    # which the hub advertises again and sends the headers it still holds
+    case.config(2, SET_DROP_CREDIT, 1)
+    case.config(2, SET_ERROR_EXTRA, HEADER_ENTRIES)
+    for index in range(HEADER_ENTRIES + 2):
+        case.host_data(2, 64, spaced=True, delay=200)
+    case.wait(1500)
+    case.link(2, 1, exit_delay=100)
+    case.quiet()
     case.counters()
     return case
 

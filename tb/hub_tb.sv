@@ -697,6 +697,7 @@ module hub_tb;
       24: cfg_ack_on_header[side] = value != 0;
       25: cfg_coalesce_lgood[side] = value != 0;
       26: request_bad_command[side] += value;
+      27: request_drop_credit[side] += value;
       default: fail($sformatf("case file: unknown setting %0d", word(0)[15:8]));
     endcase
   endtask
@@ -1029,6 +1030,30 @@ module hub_tb;
         end
         core_wait(int'(word(3)));
         chip_reset(real'(word(4)) / 1000.0, 0);
+      end
+      // wait until a port has no NRDY record pending and every host packet for it is settled
+      20: begin
+        side = int'(word(2));
+        start = core_cycles;
+        forever begin
+          offset = 0;
+          for (int i = 0; i < 64; i++) begin
+            offset += entry_pending[side * 64 + i];
+          end
+          for (int i = 1; i < next_serial; i++) begin
+            if (pkt_state[i] == ST_QUEUED && pkt_source[i] == HOST && pkt_target[i] == side &&
+                pkt_outcome[i] != OUT_DROP_ROUTE && pkt_outcome[i] != OUT_DROP_ERROR) begin
+              offset++;
+            end
+          end
+          if (offset == 0 || core_cycles - start > int'(word(3))) begin
+            break;
+          end
+          core_wait(16);
+        end
+        if (offset != 0) begin
+          fail($sformatf("port %0d still has NRDY records or host packets after %0d cycles", side, word(3)));
+        end
       end
       default: fail($sformatf("case file: unknown phase %0d", id));
     endcase

@@ -655,6 +655,13 @@ module hub_tb_link
       if (counting_advert == 1) begin
         counting_advert = 2;
       end
+      // the hub acknowledges a data packet only once the latest copy of its payload is in whole
+      for (int i = 0; i < held_count; i++) begin
+        if (held_seq[i] == argument && !held_acked[i] && !held_full[i] && is_data(pkt_dw0[held_serial[i]])) begin
+          fail($sformatf("side %0d: LGOOD %0d from the hub before the payload of packet %0d was sent whole", SIDE,
+                         argument, held_serial[i]));
+        end
+      end
       if (!acknowledge(argument)) begin
         if (argument == repeat_seq) begin
           repeat_seq = -1;
@@ -1026,8 +1033,14 @@ module hub_tb_link
     end
   endfunction
 
+  // a dropped LCRD is counted as given, and the index moves on past it
   function automatic void send_credit();
-    command_low.push_back((LC_LCRD << 4) | lcrd_index);
+    if (request_drop_credit[SIDE] > 0) begin
+      request_drop_credit[SIDE]--;
+      note($sformatf("side %0d drops LCRD %0d", SIDE, lcrd_index));
+    end else begin
+      command_low.push_back((LC_LCRD << 4) | lcrd_index);
+    end
     lcrd_index = (lcrd_index + 1) % 4;
     given++;
   endfunction

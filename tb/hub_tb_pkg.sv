@@ -317,6 +317,7 @@ package hub_tb_pkg;
   int cfg_depth;
   int request_blank [SIDES];
   int request_bad_credit [SIDES];
+  int request_drop_credit [SIDES];
 
   // PHY and link training control, side 4 is the upstream PHY
   real phy_period [SIDES];
@@ -382,6 +383,7 @@ package hub_tb_pkg;
       tally_error_extra[s] = 0;
       request_blank[s] = -1;
       request_bad_credit[s] = 0;
+      request_drop_credit[s] = 0;
       phy_period[s] = 8.0;
       phy_spread[s] = (s != HOST);
       stop_request[s] = 0;
