@@ -1,0 +1,122 @@
+BUILD := build
+THREADS := 4
+PNR_BUILD := $(BUILD)
+PNR_THREADS := $(THREADS)
+
+include tools/tools.mk
+include tools/checks.mk
+-include flow/pnr.mk
+include flow/checks.mk
+
+.PHONY: all synth equiv model sim cases FORCE
+all: synth
+FORCE:
+
+# rtl files that a module reaches, one module a file; $(1) top module, $(2) modules read for their ports alone
+rtl_closure = rtl/hub_pkg.sv $(filter-out rtl/hub_pkg.sv,$(sort $(shell \
+  todo="$(1)"; seen=" $(2) "; \
+  for box in $(2); do echo rtl/$$box.sv; done; \
+  while [ -n "$$todo" ]; do \
+    set -- $$todo; name=$$1; shift; todo="$$*"; \
+    case "$$seen" in (*" $$name "*) continue;; esac; \
+    seen="$$seen$$name "; echo rtl/$$name.sv; \
+    for next in $$(sed -n 's/^[[:space:]]*\(hub_[a-z0-9_]*\)[[:space:]]*\(#\|u_\|g_\).*/\1/p' rtl/$$name.sv); do \
+      [ -f rtl/$$next.sv ] && todo="$$todo $$next"; \
+    done; \
+  done)))
+
+# a stamp that changes only with the content of its inputs
+# $(1) stamp, $(2) files, $(3) command whose output counts too
+define content_stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); $(3); } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(1) changed"; fi
+endef
+
+# synthesis of one level: $(1) level, $(2) black boxes
+define synth_level
+$(1)_SYNTH := $(BUILD)/$(1)/synth
+$(1)_SOURCES := $$(call rtl_closure,$(1),$(2))
+$(1)_SYNTH_INPUTS := $$($(1)_SOURCES) $$(wildcard constraints/$(1).*sdc) $(SDC_HELPER_DIR)/sdc.tcl \
+  tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(KIT_LEFS)
+
+$$($(1)_SYNTH)/inputs.sha: FORCE
+	$$(call content_stamp,$$@,$$($(1)_SYNTH_INPUTS),echo boxes $(2); $(TOOL_VERSIONS))
+
+$$($(1)_SYNTH)/$(1).v: $$($(1)_SYNTH)/inputs.sha
+	rm -rf $$($(1)_SYNTH)/stages
+	printf '%s\n' $$($(1)_SOURCES) > $$($(1)_SYNTH)/sources.txt
+	$$(call synth_command,$(1),$$($(1)_SYNTH),$$($(1)_SYNTH)/sources.txt,$(2))
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $$($(1)_SYNTH)/synth.log
+
+.PHONY: synth-$(1)
+synth-$(1): $$($(1)_SYNTH)/$(1).v
+synth: synth-$(1)
+endef
+
+$(eval $(call synth_level,hub_port,))
+$(eval $(call synth_level,hub_top,hub_port))
+
+# equivalence of the synthesized partition with its RTL
+EQUIV_hub_port := $(BUILD)/hub_port/equiv
+
+$(EQUIV_hub_port)/inputs.sha: $(hub_port_SYNTH)/hub_port.v FORCE
+	$(call content_stamp,$@,$(hub_port_SYNTH)/hub_port.v $(hub_port_SYNTH)/inputs.sha $(EQUIV_JOB_hub_port) tools/tools.mk,$(TOOL_VERSIONS))
+
+$(EQUIV_hub_port)/passed: $(EQUIV_hub_port)/inputs.sha
+	rm -rf $(EQUIV_hub_port)/in $@
+	mkdir -p $(EQUIV_hub_port)/in
+	cp $(word 1,$(SLOW_LIBS)) $(word 2,$(SLOW_LIBS)) $(EQUIV_hub_port)/in/
+	cp $(hub_port_SYNTH)/hub_port.v $(EQUIV_hub_port)/in/netlist.v
+	cp -r $(hub_port_SYNTH)/stages $(EQUIV_hub_port)/in/stages
+	$(call equiv_reference,hub_port,$(EQUIV_hub_port),$(hub_port_SYNTH)/sources.txt)
+	$(call equiv_command,hub_port,$(EQUIV_hub_port)) || { tail -5 $(EQUIV_hub_port)/check.log; exit 1; }
+	tail -1 $(EQUIV_hub_port)/check.log
+	touch $@
+
+.PHONY: equiv-hub_port
+equiv-hub_port: $(EQUIV_hub_port)/passed
+equiv: equiv-hub_port
+
+# the placed partition, with scan held off and its outputs left out
+EQUIV_PLACED_hub_port := $(BUILD)/hub_port/equiv_placed
+PLACED_hub_port := $(PNR_BUILD)/hub_port/3_place
+
+$(PLACED_hub_port).v: $(PLACED_hub_port).odb tools/placed_netlist.tcl
+	$(call placed_netlist_command,$(PLACED_hub_port).odb,$@)
+
+$(EQUIV_PLACED_hub_port)/inputs.sha: $(PLACED_hub_port).v FORCE
+	$(call content_stamp,$@,$(PLACED_hub_port).v $(hub_port_SYNTH)/inputs.sha $(EQUIV_PLACED_JOB_hub_port) tools/tools.mk,$(TOOL_VERSIONS))
+
+$(EQUIV_PLACED_hub_port)/passed: $(EQUIV_PLACED_hub_port)/inputs.sha
+	rm -rf $(EQUIV_PLACED_hub_port)/in $@
+	mkdir -p $(EQUIV_PLACED_hub_port)/in
+	cp $(word 1,$(SLOW_LIBS)) $(word 2,$(SLOW_LIBS)) $(EQUIV_PLACED_hub_port)/in/
+	cp -r $(hub_port_SYNTH)/stages $(EQUIV_PLACED_hub_port)/in/stages
+	sed -e '/^module hub_port/,/;/s/\<scan_out\>, *//' -e 's/^\([[:space:]]*\)output\(.*\<scan_out\>\)/\1wire\2/' \
+	  $(PLACED_hub_port).v > $(EQUIV_PLACED_hub_port)/in/netlist.v
+	$(call equiv_placed_reference,hub_port,$(EQUIV_PLACED_hub_port),$(hub_port_SYNTH)/sources.txt)
+	$(call equiv_placed_command,hub_port,$(EQUIV_PLACED_hub_port)) || { tail -5 $(EQUIV_PLACED_hub_port)/check.log; exit 1; }
+	tail -1 $(EQUIV_PLACED_hub_port)/check.log
+	touch $@
+
+.PHONY: equiv-hub_port-placed
+equiv-hub_port-placed: $(EQUIV_PLACED_hub_port)/passed
+
+# constraints and taps of each level before routing
+.PHONY: early-hub_port early-hub_top
+early-hub_port: $(hub_port_SYNTH)/hub_port.v
+	signoff run signoff/hub_port.toml --early $<
+
+early-hub_top: $(hub_top_SYNTH)/hub_top.v
+	signoff run signoff/hub_top.toml --early $<
+
+# protocol model, benches and directed cases
+model:
+	model/murphi/run.sh
+
+sim:
+	tb/run_bench.sh
+
+cases:
+	tb/run_bench.sh cases

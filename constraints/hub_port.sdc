@@ -1,0 +1,72 @@
+set_clock_uncertainty -setup 0.24 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the top's drivers and loads
+# the timing views are written with ::views_sdc set, which leaves the drivers out
+if {![info exists ::views_sdc] || !$::views_sdc} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PIPE on pclk_dn, against the pin
+# the top's 5.2 ns at its ports, plus 0.3 ns for its port buffers and wires, clock wire included
+set pipe_inputs [get_ports {pipe_rx_* pipe_phy_status}]
+set pipe_outputs [get_ports {pipe_tx_*}]
+set_input_delay -clock pclk_dn -max 5.5 $pipe_inputs
+set_input_delay -clock pclk_dn -min 0.0 $pipe_inputs
+set_output_delay -clock pclk_dn -max 5.5 $pipe_outputs
+set_output_delay -clock pclk_dn -min 0.0 $pipe_outputs
+
+# streams, configuration and status on clk_core
+# each of these wires runs from a register at the partition pin to one in the top's interface
+# logic above the partition. Of the 7.76 ns left after uncertainty, 4.8 ns go to the top (clock
+# to output or setup of its register, and the buffered channel wire) and 2.96 ns stay inside
+# for the pin wire and one register, both counted from the mean clock arrival
+set core_inputs [get_ports {down_valid down_data* down_kind* up_ready up_credit up_rewind cfg_enable}]
+set core_outputs [get_ports {down_ready down_credit_* up_valid up_data* up_kind* sts_* link_exit_req}]
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 4.8 $core_inputs
+set_input_delay {*}$outside -min 0.0 $core_inputs
+set_output_delay {*}$outside -max 4.8 $core_outputs
+set_output_delay {*}$outside -min 0.0 $core_outputs
+
+# scan chains
+# a chain runs on either clock, so its ports are timed against both, and the path to the other
+# clock falls under that crossing's bound. The budget is the top's 4.0 ns at its ports plus
+# 1.0 ns for its wire
+set_input_delay -clock clk_core -max 5.0 [get_ports scan_in*]
+set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports scan_in*]
+set_input_delay -clock pclk_dn -max 5.0 -add_delay [get_ports scan_in*]
+set_input_delay -clock pclk_dn -min 0.0 -add_delay [get_ports scan_in*]
+set_output_delay -clock clk_core -max 5.0 [get_ports scan_out*]
+set_output_delay -clock clk_core -min 0.0 -add_delay [get_ports scan_out*]
+set_output_delay -clock pclk_dn -max 5.0 -add_delay [get_ports scan_out*]
+set_output_delay -clock pclk_dn -min 0.0 -add_delay [get_ports scan_out*]
+
+# asynchronous inputs
+# the delay only ties each port to a clock, and the bounds below replace its timing
+set_input_delay -clock clk_core 0.0 [get_ports {link_state* rst_n}]
+
+# link state is synchronized into both clocks
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports link_state*]
+# its synchronizer first stages take any arrival, so no hold check applies
+set_false_path -hold -from [get_ports link_state*]
+
+# crossings
+# pclk_dn and clk_core are unrelated. Every path between them ends at a synchronizer first
+# stage or at data that one qualifies, so only the delay along the path is bounded
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk_dn] -to [get_clocks clk_core]
+# clk_core into pclk_dn, bounded alike
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk_dn]
+# no hold check between unrelated clocks, pclk_dn into clk_core
+set_false_path -hold -from [get_clocks pclk_dn] -to [get_clocks clk_core]
+# no hold check between unrelated clocks, clk_core into pclk_dn
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk_dn]

@@ -1,0 +1,24 @@
+# clocks
+create_clock -name clk_core -period 8.0 [get_ports clk_core]
+create_clock -name aclk -period 16.0 -waveform {0.0 8.0} [get_ports aclk]
+create_clock -name pclk_us -period 8.0 [get_ports pclk_us]
+create_clock -name pclk_dn0 -period 8.0 [get_ports pclk_dn0]
+create_clock -name pclk_dn1 -period 8.0 [get_ports pclk_dn1]
+create_clock -name pclk_dn2 -period 8.0 [get_ports pclk_dn2]
+create_clock -name pclk_dn3 -period 8.0 [get_ports pclk_dn3]
+
+# test controls are 0 in functional mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/hub_top.sdc
+
+# chip reset
+# rst_n reaches only the two flops of each reset synchronizer here, which take its release at
+# any time, and the partitions' pins, behind which it meets their own synchronizers alone
+set reset_first_stages [get_pins {u_core_reset_sync.stage*/RESET_B u_aclk_reset_sync.stage*/RESET_B
+  u_us_link.u_port_reset.u_control_sync.stage*/RESET_B u_us_link.u_port_reset.u_start_sync.stage*/RESET_B
+  u_us_link.u_port_reset.u_hold_sync.stage*/RESET_B u_port*/rst_n}]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n] -to $reset_first_stages
+# the synchronizers take the release, so no removal check applies
+set_false_path -hold -from [get_ports rst_n] -to $reset_first_stages

@@ -1,0 +1,118 @@
+set_clock_uncertainty -setup 0.24 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads outside the block
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# upstream PIPE on pclk_us, against the pin
+set pipe_inputs [get_ports {pipe_us_rx_* pipe_us_phy_status}]
+set pipe_outputs [get_ports {pipe_us_tx_*}]
+set_input_delay -clock pclk_us -max 5.2 $pipe_inputs
+set_input_delay -clock pclk_us -min 0.0 $pipe_inputs
+set_output_delay -clock pclk_us -max 5.2 $pipe_outputs
+set_output_delay -clock pclk_us -min 0.0 $pipe_outputs
+
+# downstream PIPE on each pclk_dn, against the pin
+foreach port {0 1 2 3} {
+  set pipe_inputs [get_ports "pipe_dn${port}_rx_* pipe_dn${port}_phy_status"]
+  set pipe_outputs [get_ports "pipe_dn${port}_tx_*"]
+  set_input_delay -clock pclk_dn$port -max 5.2 $pipe_inputs
+  set_input_delay -clock pclk_dn$port -min 0.0 $pipe_inputs
+  set_output_delay -clock pclk_dn$port -max 5.2 $pipe_outputs
+  set_output_delay -clock pclk_dn$port -min 0.0 $pipe_outputs
+}
+
+# AXI4-Lite on aclk, at the mean clock arrival
+set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready
+  s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata*
+  s_axi_rresp* s_axi_rvalid}]
+set outside [at_mean_arrival aclk]
+set_input_delay {*}$outside -max 7.2 $axi_inputs
+set_input_delay {*}$outside -min 0.0 $axi_inputs
+set_output_delay {*}$outside -max 7.2 $axi_outputs
+set_output_delay {*}$outside -min 0.0 $axi_outputs
+
+# exit requests on clk_core
+# link training samples them on its own clock, so half a period is left outside. A partition's
+# request comes from a register at its pin
+set exit_outputs [get_ports {link_us_exit_req link_dn*_exit_req}]
+set outside [at_mean_arrival clk_core]
+set_output_delay {*}$outside -max 4.0 $exit_outputs
+set_output_delay {*}$outside -min 0.0 $exit_outputs
+
+# scan chains
+# chains 0 to 3 run on a clock of the top and the four of partition k on clk_core or pclk_dnk.
+# Each port is timed against every clock that its chain may run on, and a path to another
+# clock falls under that crossing's bound
+set top_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set top_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set add {}
+foreach clock {clk_core aclk pclk_us} {
+  set_input_delay -clock $clock -max 4.0 {*}$add $top_scan_inputs
+  set_input_delay -clock $clock -min 0.0 -add_delay $top_scan_inputs
+  set_output_delay -clock $clock -max 4.0 {*}$add $top_scan_outputs
+  set_output_delay -clock $clock -min 0.0 -add_delay $top_scan_outputs
+  set add -add_delay
+}
+foreach port {0 1 2 3} {
+  set first [expr {4 + 4 * $port}]
+  set bits [lmap bit {0 1 2 3} { expr {$first + $bit} }]
+  set scan_inputs [get_ports [lmap bit $bits { string cat scan_in\[ $bit \] }]]
+  set scan_outputs [get_ports [lmap bit $bits { string cat scan_out\[ $bit \] }]]
+  set add {}
+  foreach clock [list clk_core pclk_dn$port] {
+    set_input_delay -clock $clock -max 4.0 {*}$add $scan_inputs
+    set_input_delay -clock $clock -min 0.0 -add_delay $scan_inputs
+    set_output_delay -clock $clock -max 4.0 {*}$add $scan_outputs
+    set_output_delay -clock $clock -min 0.0 -add_delay $scan_outputs
+    set add -add_delay
+  }
+}
+
+# asynchronous inputs
+# the delay only ties each port to a clock, and the bounds below replace its timing
+set_input_delay -clock clk_core 0.0 [get_ports {link_us_state* link_dn*_state* rst_n}]
+
+# link states are synchronized into clk_core, here and in each partition
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {link_us_state* link_dn*_state*}]
+# their synchronizer first stages take any arrival, so no hold check applies
+set_false_path -hold -from [get_ports {link_us_state* link_dn*_state*}]
+
+# crossings
+# each PHY clock is unrelated to clk_core and aclk. pclk_us meets clk_core in the upstream link
+# and aclk at the top's scan ports, and each pclk_dn meets clk_core in its partition and at its
+# scan ports. Every path between them ends at a synchronizer first stage, at data that one
+# qualifies or at a scan port, so only the delay along it is bounded
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk_us] -to [get_clocks clk_core]
+# clk_core into pclk_us, bounded alike
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk_us]
+# no hold check between unrelated clocks, pclk_us into clk_core
+set_false_path -hold -from [get_clocks pclk_us] -to [get_clocks clk_core]
+# no hold check between unrelated clocks, clk_core into pclk_us
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk_us]
+# pclk_us into aclk at the scan ports, bounded alike
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk_us] -to [get_clocks aclk]
+# aclk into pclk_us at the scan ports, bounded alike
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks pclk_us]
+# no hold check between unrelated clocks, pclk_us into aclk
+set_false_path -hold -from [get_clocks pclk_us] -to [get_clocks aclk]
+# no hold check between unrelated clocks, aclk into pclk_us
+set_false_path -hold -from [get_clocks aclk] -to [get_clocks pclk_us]
+# the partitions' PHY clocks into clk_core, bounded alike
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk_dn*] -to [get_clocks clk_core]
+# clk_core into the partitions' PHY clocks, bounded alike
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk_dn*]
+# no hold check between unrelated clocks, the partitions' PHY clocks into clk_core
+set_false_path -hold -from [get_clocks pclk_dn*] -to [get_clocks clk_core]
+# no hold check between unrelated clocks, clk_core into the partitions' PHY clocks
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk_dn*]
