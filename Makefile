@@ -120,3 +120,40 @@ sim:
 
 cases:
 	tb/run_bench.sh cases
+
+# flow checks on a placed level: endpoints, constraints that match nothing, macros, supplies
+define ci_checks
+	mkdir -p $(PNR_BUILD)/$(1)/reports
+	$($(1)_ENV) CI_STAGE=$(2) $(PNR) flow/common/ci_checks.tcl > $(PNR_BUILD)/$(1)/logs/ci_checks.log 2>&1 \
+	  || { grep -E 'CI CHECK|Error' $(PNR_BUILD)/$(1)/logs/ci_checks.log; exit 1; }
+	! grep -E 'not found|matched no|no objects' $(PNR_BUILD)/$(1)/logs/ci_checks.log
+	grep 'CI CHECK PASS' $(PNR_BUILD)/$(1)/logs/ci_checks.log
+endef
+
+.PHONY: ci ci-function ci-flow ci-early ci-checks-hub_port
+ci: ci-function ci-flow ci-early
+
+# the testbench, its mutants and the lock, on the top's RTL
+ci-function:
+	signoff run signoff/hub_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+
+# the partition through global placement, its floorplan rules and its equivalence with the RTL
+ci-checks-hub_port: $(PNR_BUILD)/hub_port/3_place.odb
+	$(call ci_checks,hub_port,3_place)
+
+ci-flow: ci-checks-hub_port hub_port-check-floorplan check-floorplan-selftest equiv-hub_port-placed
+
+# constraints of both levels before routing
+ci-early: $(PNR_BUILD)/hub_port/3_place.def $(hub_top_SYNTH)/hub_top.v
+	signoff run signoff/hub_port.toml --early $(PNR_BUILD)/hub_port/3_place.def --out $(BUILD)/signoff/early_hub_port
+	signoff run signoff/hub_top.toml --early $(hub_top_SYNTH)/hub_top.v --out $(BUILD)/signoff/early_hub_top
+
+# every level from a clean checkout to GDS, then the sign-off command and the project's own checks
+.PHONY: signoff signoff-hub_port signoff-hub_top
+signoff-hub_port: hub_port-signoff-files
+	signoff run signoff/hub_port.toml -j 8
+
+signoff-hub_top: signoff-hub_port hub_top-signoff-files
+	signoff run signoff/hub_top.toml -j 8
+
+signoff: signoff-hub_top hub_port-check-floorplan hub_top-check-floorplan hub_port-reports hub_top-reports scan-sim xcheck

@@ -17,6 +17,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# repair buffers join the grid before it is checked
+global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -168,4 +168,6 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 }
 global_placement -incremental {*}$options
 
+# the scan_out gates need their supplies too
+global_connect
 write_stage 2_2_scan
