@@ -19,3 +19,23 @@ this table.
      - overflow
      - DRC
      - area (um2)
+   * - 1
+     - uncommitted
+     - hub_port
+     - 6_final (inputs ``3e0e14a23491``)
+     - +0.76
+     - 0.00
+     - +0.07
+     - 0
+     - 0
+     - 356,256
+   * - 2
+     - uncommitted
+     - hub_top
+     - 6_final (inputs ``2bebad0c020e``)
+     - +0.87
+     - 0.00
+     - +0.095
+     - 0
+     - 0
+     - 860,265

@@ -15,7 +15,21 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set planned_cell_area [expr {$cell_area * $::env(SCAN_AREA_FACTOR) * $::env(REPAIR_AREA_FACTOR)}]
+
+# area once every flop is its scan twin
+set scan_growth 0.0
+foreach {plain twin} $::env(SCAN_FLOP_MAP) {
+  set plain_master [[ord::get_db] findMaster $plain]
+  set twin_master [[ord::get_db] findMaster $twin]
+  set growth [expr {(double([$twin_master getWidth]) - [$plain_master getWidth]) * [$twin_master getHeight] / $dbu / $dbu}]
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $plain_master} {
+      set scan_growth [expr {$scan_growth + $growth}]
+    }
+  }
+}
+set scanned_cell_area [expr {$cell_area + $scan_growth}]
+set planned_cell_area [expr {$scanned_cell_area * $::env(REPAIR_AREA_FACTOR)}]
 
 # outline of the level
 foreach lib [[ord::get_db] getLibs] {
@@ -45,8 +59,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set report [open $::env(PNR_OUT)/reports/floorplan.txt w]
 puts $report [format "synthesized cell area     %12.1f um2" $cell_area]
-puts $report [format "planned cell area         %12.1f um2 (x %.2f scan, x %.2f tree and repair)" \
-  $planned_cell_area $::env(SCAN_AREA_FACTOR) $::env(REPAIR_AREA_FACTOR)]
+puts $report [format "cell area with scan       %12.1f um2 (x %.3f)" $scanned_cell_area \
+  [expr {$scanned_cell_area / $cell_area}]]
+puts $report [format "planned cell area         %12.1f um2 (x %.2f tree and repair)" \
+  $planned_cell_area $::env(REPAIR_AREA_FACTOR)]
 puts $report [format "macro area                %12.1f um2" $macro_area]
 puts $report [format "placeable core area       %12.1f um2" $placeable_area]
 puts $report [format "planned utilization       %12.1f %%" \
@@ -58,6 +74,11 @@ close $report
 # synthesis buffers were sized without places, so repair rebuilds them after placement; no clock tree exists yet
 if {$::env(REMOVE_ABC_BUFFERS)} {
   remove_buffers
+}
+
+# a tie cell for each load, since one tie net across the level is buffered into a tree that crowds the routing
+foreach tie $::env(TIE_CELLS) {
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie
 }
 
 source $::env(FLOW_DIR)/$::env(LEVEL)/macros.tcl

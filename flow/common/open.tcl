@@ -7,8 +7,18 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-foreach lib [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $lib
+# the level's corners from the clock tree on, else slow alone unless the stage names one
+if {[info exists open_all_corners] && $open_all_corners} {
+  set open_corners $::env(CORNERS)
+} elseif {![info exists open_corners]} {
+  set open_corners slow
+}
+define_corners {*}$open_corners
+foreach corner $open_corners {
+  set name [string toupper $corner]_LIB_FILES
+  foreach lib [concat $::env($name) $::env(ADDITIONAL_LIBS_$corner)] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 if {[info exists open_stage]} {
@@ -17,7 +27,14 @@ if {[info exists open_stage]} {
   read_verilog $::env(NETLIST)
   link_design $::env(DESIGN_NAME)
 }
+# behind the tree the port budgets count from the registers' mean clock arrival
+if {[info exists open_tree_built] && $open_tree_built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

@@ -1,6 +1,10 @@
 set ::env(TECH_LEF) $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 set ::env(SC_LEF) $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 set ::env(SLOW_LIB_FILES) [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set ::env(FAST_LIB_FILES) [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set ::env(TYP_LIB_FILES) [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+# the SRAM views of each corner, by the end of their names
+set ::env(SRAM_LIB_SUFFIXES) {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 set ::env(DONT_USE_CELLS) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # tracks on the cells' grid, 0.48 across and 0.42 up
@@ -22,3 +26,5 @@ set ::env(SCAN_FLOP_MAP) {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set ::env(SCAN_OUT_GATE) {sg13g2_and2_1 A B X}
+set ::env(TIE_CELLS) {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+set ::env(TIE_SEPARATION) 0

@@ -154,6 +154,7 @@ foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+file delete -force $reports/congestion_place.rpt
 global_route -allow_congestion -congestion_report_file $reports/congestion_place.rpt
 
 puts [exec cat $reports/timing_summary.txt]

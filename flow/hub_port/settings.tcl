@@ -1,14 +1,16 @@
 # design
 set ::env(DESIGN_NAME) hub_port
-set ::env(NUM_CORES) [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+set ::env(NUM_CORES) 4
 set ::env(ADDITIONAL_LEFS) [list $::env(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
-set ::env(ADDITIONAL_LIBS) [list $::env(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+foreach {corner suffix} $::env(SRAM_LIB_SUFFIXES) {
+  set ::env(ADDITIONAL_LIBS_$corner) [list $::env(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$suffix.lib]
+}
 
 # floorplan
 set ::env(CORE_UTILIZATION) 52
 set ::env(PLACE_SITE) CoreSite
 set ::env(CORE_MARGIN) 2.88
-set ::env(SCAN_AREA_FACTOR) 1.12
+# the tree and repair over the cell area with scan, whose twins are counted from the netlist
 set ::env(REPAIR_AREA_FACTOR) 1.18
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
@@ -19,7 +21,8 @@ set ::env(SRAM_MASTER) RM_IHPSG13_2P_256x32_c2_bm_bist
 set ::env(SRAM_TX_PATTERN) *tx*
 set ::env(SRAM_RX_PATTERN) *rx*
 set ::env(MACRO_PLACE_HALO) {10 10}
-set ::env(SRAM_CHANNEL) 80
+# 80 um left the receive channel's mouth over capacity at global route
+set ::env(SRAM_CHANNEL) 90
 set ::env(EAST_COLUMN) 160
 # shares of the height left beside the SRAM pairs: south band, between the pairs, north band
 set ::env(BAND_SHARES) {0.38 0.17 0.45}
@@ -56,7 +59,49 @@ set ::env(GPL_ROUTABILITY_DRIVEN) 1
 set ::env(PLACE_REPAIR_TIMING) 1
 set ::env(SETUP_SLACK_MARGIN) 0.1
 
+# clock tree, with a timing corner for each of setup and hold
+set ::env(CORNERS) {slow fast}
+set ::env(CTS_CLUSTER_SIZE) 8
+# nearer repeaters chained the trunk to 19 levels and 1.7 ns at 200 um
+set ::env(CTS_BUF_DISTANCE) 400
+set ::env(CTS_MAX_SKEW) 0.25
+set ::env(SRAM_CLOCK_PINS) {A_CLK B_CLK}
+# an SRAM's input hold of up to 0.40 ns at the fast corner against 0.15 ns clock to output
+set ::env(SRAM_CLOCK_LEAD) 0.3
+set ::env(SRAM_CLOCK_REACH) 700
+set ::env(SRAM_CLOCK_BUFFER) sg13g2_buf_8
+set ::env(HOLD_SLACK_MARGIN) 0.1
+# at the slow corner: clock, insertion and skew limits, then the plan, in ns
+set ::env(CLOCK_TARGETS) {
+  pclk_dn 2.0 0.5 1.5 0.3
+  clk_core 1.5 0.5 1.5 0.3
+}
+
+# reset distribution
+set ::env(RESET_REPEATER_PATTERN) {repeat_n\$_DFF}
+set ::env(RESET_SYNC_PATTERN) {_sync\.stage[12]}
+set ::env(RESET_PINS) {RESET_B}
+set ::env(RESET_PINS_LIMIT) 400
+set ::env(RESET_FANOUT_LIMIT) 8
+
+# routing
+# clock wires keep off Metal2, which the pins into the SRAM channels need
+set ::env(MIN_CLOCK_ROUTING_LAYER) Metal3
+# capacity kept back by layer for the detailed router; the stock 0.65 and 0.5 on Metal2 and Metal3
+# left the receive channel's mouth over capacity
+set ::env(GLOBAL_ROUTE_ADJUSTMENTS) {Metal2 0.45 Metal3 0.2 Metal4 0.05 Metal5 0.0}
+set ::env(GLOBAL_ROUTE_ITERATIONS) 100
+set ::env(EDGE_STRIP_LAYERS) {Metal2 Metal4}
+set ::env(EDGE_STRIP_REACH) 10
+# setup may miss by this much at global route and still go on to detailed routing
+set ::env(ROUTE_SETUP_ALLOWANCE) 0.1
+set ::env(DETAILED_ROUTE_END_ITERATION) 64
+set ::env(DETAILED_ROUTE_SEED) 0
+set ::env(ANTENNA_DIODE) sg13g2_antennanp
+set ::env(ANTENNA_RATIO_MARGIN) 30
+set ::env(FILL_CELLS) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set ::env(DECAP_PATTERN) sg13g2_decap_*
+
 # reports
 set ::env(TIMING_REPORT_PATHS) 20
-set ::env(GLOBAL_ROUTE_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set ::env(PICTURE_WIDTH) 700

@@ -1,20 +1,22 @@
 # design
 set ::env(DESIGN_NAME) hub_top
-set ::env(NUM_CORES) [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+set ::env(NUM_CORES) 4
 set ::env(ADDITIONAL_LEFS) [list \
   $::env(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
   $::env(SRAM_DIR)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
   $::env(PNR_BUILD)/hub_port/hub_port.lef]
-set ::env(ADDITIONAL_LIBS) [list \
-  $::env(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $::env(SRAM_DIR)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
-  $::env(PNR_BUILD)/hub_port/hub_port_slow.lib]
+foreach {corner suffix} $::env(SRAM_LIB_SUFFIXES) {
+  set ::env(ADDITIONAL_LIBS_$corner) [list \
+    $::env(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$suffix.lib \
+    $::env(SRAM_DIR)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_$suffix.lib \
+    $::env(PNR_BUILD)/hub_port/hub_port_$corner.lib]
+}
 
 # floorplan
 set ::env(CORE_UTILIZATION) 54
 set ::env(PLACE_SITE) CoreSite
 set ::env(CORE_MARGIN) 2.88
-set ::env(SCAN_AREA_FACTOR) 1.12
+# the tree and repair over the cell area with scan, whose twins are counted from the netlist
 set ::env(REPAIR_AREA_FACTOR) 1.18
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) TopMetal2
@@ -33,6 +35,9 @@ set ::env(SRAM_NORTH_GAP) 280
 # both mirrored about their vertical axis, so that their pclk_us ports face the centre
 set ::env(SRAM_NORTH_ORIENTS) {MY MY}
 set ::env(MACRO_PLACE_HALO) {10 10}
+# rows are cut 5 um from the macros, so that the band under the partitions keeps rows for the PIPE
+# port buffers and the partitions' antenna diodes; the halos' placement blockages still apply
+set ::env(CUT_ROWS_HALO) {10 5}
 
 # pins
 set ::env(IO_PLACER_H) Metal3
@@ -65,7 +70,59 @@ set ::env(GPL_ROUTABILITY_DRIVEN) 1
 set ::env(PLACE_REPAIR_TIMING) 1
 set ::env(SETUP_SLACK_MARGIN) 0.1
 
+# clock tree, with a timing corner for each of setup and hold
+set ::env(CORNERS) {slow fast}
+set ::env(CTS_CLUSTER_SIZE) 8
+# nearer repeaters chained the trunk to 19 levels and 1.7 ns at 200 um
+set ::env(CTS_BUF_DISTANCE) 400
+set ::env(CTS_MAX_SKEW) 0.25
+set ::env(SRAM_CLOCK_PINS) {A_CLK B_CLK}
+# an SRAM's input hold of up to 0.40 ns at the fast corner against 0.15 ns clock to output
+set ::env(SRAM_CLOCK_LEAD) 0.3
+set ::env(SRAM_CLOCK_REACH) 700
+set ::env(SRAM_CLOCK_BUFFER) sg13g2_buf_8
+# clocks timed together: each first one is delayed to the second's mean arrival
+set ::env(CLOCK_BALANCE) {aclk clk_core}
+set ::env(CLOCK_BALANCE_BUFFER) sg13g2_buf_4
+set ::env(CLOCK_BALANCE_TOLERANCE) 0.08
+set ::env(CLOCK_BALANCE_MAX_CELLS) 30
+set ::env(HOLD_SLACK_MARGIN) 0.1
+# at the slow corner, through the partitions to their registers: clock, insertion and skew limits,
+# then the plan, in ns
+set ::env(CLOCK_TARGETS) {
+  clk_core 5.1 0.8 3.1 0.5
+  aclk 5.1 0.8 3.1 0.5
+  pclk_us 2.0 0.5 1.5 0.3
+  pclk_dn0 2.0 0.5 1.5 0.3
+  pclk_dn1 2.0 0.5 1.5 0.3
+  pclk_dn2 2.0 0.5 1.5 0.3
+  pclk_dn3 2.0 0.5 1.5 0.3
+}
+
+# reset distribution
+set ::env(RESET_REPEATER_PATTERN) {repeat_n\$_DFF}
+set ::env(RESET_SYNC_PATTERN) {_sync\.stage[12]}
+set ::env(RESET_PINS) {RESET_B}
+set ::env(RESET_PINS_LIMIT) 400
+set ::env(RESET_FANOUT_LIMIT) 8
+
+# routing
+# clock wires keep off Metal2, which the pins into the SRAM channels need
+set ::env(MIN_CLOCK_ROUTING_LAYER) Metal3
+# capacity kept back by layer for the detailed router
+set ::env(GLOBAL_ROUTE_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set ::env(GLOBAL_ROUTE_ITERATIONS) 100
+set ::env(EDGE_STRIP_LAYERS) {Metal2 Metal4}
+set ::env(EDGE_STRIP_REACH) 10
+# setup may miss by this much at global route and still go on to detailed routing
+set ::env(ROUTE_SETUP_ALLOWANCE) 0.1
+set ::env(DETAILED_ROUTE_END_ITERATION) 64
+set ::env(DETAILED_ROUTE_SEED) 0
+set ::env(ANTENNA_DIODE) sg13g2_antennanp
+set ::env(ANTENNA_RATIO_MARGIN) 30
+set ::env(FILL_CELLS) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set ::env(DECAP_PATTERN) sg13g2_decap_*
+
 # reports
 set ::env(TIMING_REPORT_PATHS) 20
-set ::env(GLOBAL_ROUTE_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
 set ::env(PICTURE_WIDTH) 1200

@@ -1,18 +1,22 @@
-========================
-hub_top, first placement
-========================
+=================
+hub_top placement
+=================
 
-The top was placed from the synthesized netlist of 39,306 cells and 7,991 registers,
-with its three SRAMs and the four partitions as hard blocks from the abstract and
-the slow timing view of the placed ``hub_port``. Timing is at the slow corner with
-the level's SDC, OCV and uncertainty in, and clocks ideal.
+The top was placed from the synthesized netlist of 38,597 cells and 8,131 registers
+(``build/hub_top/synth/inputs.sha`` with sha256 ``2bebad0c020e...``, netlist
+``afa0d91b0dc4...``), with its three SRAMs and the four partitions as hard blocks from
+the abstract and the slow timing view of the routed ``hub_port`` (netlist
+``906aac10d100...``). Timing is at the slow corner
+with the level's SDC, OCV and uncertainty in, and clocks ideal.
 
 Outline
 =======
 
 The partitions stand in a row along the south edge (Taveuni-HUB specification,
-section Floorplan), so the width is four partitions and three channels, and the
-height takes the top's own planned area at 54% of the area left beside them:
+section Floorplan), so the width is four partitions and three channels. The height
+takes the top's own area with scan twins, times 1.18 for the tree and repair, at 54% of
+the area left beside the partitions. Scan added 17.5% here, where the first outline
+assumed 12%.
 
 .. list-table::
    :header-rows: 1
@@ -20,53 +24,50 @@ height takes the top's own planned area at 54% of the area left beside them:
    * - quantity
      - value
    * - synthesized cell area
-     - 675,935 um2
-   * - planned cell area (x 1.12 scan, x 1.18 tree and repair)
-     - 893,315 um2
+     - 673,926 um2
+   * - cell area with scan twins (x 1.175)
+     - 791,949 um2
+   * - planned cell area, x 1.18 for tree and repair
+     - 934,500 um2
    * - SRAM area (2 x 702.83 x 136.97 + 419.95 x 136.97 um)
      - 250,054 um2
    * - core width, 4 x 878.88 + 3 x 40 um
      - 3,635.52 um
-   * - core height, ((893,315 + 250,054) / 0.54 + 4 x 878.88 x 1,655.64) / 3,635.52
-     - 2,184.84 um
+   * - core height, ((934,500 + 250,054) / 0.54 + 4 x 878.88 x 1,693.44) / 3,635.52
+     - 2,241.54 um
    * - die, 2.88 um and 3.78 um margins
-     - 3,641.28 x 2,192.40 um
+     - 3,641.28 x 2,249.10 um
    * - band under the partitions, channels, north strip
-     - 18.9 um, 39.8 um, 510.3 um
-   * - utilization placed, and with the tree and repair share to come
-     - 51.3%, 58.4%
+     - 18.9 um, 39.8 um, 529.2 um
+   * - utilization placed
+     - 49.5%
 
-The north strip came out at 510 um rather than the planned 230 um, because the top's
-own logic is 2.6 times the estimate of 15,000 cells. The upstream SRAMs stand on the
-north edge 280 um either side of the centre, pins facing south, both mirrored so that
-their ``pclk_us`` ports face the upstream PIPE pins. The endpoint state SRAM sits
-mid-strip at the centre. The channels between partitions hold no cells, so that the
-wiring passes.
+The upstream SRAMs stand on the north edge 280 um either side of the centre, pins
+facing south, both mirrored so that their ``pclk_us`` ports face the upstream PIPE
+pins. The endpoint state SRAM sits mid-strip at the centre. The channels between
+partitions hold no cells, so that the wiring passes.
+
+The rows of the band under the partitions were cut away with the partitions' 10 um
+halo, so the PIPE port buffers and the partitions' antenna diodes were legalized into
+the north strip, and each downstream PIPE input ran up a channel and back. Rows are now
+cut 5 um from the macros, which keeps two free rows in the band, and the placement
+blockages of the halos still keep the rest clear.
 
 Timing and congestion
 =====================
 
 ::
 
-   functional paths: setup WNS 0.088 ns, TNS 0.000 ns; scan shift paths: met
-   0.088   31   9   2%  7.167  0.121  1042  u_us_link.u_pipe_tx.header[2]$_DFFE_PP0P_/Q  u_us_link.u_pipe_tx.pipe_tx_data[2]$_DFF_PP0_/D  placement, long wire
-   0.991    1   4   2%  2.724  0.046     0  u_port0/link_exit_req  link_dn0_exit_req  output budget
-   1.119   17  10  10%  5.626  0.650   649  u_us_link.u_link.u_pclk.loaded$_DFF_PP0_/Q  u_us_link.u_link.u_pclk.tx_state[0]$_DFFE_PP0P_/D  placement, long wire
-   1.163   27   5   4%  5.984  0.255   873  u_sched.wait_count[0][0]$_DFF_PP0_/Q  u_erdy.search_start[3][5]$_DFFE_PP0P_/D  placement, long wire
+   functional paths: setup WNS 0.521 ns, TNS 0.000 ns; scan shift paths: met
+   0.521    0   0 100%  0.000  0.004     0  pipe_dn0_rx_datak[3]  u_port0/pipe_rx_datak[3]  input budget, 5.2 ns outside
+   1.131   15  14   1%  6.231  0.034   693  u_sched.wait_count[0][1]$_DFF_PP0_/Q  u_sched.queue_header[3][0][57]$_DFFE_PP_/D  placement, long wire
+   1.304   14  11   3%  5.913  0.169  1843  u_sched.header_credits[0][0]$_DFF_PP0_/Q  u_us_link.u_link.u_core.hdr_q[47]$_DFFE_PP_/D  placement, long wire
 
-The global route of the placed cells left 12 congestion markers and no edge over
-capacity.
-
-The worst paths end at the upstream PIPE output registers, which sit at their pins
-on the north edge, while the ``hub_pipe_tx`` logic that feeds them is placed beside
-``hub_up_arb`` about 1 mm east, through 28 to 31 cells. Both the depth, beyond the
-20 to 25 levels of the RTL rules, and the distance count, and a pipeline stage in
-``hub_pipe_tx`` would cure both.
-The partitions' ``link_exit_req`` drives both the output port below the partition and
-``exit_req_q`` in the register block at the west end of the strip, some 2.9 mm away.
-The reset repeaters of ``hub_us_link`` reach their flops over 2.5 to 3.3 mm, with
-slack of 1.1 ns left for recovery. ``hub_erdy.search_start`` takes 27 levels from
-``hub_sched``.
+The global route of the placed cells left no gcell over capacity. The worst paths are
+the downstream PIPE inputs, straight from the port to the partition pin, against the
+partition's own setup there (its input hold delay less its clock latency), which
+ideal clocks leave without the partition's latency. The upstream PIPE path of
+``hub_pipe_tx`` no longer binds.
 
 .. list-table::
    :header-rows: 1
@@ -94,19 +95,26 @@ slack of 1.1 ns left for recovery. ``hub_erdy.search_start`` takes 27 levels fro
      - netlist of 39,306 cells with the register block reworked
      - +0.09
      - 12 markers, no edge over capacity
+   * - 5
+     - outline from the area with scan twins, rows kept in the band under the
+       partitions, a tie cell for each load, routed partition views (netlist of 38,597
+       cells)
+     - +0.52
+     - no gcell over capacity
 
 Scan
 ====
 
-Four chains on the top's own flops, each on one clock: ``clk_core`` 3,442 and 3,443,
-``aclk`` 141, ``pclk_us`` 965. The chains of the partitions pass through them on
+Four chains on the top's own flops, each on one clock: ``clk_core`` 3,494 and 3,494,
+``aclk`` 141, ``pclk_us`` 1,002. The chains of the partitions pass through them on
 ``scan_in[4]`` to ``scan_in[19]`` as the RTL connects them. The ``scan_en`` tree
-reaches all 7,991 enables with a fanout of 8 at most.
+reaches all 8,131 enables with a fanout of 8 at most.
 
 Open
 ====
 
-The top's cell count is above the ceiling of 30,000 in its sign-off limits, and with
-the tree and repair share the level will end near 58%. Placement slack moved by up
-to 0.4 ns between runs that differed only in pin spans or strap offsets, so single
-figures here carry that much noise. Hold was not judged.
+The floorplan check fails its utilization rule (49.5% placed against 54% +- 4), since
+it expects the placed cells near the target while the outline now leaves the 1.18
+share for the tree and repair. The routed top ends at 50.6%: the tree and repair added
+9% to the area with scan, not 18%. The top's 44,494 logic cells are above the ceiling of
+30,000 in its sign-off limits.
