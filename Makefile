@@ -6,6 +6,7 @@ PNR_THREADS := $(THREADS)
 include tools/tools.mk
 include tools/checks.mk
 -include flow/pnr.mk
+-include flow/ir.mk
 include flow/checks.mk
 
 .PHONY: all synth equiv model sim cases FORCE
@@ -119,7 +120,7 @@ sim:
 	tb/run_bench.sh
 
 cases:
-	tb/run_bench.sh cases
+	python3 model/hub_model.py --check tests/cases
 
 # flow checks on a placed level: endpoints, constraints that match nothing, macros, supplies
 define ci_checks

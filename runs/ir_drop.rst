@@ -1,0 +1,113 @@
+=======
+IR drop
+=======
+
+The static IR drop of both routed levels was analysed at the typical corner
+(``typ_1p20V_25C``, 1.2 V) with ``make ir-drop``, on copies of the final databases,
+netlists and extracted parasitics. Each rail is held to 1.5% of the supply in the
+partition and 1.5% in the top, and to 3% for the sum of the two worst drops, as the
+budgets of the specification set them. Both rails pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - level
+     - worst drop (mV)
+     - of supply (%)
+     - limit (%)
+     - worst pin
+   * - VDD
+     - ``hub_port`` (``u_port0``)
+     - 4.55
+     - 0.379
+     - 1.5
+     - ``sram_clock_buffer_3`` (695.5, 877.4)
+   * - VDD
+     - ``hub_top``
+     - 5.50
+     - 0.459
+     - 1.5
+     - ``u_us_link.u_pipe_tx.pipe_tx_data[0]`` register (2082.2, 2230.7)
+   * - VDD
+     - sum
+     - 10.06
+     - 0.838
+     - 3.0
+     -
+   * - VSS
+     - ``hub_port`` (``u_port1``)
+     - 4.71
+     - 0.392
+     - 1.5
+     - ``clkbuf_5_4_0_pclk_dn`` (719.5, 1259.0)
+   * - VSS
+     - ``hub_top``
+     - 3.11
+     - 0.259
+     - 1.5
+     - ``_34754_`` (1594.7, 1909.1)
+   * - VSS
+     - sum
+     - 7.81
+     - 0.651
+     - 3.0
+     -
+
+Sources and loads
+=================
+
+Each partition is fed where the top's TopMetal2 straps land on its TopMetal1 supply pins.
+These points are the TopVia2 stacks found in the top's database, 242 on VDD and 276 on
+VSS, and they are the same for all four instances. The partition was analysed once for
+each instance with that instance's own activity, and the worst of the four is listed.
+
+The top is fed over its TopMetal2 supply pins, which are its TopMetal2 straps. Each
+partition loads the top's grid with the power of its own analysis (17.8 mW each), so
+the top's grid carries 115.9 mW, of which 44.8 mW is the top's own.
+
+Activity
+========
+
+The activity is that of the ``workload`` run of the top-level testbench (80 us at 8 ns),
+dumped from the RTL and mapped onto the routed netlists by net name. It covers the ports
+and 99% of the registers (24 of about 3,400 partition registers are not covered). The activity of
+combinational nets is propagated from these. The propagated densities add up along the XOR
+trees of the CRC and scrambler logic to as many as 46 changes a cycle, which only glitches
+could reach. Those pins (775 in a partition, 937 in the top) are held to one change a
+cycle of 8 ns.
+
+Without that cap the partition's power was 22.5 mW, and a handful of CRC gates at 0.1 mW
+each pulled a Metal1 rail at the partition's east edge down to 30.6 mV (2.55%). With
+the cap the power is 17.8 mW and the drop 4.55 mV. A vectorless run with every net at 0.2
+changes a cycle (``IR_WORKLOAD=0``) gave the partition 46.2 mW and 4.75 mV (0.40%) on
+VDD, most of the difference being in the SRAMs (15.8 mW, against 0.15 mW in the
+workload).
+
+Failing inputs
+==============
+
+The check was seen to fail on each of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - level limit tightened to 0.4%
+     - ``ir drop FAIL: VDD hub_top 0.459% > 0.4%``
+   * - layout folder without the final databases
+     - ``ir drop FAIL: build/ir/none/hub_port/6_final.odb is missing``
+   * - analysis log without its IR report
+     - ``ir drop FAIL: ... run.log has no IR report for VDD``
+
+Not checked
+===========
+
+The drop is static, at the workload's average power. Dynamic drop, the slow and fast
+corners and current density (electromigration) were not analysed. The package and bumps
+are not modelled, so every node of the top's TopMetal2 straps is held at the supply, which
+flatters the top's figure. The worst drops of the two levels are added as if they fell at
+the same place. The top's layout was routed against the partition's abstract of the run
+before the last one, whose supply pins are the same. The dump was taken from the RTL as it
+stood at the time of the analysis, not from the routed netlist.
