@@ -6,6 +6,7 @@ PNR_THREADS := $(THREADS)
 include tools/tools.mk
 include tools/checks.mk
 -include flow/pnr.mk
+-include flow/flat.mk
 -include flow/ir.mk
 include flow/checks.mk
 
