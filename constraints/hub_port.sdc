@@ -39,17 +39,17 @@ set_output_delay {*}$outside -max 4.8 $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 
 # scan chains
-# a chain runs on either clock, so its ports are timed against both, and the path to the other
-# clock falls under that crossing's bound. The budget is the top's 4.0 ns at its ports plus
-# 1.0 ns for its wire
-set_input_delay -clock clk_core -max 5.0 [get_ports scan_in*]
-set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports scan_in*]
-set_input_delay -clock pclk_dn -max 5.0 -add_delay [get_ports scan_in*]
-set_input_delay -clock pclk_dn -min 0.0 -add_delay [get_ports scan_in*]
-set_output_delay -clock clk_core -max 5.0 [get_ports scan_out*]
-set_output_delay -clock clk_core -min 0.0 -add_delay [get_ports scan_out*]
-set_output_delay -clock pclk_dn -max 5.0 -add_delay [get_ports scan_out*]
-set_output_delay -clock pclk_dn -min 0.0 -add_delay [get_ports scan_out*]
+# the layout flow stitches chains 0 to 2 on clk_core and chain 3 on pclk_dn. Each port is
+# timed against its own chain's clock alone; the budget is the top's 4.0 ns at its ports
+# plus 1.0 ns for its wire
+set_input_delay -clock clk_core -max 5.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay -clock pclk_dn -max 5.0 [get_ports {scan_in[3]}]
+set_input_delay -clock pclk_dn -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_core -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay -clock pclk_dn -max 5.0 [get_ports {scan_out[3]}]
+set_output_delay -clock pclk_dn -min 0.0 [get_ports {scan_out[3]}]
 
 # asynchronous inputs
 # the delay only ties each port to a clock, and the bounds below replace its timing

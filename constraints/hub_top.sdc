@@ -51,32 +51,24 @@ set_output_delay {*}$outside -max 4.0 $exit_outputs
 set_output_delay {*}$outside -min 0.0 $exit_outputs
 
 # scan chains
-# chains 0 to 3 run on a clock of the top and the four of partition k on clk_core or pclk_dnk.
-# Each port is timed against every clock that its chain may run on, and a path to another
-# clock falls under that crossing's bound
-set top_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set top_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set add {}
-foreach clock {clk_core aclk pclk_us} {
-  set_input_delay -clock $clock -max 4.0 {*}$add $top_scan_inputs
-  set_input_delay -clock $clock -min 0.0 -add_delay $top_scan_inputs
-  set_output_delay -clock $clock -max 4.0 {*}$add $top_scan_outputs
-  set_output_delay -clock $clock -min 0.0 -add_delay $top_scan_outputs
-  set add -add_delay
+# the layout flow stitches chains 0 and 1 on clk_core, 2 on aclk and 3 on pclk_us, and
+# partition k's chains 4k+4 to 4k+6 on clk_core and 4k+7 on pclk_dnk. Each port is timed
+# against its own chain's clock alone, so no shift path falls under a crossing bound
+proc scan_ports {bits clock} {
+  set inputs [get_ports [lmap bit $bits { string cat scan_in\[ $bit \] }]]
+  set outputs [get_ports [lmap bit $bits { string cat scan_out\[ $bit \] }]]
+  set_input_delay -clock $clock -max 4.0 $inputs
+  set_input_delay -clock $clock -min 0.0 $inputs
+  set_output_delay -clock $clock -max 4.0 $outputs
+  set_output_delay -clock $clock -min 0.0 $outputs
 }
+scan_ports {0 1} clk_core
+scan_ports {2} aclk
+scan_ports {3} pclk_us
 foreach port {0 1 2 3} {
   set first [expr {4 + 4 * $port}]
-  set bits [lmap bit {0 1 2 3} { expr {$first + $bit} }]
-  set scan_inputs [get_ports [lmap bit $bits { string cat scan_in\[ $bit \] }]]
-  set scan_outputs [get_ports [lmap bit $bits { string cat scan_out\[ $bit \] }]]
-  set add {}
-  foreach clock [list clk_core pclk_dn$port] {
-    set_input_delay -clock $clock -max 4.0 {*}$add $scan_inputs
-    set_input_delay -clock $clock -min 0.0 -add_delay $scan_inputs
-    set_output_delay -clock $clock -max 4.0 {*}$add $scan_outputs
-    set_output_delay -clock $clock -min 0.0 -add_delay $scan_outputs
-    set add -add_delay
-  }
+  scan_ports [list $first [expr {$first + 1}] [expr {$first + 2}]] clk_core
+  scan_ports [list [expr {$first + 3}]] pclk_dn$port
 }
 
 # asynchronous inputs
@@ -90,9 +82,8 @@ set_false_path -hold -from [get_ports {link_us_state* link_dn*_state*}]
 
 # crossings
 # each PHY clock is unrelated to clk_core and aclk. pclk_us meets clk_core in the upstream link
-# and aclk at the top's scan ports, and each pclk_dn meets clk_core in its partition and at its
-# scan ports. Every path between them ends at a synchronizer first stage, at data that one
-# qualifies or at a scan port, so only the delay along it is bounded
+# and each pclk_dn meets clk_core in its partition. Every path between them ends at a
+# synchronizer first stage or at data that one qualifies, so only the delay along it is bounded
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk_us] -to [get_clocks clk_core]
 # clk_core into pclk_us, bounded alike
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk_us]
@@ -100,14 +91,6 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks pclk_us] -to [get_clocks clk_core]
 # no hold check between unrelated clocks, clk_core into pclk_us
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk_us]
-# pclk_us into aclk at the scan ports, bounded alike
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk_us] -to [get_clocks aclk]
-# aclk into pclk_us at the scan ports, bounded alike
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks pclk_us]
-# no hold check between unrelated clocks, pclk_us into aclk
-set_false_path -hold -from [get_clocks pclk_us] -to [get_clocks aclk]
-# no hold check between unrelated clocks, aclk into pclk_us
-set_false_path -hold -from [get_clocks aclk] -to [get_clocks pclk_us]
 # the partitions' PHY clocks into clk_core, bounded alike
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk_dn*] -to [get_clocks clk_core]
 # clk_core into the partitions' PHY clocks, bounded alike

@@ -29,7 +29,7 @@ First review
      - A link credit is given only while a header entry and room for one maximum-size
        payload are both free. A header without a payload returns its room at once.
      - bench run ``burst``
-     - open
+     - closed: ``burst`` passes
    * - R1-2
      - Four headers granted in consecutive cycles each read and write the endpoint
        state. On a single-port SRAM the third read meets the first write-back.
@@ -37,7 +37,7 @@ First review
      - Two-port 256x16 SRAM, read on port A and written on port B, with bypass of both
        writes in flight, a read and a write of one address in one cycle included.
      - ``hub_ep_state`` unit bench, endpoint pipeline model, bench run ``nrdy_erdy``
-     - open
+     - closed: unit bench and model pass
    * - R1-3
      - The 268-cycle throughput figure left out the ACK packets, their link commands
        and SKP, so no realistic bench could meet it.
@@ -45,7 +45,7 @@ First review
      - The workload is IN traffic with one ACK a packet, 268 words, limit 270. The
        bench fails on an idle word while a complete packet and a credit are held.
      - bench run ``workload``, ``FIGURE payload_cycles``
-     - open
+     - closed: 267.99 cycles
    * - R1-4
      - Per-port ERDY records cannot cover every endpoint that can receive NRDY, so
        one endpoint behind a downstream hub never gets its ERDY.
@@ -53,7 +53,7 @@ First review
      - One NRDY record per endpoint entry (256), and a ready-made next ERDY header per
        port.
      - bench run ``nrdy_erdy``, more endpoints on one port than there are ports
-     - open
+     - closed: ``nrdy_erdy`` passes
    * - R1-5
      - An NRDY decided in the cycle of a drain misses the drain pulse, and its ERDY
        waits for the next drain or for ever.
@@ -61,7 +61,7 @@ First review
      - ERDY is level-sensitive: sent while a record is pending and the port has a free
        buffer, both updated in the same stage.
      - bench run ``nrdy_erdy``, drain and header at offsets of -3 to +3 cycles
-     - open
+     - closed: ``nrdy_erdy`` passes; the bench sweeps the LGOOD release from -22 to +8 cycles, since it cannot see the internal drain cycle
    * - R2-1
      - ``pclk_us`` stops after a good, acknowledged packet is in the receive ring.
        Flushing the ``clk_core`` copy of the write pointer empties the ring, and the
@@ -74,7 +74,7 @@ First review
        cleared only when its ERDY is taken into the transmit path, which replays it
        after a stop.
      - bench runs ``stop_restart`` and ``review``, link model
-     - open
+     - closed: ``stop_restart`` (30 seeds) and ``review`` pass
    * - R2-2
      - A downstream PCLK stops three words into a payload whose header never reached
        the device. Replaying the header and also resending under a new number
@@ -87,7 +87,7 @@ First review
        header is acknowledged and its last word sent.
      - link model with the header-never-received branch, bench runs ``stop_restart``
        and ``review``
-     - open
+     - closed: model and benches pass
    * - R2-3
      - A data packet for a port in U1 fills the one-payload upstream receive ring for
        the whole exit time, and the next packet for a port in U0 is lost.
@@ -96,7 +96,7 @@ First review
        in that partition's descriptor queue. Without a free buffer the hub answers
        NRDY. The ring never holds a deferred payload.
      - bench run ``deferral``
-     - open
+     - closed: ``deferral`` passes
    * - R2-4
      - The upstream port is in U3 with ``pclk_us`` stopped and its domain in reset. A
        device's wake waits for an exit request that only ``pclk_us`` could raise.
@@ -105,7 +105,7 @@ First review
        link state is synchronized into ``clk_core``.
      - bench run ``deferral``: remote wake with ``pclk_us`` stopped, and a header for a
        port in U2 with its PCLK stopped
-     - open
+     - closed: ``deferral`` passes
    * - R2-5
      - The monitor watches a toggle that the port reset clears, and the release
        counter is in the same reset, so a port never leaves reset after its first
@@ -114,7 +114,7 @@ First review
      - Each PCLK domain has a control reset on ``rst_n`` alone for the toggle. The port
        is reported up only after the release is synchronized back.
      - bench run ``stop_restart``, port reset unit bench, four-state run
-     - open
+     - closed: benches and four-state run pass
    * - R3-1
      - The top's grid has only TopMetal1 and TopMetal2, and TopVia1 lands on Metal5,
        so no via reaches the Metal4 supply pins of the top's three SRAMs.
@@ -123,7 +123,7 @@ First review
        TopMetal2.
      - CI supply check on the top's placed design, then the sign-off grid and macros
        checks
-     - open
+     - fixed in the grid; the sign-off grid and macros checks of the top are still to run
    * - R3-2
      - 3,800 x 1,900 um held only 45.6% of the top's own area, and left no room under
        the partitions for about 320 port buffers and antenna cells. Detoured through
@@ -134,7 +134,7 @@ First review
        the partition's pin order is frozen.
      - top placement run, the utilization script, PIPE output slack in the first full
        pass
-     - open
+     - closed: the top routes with +0.87 ns; the north strip is 510 um, not 230, because the top's own logic is 2.4 times its estimate
    * - R3-3
      - Outlines sized from synthesis plus 15% end at 55 to 57% (partition) and 58 to
        60% (top) once scan and the tree and repair are in.
@@ -142,14 +142,14 @@ First review
      - Size from the synthesized area x 1.12 x 1.18, and check again after the first
        scan insertion.
      - first synthesis and placement records in runs/
-     - open
+     - open: scan added 18%, not 12%, and the tree and repair 10%, not 18%; the routed levels stand at 50.4% and 50.6%
    * - R3-4
      - With SRAM clocks balanced to their channel registers, every SRAM data and
        address input misses hold at the fast corner by 0.25 to 0.30 ns.
      - medium
      - Each SRAM clock pin is placed about 0.3 ns ahead of its channel registers.
      - clock tree run of the partition: hold repair count and SRAM pin arrivals
-     - open
+     - closed: SRAM clock pins lead by 0.24 to 0.37 ns, fast hold +0.069 ns
 
 Second reading
 ==============
@@ -172,7 +172,7 @@ Second reading
      - The stop flag clears the PhyStatus capture and the release counter, with a
        synchronized release. Only the divided toggle stays on the control reset.
      - port reset unit bench, bench run ``review`` (unstable clock before PhyStatus)
-     - open
+     - closed: unit bench and ``review`` pass
    * - S-2
      - A packet whose first 200 words have left the one-payload upstream transmit
        ring is cut by a ``pclk_us`` stop after the ring has refilled with the next
@@ -183,7 +183,7 @@ Second reading
        header is acknowledged and the payload fully sent. A packet to be sent again
        is fetched from the partition again (``up_rewind``).
      - bench run ``review`` (stop 200 words into a packet), ``stop_restart``
-     - open
+     - closed: ``review`` and ``stop_restart`` pass
    * - S-3
      - The upstream receive ring holds one maximum-size payload, so only one link
        credit can be given, and OUT traffic runs at about half rate.
@@ -192,7 +192,7 @@ Second reading
        payload words as they arrive to the buffer already granted, with a good or
        abort end word.
      - bench run ``out_traffic``, ``FIGURE out_payload_cycles``
-     - open
+     - closed: 263.95 cycles
    * - S-4
      - A committed Gray pointer that jumps by a whole packet changes several bits at
        once, so the far side can read a value that is neither the old nor the new one.
@@ -200,7 +200,7 @@ Second reading
      - A Gray packet count that moves by one per packet crosses, and each packet's end
        is held in a small buffer read only after the count has arrived.
      - link unit benches, bench runs ``stop_restart`` and ``random``
-     - open
+     - closed: unit benches and ``stop_restart`` pass
    * - S-5
      - An ERDY can be granted ahead of its own NRDY by the upstream round robin, so
        the host sees the ERDY first and waits for ever.
@@ -208,4 +208,4 @@ Second reading
      - The record is set only when the upstream arbiter has taken the NRDY into the
        ordered transmit path.
      - ``hub_erdy`` unit bench, bench run ``nrdy_erdy``
-     - open
+     - closed: unit bench and ``nrdy_erdy`` pass
