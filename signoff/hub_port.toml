@@ -20,6 +20,10 @@ sdc = ["constraints/hub_port.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# in the top's RTL, which the partition's bench runs around it
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
