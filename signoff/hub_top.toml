@@ -4,6 +4,7 @@ design = "design.json"
 [vars]
 out = "build/hub_top"
 port_out = "build/hub_port"
+port_report = "build/signoff/hub_port/report.json"
 
 [files]
 synth = "$out/synth/hub_top.v"
@@ -36,6 +37,7 @@ name = "hub_port"
 lef = "$port_out/hub_port.lef"
 gds = "$port_out/final.gds"
 lib = { slow = "$port_out/hub_port_slow.lib", typical = "$port_out/hub_port_typ.lib", fast = "$port_out/hub_port_fast.lib" }
+report = "$port_report"
 
 # drivers and loads at every port, and the budget of the remaining ports: scan, the
 # exit requests, and every port in shift mode
