@@ -105,7 +105,8 @@
  "model": "model/hub_model.py",
  "macros": [
   "RM_IHPSG13_2P_256x32_c2_bm_bist",
-  "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  "RM_IHPSG13_2P_256x16_c2_bm_bist",
+  "hub_port"
  ],
  "platform": "ihp-sg13g2",
  "flow": {
