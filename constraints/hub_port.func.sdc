@@ -4,7 +4,10 @@ create_clock -name pclk_dn -period 8.0 [get_ports pclk_dn]
 
 # test controls are 0 in functional mode
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# the timing views leave scan_en free, so that the top can time the scan outputs through them
+if {![info exists ::views_sdc] || !$::views_sdc} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 source constraints/hub_port.sdc
 

@@ -91,11 +91,7 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks pclk_us] -to [get_clocks clk_core]
 # no hold check between unrelated clocks, clk_core into pclk_us
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk_us]
-# the partitions' PHY clocks into clk_core, bounded alike
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk_dn*] -to [get_clocks clk_core]
 # clk_core into the partitions' PHY clocks, bounded alike
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk_dn*]
-# no hold check between unrelated clocks, the partitions' PHY clocks into clk_core
-set_false_path -hold -from [get_clocks pclk_dn*] -to [get_clocks clk_core]
 # no hold check between unrelated clocks, clk_core into the partitions' PHY clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk_dn*]

@@ -101,6 +101,10 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
   stop "read_sdc $sdc: $message"
 }
+set flat_sdc constraints/hub_top.flat.sdc
+if {[catch {read_sdc $flat_sdc} message]} {
+  stop "read_sdc $flat_sdc: $message"
+}
 set_propagated_clock [all_clocks]
 # the SDC's port loads come after the parasitics, which are read again so that those nets see them
 read_top_parasitics

@@ -33,7 +33,6 @@ reason = "scan flops and chains are added by the layout flow after the floorplan
 # the partition's own port budgets, set by the top's timing of each interface
 [[timing.port]]
 name = "pipe_*"
-modes = ["func"]
 input_ns = [0.0, 5.5]
 output_ns = [0.0, 5.5]
 against = "pin"
@@ -44,6 +43,7 @@ load_ff = 10
 name = "scan_*"
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+against = "pin"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -53,3 +53,55 @@ input_ns = [0.0, 4.8]
 output_ns = [0.0, 4.8]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["link_state"]
+to = ["u_link_group.u_link.u_pclk.u_sync_state.stage1", "u_port_if.u_state_sync.stage1", "u_port_reset.u_state_sync.stage1"]
+reason = "the link state from link training is asynchronous, and each domain that reads it takes it through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_group.u_link.u_pclk.rx_acc_gray", "u_link_group.u_link.u_pclk.rx_end_gray", "u_link_group.u_link.u_pclk.tx_done_gray",
+  "u_link_group.u_link.u_pclk.loaded", "u_link_group.u_link.u_pclk.replay_toggle", "u_link_group.u_link.u_pclk.hdr_error_toggle",
+  "u_link_group.u_link.u_pclk.retry_toggle", "u_link_group.u_link.u_core.push_gray", "u_link_group.u_link.u_core.grant_gray",
+  "u_link_group.u_link.u_core.go_toggle", "u_port_reset.toggle", "u_port_reset.g_repeat[0].u_repeat.repeat_n"]
+reason = "Gray-coded packet, header and credit counts, event toggles and the loaded and released levels, each from one register into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_group.u_link.u_pclk.sent", "u_link_group.u_link.u_pclk.seq_done", "u_link_group.u_link.u_pclk.seq_next",
+  "u_link_group.u_link.u_pclk.ack_limit"]
+reason = "transmit positions kept for the next restart, copied into clk_core through a two-flop synchronizer each cycle of a session and taken from the last copy before the port reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_pclk_monitor.stop_flag", "u_port_reset.hold_q"]
+modes = ["func"]
+reason = "the chip reset, the stop flag and the hold clear only the reset synchronizers of each domain, which release on their own clock"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the tester holds rst_n released through scan shift, and test_mode bypasses the reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_group.u_link.u_core.hdr_q", "u_link_group.u_link.u_core.tag_q", "u_link_group.u_link.u_core.void_q"]
+reason = "header FIFO entries, written before the push count moves and read in PCLK only below the synchronized push count. Void marks change only while the PCLK side waits for the synchronized go toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_group.u_link.u_pclk.acc_header", "u_link_group.u_link.u_pclk.acc_payload", "u_link_group.u_link.u_pclk.end_good",
+  "u_link_group.u_link.u_pclk.end_words", "u_link_group.u_link.u_pclk.end_buffer", "u_link_group.u_link.u_pclk.end_payload"]
+reason = "records of accepted headers and packet ends, written before the Gray packet counts move and read in clk_core only once the synchronized counts show them"
+
+[[crossing]]
+scheme = "static"
+from = ["u_link_group.u_link.u_core.base", "u_link_group.u_link.u_core.load_rx_seq", "u_link_group.u_link.u_core.load_rx_buffer",
+  "u_link_group.u_link.u_core.load_tx_sent", "u_link_group.u_link.u_core.load_seq_done", "u_link_group.u_link.u_core.load_seq_next",
+  "u_link_group.u_link.u_core.load_ack_limit"]
+gated_by = ["u_port_reset.g_repeat[1].u_repeat.repeat_n", "u_link_group.u_link.u_pclk.loaded"]
+reason = "loaded by clk_core only at the end of a session, while the PCLK side is held in its port reset, and static until the release has been synchronized back. The PCLK side takes them in its first cycle after the release"

@@ -8,6 +8,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a buffer at every port, put at its pin, once the scan ports are wired; the PIPE registers
+# stay where the floorplan put them
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# buffer_ports leaves out ports that the constraints hold, such as the scan outputs behind their
+# gates, so these get theirs by hand. Repair would take hand-made buffers out again, so they are
+# kept by dont_touch
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {[$iterm getInst] getMaster}]
+  set names [lmap master $cells {$master getName}]
+  if {![llength $names] || [lsearch -not -glob $names sg13g2_buf_*] < 0 || [lsearch -glob $names sg13g2_tie*] >= 0} {
+    continue
+  }
+  if {[$bterm getIoType] eq "OUTPUT" && [llength $names] > 1} {
+    puts "port [$bterm getName] drives logic inside too, and is left as it is"
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  set name [regsub -all {[][]} [$bterm getName] _]_port
+  set buffer [insert_buffer -net $net -buffer_cell $::env(PORT_BUFFER) -location $location -buffer_name $name -net_name $name]
+  set_dont_touch $buffer
+  puts "port buffer put in by hand: [$bterm getName]"
+}
+
 estimate_parasitics -placement
 repair_design
 if {$::env(PLACE_REPAIR_TIMING)} {

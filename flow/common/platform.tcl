@@ -26,5 +26,6 @@ set ::env(SCAN_FLOP_MAP) {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set ::env(SCAN_OUT_GATE) {sg13g2_and2_1 A B X}
+set ::env(PORT_BUFFER) sg13g2_buf_2
 set ::env(TIE_CELLS) {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set ::env(TIE_SEPARATION) 0
