@@ -214,7 +214,10 @@ module hub_tb;
     );
   end
 
-  // clk_core, and aclk rising with every second clk_core edge
+  // clk_core, and aclk rising with every second clk_core edge; core_hold stops both in their low
+  // phase, as a tester may in test mode
+  bit core_hold = 0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
@@ -224,6 +227,9 @@ module hub_tb;
       core_cycles++;
       #(period_ns / 2.0);
       clk_core = 1'b0;
+      if (core_hold) begin
+        wait (!core_hold);
+      end
     end
   end
 
@@ -240,6 +246,19 @@ module hub_tb;
       end
       if (scan_out !== '0) begin
         fail($sformatf("scan_out is %h in functional mode", scan_out));
+      end
+    end
+  end
+
+  // no register flop leaves reset before the synchronizer's two aclk edges and the repeater's one
+  always @(posedge rst_n) begin
+    if (reset_acted && !test_mode) begin
+      for (int edges = 1; edges <= 3; edges++) begin
+        @(posedge aclk);
+        #1.0;
+        if (awready === 1'b1 || wready === 1'b1 || arready === 1'b1) begin
+          fail($sformatf("AXI ready high at aclk edge %0d after rst_n rose", edges));
+        end
       end
     end
   end
@@ -698,6 +717,10 @@ module hub_tb;
       25: cfg_coalesce_lgood[side] = value != 0;
       26: request_bad_command[side] += value;
       27: request_drop_credit[side] += value;
+      28: begin
+        cfg_erdy_rotation = value != 0;
+        erdy_last_port = -1;
+      end
       default: fail($sformatf("case file: unknown setting %0d", word(0)[15:8]));
     endcase
   endtask
@@ -770,6 +793,85 @@ module hub_tb;
     if (scratch != 0) begin
       reset_access(scratch);
     end
+  endtask
+
+  // outputs that a reset must bring to their reset values without a clock edge
+  task automatic check_reset_outputs(input string when);
+    bit bad;
+    bad = awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 || bvalid !== 1'b0 || rvalid !== 1'b0;
+    bad = bad || link_us_exit_req !== 1'b0 || pipe_us_tx_data !== '0 || pipe_us_tx_datak !== '0;
+    for (int k = 0; k < 4; k++) begin
+      bad = bad || dn_exit_req[k] !== 1'b0 || dn_tx_data[k] !== '0 || dn_tx_datak[k] !== '0;
+    end
+    if (bad) begin
+      fail($sformatf("%s: outputs not at their reset values: ready %b%b%b valid %b%b exit %b%b%b%b%b PIPE %h %h %h %h %h",
+                     when, awready, wready, arready, bvalid, rvalid, link_us_exit_req, dn_exit_req[0], dn_exit_req[1],
+                     dn_exit_req[2], dn_exit_req[3], pipe_us_tx_data, dn_tx_data[0], dn_tx_data[1], dn_tx_data[2],
+                     dn_tx_data[3]));
+    end
+  endtask
+
+  // In test mode rst_n reaches every reset directly and the PCLK monitors assert none, so a
+  // reset with every clock held clears the block, and the ports are up as soon as rst_n rises.
+  task automatic held_reset(input real low);
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [1:0] response;
+
+    // every clock stops in its low phase: clk_core after its last edge, each PCLK within a cycle
+    phy_freeze = 1;
+    core_hold = 1;
+    #(3.0 * period_ns);
+    test_mode = 1'b1;
+    #1.0;
+    rst_n = 1'b0;
+    reset_done = 0;
+    lose_in_flight();
+    clear_tallies();
+    cfg_depth = 0;
+    #1.0;
+    check_reset_outputs("test mode reset with the clocks held");
+    #(low);
+    rst_n = 1'b1;
+    #1.0;
+    check_reset_outputs("test mode reset released with the clocks held");
+
+    // the register slave takes requests from the first aclk edge
+    core_hold = 0;
+    @(posedge aclk);
+    #(period_ns / 4.0);
+    if (awready !== 1'b1 || wready !== 1'b1 || arready !== 1'b1) begin
+      fail($sformatf("test mode: AXI ready %b%b%b after the first aclk edge that follows rst_n", awready, wready,
+                     arready));
+    end
+
+    // every port up without a PCLK edge or PhyStatus
+    core_wait(12);
+    expected = '0;
+    for (int k = 0; k < 4; k++) begin
+      expected[8 * k] = 1'b1;
+      expected[8 * k + 1 +: 2] = dn_link_state[k];
+    end
+    expected[28] = 1'b1;
+    expected[29 +: 2] = link_us_state;
+    axi_read(12'h008, value, response);
+    if (value !== expected || response !== 2'b00) begin
+      fail($sformatf("test mode: PORT_STATUS %h (%b) with every PCLK held, %h expected", value, response, expected));
+    end
+    test_mode = 1'b0;
+
+    // nothing counted from before the reset
+    for (int index = 0; index < 19; index++) begin
+      axi_read(counter_address(index), value, response);
+      if (value !== 32'd0 || response !== 2'b00) begin
+        fail($sformatf("counter at %h reads %0d (response %b) after a test mode reset", counter_address(index), value,
+                       response));
+      end
+    end
+
+    // the PCLKs run again, and each port starts as after a stop
+    reset_done = 1;
+    phy_freeze = 0;
   endtask
 
   task automatic reset_access(input logic [31:0] data);
@@ -928,10 +1030,12 @@ module hub_tb;
         header_stop_hit = 0;
         stop_request[word(2)] = real'(word(4)) / 1000.0;
       end
-      // stop pclk_us 200 words into an upstream payload with more packets complete behind it
+      // stop pclk_us 200 words into an upstream payload with more packets complete behind it; the
+      // packet count is counted from now when word 5 is set
       8: begin
         start = core_cycles;
-        while (!((host_rx_data_packets >= int'(word(2)) && host_payload_index >= int'(word(3))) || core_cycles - start > 40000)) begin
+        offset = (word(5) != 0) ? host_rx_data_packets : 0;
+        while (!((host_rx_data_packets >= offset + int'(word(2)) && host_payload_index >= int'(word(3))) || core_cycles - start > 40000)) begin
           @(posedge clk_core);
         end
         if (host_payload_index < int'(word(3))) begin
@@ -1054,6 +1158,20 @@ module hub_tb;
         if (offset != 0) begin
           fail($sformatf("port %0d still has NRDY records or host packets after %0d cycles", side, word(3)));
         end
+      end
+      // chip reset in test mode with every clock held, a number of cycles after a packet completes
+      // at a side, or at once
+      21: begin
+        if (word(6) == 0) begin
+          side = int'(word(2));
+          start = core_cycles;
+          offset = (word(5) != 0) ? receptions[side] : completions[side];
+          while (!(((word(5) != 0) ? receptions[side] : completions[side]) != offset || core_cycles - start > 20000)) begin
+            @(posedge clk_core);
+          end
+          core_wait(int'(word(3)));
+        end
+        held_reset(real'(word(4)) / 1000.0);
       end
       default: fail($sformatf("case file: unknown phase %0d", id));
     endcase
@@ -1239,7 +1357,9 @@ module hub_tb;
     end
 
     // reset at its minimum length from whatever state the design starts in; the
-    // falling edge comes before any clock edge, as at power-up
+    // falling edge comes before any clock edge, as at power-up, whatever value a
+    // random start gave rst_n
+    rst_n = 1'b1;
     #0.5;
     rst_n = 1'b0;
     #100.5;

@@ -21,6 +21,7 @@ module hub_tb_link
 
   // PCLK cycles after PhyStatus or a return to U0 by which the hub's LGOOD has come
   localparam int ADVERT_LIMIT = 36;
+  localparam int RELEASE_TO_WORD = 4;
 
   localparam int KIND_NONE = 0;
   localparam int KIND_PACKET = 1;
@@ -111,6 +112,8 @@ module hub_tb_link
   bit far_advert_seen = 0;
   int advert_wait = 0;
   int since_phy = 1000;
+  bit first_word_seen = 1;
+  bit restart_resumed = 0;
   int cycle = 0;
   int since_left = 1000;
   bit up_last = 0;
@@ -754,6 +757,20 @@ module hub_tb_link
       if (!idle && !in_u0 && since_left > 12) begin
         fail($sformatf("side %0d: hub transmitted %h while the link is not in U0", SIDE, data));
       end
+      // the first word after a restart, counted from the edge at which the PHY is up: a port reset
+      // released 16 cycles after PhyStatus, or 21 to 25 after a return to U0 (two cycles before
+      // that edge), plus the hub's own cycles from the release to its PIPE output register
+      if (!idle && up && !first_word_seen) begin
+        first_word_seen = 1;
+        if (!restart_resumed && since_phy != 16 + RELEASE_TO_WORD) begin
+          fail($sformatf("side %0d: first word %0d cycles after PhyStatus, %0d expected", SIDE, since_phy,
+                         16 + RELEASE_TO_WORD));
+        end
+        if (restart_resumed && (since_phy < 19 + RELEASE_TO_WORD || since_phy > 23 + RELEASE_TO_WORD)) begin
+          fail($sformatf("side %0d: first word %0d cycles after the PHY came up in U0, %0d to %0d expected", SIDE,
+                         since_phy, 19 + RELEASE_TO_WORD, 23 + RELEASE_TO_WORD));
+        end
+      end
       if (up && since_phy > 16) begin
         receive_word(data, k, idle);
       end
@@ -959,6 +976,8 @@ module hub_tb_link
     if (up && !up_last) begin
       // the PHY raises up at the edge where the hub captures PhyStatus
       since_phy = 0;
+      first_word_seen = 0;
+      restart_resumed = phy_resumed[SIDE];
       advert_wait = (cfg_advert_wait[SIDE] > 0) ? $urandom_range(cfg_advert_wait[SIDE]) : 0;
     end
     up_last = up;

@@ -71,6 +71,7 @@ module hub_tb_phy
     if (resume) begin
       resume = 0;
       up_next = 1;
+      phy_resumed[SIDE] = 1;
     end else if (up_next) begin
       up_next = 0;
       up = 1;
@@ -97,6 +98,7 @@ module hub_tb_phy
         pulse = 1 + $urandom_range(phy_pulse_max - 1);
         phy_status = 1'b1;
         up_next = 1;
+        phy_resumed[SIDE] = 0;
       end
     end
     half(length / 2.0);
@@ -130,6 +132,10 @@ module hub_tb_phy
         for (int i = 0; i < unstable; i++) begin
           cycle(4.0 + $urandom_range(8000) / 1000.0);
         end
+      end else if (phy_freeze) begin
+        go_down();
+        wait (!phy_freeze);
+        ideal = $realtime;
       end else if (hold) begin
         go_down();
         phy_held[SIDE] = 1;

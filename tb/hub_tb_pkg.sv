@@ -296,6 +296,8 @@ package hub_tb_pkg;
   int cfg_advert_wait [SIDES];
   bit cfg_host_acks;
   bit cfg_idle_check;
+  bit cfg_erdy_rotation;
+  int erdy_last_port;
   bit cfg_restart_credit_check;
   int cfg_upstream_allowance;
   int request_rogue [SIDES];
@@ -329,6 +331,8 @@ package hub_tb_pkg;
   bit auto_exit [SIDES];
   int exit_delay [SIDES];
   bit phy_held [SIDES];
+  bit phy_freeze;
+  bit phy_resumed [SIDES];
   int settle_min;
   int settle_max;
   int phy_pulse_max;
@@ -393,6 +397,7 @@ package hub_tb_pkg;
       auto_exit[s] = 1;
       exit_delay[s] = 40;
       phy_held[s] = 0;
+      phy_resumed[s] = 0;
       completions[s] = 0;
       receptions[s] = 0;
       last_resolved[s] = 0;
@@ -402,6 +407,7 @@ package hub_tb_pkg;
     host_send_starts.delete();
     measure_starts = 0;
     phy_period[HOST] = 8.0 / 1.0002;
+    phy_freeze = 0;
     settle_min = 12;
     settle_max = 24;
     phy_pulse_max = 3;
@@ -434,6 +440,8 @@ package hub_tb_pkg;
     next_serial = 1;
     cfg_host_acks = 0;
     cfg_idle_check = 0;
+    cfg_erdy_rotation = 0;
+    erdy_last_port = -1;
     cfg_restart_credit_check = 1;
     cfg_upstream_allowance = 40;
     erdy_time = 0;
@@ -734,6 +742,17 @@ package hub_tb_pkg;
         fail($sformatf("ERDY to address %0d, but the last NRDY of that entry went to address %0d", address,
                        entry_address[entry]));
       end
+      // ports take turns: with every port holding room, one is not served twice in a row while
+      // another has a record waiting
+      if (cfg_erdy_rotation && port == erdy_last_port) begin
+        for (int i = 0; i < 256; i++) begin
+          if (entry_pending[i] && i / 64 != port) begin
+            fail($sformatf("ERDY for port %0d twice in a row while port %0d has a record pending", port, i / 64));
+            break;
+          end
+        end
+      end
+      erdy_last_port = port;
       entry_pending[entry] = 0;
       tally_erdy++;
       note($sformatf("ERDY for entry %0d", entry));
