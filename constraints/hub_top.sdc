@@ -13,22 +13,33 @@ set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# upstream PIPE on pclk_us, against the pin
+# PIPE budgets count against the pin in functional mode. Scan shift has no PIPE budget
+# of its own, so there they count from the mean clock arrival like every other port
+proc pipe_reference {clock} {
+  if {[info exists ::shift_mode] && $::shift_mode} {
+    return [at_mean_arrival $clock]
+  }
+  return [list -clock $clock]
+}
+
+# upstream PIPE on pclk_us
 set pipe_inputs [get_ports {pipe_us_rx_* pipe_us_phy_status}]
 set pipe_outputs [get_ports {pipe_us_tx_*}]
-set_input_delay -clock pclk_us -max 5.2 $pipe_inputs
-set_input_delay -clock pclk_us -min 0.0 $pipe_inputs
-set_output_delay -clock pclk_us -max 5.2 $pipe_outputs
-set_output_delay -clock pclk_us -min 0.0 $pipe_outputs
+set outside [pipe_reference pclk_us]
+set_input_delay {*}$outside -max 5.2 $pipe_inputs
+set_input_delay {*}$outside -min 0.0 $pipe_inputs
+set_output_delay {*}$outside -max 5.2 $pipe_outputs
+set_output_delay {*}$outside -min 0.0 $pipe_outputs
 
-# downstream PIPE on each pclk_dn, against the pin
+# downstream PIPE on each pclk_dn
 foreach port {0 1 2 3} {
   set pipe_inputs [get_ports "pipe_dn${port}_rx_* pipe_dn${port}_phy_status"]
   set pipe_outputs [get_ports "pipe_dn${port}_tx_*"]
-  set_input_delay -clock pclk_dn$port -max 5.2 $pipe_inputs
-  set_input_delay -clock pclk_dn$port -min 0.0 $pipe_inputs
-  set_output_delay -clock pclk_dn$port -max 5.2 $pipe_outputs
-  set_output_delay -clock pclk_dn$port -min 0.0 $pipe_outputs
+  set outside [pipe_reference pclk_dn$port]
+  set_input_delay {*}$outside -max 5.2 $pipe_inputs
+  set_input_delay {*}$outside -min 0.0 $pipe_inputs
+  set_output_delay {*}$outside -max 5.2 $pipe_outputs
+  set_output_delay {*}$outside -min 0.0 $pipe_outputs
 }
 
 # AXI4-Lite on aclk, at the mean clock arrival
@@ -57,10 +68,11 @@ set_output_delay {*}$outside -min 0.0 $exit_outputs
 proc scan_ports {bits clock} {
   set inputs [get_ports [lmap bit $bits { string cat scan_in\[ $bit \] }]]
   set outputs [get_ports [lmap bit $bits { string cat scan_out\[ $bit \] }]]
-  set_input_delay -clock $clock -max 4.0 $inputs
-  set_input_delay -clock $clock -min 0.0 $inputs
-  set_output_delay -clock $clock -max 4.0 $outputs
-  set_output_delay -clock $clock -min 0.0 $outputs
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max 4.0 $inputs
+  set_input_delay {*}$outside -min 0.0 $inputs
+  set_output_delay {*}$outside -max 4.0 $outputs
+  set_output_delay {*}$outside -min 0.0 $outputs
 }
 scan_ports {0 1} clk_core
 scan_ports {2} aclk

@@ -12,4 +12,5 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports rst_n]
 
+set ::shift_mode 1
 source constraints/hub_top.sdc

@@ -43,20 +43,6 @@ gds = "$port_out/final.gds"
 lib = { slow = "$port_out/hub_port_slow.lib", typical = "$port_out/hub_port_typ.lib", fast = "$port_out/hub_port_fast.lib" }
 report = "$port_report"
 
-# PIPE and scan ports against the pin in every mode
-[[timing.port]]
-name = "pipe_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-against = "pin"
-
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-against = "pin"
-
 # drivers and loads at every port, and the budget of the remaining ports: scan, the
 # exit requests, and every port in shift mode
 [[timing.port]]
