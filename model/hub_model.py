@@ -1009,17 +1009,16 @@ def review():
         case.phase(PH_STOP_UPSTREAM_PAYLOAD, 12 * trial + 2, 200, MIN_STOP_PS + 200_000)
         case.quiet(60000)
 
-    # after a stop inside a payload the ring refills at full rate, with the transmitter never idle
+    # pclk_us stops inside the only payload in the ring, which is still whole for the replay, and
+    # a backlog follows: once that packet is freed the ring refills at full rate again
     case.config(HOST, SET_UPSTREAM_ALLOWANCE, 40)
-    for index in range(2):
-        for port in range(4):
-            case.device_data(port, MAX_PAYLOAD)
-    case.phase(PH_STOP_UPSTREAM_PAYLOAD, 1, 130, MIN_STOP_PS, 1)
-    case.wait(1500)
-    case.config(HOST, SET_IDLE_CHECK, 1)
+    case.device_data(0, MAX_PAYLOAD)
+    case.phase(PH_STOP_UPSTREAM_PAYLOAD, 1, 100, MIN_STOP_PS, 1)
     for index in range(3):
         for port in range(4):
             case.device_data(port, MAX_PAYLOAD)
+    case.wait(900)
+    case.config(HOST, SET_IDLE_CHECK, 1)
     case.quiet(60000)
     case.config(HOST, SET_IDLE_CHECK, 0)
 

@@ -111,7 +111,7 @@ set ::env(RESET_FANOUT_LIMIT) 8
 set ::env(MIN_CLOCK_ROUTING_LAYER) Metal3
 # capacity kept back by layer for the detailed router. With 0.5 on Metal3, one gcell at the
 # mouth of the endpoint state SRAM's pins stayed a track over after the repairs
-set ::env(GLOBAL_ROUTE_ADJUSTMENTS) {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set ::env(GLOBAL_ROUTE_ADJUSTMENTS) {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
 set ::env(GLOBAL_ROUTE_ITERATIONS) 100
 set ::env(EDGE_STRIP_LAYERS) {Metal2 Metal4}
 set ::env(EDGE_STRIP_REACH) 10
