@@ -39,3 +39,29 @@ this table.
      - 0
      - 0
      - 860,265
+   * - 3
+     - ``3909695``, clean checkout
+     - hub_port
+     - 6_final and sign-off (28 of 29 checks pass, record open)
+     - +0.59
+     - 0.00
+     - +0.084
+     - 0
+     - 0
+     - 379,685
+   * - 4
+     - ``3909695`` and ``5ed5ed2``, clean checkout
+     - hub_top
+     - 5_1_grt, held back by the flow's overflow gate
+     - +0.51
+     - 0.00
+     - +0.102
+     - 20, 1 and 4 gcells with 0.65, 0.55 and 0.45 kept back on Metal2
+     - -
+     - -
+
+Run 4 stopped at global route in every try. The overflow is one vertical gcell column
+below the ``clk_core`` pin at the north edge centre (x = 1,843 to 1,850 um), with a
+capacity of one track and two nets in it. The top's routed figures in the records above
+come from the build before the scan constraints changed, which routed with no
+overflow; the clean rebuild of the top to GDS is open.
