@@ -135,9 +135,9 @@ endef
 .PHONY: ci ci-function ci-flow ci-early ci-checks-hub_port
 ci: ci-function ci-flow ci-early
 
-# the testbench, its mutants and the lock, on the top's RTL
+# the testbench, its coverage and mutants, and the lock, on the top's RTL
 ci-function:
-	signoff run signoff/hub_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	signoff run signoff/hub_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 
 # the partition through global placement, its floorplan rules and its equivalence with the RTL
 ci-checks-hub_port: $(PNR_BUILD)/hub_port/3_place.odb

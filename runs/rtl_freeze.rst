@@ -1,0 +1,33 @@
+==========
+RTL freeze
+==========
+
+The RTL is frozen at commit ``5ca9f27``. From there on, a change to rtl/ needs a reason
+from a report, a review or a failing test, written in its commit message and in the
+run record that found it.
+
+At the freeze the partition passes the sign-off command on its RTL and layout except
+the record of figures, and the top passes its lock, design, bench, coverage and mutant
+checks (27 of 30 mutants over all modules, 18 of 20 in control logic; lines 98.6% and
+branches 97.4%). The changes of the last day that led here, each with its finding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - found by
+   * - ``5ca9f27``
+     - the header FIFO's Gray counts are registers in front of their synchronizers
+     - sign-off crossing search: two foreign bits and an XOR into one first stage
+   * - ``f1cbf0a``
+     - header words written by a case on their index
+     - mutant check: the RTL as Yosys reads it lost header words 1 and 2
+   * - ``a8a21d9``
+     - ``DESC_DEPTH`` 10
+     - synthesis cell count against the 15,000 estimate
+   * - ``730b55c``
+     - header-only packets pass a payload stream into the upstream ring
+     - bench run ``stop_restart``: false LBAD to the host with 4 of 20 seeds
+
+The freeze does not cover the layout flow, whose top-level route is still open.
