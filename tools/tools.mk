@@ -14,8 +14,8 @@ KIT_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdc
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
 
-# the SDC sources the helper for budgets at the mean clock arrival
-SDC_HELPER_DIR := /opt/signoff
+# the SDC sources the sign-off command's procedures for budgets at the mean clock arrival
+SIGNOFF_SDC_DIR := /opt/signoff
 
 # what a change of any tool's version must rebuild
 TOOL_VERSIONS = $(GATESYN) --version; $(EQCHECK) --version
