@@ -39,7 +39,7 @@ endef
 define synth_level
 $(1)_SYNTH := $(BUILD)/$(1)/synth
 $(1)_SOURCES := $$(call rtl_closure,$(1),$(2))
-$(1)_SYNTH_INPUTS := $$($(1)_SOURCES) $$(wildcard constraints/$(1).*sdc) $(SDC_HELPER_DIR)/sdc.tcl \
+$(1)_SYNTH_INPUTS := $$($(1)_SOURCES) $$(wildcard constraints/$(1).*sdc) $(SIGNOFF_SDC_DIR)/sdc.tcl \
   tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(KIT_LEFS)
 
 $$($(1)_SYNTH)/inputs.sha: FORCE

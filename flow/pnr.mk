@@ -30,7 +30,7 @@ $(1)_ENV := LEVEL=$(1) PNR_OUT=$$($(1)_OUT) FLOW_DIR=$(CURDIR)/flow \
   NETLIST=$(2) SDC_FILE=$(3) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
   NUM_CORES=$(PNR_THREADS) PNR_BUILD=$(PNR_BUILD)
 $(1)_COMMON := flow/common/open.tcl flow/common/platform.tcl flow/$(1)/settings.tcl $(3) \
-  $(wildcard constraints/$(1).sdc) $(SDC_HELPER_DIR)/sdc.tcl
+  $(wildcard constraints/$(1).sdc) $(SIGNOFF_SDC_DIR)/sdc.tcl
 $(1)_STAMPS := $$($(1)_OUT)/stamps
 
 $$($(1)_STAMPS)/1_floorplan.sha: $(2) $(4) $$($(1)_COMMON) flow/common/floorplan.tcl \

@@ -331,7 +331,7 @@ module hub_link_tb;
     done_last = u_dut.u_link.u_pclk.tx_done_gray;
   end
 
-  // helpers
+  // tasks
 
   // idle must hold for a hundred cycles in a row
   task automatic wait_idle(input int limit);

@@ -6,7 +6,7 @@ module hub_nrdy_erdy_tb;
 
   always #4 clk = ~clk;
 
-  // ---------------------------------------------------------------- the top's clk_core units
+  // the top's clk_core units
   logic [3:0]       cfg_port_enable = 4'hF;
   logic [2:0]       cfg_hub_depth = 3'd1;
   logic             dn_hdr_valid;
@@ -115,7 +115,7 @@ module hub_nrdy_erdy_tb;
     cycle <= cycle + 1;
   end
 
-  // ---------------------------------------------------------------- link: headers and payloads from the host
+  // link: headers and payloads from the host
   logic [95:0] link_headers [$];
   logic [33:0] pay_stream [$];
   int          hdr_ready_percent = 100;
@@ -174,7 +174,7 @@ module hub_nrdy_erdy_tb;
     end
   end
 
-  // ---------------------------------------------------------------- partitions: credits under control
+  // partitions: credits under control
   int  header_due [4][$];
   int  buffer_due [4][$];
   bit  hold_buffers [4];
@@ -227,7 +227,7 @@ module hub_nrdy_erdy_tb;
     end
   end
 
-  // ---------------------------------------------------------------- host: NRDY and ERDY as sent
+  // host: NRDY and ERDY as sent
   bit          pending_record [256];
   logic [6:0]  last_nrdy_address [256];
   int          nrdy_count = 0;
@@ -305,7 +305,7 @@ module hub_nrdy_erdy_tb;
     end
   end
 
-  // ---------------------------------------------------------------- helpers
+  // tasks
   task automatic sync();
     @(posedge clk);
     #1;
@@ -350,7 +350,7 @@ module hub_nrdy_erdy_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- tests
+  // tests
   initial begin
     for (int i = 0; i < 256; i++) begin
       pending_record[i] = 1'b0;

@@ -67,7 +67,7 @@ module hub_regs_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- AXI master
+  // AXI master
   task automatic aclk_step();
     @(posedge aclk);
     #1;
@@ -158,7 +158,7 @@ module hub_regs_tb;
     end
   end
 
-  // ---------------------------------------------------------------- counter events in clk_core
+  // counter events in clk_core
   task automatic core_step();
     @(posedge clk_core);
     #1;
@@ -192,7 +192,7 @@ module hub_regs_tb;
     return 12'(32 + 4 * (index - 3));
   endfunction
 
-  // ---------------------------------------------------------------- tests
+  // tests
   initial begin
     logic [31:0] data;
     logic [1:0]  response;

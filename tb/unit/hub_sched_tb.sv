@@ -48,7 +48,7 @@ module hub_sched_tb;
 
   assign ep_ready = 1'b1;
 
-  // ---------------------------------------------------------------- packets
+  // packets
   typedef struct {
     logic [95:0] header;
     bit          data;
@@ -108,7 +108,7 @@ module hub_sched_tb;
     link_headers.push_back(packet.header);
   endtask
 
-  // ---------------------------------------------------------------- link side
+  // link side
   always @(negedge clk) begin
     dn_hdr_valid = link_headers.size() != 0;
     dn_hdr = dn_hdr_valid ? link_headers[0] : '0;
@@ -129,7 +129,7 @@ module hub_sched_tb;
     end
   end
 
-  // ---------------------------------------------------------------- decisions
+  // decisions
   logic [7:0]  update_index_q [$];
   logic [6:0]  update_address_q [$];
   logic [4:0]  update_sequence_q [$];
@@ -227,7 +227,7 @@ module hub_sched_tb;
     end
   end
 
-  // ---------------------------------------------------------------- partitions
+  // partitions
   logic [31:0] words_in [4][$];
   logic [1:0]  kinds_in [4][$];
   int          header_held [4];
@@ -353,7 +353,7 @@ module hub_sched_tb;
     end
   end
 
-  // ---------------------------------------------------------------- one grant per cycle
+  // one grant per cycle
   // a header granted in one cycle and a header for another port with credit in the next:
   // the second is granted in that next cycle
   logic       granted_now;
@@ -391,7 +391,7 @@ module hub_sched_tb;
     end
   end
 
-  // ---------------------------------------------------------------- helpers
+  // tasks
   task automatic wait_idle();
     int quiet;
     quiet = 0;
@@ -439,7 +439,7 @@ module hub_sched_tb;
     #1;
   endtask
 
-  // ---------------------------------------------------------------- tests
+  // tests
   int stall_cycles;
 
   initial begin

@@ -53,7 +53,7 @@ module hub_up_arb_tb;
     cycle <= cycle + 1;
   end
 
-  // ---------------------------------------------------------------- packets
+  // packets
   typedef struct {
     logic [95:0] header;
     logic [31:0] words [$];
@@ -94,7 +94,7 @@ module hub_up_arb_tb;
     return packet;
   endfunction
 
-  // ---------------------------------------------------------------- partitions
+  // partitions
   // up to four unreleased packets, offered from the output register as the partition does
   int offer_packet [4];
   int offer_word [4];
@@ -164,7 +164,7 @@ module hub_up_arb_tb;
     end
   end
 
-  // ---------------------------------------------------------------- the hub's own packets
+  // the hub's own packets
   logic [95:0] nrdy_made [$];
   logic [95:0] erdy_made [4][$];
   int          nrdy_seen = 0;
@@ -201,7 +201,7 @@ module hub_up_arb_tb;
     end
   end
 
-  // ---------------------------------------------------------------- link
+  // link
   int          hdr_ready_percent = 100;
   int          pay_ready_percent = 100;
   int          done_delay_max = 20;
@@ -353,7 +353,7 @@ module hub_up_arb_tb;
   end
 
 
-  // ---------------------------------------------------------------- ERDY in one cycle
+  // ERDY in one cycle
   int erdy_latency_checks = 0;
 
   task automatic check_erdy_latency(input int port);
@@ -378,7 +378,7 @@ module hub_up_arb_tb;
     erdy_latency_checks++;
   endtask
 
-  // ---------------------------------------------------------------- helpers
+  // tasks
   task automatic run_until_done(input int limit);
     int waited;
     waited = 0;
@@ -403,7 +403,7 @@ module hub_up_arb_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- tests
+  // tests
   initial begin
     for (int p = 0; p < 4; p++) begin
       to_make[p] = 0;

@@ -350,7 +350,7 @@ module hub_us_link_tb;
     end
   end
 
-  // helpers
+  // tasks
 
   int next_id = 1;
 
