@@ -144,7 +144,7 @@ ci-checks-hub_port: $(PNR_BUILD)/hub_port/3_place.odb
 	$(call ci_checks,hub_port,3_place)
 
 # the placed netlist's own proof (equiv-hub_port-placed) runs past the CI budget since port
-# buffers came in, so CI proves the synthesized netlist and sign-off the final one
+# buffers came in, so CI proves the synthesized netlist, and sign-off the final one
 ci-flow: ci-checks-hub_port hub_port-check-floorplan check-floorplan-selftest equiv-hub_port
 
 # constraints of both levels before routing
