@@ -42,10 +42,10 @@ this table.
    * - 3
      - ``3909695``, clean checkout
      - hub_port
-     - 6_final and sign-off (28 of 29 checks pass, record open)
-     - +0.59
+     - 6_final and sign-off: SIGNOFF PASS (recorded)
+     - +0.675
      - 0.00
-     - +0.084
+     - +0.087
      - 0
      - 0
      - 379,685
