@@ -65,3 +65,35 @@ below the ``clk_core`` pin at the north edge centre (x = 1,843 to 1,850 um), wit
 capacity of one track and two nets in it. The top's routed figures in the records above
 come from the build before the scan constraints changed, which routed with no
 overflow; the clean rebuild of the top to GDS is open.
+
+Sign-off and CI runs
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what
+     - result
+     - record
+   * - 5
+     - ``776e859``
+     - hub_port, whole sign-off on a layout snapshot
+     - 23 passed; mutants, crossings, electrical, sdc failed
+     - ``signoff_hub_port.rst``
+   * - 6
+     - ``776e859``
+     - hub_top, whole sign-off on a layout snapshot
+     - 15 passed, 15 failed or could not run
+     - ``signoff_hub_top.rst``
+   * - 7
+     - ``3909695``
+     - hub_port, ``make signoff`` from a clean checkout, then ``--record``
+     - SIGNOFF PASS
+     - ``signoff_hub_port.rst``
+   * - 8
+     - ``3909695`` to ``5ed5ed2``
+     - ``.ci/run`` from fresh clones
+     - red: equivalence INCONCLUSIVE
+     - ``ci.rst``
