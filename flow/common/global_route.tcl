@@ -77,19 +77,35 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# the router writes its congestion report only where it finds congestion
-file delete -force $reports/congestion_5_1_grt.rpt
-global_route -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
-  -congestion_report_file $reports/congestion_5_1_grt.rpt
 
-# repair on the global routes, which then follow the moved and new cells
+# the router keeps the congestion markers of an earlier route that found none, and writes them
+# into the new report, so each route starts with neither
+proc route {args} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete -force $::reports/congestion_5_1_grt.rpt
+  global_route {*}$args -congestion_report_file $::reports/congestion_5_1_grt.rpt
+}
+route -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
+
+# repair on the global routes. Routing only the repaired nets and their neighbours again left
+# single edges over the adjusted capacity at the SRAMs' corners, so every net is routed again
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_5_1_grt.rpt
+route -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
+
+# long nets such as the scan inputs move to faster layers in the new routes, so hold is
+# repaired again on them, with the few new buffers routed in place
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+route -end_incremental
 
 # diodes where the antenna ratio comes near its limit
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
@@ -108,10 +124,9 @@ puts $summary "antenna violations left: $antennas"
 
 # detailed routing starts only without overflow and with setup nearly met
 set overflow 0
-if {[file exists $reports/congestion_5_1_grt.rpt]} {
-  set channel [open $reports/congestion_5_1_grt.rpt]
-  set overflow [regexp -all -line {^violation type} [read $channel]]
-  close $channel
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+  set overflow [$category getMarkerCount]
 }
 set setup [worst_slack -max -scene [lindex $::env(CORNERS) 0]]
 puts $summary "gcells over the adjusted capacity: $overflow"
