@@ -110,8 +110,11 @@ set ::env(RESET_FANOUT_LIMIT) 8
 # clock wires keep off Metal2, which the pins into the SRAM channels need
 set ::env(MIN_CLOCK_ROUTING_LAYER) Metal3
 # capacity kept back by layer for the detailed router. With 0.5 on Metal3, one gcell at the
-# mouth of the endpoint state SRAM's pins stayed a track over after the repairs
-set ::env(GLOBAL_ROUTE_ADJUSTMENTS) {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+# mouth of the endpoint state SRAM's pins stayed a track over after the repairs. Over the SRAMs
+# only Metal5 and the top metals are free, and no pin needs their room, so they keep none back:
+# a 0.15 reserve took one of TopMetal1's two tracks a gcell, and the clock trunk over the endpoint
+# state SRAM overflowed there
+set ::env(GLOBAL_ROUTE_ADJUSTMENTS) {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0 TopMetal1 0 TopMetal2 0}
 set ::env(GLOBAL_ROUTE_ITERATIONS) 100
 set ::env(EDGE_STRIP_LAYERS) {Metal2 Metal4}
 set ::env(EDGE_STRIP_REACH) 10
