@@ -22,6 +22,9 @@ CI runs
      - lock, design, bench and mutants passed (``SIGNOFF PARTIAL``); the synthesized
        partition's equivalence ended INCONCLUSIVE (exit 2)
      - see below
+   * - ``caedcb6``
+     - passed (exit 0)
+     - see below
 
 ::
 
@@ -31,8 +34,30 @@ CI runs
    PASS  mutants      2 of 2 items passed, 500 s
    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
 
-The proof fails since ``DESC_DEPTH`` went from 8 to 10. A clone of the same commit with
-8 proved EQUIVALENT in about a minute. With 10 the queue indices have unreachable values
-10 to 15, and with ``rst_n`` named as the reset the proof ran past 8 minutes (20 for the
-placed netlist) without a verdict. CI stays red on it; the early runs after it were not
-reached in CI, and were run by hand (both pass).
+The proof failed since ``DESC_DEPTH`` went from 8 to 10. A clone of the same commit with
+8 proved EQUIVALENT in about a minute. With 10 the queue's read index has spare values
+10 to 15, which read an undefined entry in the RTL, and the proof left the 392 compare
+points of the link's header store undecided::
+
+   hints: ladder: budget-exhausted: 392 compare points are not decided: _6246_[0]@1, ...
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+Commit ``ebdc1ae`` has those reads return zero. The index never takes the spare values,
+so the bench gives the same figures, and the proof ends EQUIVALENT in about a minute.
+
+Commit ``caedcb6``, after that change and with the second list of open items dropped
+(sign-off 1.6d refuses ``tb/pending`` beside ``signoff/pending``), passed the whole of
+``.ci/run`` in 10 min 9 s::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        21 of 21 items passed, 54 s
+   PASS  coverage     3 of 3 items passed, 59 s
+   PASS  mutants      2 of 2 items passed, 534 s
+   CI CHECK PASS 4 macros, every endpoint constrained, supplies connected
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+   SIGNOFF PARTIAL hub_port (not signed off): 4 passed; ... (early: lock, exceptions, constrained, sdc)
+   SIGNOFF PARTIAL hub_top (not signed off): 4 passed; ... (early: lock, exceptions, constrained, sdc)
+
+The floorplan script's self-test prints its expected misses on the bad inputs
+(``FAIL pins on the north edge``, ``FAIL SRAM rx pair faces its channel``) and passes.

@@ -30,4 +30,18 @@ branches 97.4%). The changes of the last day that led here, each with its findin
      - header-only packets pass a payload stream into the upstream ring
      - bench run ``stop_restart``: false LBAD to the host with 4 of 20 seeds
 
-The freeze does not cover the layout flow, whose top-level route is still open.
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - found by
+   * - ``ebdc1ae``
+     - the descriptor queue's head reads zero for a read index past its last entry,
+       a value that the index never takes
+     - CI: the equivalence proof of the synthesized partition ended INCONCLUSIVE on the
+       undefined reads of the spare index values (``runs/ci.rst``)
+
+The freeze does not cover the layout flow.
