@@ -1095,3 +1095,8 @@ one entry with one cycle between (the read collides with the write).
        credit, so the receiver finds a header without a credit.
      - A bad payload keeps its header's credit given, as a bad header does, and no
        LCRD is sent for the freed entry.
+
+Each counterexample is a directed scene of the link unit testbench, named by its number,
+except the first, which the system testbench's run ``review`` covers (a return to U0
+with the PCLK running). The two bypass cases of the endpoint model are scenes of the
+``hub_ep_state`` unit testbench.

@@ -82,6 +82,9 @@ module hub_link_partner
   int lcrd_index = 0;
   int given = 0;
   int used = 0;
+  int rx_header_id = 0;
+  int rx_pending_seq = 0;
+  bit lcrd_skewed = 0;
 
   // bench controls and records
   int got_q [$];
@@ -95,6 +98,7 @@ module hub_link_partner
   int lrty_seen = 0;
   int adverts_seen = 0;
   int last_advert = -1;
+  int own_advert = -1;
   int max_credits = 0;
   int headers_seen = 0;
   int repeats_seen = 0;
@@ -102,6 +106,29 @@ module hub_link_partner
   bit far_advert_seen = 0;
   int since_up = 0;
   bit was_up = 0;
+
+  // far end faults and stop points
+  bit ack_whole = 0;
+  int bad_header_id = 0;
+  int bad_payload_id = 0;
+  int drop_lgood = 0;
+  int drop_lcrd = 0;
+  int entry_limit = ENTRIES;
+  int cut_rx_id = 0;
+  int cut_rx_copy = 1;
+  int cut_rx_word = 0;
+  int cut_tx_id = 0;
+  int cut_tx_pos = 0;
+  bit cut_hit = 0;
+  int copies [MAXP];
+  int hub_lgoods [8];
+  int lcrds_seen = 0;
+  int lcrds_sent = 0;
+  int lcrds_dropped = 0;
+  int lcrds_out_of_turn = 0;
+  int lgoods_dropped = 0;
+  int sent_id_q [$];
+  int sent_seq_q [$];
 
   function automatic void fail(string message);
     errors++;
@@ -172,6 +199,11 @@ module hub_link_partner
   endfunction
 
   function automatic void queue_command(input int kind, input int argument);
+    if (kind == int'(LC_LGOOD) && drop_lgood > 0) begin
+      drop_lgood--;
+      lgoods_dropped++;
+      return;
+    end
     if (kind == int'(LC_LCRD)) begin
       cmd_lo.push_back((kind << 4) | argument);
     end else begin
@@ -261,7 +293,21 @@ module hub_link_partner
     rx_keep = 0;
     advertised = 0;
     far_advert_seen = 0;
+    lcrd_skewed = 0;
     resync = 1;
+  endfunction
+
+  // acknowledge the header in rx_hdr
+  function automatic void acknowledge_header(input int seq);
+    rx_expected = (rx_expected + 1) % 8;
+    rx_last_accepted = seq;
+    got_seq_q.push_back(seq);
+    if (lgood_delay > 0) begin
+      lgood_wait_seq.push_back(seq);
+      lgood_wait_cycle.push_back(cycle + lgood_delay);
+    end else begin
+      queue_command(int'(LC_LGOOD), seq);
+    end
   endfunction
 
   function automatic void complete_packet();
@@ -277,18 +323,28 @@ module hub_link_partner
     logic [15:0] control;
     int seq;
     bit good;
+    bit rejected;
     control = rx_hdr[3][31:16];
     seq = int'(control[2:0]);
     good = rx_hdr[3][15:0] === crc16_96({rx_hdr[2], rx_hdr[1], rx_hdr[0]}) && control === control_word(seq);
     headers_seen++;
+    rx_header_id = int'(rx_hdr[2][15:0]);
+    if (rx_header_id < MAXP) begin
+      copies[rx_header_id]++;
+    end
     rx_keep = 0;
     rx_len = is_data(rx_hdr[0]) ? int'(rx_hdr[1][31:16]) : 0;
     rx_words = words_of(rx_len);
     if (!good) begin
       fail($sformatf("header from the hub with a bad CRC: %h %h %h %h", rx_hdr[0], rx_hdr[1], rx_hdr[2], rx_hdr[3]));
     end
-    if (good && corrupt_next > 0 && !rx_wait_lrty && seq == rx_expected) begin
-      corrupt_next--;
+    rejected = bad_header_id != 0 && rx_header_id == bad_header_id;
+    if (good && !rx_wait_lrty && seq == rx_expected && (corrupt_next > 0 || rejected)) begin
+      if (rejected) begin
+        bad_header_id = 0;
+      end else begin
+        corrupt_next--;
+      end
       good = 0;
     end
     if (!good) begin
@@ -308,16 +364,11 @@ module hub_link_partner
         fail($sformatf("header %0d from the hub without a credit", seq));
       end
       entries_busy++;
-      rx_expected = (rx_expected + 1) % 8;
-      rx_last_accepted = seq;
-      if (lgood_delay > 0) begin
-        lgood_wait_seq.push_back(seq);
-        lgood_wait_cycle.push_back(cycle + lgood_delay);
-      end else begin
-        queue_command(int'(LC_LGOOD), seq);
+      rx_pending_seq = seq;
+      if (!(ack_whole && is_data(rx_hdr[0]))) begin
+        acknowledge_header(seq);
       end
       rx_id = int'(rx_hdr[2][15:0]);
-      got_seq_q.push_back(seq);
       rx_keep = 1;
       if (rx_hdr[2][31:16] != 16'hC0DE || pkt_dw0[rx_id] !== rx_hdr[0] || pkt_dw1[rx_id] !== rx_hdr[1]) begin
         fail($sformatf("header from the hub does not match packet %0d", rx_id));
@@ -353,9 +404,11 @@ module hub_link_partner
         last_advert = argument;
         restart_resend(argument);
       end else begin
+        hub_lgoods[argument]++;
         void'(acknowledge(argument));
       end
     end else if (kind == int'(LC_LCRD)) begin
+      lcrds_seen++;
       if (!far_advert_seen) begin
         fail("LCRD from the hub before its LGOOD after the restart");
       end
@@ -449,6 +502,11 @@ module hub_link_partner
               end
               rx_good = 0;
             end
+            if (cut_rx_id != 0 && rx_header_id == cut_rx_id && copies[rx_header_id] == cut_rx_copy &&
+                rx_index == cut_rx_word) begin
+              cut_rx_id = 0;
+              cut_hit = 1;
+            end
             rx_crc = crc32_step(rx_crc, data);
             rx_index++;
             if (rx_index == rx_words) begin
@@ -471,6 +529,21 @@ module hub_link_partner
             entries_busy--;
             rx_keep = 0;
           end
+          // a rejected payload frees its entry, and its credit stays given for the replay
+          if (rx_keep && ack_whole && bad_payload_id != 0 && rx_id == bad_payload_id) begin
+            bad_payload_id = 0;
+            entries_busy--;
+            used--;
+            rx_keep = 0;
+            if (!rx_wait_lrty) begin
+              queue_command(int'(LC_LBAD), 0);
+              lbad_sent++;
+              rx_wait_lrty = 1;
+            end
+          end
+          if (rx_keep && ack_whole) begin
+            acknowledge_header(rx_pending_seq);
+          end
           complete_packet();
           rx_state = 0;
         end
@@ -487,6 +560,8 @@ module hub_link_partner
     cur_inject = inject;
     cur_last = last_position(id, inject);
     cur_crc = payload_crc(id, length_of(id));
+    sent_id_q.push_back(id);
+    sent_seq_q.push_back(seq);
   endfunction
 
   function automatic void packet_word(output logic [31:0] data, output logic [3:0] k);
@@ -552,6 +627,10 @@ module hub_link_partner
         cur_cmd = link_command(4'(entry >> 4), 3'(entry & 7));
       end else if (cmd_lo.size() > 0 && advertised) begin
         entry = cmd_lo.pop_front();
+        lcrds_sent++;
+        if (lcrd_skewed) begin
+          lcrds_out_of_turn++;
+        end
         cur_kind = COMMAND;
         cur_pos = 0;
         cur_last = 1;
@@ -593,6 +672,10 @@ module hub_link_partner
       end
     end else if (cur_kind == PACKET) begin
       packet_word(data, k);
+      if (cut_tx_id != 0 && cur_id == cut_tx_id && cur_pos == cut_tx_pos) begin
+        cut_tx_id = 0;
+        cut_hit = 1;
+      end
     end
     if (cur_kind != NONE) begin
       if (cur_pos == cur_last) begin
@@ -632,11 +715,19 @@ module hub_link_partner
       end
       if (!advertised && since_up > 4) begin
         advertised = 1;
+        own_advert = rx_last_accepted;
         cmd_hi.push_front((int'(LC_LGOOD) << 4) | rx_last_accepted);
       end
       if (advertised && !hold_credits) begin
-        while (given - used < ENTRIES - entries_busy) begin
-          queue_command(int'(LC_LCRD), lcrd_index);
+        while (given - used < entry_limit - entries_busy) begin
+          // a dropped LCRD counts as given, so every later one is out of turn
+          if (drop_lcrd > 0) begin
+            drop_lcrd--;
+            lcrds_dropped++;
+            lcrd_skewed = 1;
+          end else begin
+            queue_command(int'(LC_LCRD), lcrd_index);
+          end
           lcrd_index = (lcrd_index + 1) % 4;
           given++;
         end

@@ -14,9 +14,10 @@ module hub_link_tb;
 
   always #4.0 clk_core = !clk_core;
 
+  // the partner's stop point holds the clock from the next edge on
   always begin
     #(pclk_half);
-    if (pclk_run) begin
+    if (pclk_run && !u_partner.cut_hit) begin
       pclk = !pclk;
     end
   end
@@ -52,6 +53,7 @@ module hub_link_tb;
     .rst_n(rst_n),
     .test_mode(1'b0),
     .phy_status(phy_status),
+    .link_state(LINK_U0),
     .stopped(stopped),
     .toggle(toggle),
     .port_rst_n(port_rst_n),
@@ -172,6 +174,8 @@ module hub_link_tb;
   int  pay_errors = 0;
   int  retries = 0;
   int  link_errors = 0;
+  int  link_errors_expected = 0;
+  int  buffer_id [2];
   realtime last_done_change = 0;
 
   always @(posedge clk_core) begin
@@ -181,6 +185,10 @@ module hub_link_tb;
       end
       buffer_busy[tx_buffer_free_index] = 0;
       frees++;
+      if (u_partner.rx_state >= 3 && u_partner.rx_header_id == buffer_id[tx_buffer_free_index]) begin
+        fail($sformatf("buffer %0d of packet %0d freed while its payload is being sent", tx_buffer_free_index,
+                       buffer_id[tx_buffer_free_index]));
+      end
       if ($realtime - last_done_change > 32.0) begin
         fail($sformatf("buffer free %0t ns after the freeing edge", $realtime - last_done_change));
       end
@@ -210,6 +218,7 @@ module hub_link_tb;
           end
           slot = buffer_busy[0] ? 1 : 0;
           buffer_busy[slot] = 1;
+          buffer_id[slot] = id;
           data_down++;
           for (int i = 0; i < u_partner.words_of(length); i++) begin
             txbuf_wr_en <= 1'b1;
@@ -331,6 +340,20 @@ module hub_link_tb;
     done_last = u_dut.u_link.u_pclk.tx_done_gray;
   end
 
+  // link commands taken by the hub while one of its payloads is on the wire
+  int lgood_inside [$];
+  int lbad_inside [$];
+
+  always @(posedge pclk) begin
+    if (u_dut.u_pipe_rx.lc_valid && u_partner.rx_state >= 3) begin
+      if (u_dut.u_pipe_rx.lc_type == LC_LGOOD) begin
+        lgood_inside.push_back(u_partner.rx_header_id);
+      end else if (u_dut.u_pipe_rx.lc_type == LC_LBAD) begin
+        lbad_inside.push_back(u_partner.rx_header_id);
+      end
+    end
+  end
+
   // tasks
 
   // idle must hold for a hundred cycles in a row
@@ -406,6 +429,67 @@ module hub_link_tb;
              up_got.size(), frees, errors + u_partner.errors);
   endtask
 
+  // the partner's stop point is reached; the clock stays stopped until stop_clock restarts it
+  task automatic wait_cut();
+    int count;
+    count = 0;
+    while (!u_partner.cut_hit && count < 20000) begin
+      @(posedge clk_core);
+      count++;
+    end
+    if (!u_partner.cut_hit) begin
+      fail("the stop point was never reached");
+    end
+    pclk_run = 1'b0;
+    u_partner.cut_hit = 0;
+  endtask
+
+  // after the partner's LBAD the hub sends the header again without an LCRD in between
+  task automatic replay_without_credit(input string name, input int lbad_before);
+    int count;
+    int lcrds_before;
+    int seen_before;
+    count = 0;
+    while (u_partner.lbad_sent == lbad_before && count < 5000) begin
+      @(posedge pclk);
+      count++;
+    end
+    lcrds_before = u_partner.lcrds_sent;
+    seen_before = u_partner.headers_seen;
+    count = 0;
+    while (u_partner.headers_seen == seen_before && count < 3000) begin
+      @(posedge pclk);
+      count++;
+    end
+    if (u_partner.lbad_sent == lbad_before) begin
+      fail($sformatf("%s: no LBAD from the partner", name));
+    end else if (u_partner.headers_seen == seen_before) begin
+      fail($sformatf("%s: the header was not sent again without a credit", name));
+    end else if (u_partner.lcrds_sent != lcrds_before) begin
+      fail($sformatf("%s: the partner sent an LCRD before the replay", name));
+    end
+  endtask
+
+  function automatic int count_of(input int values [$], input int from, input int value);
+    int count;
+    count = 0;
+    for (int i = from; i < values.size(); i++) begin
+      if (values[i] == value) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int last_seq_of(input int id);
+    for (int i = u_partner.sent_id_q.size() - 1; i >= 0; i--) begin
+      if (u_partner.sent_id_q[i] == id) begin
+        return u_partner.sent_seq_q[i];
+      end
+    end
+    return -1;
+  endfunction
+
   int next_id = 1;
 
   function automatic int new_packet(input bit data, input int length);
@@ -454,6 +538,19 @@ module hub_link_tb;
     int seq_before;
     int got_before;
     int hdr_before;
+    int second;
+    int number;
+    int lbad_before;
+    int lgoods_before;
+    int lcrds_before;
+    int pay_before;
+    int link_before;
+    int turn_before;
+    int adverts_before;
+    int lrty_before;
+    int frees_before;
+    int seen_before;
+    int count;
 
     void'($value$plusargs("pclk_half=%f", pclk_half));
     repeat (5) @(posedge clk_core);
@@ -648,11 +745,260 @@ module hub_link_tb;
     wait_idle(100000);
     check_lists("stops under load");
 
+    // counterexamples 3 and 4: LBAD for a data header arrives inside its payload, the replay acknowledged at once
+    u_partner.ack_whole = 0;
+    lgood_inside.delete();
+    lbad_inside.delete();
+    lbad_before = u_partner.lbad_sent;
+    id = new_packet(1, 1024);
+    u_partner.bad_header_id = id;
+    down_q.push_back(id);
+    send_down(0, 0);
+    wait_idle(20000);
+    if (u_partner.lbad_sent != lbad_before + 1 || count_of(lbad_inside, 0, id) != 1) begin
+      fail("counterexample 4: LBAD did not reach the hub inside the payload");
+    end
+    if (count_of(lgood_inside, 0, id) != 1) begin
+      fail("counterexample 3: the replayed header was not acknowledged inside its payload");
+    end
+    check_lists("counterexamples 3 and 4");
+
+    // counterexample 3, hub receiver at the far end: LGOOD lost, next header rejected, repeat acknowledged at once
+    u_partner.ack_whole = 1;
+    lgood_inside.delete();
+    count = u_partner.repeats_seen;
+    id = new_packet(1, 1024);
+    u_partner.drop_lgood = 1;
+    down_q.push_back(id);
+    second = new_packet(0, 0);
+    u_partner.bad_header_id = second;
+    down_q.push_back(second);
+    wait_idle(20000);
+    if (u_partner.drop_lgood != 0 || u_partner.repeats_seen != count + 1 || count_of(lgood_inside, 0, id) != 1) begin
+      fail("counterexample 3: the repeat was not acknowledged inside its payload");
+    end
+    check_lists("counterexample 3, repeat");
+
+    // counterexample 6: as above with a stop in the repeat's payload, sent again under the next number
+    u_partner.ack_whole = 1;
+    got_before = u_partner.got_q.size();
+    seq_before = u_partner.got_seq_q.size();
+    id = new_packet(1, 1024);
+    u_partner.drop_lgood = 1;
+    down_q.push_back(id);
+    second = new_packet(0, 0);
+    u_partner.bad_header_id = second;
+    down_q.push_back(second);
+    u_partner.cut_rx_id = id;
+    u_partner.cut_rx_copy = 2;
+    u_partner.cut_rx_word = 100;
+    wait_cut();
+    stop_clock(60);
+    wait_idle(20000);
+    number = u_partner.got_seq_q[seq_before];
+    if (u_partner.own_advert != number) begin
+      fail($sformatf("counterexample 6: partner advertisement %0d, %0d expected", u_partner.own_advert, number));
+    end
+    if (u_partner.got_seq_q.size() != seq_before + 3 || u_partner.got_seq_q[seq_before + 1] != (number + 1) % 8 ||
+        u_partner.got_seq_q[seq_before + 2] != (number + 2) % 8) begin
+      fail("counterexample 6: the packet was not sent again under the next number");
+    end
+    if (u_partner.got_q.size() != got_before + 3 || count_of(u_partner.got_q, got_before, id) != 2) begin
+      fail($sformatf("counterexample 6: packet received %0d times, twice expected",
+                     count_of(u_partner.got_q, got_before, id)));
+    end
+    // the far end's protocol layer drops the second copy by its data sequence number
+    for (int i = u_partner.got_q.size() - 1; i > got_before; i--) begin
+      if (u_partner.got_q[i] == id) begin
+        u_partner.got_q.delete(i);
+        break;
+      end
+    end
+    check_lists("counterexample 6");
+
+    // counterexample 9, hub sending: the partner advertises the last header acknowledged
+    u_partner.ack_whole = 1;
+    seq_before = u_partner.got_seq_q.size();
+    number = u_partner.rx_expected;
+    id = new_packet(1, 1024);
+    down_q.push_back(id);
+    u_partner.cut_rx_id = id;
+    u_partner.cut_rx_copy = 1;
+    u_partner.cut_rx_word = 100;
+    wait_cut();
+    stop_clock(60);
+    if (u_partner.own_advert != (number + 7) % 8) begin
+      fail($sformatf("counterexample 9: partner advertisement %0d, %0d expected", u_partner.own_advert,
+                     (number + 7) % 8));
+    end
+    wait_idle(20000);
+    if (u_partner.got_seq_q.size() != seq_before + 1 || u_partner.got_seq_q[seq_before] != number) begin
+      fail($sformatf("counterexample 9: the packet was not accepted under number %0d", number));
+    end
+    check_lists("counterexample 9, hub sending");
+
+    // counterexample 9, hub receiving: the advertisement carries the number of the last header acknowledged
+    u_partner.ack_whole = 0;
+    number = u_partner.tx_seq;
+    link_before = link_errors;
+    pay_before = pay_errors;
+    send_up(0, 0, 1);
+    id = new_packet(1, 1024);
+    u_partner.new_q.push_back(id);
+    up_expect.push_back(id);
+    u_partner.cut_tx_id = id;
+    u_partner.cut_tx_pos = 106;
+    wait_cut();
+    stop_clock(60);
+    if (u_partner.last_advert != number) begin
+      fail($sformatf("counterexample 9: advertisement %0d, %0d expected", u_partner.last_advert, number));
+    end
+    wait_idle(20000);
+    if (last_seq_of(id) != (number + 1) % 8 || link_errors != link_before || pay_errors != pay_before + 1) begin
+      fail($sformatf("counterexample 9: sent again as %0d, %0d link errors, %0d payload errors", last_seq_of(id),
+                     link_errors - link_before, pay_errors - pay_before));
+    end
+    check_lists("counterexample 9, hub receiving");
+
+    // counterexample 5: the clock stops with the whole payload sent and DPPEND not yet taken by the hub
+    number = u_partner.tx_seq;
+    lgoods_before = u_partner.hub_lgoods[number];
+    pay_before = pay_errors;
+    id = new_packet(1, 1024);
+    u_partner.new_q.push_back(id);
+    up_expect.push_back(id);
+    u_partner.cut_tx_id = id;
+    u_partner.cut_tx_pos = u_partner.last_position(id, 0);
+    wait_cut();
+    if (u_partner.hub_lgoods[number] != lgoods_before) begin
+      fail("counterexample 5: LGOOD for a header whose payload the hub has not taken whole");
+    end
+    stop_clock(60);
+    if (u_partner.last_advert != (number + 7) % 8) begin
+      fail($sformatf("counterexample 5: advertisement %0d covers the cut packet, %0d expected", u_partner.last_advert,
+                     (number + 7) % 8));
+    end
+    wait_idle(20000);
+    if (count_of(u_partner.sent_id_q, 0, id) != 2 || last_seq_of(id) != number || pay_errors != pay_before + 1) begin
+      fail($sformatf("counterexample 5: sent %0d times, last as %0d, %0d payload errors",
+                     count_of(u_partner.sent_id_q, 0, id), last_seq_of(id), pay_errors - pay_before));
+    end
+    check_lists("counterexample 5");
+
+    // counterexample 8: a bad CRC-32 and a header behind it, one LGOOD for the data packet after its second copy
+    number = u_partner.tx_seq;
+    lgoods_before = u_partner.hub_lgoods[number];
+    pay_before = pay_errors;
+    id = new_packet(1, 300);
+    u_partner.pkt_inject[id] = 2;
+    u_partner.new_q.push_back(id);
+    up_expect.push_back(id);
+    send_up(0, 0, 1);
+    wait_idle(20000);
+    if (u_partner.hub_lgoods[number] != lgoods_before + 1 || pay_errors != pay_before + 1) begin
+      fail($sformatf("counterexample 8: %0d LGOODs for the data packet, %0d payload errors",
+                     u_partner.hub_lgoods[number] - lgoods_before, pay_errors - pay_before));
+    end
+    check_lists("counterexample 8");
+
+    // counterexample 10, hub receiving: a bad payload keeps its credit given, one LCRD in all
+    lcrds_before = u_partner.lcrds_seen;
+    id = new_packet(1, 200);
+    u_partner.pkt_inject[id] = 2;
+    u_partner.new_q.push_back(id);
+    up_expect.push_back(id);
+    wait_idle(20000);
+    if (u_partner.lcrds_seen != lcrds_before + 1) begin
+      fail($sformatf("counterexample 10: %0d LCRDs from the hub for one credit used",
+                     u_partner.lcrds_seen - lcrds_before));
+    end
+    check_lists("counterexample 10, hub receiving");
+
+    // counterexample 2: one entry offered after a restart, the first header rejected, the replay sent without a credit
+    u_partner.ack_whole = 1;
+    u_partner.entry_limit = 1;
+    stop_clock(60);
+    lbad_before = u_partner.lbad_sent;
+    id = new_packet(1, 256);
+    u_partner.bad_header_id = id;
+    down_q.push_back(id);
+    send_down(0, 0);
+    replay_without_credit("counterexample 2", lbad_before);
+    wait_idle(20000);
+    check_lists("counterexample 2");
+
+    // counterexample 10, hub sending: a rejected payload keeps its credit given, the replay sent without one
+    lbad_before = u_partner.lbad_sent;
+    id = new_packet(1, 256);
+    u_partner.bad_payload_id = id;
+    down_q.push_back(id);
+    send_down(0, 0);
+    replay_without_credit("counterexample 10", lbad_before);
+    wait_idle(20000);
+    check_lists("counterexample 10, hub sending");
+    u_partner.entry_limit = 4;
+
+    // counterexample 7: a dropped LCRD puts every later one out of turn, the link stalls until a stop
+    u_partner.ack_whole = 0;
+    wait_idle(1000);
+    got_before = u_partner.got_q.size();
+    turn_before = u_partner.lcrds_out_of_turn;
+    link_before = link_errors;
+    adverts_before = u_partner.adverts_seen;
+    lrty_before = u_partner.lrty_seen;
+    u_partner.drop_lcrd = 1;
+    for (int i = 0; i < 6; i++) begin
+      send_down(0, 0);
+    end
+    repeat (1500) @(posedge clk_core);
+    if (u_partner.got_q.size() != got_before + 4) begin
+      fail($sformatf("counterexample 7: %0d packets before the restart, 4 expected",
+                     u_partner.got_q.size() - got_before));
+    end
+    if (u_partner.lcrds_out_of_turn == turn_before ||
+        link_errors - link_before != u_partner.lcrds_out_of_turn - turn_before) begin
+      fail($sformatf("counterexample 7: %0d LCRDs out of turn, %0d link errors",
+                     u_partner.lcrds_out_of_turn - turn_before, link_errors - link_before));
+    end
+    if (u_partner.adverts_seen != adverts_before || u_partner.lrty_seen != lrty_before) begin
+      fail("counterexample 7: the stalled link went on without a restart");
+    end
+    link_errors_expected += link_errors - link_before;
+    stop_clock(60);
+    wait_idle(20000);
+    check_lists("counterexample 7, dropped LCRD");
+
+    // counterexample 7: a dropped LGOOD for the last header stalls the link until a stop, nothing sent again
+    got_before = u_partner.got_q.size();
+    frees_before = frees;
+    u_partner.drop_lgood = 1;
+    send_down(1, 64);
+    count = 0;
+    while (u_partner.got_q.size() == got_before && count < 5000) begin
+      @(posedge clk_core);
+      count++;
+    end
+    seen_before = u_partner.headers_seen;
+    lrty_before = u_partner.lrty_seen;
+    repeat (1500) @(posedge clk_core);
+    if (u_partner.got_q.size() != got_before + 1 || frees != frees_before || u_partner.headers_seen != seen_before ||
+        u_partner.lrty_seen != lrty_before) begin
+      fail("counterexample 7: the hub went on after the lost LGOOD without a restart");
+    end
+    stop_clock(60);
+    repeat (500) @(posedge clk_core);
+    if (frees != frees_before + 1 || u_partner.headers_seen != seen_before) begin
+      fail($sformatf("counterexample 7: %0d frees and %0d headers after the restart, 1 and 0 expected",
+                     frees - frees_before, u_partner.headers_seen - seen_before));
+    end
+    wait_idle(20000);
+    check_lists("counterexample 7, dropped LGOOD");
+
     if (done_changes < frees) begin
       fail($sformatf("%0d done changes for %0d frees", done_changes, frees));
     end
-    if (link_errors != 0) begin
-      fail($sformatf("%0d link errors", link_errors));
+    if (link_errors != link_errors_expected) begin
+      fail($sformatf("%0d link errors, %0d expected", link_errors, link_errors_expected));
     end
     errors += u_partner.errors;
     $display("restarts %0d, done changes %0d, frees %0d, LBAD sent %0d, LBAD seen %0d, repeats %0d, most credits %0d",
