@@ -90,22 +90,28 @@ proc route {args} {
 }
 route -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
 
-# repair on the global routes. Routing only the repaired nets and their neighbours again left
-# single edges over the adjusted capacity at the SRAMs' corners, so every net is routed again
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-route -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
-
-# long nets such as the scan inputs move to faster layers in the new routes, so hold is
-# repaired again on them, with the few new buffers routed in place
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-route -end_incremental
+# repair on the global routes, with the repaired nets routed again in place. Where that leaves
+# edges over the adjusted capacity (single edges at the SRAMs' corners were seen), every net is
+# routed again, and the new wires, on which long nets took other layers and detours, are
+# repaired once more
+proc repair_on_routes {} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+  route -end_incremental
+}
+repair_on_routes
+for {set round 1} {$round < $::env(GLOBAL_ROUTE_ROUNDS)} {incr round} {
+  if {[[ord::get_db_block] findMarkerCategory "Global route"] eq "NULL"} {
+    break
+  }
+  puts "global route round [expr {$round + 1}]: every net routed again"
+  route -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
+  repair_on_routes
+}
 
 # diodes where the antenna ratio comes near its limit
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
