@@ -16,8 +16,10 @@ foreach {corner suffix} $::env(SRAM_LIB_SUFFIXES) {
 set ::env(CORE_UTILIZATION) 54
 set ::env(PLACE_SITE) CoreSite
 set ::env(CORE_MARGIN) 2.88
-# the tree and repair over the cell area with scan, whose twins are counted from the netlist
-set ::env(REPAIR_AREA_FACTOR) 1.18
+# the tree and repair over the cell area with scan, whose twins are counted from the netlist.
+# The plan's 1.18 is replaced by the growth measured from the scan netlist to the routed level
+# (1.099), which left the level 2 to 3 points under its target utilization
+set ::env(REPAIR_AREA_FACTOR) 1.10
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) TopMetal2
 set ::env(REMOVE_ABC_BUFFERS) 1
