@@ -154,10 +154,12 @@ ci-early: $(PNR_BUILD)/hub_port/3_place.def $(hub_top_SYNTH)/hub_top.v
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's own checks
 .PHONY: signoff signoff-hub_port signoff-hub_top
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 signoff-hub_port: hub_port-signoff-files
-	signoff run signoff/hub_port.toml -j 8
+	signoff run signoff/hub_port.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-hub_top: signoff-hub_port hub_top-signoff-files
-	signoff run signoff/hub_top.toml -j 8
+	signoff run signoff/hub_top.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff: signoff-hub_top hub_port-check-floorplan hub_top-check-floorplan hub_port-reports hub_top-reports scan-sim xcheck
