@@ -27,3 +27,30 @@ foreach name $partitions {
   incr index
 }
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 4 -min_distance_in_tracks
+
+# the upstream pins at an even pitch over their span, in the placer's order, so that the PIPE
+# registers beside them fit in their three staggered rows; packed at the least spacing, 32
+# transmit data pins took 30 um and their registers eight rows
+set north_bterms {}
+foreach port $north_pins {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend north_bterms [list [expr {([$box xMin] + [$box xMax]) / 2}] $bterm]
+}
+set north_bterms [lsort -integer -index 0 $north_bterms]
+lassign $::env(IO_NORTH_SPAN) from to
+set pitch [expr {($to - $from) * $die_width / [llength $north_bterms]}]
+set track [lindex $::env(TRACK_PITCHES) [lsearch -exact $::env(TRACK_PITCHES) $::env(IO_PLACER_V)]+1]
+set index 0
+foreach entry $north_bterms {
+  set bterm [lindex $entry 1]
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [$bpin getBBox]
+  set width [expr {double([$box dx]) / $dbu}]
+  set height [expr {double([$box dy]) / $dbu}]
+  set x [expr {round(($from * $die_width + ($index + 0.5) * $pitch) / $track) * $track}]
+  set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+  place_pin -pin_name [$bterm getName] -layer $layer \
+    -location [list $x [expr {$die_height - $height / 2}]] -pin_size [list $width $height]
+  incr index
+}
