@@ -143,9 +143,9 @@ ci-function:
 ci-checks-hub_port: $(PNR_BUILD)/hub_port/3_place.odb
 	$(call ci_checks,hub_port,3_place)
 
-# the placed netlist's own proof (equiv-hub_port-placed) runs past the CI budget since port
-# buffers came in, so CI proves the synthesized netlist, and sign-off the final one
-ci-flow: ci-checks-hub_port hub_port-check-floorplan check-floorplan-selftest equiv-hub_port
+# the synthesized and the placed netlists of the partition each proved equal to the RTL
+ci-flow: ci-checks-hub_port hub_port-check-floorplan check-floorplan-selftest equiv-hub_port \
+  equiv-hub_port-placed
 
 # constraints of both levels before routing
 ci-early: $(PNR_BUILD)/hub_port/3_place.def $(hub_top_SYNTH)/hub_top.v
