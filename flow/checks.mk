@@ -14,11 +14,11 @@ scan-netlists: hub_port-place hub_top-place
 
 scan-sim: scan-sim-hub_port scan-sim-hub_top
 
-scan-sim-hub_port:
+scan-sim-hub_port: scan-netlists
 	$(SCAN_SHIFT) --level hub_port --netlist $(SCAN_DIR)/hub_port/3_place.v \
 	  --chains $(SCAN_DIR)/hub_port/scan_chains.txt --out $(SCAN_DIR)/hub_port/shift
 
-scan-sim-hub_top:
+scan-sim-hub_top: scan-netlists
 	$(SCAN_SHIFT) --level hub_top --netlist $(SCAN_DIR)/hub_top/3_place.v \
 	  --chains $(SCAN_DIR)/hub_top/scan_chains.txt --partition $(SCAN_PARTITION) --out $(SCAN_DIR)/hub_top/shift
 
