@@ -124,10 +124,3 @@ from = ["u_us_link.u_link.u_core.base", "u_us_link.u_link.u_core.load_rx_seq", "
 gated_by = ["u_us_link.u_port_reset.g_repeat[0].u_repeat.repeat_n", "u_us_link.u_port_reset.g_repeat[1].u_repeat.repeat_n",
   "u_us_link.u_link.u_pclk.loaded", "u_us_link.ring_loaded", "u_us_link.write_loaded"]
 reason = "loaded by clk_core only at the end of a session, while the pclk_us side is held in its port reset, and static until the release has been synchronized back. The pclk_us side takes them in its first cycle after the release"
-
-[[crossing]]
-scheme = "other"
-from = ["u_port*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the partitions' scan outputs, which the partition's timing view leaves without a clock, carry data only in scan shift and are held low by their scan_en gates in functional mode"
