@@ -195,6 +195,36 @@ foreach {clock reference} [expr {[info exists ::env(CLOCK_BALANCE)] ? $::env(CLO
   set bterm [$block findBTerm [get_full_name $port]]
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+
+  # the tree builder left the aclk port driving 18 branches, which the balance buffers would
+  # then drive too; the branches are first grouped under buffers of the fanout limit, by place
+  set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] > $::env(CTS_CLUSTER_SIZE)} {
+    set placed [lmap iterm $loads {
+      set inst [$iterm getInst]
+      list [lindex [$inst getLocation] 0] [$inst getName]/[[$iterm getMTerm] getName]
+    }]
+    set placed [lsort -integer -index 0 $placed]
+    set groups [expr {int(ceil(double([llength $placed]) / $::env(CTS_CLUSTER_SIZE)))}]
+    set size [expr {int(ceil(double([llength $placed]) / $groups))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set pins [lmap member $members {lindex $member 1}]
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        set inst [$block findInst [file dirname $pin]]
+        lassign [$inst getLocation] px py
+        set x [expr {$x + double($px) / $dbu / [llength $pins]}]
+        set y [expr {$y + double($py) / $dbu / [llength $pins]}]
+      }
+      insert_buffer -load_pins [get_pins $pins] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
+        -location [list $x $y] -buffer_name ${clock}_root_$group -net_name ${clock}_root_$group
+    }
+    estimate_parasitics -placement
+    puts "$clock: [llength $loads] branches at its port, grouped under $groups buffers"
+  }
+
   for {set count 0} {$count < $::env(CLOCK_BALANCE_MAX_CELLS)} {incr count} {
     set gap [expr {[mean_register_arrival $reference $corner] - [mean_register_arrival $clock $corner]}]
     if {$gap < $::env(CLOCK_BALANCE_TOLERANCE)} {

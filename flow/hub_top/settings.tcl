@@ -70,7 +70,9 @@ set ::env(PLACE_DENSITY) 0.60
 set ::env(GPL_TIMING_DRIVEN) 1
 set ::env(GPL_ROUTABILITY_DRIVEN) 1
 set ::env(PLACE_REPAIR_TIMING) 1
-set ::env(SETUP_SLACK_MARGIN) 0.1
+# sign-off's slow corner takes the extracted capacitance times 1.12, which the flow's estimates
+# leave out: a wire-heavy ERDY path read +0.31 ns here and -0.06 ns at sign-off
+set ::env(SETUP_SLACK_MARGIN) 0.4
 
 # clock tree, with a timing corner for each of setup and hold
 set ::env(CORNERS) {slow fast}
