@@ -123,7 +123,7 @@ First review
        TopMetal2.
      - CI supply check on the top's placed design, then the sign-off grid and macros
        checks
-     - fixed in the grid; the sign-off grid and macros checks of the top are still to run
+     - closed: the top's sign-off grid and macros checks pass
    * - R3-2
      - 3,800 x 1,900 um held only 45.6% of the top's own area, and left no room under
        the partitions for about 320 port buffers and antenna cells. Detoured through
@@ -134,7 +134,7 @@ First review
        the partition's pin order is frozen.
      - top placement run, the utilization script, PIPE output slack in the first full
        pass
-     - closed: the top routes with +0.87 ns; the north strip is 510 um, not 230, because the top's own logic is 2.4 times its estimate
+     - closed: the top routes and passes its PIPE output budgets at sign-off; the north strip is 498 um, not 230, because the top's own logic is 2.4 times its estimate
    * - R3-3
      - Outlines sized from synthesis plus 15% end at 55 to 57% (partition) and 58 to
        60% (top) once scan and the tree and repair are in.
@@ -142,7 +142,7 @@ First review
      - Size from the synthesized area x 1.12 x 1.18, and check again after the first
        scan insertion.
      - first synthesis and placement records in runs/
-     - open: scan added 18%, not 12%, and the tree and repair 10%, not 18%; the routed levels stand at 50.4% and 50.6%
+     - closed: scan adds 18% (counted from the netlist) and the tree and repair 10%, so the outlines use the measured 1.10; the routed levels stand at 52.4% and 53.8% (runs/closure.rst)
    * - R3-4
      - With SRAM clocks balanced to their channel registers, every SRAM data and
        address input misses hold at the fast corner by 0.25 to 0.30 ns.

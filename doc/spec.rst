@@ -632,13 +632,45 @@ project's own script.
 Floorplan
 =========
 
-The outline of each level follows from its synthesized cell area times 1.12 for scan
-and 1.18 for the clock tree and repair, with its SRAMs, at the target utilization:
-52% for ``hub_port`` and 54% for ``hub_top``. Utilization is a level's own cell and
-macro area over its own placeable core area, which at the top excludes the
-partitions.
+The outline of each level follows from its synthesized cell area, grown for scan and
+for the clock tree and repair, with its SRAMs, at the target utilization: 52% for
+``hub_port`` and 54% for ``hub_top``. Utilization is a level's own cell and macro area
+over its own placeable core area, which at the top excludes the partitions. The plan's
+factors were 1.12 for scan and 1.18 for the tree and repair. The scan growth is counted
+from the netlist, since every flop is swapped for its scan twin (1.18 at both levels).
+The tree and repair grew the cells by 1.108 in the partition and 1.099 at the top from
+the scan netlist to the routed level, so both outlines use 1.10.
 
-Partition ``hub_port``, about 910 x 1,650 um: the four SRAMs (703 x 137 um, signal
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells (um2)
+     - with scan
+     - planned
+     - SRAMs (um2)
+     - core (um)
+     - die (um)
+   * - ``hub_port``
+     - 289,312
+     - 341,218
+     - 375,340
+     - 385,067
+     - 873.12 x 1,678.32
+     - 878.88 x 1,685.88
+   * - ``hub_top``
+     - 676,457
+     - 794,568
+     - 874,025
+     - 250,054
+     - 3,635.52 x 2,203.74
+     - 3,641.28 x 2,211.30
+
+The top's core area excludes the four partitions, so its height follows from the
+partitions' row and the top's own area. Its north strip is 498 um high, not the
+plan's 230 um, because the top's own logic is about 2.4 times its estimate.
+
+Partition ``hub_port``, 879 x 1,686 um: the four SRAMs (703 x 137 um, signal
 pins on the bottom edge in Metal2, supply pins upright on Metal4, Metal1 to Metal4
 blocked) stand flush with the west edge in two facing pairs, the transmit pair low
 (mirrored macro below, upright above) and the receive pair high, each pair with a
@@ -648,9 +680,9 @@ um on the east side carries logic, clock buffers and north-south wiring past the
 SRAMs. Signals route on Metal1 to Metal5. The grid uses Metal5 straps over the SRAMs
 and TopMetal1 for the supply pins.
 
-Top ``hub_top``, about 3,800 x 1,900 um: the partitions stand west to east along the
+Top ``hub_top``, 3,641 x 2,211 um: the partitions stand west to east along the
 south edge with channels of at most 40 um and a band of 20 um under them for the
-top's PIPE port buffers and antenna cells. The north strip, about 230 um high, holds
+top's PIPE port buffers and antenna cells. The north strip holds
 the upstream PIPE pins and ``pclk_us`` logic at the centre, the two upstream SRAMs
 along the north edge on either side with their pins facing south, the scheduler and
 ``hub_ep_state`` with its SRAM at the centre, per-partition interface logic above each
