@@ -46,7 +46,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=constraint
 # the exit code is kept beside the figures, so that every session reports before the target fails
 define flat_run
 $(FLAT_BUILD)/$(1)_$(2)/status: $(FLAT_FILES) scripts/flat_timing.tcl constraints/hub_top.$(1).sdc \
-    constraints/hub_top.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl flow/flat.mk
+    constraints/hub_top.sdc constraints/hub_top.flat.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl flow/flat.mk
 	@rm -rf $(FLAT_BUILD)/$(1)_$(2)
 	@mkdir -p $(FLAT_BUILD)/$(1)_$(2)
 	@echo "flat timing $(1) $(2)"
