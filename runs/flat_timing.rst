@@ -2,6 +2,64 @@
 Flat timing
 ===========
 
+Run at commit ``01da36f``
+=========================
+
+``make flat-timing`` on the clean rebuild of both levels (the build of sign-off runs 16
+and 18, commit ``72043a8`` for the layout, with the flat constraints of ``01da36f``).
+Three sessions pass and the functional mode fails setup at the slow corner by 65 ps on
+one path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - worst slack (ns)
+     - across the partition boundary (ns)
+     - result
+   * - func, slow (setup)
+     - -0.065
+     - -0.065
+     - fail
+   * - func, fast (hold)
+     - +0.064
+     - +0.161
+     - pass
+   * - shift, slow (setup)
+     - +1.905
+     - +5.808
+     - pass
+   * - shift, fast (hold)
+     - +0.064
+     - +0.161
+     - pass
+
+Clock trees at the slow corner: ``clk_core`` with ``aclk`` 2.256 ns insertion and 0.472 ns
+skew (limits 5.1 and 0.8), ``pclk_us`` 1.209 and 0.066, each ``pclk_dn`` 1.163 and 0.084
+(limits 2.0 and 0.5).
+
+The failing path is scan shift data timed in the functional mode: ``scan_in[15]`` (input
+delay 4.0 ns after the chain clock's mean arrival) through the top's feed to ``u_port2``
+and on to ``u_pipe_tx.pipe_tx_datak[3]/SCD``::
+
+   4.000    5.105 ^ input external delay
+   0.538    5.803 ^ max_length16503/X (sg13g2_buf_1)      slew 0.529
+   0.730    6.533 ^ rebuffer7744/X (sg13g2_buf_2)         slew 0.638
+   0.607    7.140 ^ u_port2/load_slew10299/X (sg13g2_buf_1)
+   0.726    8.096 ^ u_port2/rebuffer7689/X (sg13g2_buf_1)  slew 0.904
+  -0.065   slack (VIOLATED)
+
+The top spends 2.0 ns on this net, where the partition's constraints give its scan inputs
+an arrival of 5.0 ns, and weak buffers on both sides leave slews of 0.5 to 0.9 ns. Each
+level passes alone at sign-off. The miss stands in ``signoff/pending`` (``hub_flat_timing``);
+the fix is stronger feed buffers on the top's scan input nets, or an input budget at the
+partition that matches the top's wire. In the first run of this build the functional
+fast session also failed hold by 0.144 ns, on removal from ``rst_n`` into the partitions'
+reset synchronizers, which the flat constraints now exclude as the partition's own do.
+
+Earlier run
+===========
+
 The routed top was timed flat with its four partitions, in both modes, with setup at the
 slow corner and hold at the fast corner. ``make flat-timing`` runs one OpenSTA session for
 each mode and corner (``scripts/flat_timing.tcl``, four at a time) and fails when any

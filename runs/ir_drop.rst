@@ -2,6 +2,36 @@
 IR drop
 =======
 
+Run at commit ``72043a8``
+=========================
+
+``make ir-drop`` on the clean rebuild of both levels (sign-off runs 16 and 18). Both
+rails pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - partition (%)
+     - top (%)
+     - sum (%)
+     - limit (%)
+   * - VDD
+     - 0.417 (``u_port0``)
+     - 0.286
+     - 0.702
+     - 1.5 each, 3.0 summed
+   * - VSS
+     - 0.357 (``u_port3``)
+     - 0.444
+     - 0.800
+     - 1.5 each, 3.0 summed
+
+Power from the workload run: 19.1 mW for each partition, 45.8 mW for the top's own cells.
+
+Earlier run
+===========
+
 The static IR drop of both routed levels was analysed at the typical corner
 (``typ_1p20V_25C``, 1.2 V) with ``make ir-drop``, on copies of the final databases,
 netlists and extracted parasitics. Each rail is held to 1.5% of the supply in the
