@@ -117,3 +117,34 @@ Runs
 Setup is at the slow corner and hold at the fast one, both in ns, as reported by the
 flow (the sign-off figures of the final layout are in ``signoff_hub_port.rst`` and
 ``signoff_hub_top.rst``).
+
+Sign-off of the rebuild
+=======================
+
+From a clean checkout of ``3e0f81f``, ``make signoff`` rebuilt both levels to GDS. The
+partition passed every check (SIGNOFF PASS, setup +0.356 ns, hold +0.058 ns, recorded).
+The top failed three checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - finding
+     - fix in ``b31f34f`` and ``72043a8``
+   * - crossings
+     - the entry for ``u_port*.scan_out`` matched nothing: the partition's views now time
+       ``scan_out`` against its chain clock
+     - entry dropped
+   * - slack
+     - setup -0.061 ns, ``u_sched.header_credits`` to ``u_erdy.built_entry``, 4 endpoints;
+       the flow read +0.31 ns on it, because sign-off's slow corner takes the extracted
+       capacitance times 1.12
+     - the top repairs setup with 0.4 ns in hand (was 0.1)
+   * - electrical
+     - ``aclk_balance17940/X`` drove 18 branches (fanout limit 8)
+     - a wide clock root is grouped under buffers of the fanout limit before balancing
+
+In the rebuild with the new margin the ``aclk`` port drove no more than eight branches,
+so the grouping step did not act, and the balance buffer drives one. The same make run
+stopped the scan shift simulation, whose netlist copies it had not made; the targets
+now depend on them (``b8ca1bb``).

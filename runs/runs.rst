@@ -60,11 +60,54 @@ this table.
      - -
      - -
 
+   * - 9 to 15
+     - uncommitted, on ``c1551fd`` to ``348d583``
+     - both
+     - global route and outline runs, see ``closure.rst``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 16
+     - ``3e0f81f``, clean checkout
+     - hub_port
+     - 6_final, GDS and sign-off: SIGNOFF PASS (recorded)
+     - +0.356
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     - 382,720
+   * - 17
+     - ``3e0f81f``, clean checkout
+     - hub_top
+     - 6_final, GDS and sign-off: crossings, slack (-0.061) and electrical failed
+     - -0.061
+     - -0.209
+     - +0.062
+     - 0
+     - 0
+     - 872,291
+   * - 18
+     - ``72043a8``, same build folder
+     - hub_top
+     - 6_final, GDS and sign-off: SIGNOFF PASS (recorded)
+     - +0.304
+     - 0.00
+     - +0.082
+     - 0
+     - 0
+     - 870,660
+
 Run 4 stopped at global route in every try. The overflow is one vertical gcell column
 below the ``clk_core`` pin at the north edge centre (x = 1,843 to 1,850 um), with a
 capacity of one track and two nets in it. The top's routed figures in the records above
 come from the build before the scan constraints changed, which routed with no
-overflow; the clean rebuild of the top to GDS is open.
+overflow. Runs 9 to 15 found the causes (stale congestion markers read by the gate, and
+a reserve on the only free layers over the SRAMs), and runs 16 to 18 rebuilt both levels
+from a clean checkout to GDS.
 
 Sign-off and CI runs
 ====================
@@ -97,3 +140,18 @@ Sign-off and CI runs
      - ``.ci/run`` from fresh clones
      - red: equivalence INCONCLUSIVE
      - ``ci.rst``
+   * - 19
+     - ``caedcb6``, ``6f6b53d``
+     - ``.ci/run`` from fresh worktrees
+     - passed (10 minutes)
+     - ``ci.rst``
+   * - 20
+     - ``3e0f81f``
+     - both levels, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+     - hub_port SIGNOFF PASS; hub_top failed crossings, slack, electrical
+     - ``signoff_hub_port.rst``, ``closure.rst``
+   * - 21
+     - ``72043a8``
+     - hub_top, rebuilt and signed off with ``--record``
+     - SIGNOFF PASS (30 checks)
+     - ``signoff_hub_top.rst``

@@ -2,6 +2,39 @@
 hub_port sign-off runs
 =======================
 
+Clean rebuild at ``3e0f81f``
+============================
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit ``3e0f81f``
+rebuilt the partition to GDS and views at the outline of 52% and ran the sign-off
+command with eight cores: SIGNOFF PASS, 28 checks, with the figures recorded in
+``runs/signoff.csv``. The partition's layout did not change in the later commits up to
+``72043a8`` (its final DEF is byte for byte the same), so this run stands for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner (ns)
+     - +0.356
+   * - hold slack, fast corner (ns)
+     - +0.058
+   * - cells at synthesis
+     - 15,875
+   * - cell area (um2)
+     - 382,720
+   * - core area (um2)
+     - 1,465,370
+   * - power (mW)
+     - 27.16
+
+The report lines are in ``hub_port/signoff_report.txt``. The drc check took 9.5 minutes
+of the 10.
+
+Earlier runs
+============
+
 The partition was rebuilt from a clean checkout of commit ``3909695`` with ``make
 signoff`` (synthesis, floorplan, scan, placement, clock trees, routing, GDS and views),
 and the sign-off command was run on it with eight cores.

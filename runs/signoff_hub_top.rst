@@ -2,6 +2,40 @@
 hub_top sign-off runs
 ======================
 
+Clean rebuild at ``72043a8``
+============================
+
+From a clean checkout of ``3e0f81f``, ``make signoff`` rebuilt both levels to GDS. The
+top's sign-off then failed crossings, slack and electrical (run 17 of ``runs.rst``; the
+findings and fixes are in ``closure.rst``). With the fixes of ``b31f34f`` and
+``72043a8``, the top was rebuilt from synthesis in the same build folder and the
+sign-off command run with eight cores and ``--record``: SIGNOFF PASS, 30 checks, with
+the ``levels`` check reading the partition's passing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner (ns)
+     - +0.304
+   * - hold slack, fast corner (ns)
+     - +0.082
+   * - cells at synthesis
+     - 39,161
+   * - cell area (um2)
+     - 870,660
+   * - power, with the four partitions (mW)
+     - 174.75
+   * - timed endpoints
+     - 36,531
+
+The report lines are in ``hub_top/signoff_report.txt``. The drc check took 30 of the
+run's 31 minutes.
+
+Earlier runs
+============
+
 The only whole run of the top was made at commit ``776e859`` on a snapshot of the
 routed top and partition, before the partition's own report existed. It passed 15
 checks, among them slack (42 items), clocks, routing, macros, grid, bench, coverage,
