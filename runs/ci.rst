@@ -25,6 +25,12 @@ CI runs
    * - ``caedcb6``
      - passed (exit 0)
      - see below
+   * - ``6f6b53d``
+     - passed (exit 0), 10 min
+     - CI proves the placed partition as well
+   * - ``62b7d02``
+     - passed (exit 0), 10 min 18 s
+     - after both levels' sign-off; both proofs EQUIVALENT, mutants 524 s
 
 ::
 
