@@ -500,6 +500,19 @@ module hub_link_tb;
     return id;
   endfunction
 
+  // a data packet from the partner, with the fault given by its injection code (0 for none),
+  // which the hub must deliver
+  function automatic int offer_up(input int length, input int inject);
+    int id;
+    id = new_packet(1, length);
+    if (inject != 0) begin
+      u_partner.pkt_inject[id] = inject;
+    end
+    u_partner.new_q.push_back(id);
+    up_expect.push_back(id);
+    return id;
+  endfunction
+
   task automatic send_down(input bit data, input int length);
     down_q.push_back(new_packet(data, length));
   endtask
@@ -604,10 +617,7 @@ module hub_link_tb;
     check_lists("lbad");
 
     // the hub receives a bad header: LBAD, then the partner's LRTY and replay
-    id = new_packet(1, 100);
-    u_partner.pkt_inject[id] = 1;
-    u_partner.new_q.push_back(id);
-    up_expect.push_back(id);
+    id = offer_up(100, 1);
     send_up(0, 0, 1);
     send_up(1, 12, 1);
     wait_idle(20000);
@@ -617,15 +627,9 @@ module hub_link_tb;
     check_lists("lrty");
 
     // a bad CRC-32 and a DPPABORT: counted, answered with LBAD, and received whole on the replay
-    id = new_packet(1, 200);
-    u_partner.pkt_inject[id] = 2;
-    u_partner.new_q.push_back(id);
-    up_expect.push_back(id);
+    id = offer_up(200, 2);
     wait_idle(20000);
-    id = new_packet(1, 20);
-    u_partner.pkt_inject[id] = 4;
-    u_partner.new_q.push_back(id);
-    up_expect.push_back(id);
+    id = offer_up(20, 4);
     send_up(1, 16, 1);
     wait_idle(20000);
     if (pay_errors != 2 || u_partner.lbad_seen != 3) begin
@@ -843,9 +847,7 @@ module hub_link_tb;
     link_before = link_errors;
     pay_before = pay_errors;
     send_up(0, 0, 1);
-    id = new_packet(1, 1024);
-    u_partner.new_q.push_back(id);
-    up_expect.push_back(id);
+    id = offer_up(1024, 0);
     u_partner.cut_tx_id = id;
     u_partner.cut_tx_pos = 106;
     wait_cut();
@@ -864,9 +866,7 @@ module hub_link_tb;
     number = u_partner.tx_seq;
     lgoods_before = u_partner.hub_lgoods[number];
     pay_before = pay_errors;
-    id = new_packet(1, 1024);
-    u_partner.new_q.push_back(id);
-    up_expect.push_back(id);
+    id = offer_up(1024, 0);
     u_partner.cut_tx_id = id;
     u_partner.cut_tx_pos = u_partner.last_position(id, 0);
     wait_cut();
@@ -889,10 +889,7 @@ module hub_link_tb;
     number = u_partner.tx_seq;
     lgoods_before = u_partner.hub_lgoods[number];
     pay_before = pay_errors;
-    id = new_packet(1, 300);
-    u_partner.pkt_inject[id] = 2;
-    u_partner.new_q.push_back(id);
-    up_expect.push_back(id);
+    id = offer_up(300, 2);
     send_up(0, 0, 1);
     wait_idle(20000);
     if (u_partner.hub_lgoods[number] != lgoods_before + 1 || pay_errors != pay_before + 1) begin
@@ -903,10 +900,7 @@ module hub_link_tb;
 
     // counterexample 10, hub receiving: a bad payload keeps its credit given, one LCRD in all
     lcrds_before = u_partner.lcrds_seen;
-    id = new_packet(1, 200);
-    u_partner.pkt_inject[id] = 2;
-    u_partner.new_q.push_back(id);
-    up_expect.push_back(id);
+    id = offer_up(200, 2);
     wait_idle(20000);
     if (u_partner.lcrds_seen != lcrds_before + 1) begin
       fail($sformatf("counterexample 10: %0d LCRDs from the hub for one credit used",
