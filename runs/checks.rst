@@ -2,6 +2,27 @@
 Checks
 ======
 
+Rebuild at ``72043a8``
+======================
+
+On the clean rebuild of both levels (sign-off runs 20 and 21), ``make scan-sim`` and
+``make xcheck`` passed:
+
+::
+
+   hub_port: 4 chains, 2399 shift cycles of 40 ns, pattern of 1180 bits
+   scan shift PASS: hub_port, 4 chains
+   hub_top: 20 chains, 8188 shift cycles of 40 ns, pattern of 3753 bits
+   scan shift PASS: hub_top, 20 chains
+   xcheck PASS: resets: 628007 samples of control outputs, none unknown (1 s)
+   xcheck PASS: workload: 184227 samples of control outputs, none unknown (1 s)
+
+The first ``make signoff`` of that checkout stopped both scan simulations, which ran
+before their netlist copies existed; the targets now depend on the copies.
+
+Earlier run
+===========
+
 Two checks were run on the placed netlists and on the RTL. Both passed, and both were
 seen to fail on a broken copy of their input.
 

@@ -155,3 +155,24 @@ Sign-off and CI runs
      - hub_top, rebuilt and signed off with ``--record``
      - SIGNOFF PASS (30 checks)
      - ``signoff_hub_top.rst``
+   * - 22
+     - ``72043a8``
+     - flat timing of the rebuild, first run
+     - fail: functional setup -0.065 ns (scan input into ``u_port2``), functional hold
+       -0.144 ns (removal from ``rst_n`` into the partitions' synchronizers)
+     - ``flat_timing.rst``
+   * - 23
+     - ``01da36f``
+     - flat timing with the partitions' synchronizer exceptions
+     - fail: functional setup -0.065 ns; the other three sessions pass
+     - ``flat_timing.rst``
+   * - 24
+     - ``72043a8``
+     - IR drop of the rebuild
+     - pass: VDD 0.70%, VSS 0.80% summed
+     - ``ir_drop.rst``
+   * - 25
+     - ``72043a8``
+     - scan shift simulation of every chain, four-state check
+     - pass: every chain of both levels; no control output unknown after reset
+     - ``checks.rst``
