@@ -50,9 +50,11 @@ Top ports
      - test controls, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20
+     - 27
      - shift clock
-     - scan chains: 0 to 3 the top's own, 4 + 4k to 7 + 4k those of partition k
+     - scan chains: 0 to 7 the top's own on ``clk_core``, 8 on ``aclk``, 9 and 10 on
+       ``pclk_us``; 11 + 4k to 13 + 4k those of partition k on ``clk_core`` and 14 + 4k on
+       ``pclk_dnk``. Each chain holds at most about 1,000 flops
    * - ``pipe_us_tx_data``, ``pipe_us_tx_datak``
      - out
      - 32, 4

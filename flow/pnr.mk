@@ -50,7 +50,8 @@ $$($(1)_STAMPS)/2_2_scan.sha: $$($(1)_OUT)/2_1_global.odb $$($(1)_COMMON) flow/c
 $$($(1)_OUT)/2_2_scan.odb: $$($(1)_STAMPS)/2_2_scan.sha
 	$$(call run_stage,$(1),2_2_scan,scan_stitch.tcl)
 
-$$($(1)_STAMPS)/3_place.sha: $$($(1)_OUT)/2_2_scan.odb $$($(1)_COMMON) flow/common/detail_place.tcl FORCE
+$$($(1)_STAMPS)/3_place.sha: $$($(1)_OUT)/2_2_scan.odb $$($(1)_COMMON) flow/common/detail_place.tcl \
+    flow/common/reset_tree.tcl flow/common/partition_pins.tcl FORCE
 	$$(call stage_stamp,$$@,$$^,$(1))
 $$($(1)_OUT)/3_place.odb: $$($(1)_STAMPS)/3_place.sha
 	$$(call run_stage,$(1),3_place,detail_place.tcl)
@@ -105,7 +106,8 @@ $$($(1)_OUT)/reports/clock_%.txt: $$($(1)_OUT)/%.odb $$($(1)_COMMON) flow/common
 	  || { tail -20 $$($(1)_OUT)/logs/clock_$$*.log; exit 1; }
 	python3 scripts/clock_report.py $$($(1)_OUT)/reports/clock_$$*.tsv $$($(1)_CLOCK_REPORT_ARGS) --report $$@
 
-$$($(1)_OUT)/reports/reset_%.txt: $$($(1)_OUT)/%.odb $$($(1)_COMMON) flow/common/reset_report.tcl
+$$($(1)_OUT)/reports/reset_%.txt: $$($(1)_OUT)/%.odb $$($(1)_COMMON) flow/common/reset_report.tcl \
+    flow/common/clock_arrival.tcl
 	REPORT_STAGE=$$* $$($(1)_ENV) $(PNR) flow/common/reset_report.tcl > $$($(1)_OUT)/logs/reset_$$*.log 2>&1 \
 	  || { tail -30 $$($(1)_OUT)/logs/reset_$$*.log; exit 1; }
 

@@ -11,7 +11,11 @@ TARGET_UTILIZATION = {"hub_port": 52.0, "hub_top": 54.0}
 UTILIZATION_BAND = 4.0
 TOP_ROUTING_LAYER = {"hub_port": "Metal5", "hub_top": "TopMetal2"}
 SCAN_DOMAINS = {"hub_port": {"clk_core", "pclk_dn"}, "hub_top": {"clk_core", "aclk", "pclk_us"}}
-SCAN_CHAINS = 4
+# chains of the level's own flops; none longer than the partition's longest plan
+SCAN_CHAINS = {"hub_port": 4, "hub_top": 11}
+SCAN_CHAIN_MAX = 950
+# die width over height
+ASPECT_RATIO = {"hub_top": (1.9, 2.1)}
 PIPE_REACH_UM = 50.0
 SRAM_CHANNEL_UM = (60.0, 100.0)
 PARTITION_CHANNEL_UM = 40.0
@@ -28,13 +32,13 @@ SRAM_16 = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 PORT_SIDES = {
     "hub_port": [
-        ("south", ["pipe_*", "link_*", "pclk_dn"]),
-        ("north", ["down_*", "up_*", "cfg_*", "sts_*", "clk_core", "rst_n", "test_mode", "scan_*"]),
+        ("south", ["pipe_*", "link_*", "pclk_dn", "scan_in*", "scan_out*"]),
+        ("north", ["down_*", "up_*", "cfg_*", "sts_*", "clk_core", "rst_n", "test_mode", "scan_en"]),
     ],
     "hub_top": [
-        ("west", ["s_axi_*", "rst_n", "test_mode", "scan_*"]),
+        ("west", ["s_axi_*", "rst_n", "test_mode", "scan_en"] + [f"scan_{d}[{i}]" for d in ("in", "out") for i in range(11)]),
         ("north", ["pipe_us_*", "link_us_*", "pclk_us", "clk_core"]),
-        ("south", ["pipe_dn*", "link_dn*", "pclk_dn*"]),
+        ("south", ["pipe_dn*", "link_dn*", "pclk_dn*"] + [f"scan_{d}[{i}]" for d in ("in", "out") for i in range(11, 27)]),
     ],
 }
 
@@ -241,6 +245,12 @@ def check_level(level, design, macros, settings, failures):
         elif "SPACER" not in master["class"] and "WELLTAP" not in master["class"]:
             cell_area += width * height
 
+    if level in ASPECT_RATIO:
+        low, high = ASPECT_RATIO[level]
+        ratio = (die[2] - die[0]) / (die[3] - die[1])
+        failures.check(low <= ratio <= high, "aspect ratio",
+                       f"{ratio:.2f}:1 ({die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um), limits {low} to {high}")
+
     # utilization as the specification defines it, and where the tree and repair still to come take it
     placeable = (core[2] - core[0]) * (core[3] - core[1]) - partition_area
     repair = float(settings.get("REPAIR_AREA_FACTOR", "1.18"))
@@ -439,7 +449,7 @@ def check_scan(level, design, driver, loads, macros, failures):
 
     chains = []
     on_chain = set()
-    for index in range(SCAN_CHAINS):
+    for index in range(SCAN_CHAINS[level]):
         net = design["pins"].get(f"scan_in[{index}]", {}).get("net")
         chain = []
         broken = ""
@@ -485,6 +495,8 @@ def check_scan(level, design, driver, loads, macros, failures):
                    f"{sorted(str(d) for d in by_domain)} against {sorted(SCAN_DOMAINS[level])}")
     for domain, lengths in sorted(by_domain.items(), key=lambda item: str(item[0])):
         failures.check(max(lengths) - min(lengths) <= 1, f"chain lengths on {domain}", " ".join(map(str, lengths)))
+    longest = max((len(chain) for _, chain, _ in chains), default=0)
+    failures.check(0 < longest <= SCAN_CHAIN_MAX, "longest scan chain", f"{longest} flops, limit {SCAN_CHAIN_MAX}")
 
     enable = design["pins"].get("scan_en", {}).get("net")
     fanouts = []

@@ -44,6 +44,15 @@ foreach bterm [$block getBTerms] {
   puts "port buffer put in by hand: [$bterm getName]"
 }
 
+if {[info exists ::env(PARTITION_PIN_BUFFER)]} {
+  source $::env(FLOW_DIR)/common/partition_pins.tcl
+  buffer_partition_pins
+}
+
+# each reset repeater's net as a balanced tree over its placed sinks, which repair keeps
+source $::env(FLOW_DIR)/common/reset_tree.tcl
+build_reset_trees
+
 estimate_parasitics -placement
 repair_design
 if {$::env(PLACE_REPAIR_TIMING)} {

@@ -4,6 +4,21 @@ set open_tree_built 1
 source $::env(FLOW_DIR)/common/open.tcl
 set reports $::env(PNR_OUT)/reports
 
+# the reset trees and partition pin nets are dont_touch against repair; diodes may join them
+proc with_touchable_nets {script} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  uplevel 1 $script
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+}
+
 # the top sees a hardened block's wires only through its abstract, so every net across the block's
 # edge gets a diode beside the block's input, or beside each gate that the block's output drives
 set block [ord::get_db_block]
@@ -31,7 +46,10 @@ foreach inst [$block getInsts] {
     }
     foreach target $targets {
       set diode [odb::dbInst_create $block $diode_master block_antenna_$diodes]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
       [$diode findITerm A] connect $net
+      $net setDoNotTouch $held
       set box [$target getBBox]
       $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
       $diode setPlacementStatus PLACED
@@ -114,7 +132,7 @@ for {set round 1} {$round < $::env(GLOBAL_ROUTE_ROUNDS)} {incr round} {
 }
 
 # diodes where the antenna ratio comes near its limit
-repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+with_touchable_nets {repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)}
 detailed_placement
 check_placement -verbose
 global_connect

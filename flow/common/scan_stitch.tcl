@@ -18,10 +18,11 @@ proc port_net {block name} {
 }
 
 # scan flops by clock domain
+set scan_domains [dict keys $::env(SCAN_DOMAIN_CHAINS)]
 set twins [dict values $::env(SCAN_FLOP_MAP)]
 set domain_flops [dict create]
 set seen [dict create]
-foreach clock $::env(SCAN_DOMAINS) {
+foreach clock $scan_domains {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [$block findInst [get_full_name $cell]]
@@ -35,7 +36,7 @@ foreach clock $::env(SCAN_DOMAINS) {
 set unclocked 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $twins [[$inst getMaster] getName]] >= 0 && ![dict exists $seen $inst]} {
-    puts "scan flop [$inst getName] is on none of $::env(SCAN_DOMAINS)"
+    puts "scan flop [$inst getName] is on none of $scan_domains"
     incr unclocked
   }
 }
@@ -43,24 +44,8 @@ if {$unclocked} {
   error "$unclocked scan flops outside the scan domains"
 }
 
-# chains to the domains, each new chain to the domain with the longest chains
-set chain_count $::env(SCAN_CHAIN_COUNT)
-set chains_of [dict create]
-foreach clock $::env(SCAN_DOMAINS) {
-  dict set chains_of $clock 1
-}
-for {set i [llength $::env(SCAN_DOMAINS)]} {$i < $chain_count} {incr i} {
-  set longest ""
-  set length 0
-  foreach clock $::env(SCAN_DOMAINS) {
-    set per_chain [expr {double([llength [dict get $domain_flops $clock]]) / [dict get $chains_of $clock]}]
-    if {$per_chain > $length} {
-      set longest $clock
-      set length $per_chain
-    }
-  }
-  dict incr chains_of $longest
-}
+# chains of each domain, in the order of the scan ports that the constraints time on each clock
+set chains_of [dict create {*}$::env(SCAN_DOMAIN_CHAINS)]
 
 # order by location: slabs of equal count from south to north, rows snaking within a slab
 proc snake {flops stripe} {
@@ -74,7 +59,7 @@ proc snake {flops stripe} {
 }
 set stripe [expr {round(20.0 * $dbu)}]
 set chains {}
-foreach clock $::env(SCAN_DOMAINS) {
+foreach clock $scan_domains {
   set flops [lsort -command {apply {{a b} {
     expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
   }}} [dict get $domain_flops $clock]]

@@ -25,7 +25,10 @@ set ::env(SRAM_RX_PATTERN) *rx*
 set ::env(MACRO_PLACE_HALO) {10 10}
 # 80 um left the receive channel's mouth over capacity at global route
 set ::env(SRAM_CHANNEL) 90
-set ::env(EAST_COLUMN) 160
+# logic east of the SRAM stack: the descriptor queue, the link's control and the payload paths
+# between the streams on the north edge and the PIPE on the south edge run through it. 250 um
+# gives the top an outline of about 2:1 with the partitions in a row
+set ::env(EAST_COLUMN) 250
 # shares of the height left beside the SRAM pairs: south band, between the pairs, north band
 set ::env(BAND_SHARES) {0.38 0.17 0.45}
 
@@ -37,8 +40,10 @@ set ::env(IO_SOUTH_SPANS) {
   {pipe_tx_*} 0.05 0.45
   {pclk_dn link_*} 0.45 0.50
   {pipe_rx_* pipe_phy_status} 0.50 0.90
+  {scan_in* scan_out*} 0.92 0.98
 }
-set ::env(IO_NORTH_PINS) {down_* up_* cfg_* sts_* clk_core rst_n test_mode scan_*}
+# scan ports face the top's own, which sit on the die's south edge under each partition
+set ::env(IO_NORTH_PINS) {down_* up_* cfg_* sts_* clk_core rst_n test_mode scan_en}
 set ::env(PIPE_OUTPUT_PORTS) {pipe_tx_*}
 set ::env(PIPE_INPUT_PORTS) {pipe_rx_* pipe_phy_status}
 
@@ -49,8 +54,8 @@ set ::env(PDN_TCL) $::env(FLOW_DIR)/hub_port/pdn.tcl
 set ::env(SCAN_ENABLE_PORT) scan_en
 set ::env(SCAN_IN_PORT) scan_in
 set ::env(SCAN_OUT_PORT) scan_out
-set ::env(SCAN_DOMAINS) {clk_core pclk_dn}
-set ::env(SCAN_CHAIN_COUNT) 4
+# chains of each clock domain, in the order of the scan ports
+set ::env(SCAN_DOMAIN_CHAINS) {clk_core 3 pclk_dn 1}
 # first stages of the synchronizer wrappers, by register name
 set ::env(SCAN_SYNC_FIRST_STAGE) {\.stage1[^_a-z0-9]}
 
@@ -85,6 +90,26 @@ set ::env(RESET_SYNC_PATTERN) {_sync\.stage[12]}
 set ::env(RESET_PINS) {RESET_B}
 set ::env(RESET_PINS_LIMIT) 400
 set ::env(RESET_FANOUT_LIMIT) 8
+# each repeater's net as a buffer tree built from placement: groups of at most the fanout whose
+# wire from their centre stays within the reach of the level (um, leaves first), buffered by the
+# first cell whose load limit (pF) holds the group's wire and pins
+set ::env(RESET_TREE_FANOUT) 8
+set ::env(RESET_TREE_REACH) {800 2000 4000 8000}
+set ::env(RESET_TREE_WIRE_CAP) 0.00020
+set ::env(RESET_TREE_PIN_CAP) 0.004
+# loads of a fifth to a tenth of each cell's limit; at half of it, a buf_2 root between two
+# distant branches and mixed leaf cells spread one partition tree's insertion over 0.56 ns
+set ::env(RESET_TREE_CELLS) {sg13g2_buf_2 0.04 sg13g2_buf_4 0.10 sg13g2_buf_8 0.25 sg13g2_buf_16 100}
+set ::env(RESET_TREE_ROOT_CELL) sg13g2_buf_16
+# the buffer that takes the repeater's scan load off its net to the mux
+set ::env(RESET_TREE_SIDE_CELL) sg13g2_buf_2
+# targets of the specification ('Reset distribution'): buffer levels at most, insertion spread
+# among one repeater's sinks at most (ns), recovery and removal slack at least (ns), each corner
+set ::env(RESET_TREE_TARGETS) {5 0.5 1.0 0.1}
+# reset pins behind no repeater, with the reason
+set ::env(RESET_UNREPEATED) {
+  {u_port_reset\.(phy_status_q|need_status|settle_count\[\d\]|toggle)\$} {the port reset's own control on the PCLK, reset by the start reset or the control reset, which it releases}
+}
 
 # routing
 # clock wires keep off Metal2, which the pins into the SRAM channels need

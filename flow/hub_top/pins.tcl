@@ -7,6 +7,9 @@ set west_pins {}
 foreach pattern $::env(IO_WEST_PINS) {
   lappend west_pins {*}[get_ports $pattern]
 }
+for {set chain 0} {$chain < $::env(TOP_SCAN_CHAINS)} {incr chain} {
+  lappend west_pins [get_ports "scan_in\\\[$chain\\\]"] [get_ports "scan_out\\\[$chain\\\]"]
+}
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$strip_bottom + 10}]-$die_height
 
 set north_pins {}
@@ -24,6 +27,13 @@ foreach name $partitions {
   set right [expr {double([$box xMin]) / $dbu + $to * $partition_width}]
   set_io_pin_constraint -pin_names [get_ports "pipe_dn${index}_* link_dn${index}_* pclk_dn${index}"] \
     -region bottom:$left-$right
+  lassign $::env(IO_SOUTH_SCAN_SPAN) scan_from scan_to
+  set scan_pins {}
+  for {set k 0} {$k < $::env(PARTITION_SCAN_CHAINS)} {incr k} {
+    set chain [expr {$::env(TOP_SCAN_CHAINS) + $index * $::env(PARTITION_SCAN_CHAINS) + $k}]
+    lappend scan_pins [get_ports "scan_in\\\[$chain\\\]"] [get_ports "scan_out\\\[$chain\\\]"]
+  }
+  set_io_pin_constraint -pin_names $scan_pins -region bottom:[expr {double([$box xMin]) / $dbu + $scan_from * $partition_width}]-[expr {double([$box xMin]) / $dbu + $scan_to * $partition_width}]
   incr index
 }
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 4 -min_distance_in_tracks

@@ -44,12 +44,25 @@ set ::env(CUT_ROWS_HALO) {10 5}
 # pins
 set ::env(IO_PLACER_H) Metal3
 set ::env(IO_PLACER_V) Metal4
-set ::env(IO_WEST_PINS) {s_axi_* aclk rst_n test_mode scan_*}
+set ::env(IO_WEST_PINS) {s_axi_* aclk rst_n test_mode scan_en}
+# scan ports: the top's own chains on the west edge, each partition's under its own scan pins
+set ::env(TOP_SCAN_CHAINS) 11
+set ::env(PARTITION_SCAN_CHAINS) 4
+set ::env(IO_SOUTH_SCAN_SPAN) {0.90 0.995}
 set ::env(IO_NORTH_PINS) {pipe_us_* link_us_* pclk_us clk_core}
 # the upstream PIPE span of the north edge as shares of its width
 set ::env(IO_NORTH_SPAN) {0.43 0.57}
 # each partition's PIPE span of the south edge as shares of the partition's width
 set ::env(IO_SOUTH_SPAN) {0.08 0.80}
+# port buffers as strong as the driver that the partition's constraints assume on its inputs,
+# since the partitions' PIPE and scan pins are wired to ports through them
+set ::env(PORT_BUFFER) sg13g2_buf_4
+# a buffer of the same strength at every other partition signal pin but the clocks, just
+# outside the partition's 10 um keep-out, so that no top net loads or drives a partition pin
+# otherwise than the partition's constraints assume
+set ::env(PARTITION_PIN_BUFFER) sg13g2_buf_4
+set ::env(PARTITION_PIN_BUFFER_REACH) 12
+set ::env(PARTITION_PIN_UNBUFFERED) {clk_core pclk_dn}
 set ::env(PIPE_OUTPUT_PORTS) {pipe_us_tx_*}
 set ::env(PIPE_INPUT_PORTS) {pipe_us_rx_* pipe_us_phy_status}
 
@@ -60,8 +73,9 @@ set ::env(PDN_TCL) $::env(FLOW_DIR)/hub_top/pdn.tcl
 set ::env(SCAN_ENABLE_PORT) scan_en
 set ::env(SCAN_IN_PORT) scan_in
 set ::env(SCAN_OUT_PORT) scan_out
-set ::env(SCAN_DOMAINS) {clk_core aclk pclk_us}
-set ::env(SCAN_CHAIN_COUNT) 4
+# chains of each clock domain, in the order of the scan ports: the top's chains at about the
+# partition's length of 900 flops
+set ::env(SCAN_DOMAIN_CHAINS) {clk_core 8 aclk 1 pclk_us 2}
 # first stages of the synchronizer wrappers, by register name
 set ::env(SCAN_SYNC_FIRST_STAGE) {\.stage1[^_a-z0-9]}
 
@@ -109,6 +123,26 @@ set ::env(RESET_SYNC_PATTERN) {_sync\.stage[12]}
 set ::env(RESET_PINS) {RESET_B}
 set ::env(RESET_PINS_LIMIT) 400
 set ::env(RESET_FANOUT_LIMIT) 8
+# each repeater's net as a buffer tree built from placement: groups of at most the fanout whose
+# wire from their centre stays within the reach of the level (um, leaves first), buffered by the
+# first cell whose load limit (pF) holds the group's wire and pins
+set ::env(RESET_TREE_FANOUT) 8
+set ::env(RESET_TREE_REACH) {800 2000 4000 8000}
+set ::env(RESET_TREE_WIRE_CAP) 0.00020
+set ::env(RESET_TREE_PIN_CAP) 0.004
+# loads of a fifth to a tenth of each cell's limit; at half of it, a buf_2 root between two
+# distant branches and mixed leaf cells spread one partition tree's insertion over 0.56 ns
+set ::env(RESET_TREE_CELLS) {sg13g2_buf_2 0.04 sg13g2_buf_4 0.10 sg13g2_buf_8 0.25 sg13g2_buf_16 100}
+set ::env(RESET_TREE_ROOT_CELL) sg13g2_buf_16
+# the buffer that takes the repeater's scan load off its net to the mux
+set ::env(RESET_TREE_SIDE_CELL) sg13g2_buf_2
+# targets of the specification ('Reset distribution'): buffer levels at most, insertion spread
+# among one repeater's sinks at most (ns), recovery and removal slack at least (ns), each corner
+set ::env(RESET_TREE_TARGETS) {5 0.5 1.0 0.1}
+# reset pins behind no repeater, with the reason
+set ::env(RESET_UNREPEATED) {
+  {u_us_link\.u_port_reset\.(phy_status_q|need_status|settle_count\[\d\]|toggle)\$} {the port reset's own control on the PCLK, reset by the start reset or the control reset, which it releases}
+}
 
 # routing
 # clock wires keep off Metal2, which the pins into the SRAM channels need

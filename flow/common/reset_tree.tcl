@@ -1,0 +1,229 @@
+# reset trees: each repeater's net rebuilt as a balanced buffer tree over its placed sinks, the
+# repeater at the root, and the tree kept out of later repair by dont_touch
+
+# the test mux behind a repeater flop, or the flop itself where synthesis left none
+proc reset_tree_root {flop} {
+  set q_net [[$flop findITerm Q] getNet]
+  foreach iterm [$q_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  return $flop
+}
+
+proc reset_tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] drives nothing"
+}
+
+# buffers already on the net, through any depth
+proc reset_tree_buffers {net} {
+  set found {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend found [$inst getName]
+        lappend todo [[reset_tree_output $inst] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# a place outside every macro's keep-out and inside the core, nearest to {x y}
+proc reset_tree_free_spot {x y} {
+  foreach box $::reset_tree_keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+      set best ""
+      foreach move $moves {
+        lassign $move dx dy
+        set nx [expr {$x + $dx}]
+        set ny [expr {$y + $dy}]
+        if {$nx < $::reset_tree_core_box_x0 || $nx > $::reset_tree_core_box_x1 || $ny < $::reset_tree_core_box_y0 || $ny > $::reset_tree_core_box_y1} {
+          continue
+        }
+        set cost [expr {abs($dx) + abs($dy)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $nx $ny]
+        }
+      }
+      if {$best ne ""} {
+        lassign $best -> x y
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# nodes are {pin x y}; groups of at most the fanout whose star wire stays within reach, split at
+# the median across the longer side so that every group has the same depth below the root
+proc reset_tree_star {nodes} {
+  set sx 0.0
+  set sy 0.0
+  foreach node $nodes {
+    set sx [expr {$sx + [lindex $node 1]}]
+    set sy [expr {$sy + [lindex $node 2]}]
+  }
+  set cx [expr {$sx / [llength $nodes]}]
+  set cy [expr {$sy / [llength $nodes]}]
+  set wire 0.0
+  foreach node $nodes {
+    set wire [expr {$wire + abs([lindex $node 1] - $cx) + abs([lindex $node 2] - $cy)}]
+  }
+  return [list $cx $cy $wire]
+}
+
+proc reset_tree_groups {nodes fanout reach} {
+  lassign [reset_tree_star $nodes] cx cy wire
+  if {[llength $nodes] <= $fanout && ($wire <= $reach || [llength $nodes] == 1)} {
+    return [list $nodes]
+  }
+  set xs [lmap node $nodes {lindex $node 1}]
+  set ys [lmap node $nodes {lindex $node 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$span_x >= $span_y ? 1 : 2}]
+  set sorted [lsort -real -index $index $nodes]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [reset_tree_groups [lrange $sorted 0 $half-1] $fanout $reach] \
+    [reset_tree_groups [lrange $sorted $half end] $fanout $reach]]
+}
+
+# the smallest buffer that drives the group's wire and pins within its share of load
+proc reset_tree_cell {nodes wire} {
+  set load [expr {$wire * $::env(RESET_TREE_WIRE_CAP) + [llength $nodes] * $::env(RESET_TREE_PIN_CAP)}]
+  foreach {cell limit} $::env(RESET_TREE_CELLS) {
+    if {$load <= $limit} {
+      return $cell
+    }
+  }
+  return $cell
+}
+
+proc build_reset_tree {flop} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # buffers that placement put behind the repeater and behind its test mux go first
+  set old [reset_tree_buffers [[$flop findITerm Q] getNet]]
+  if {[llength $old]} {
+    remove_buffers {*}$old
+  }
+  set root [reset_tree_root $flop]
+  set root_out [reset_tree_output $root]
+  set old [reset_tree_buffers [$root_out getNet]]
+  if {[llength $old]} {
+    remove_buffers {*}$old
+  }
+  set root_out [reset_tree_output $root]
+  set net [$root_out getNet]
+
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend nodes [list [get_pins [$iterm getName /]] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set sinks [llength $nodes]
+  set tag [regsub -all {[^A-Za-z0-9]+} [$flop getName] _]
+  set level 0
+  set buffers {}
+  while {1} {
+    incr level
+    set reach [lindex $::env(RESET_TREE_REACH) [expr {min($level, [llength $::env(RESET_TREE_REACH)]) - 1}]]
+    set groups [reset_tree_groups $nodes $::env(RESET_TREE_FANOUT) $reach]
+    set next {}
+    set index 0
+    foreach group $groups {
+      lassign [reset_tree_star $group] cx cy wire
+      lassign [reset_tree_free_spot $cx $cy] bx by
+      set cell [reset_tree_cell $group $wire]
+      if {[llength $groups] == 1} {
+        set cell $::env(RESET_TREE_ROOT_CELL)
+      }
+      set name reset_tree_${tag}_${level}_$index
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap node $group {lindex $node 0}] \
+        -location [list $bx $by] -buffer_name $name -net_name $name]
+      lappend buffers $buffer
+      lappend next [list [get_pins [get_full_name $buffer]/A] $bx $by]
+      incr index
+    }
+    set nodes $next
+    if {[llength $groups] == 1} {
+      break
+    }
+  }
+
+  # the repeater and its mux beside the root buffer, at the centroid of the tree
+  lassign [lindex $nodes 0] -> rx ry
+  foreach inst [lsort -unique [list $flop $root]] {
+    $inst setLocation [expr {round($rx * $dbu)}] [expr {round($ry * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+
+  # the repeater's other loads (the next scan flop) behind a buffer of their own, so that the
+  # short net from the repeater to its mux is not buffered either
+  if {$root ne $flop} {
+    set q_net [[$flop findITerm Q] getNet]
+    set others {}
+    foreach iterm [$q_net getITerms] {
+      if {![$iterm isOutputSignal] && [$iterm getInst] ne $root} {
+        lappend others [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {[llength $others]} {
+      set name reset_tree_${tag}_scan
+      insert_buffer -buffer_cell $::env(RESET_TREE_SIDE_CELL) -load_pins $others -location [list $rx $ry] \
+        -buffer_name $name -net_name $name
+    }
+    set_dont_touch [get_nets -of_objects [get_pins "[$flop getName]/Q"]]
+  }
+
+  set_dont_touch $buffers
+  foreach buffer $buffers {
+    set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+  }
+  set_dont_touch [get_nets -of_objects [get_pins [get_full_name [get_cells [$root getName]]]/[[$root_out getMTerm] getName]]]
+  puts [format "reset tree %-60s %5d sinks, %d levels, %d buffers, root at %.0f %.0f" [$flop getName] \
+    $sinks $level [llength $buffers] $rx $ry]
+}
+
+proc build_reset_trees {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set ::reset_tree_core_box_x0 [expr {double([$core xMin]) / $dbu + 2}]
+  set ::reset_tree_core_box_y0 [expr {double([$core yMin]) / $dbu + 2}]
+  set ::reset_tree_core_box_x1 [expr {double([$core xMax]) / $dbu - 2}]
+  set ::reset_tree_core_box_y1 [expr {double([$core yMax]) / $dbu - 2}]
+  set ::reset_tree_keepouts {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend ::reset_tree_keepouts [list [expr {double([$box xMin]) / $dbu - 2}] [expr {double([$box yMin]) / $dbu - 2}] \
+      [expr {double([$box xMax]) / $dbu + 2}] [expr {double([$box yMax]) / $dbu + 2}]]
+  }
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp -- $::env(RESET_REPEATER_PATTERN) [$inst getName]] && [[$inst getMaster] findMTerm Q] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+    build_reset_tree $flop
+  }
+}
