@@ -520,6 +520,44 @@ the flag as soon as toggles return. The port is reported up in ``clk_core``
 been synchronized back, and it is reported down in the cycle in which the stop flag
 or the hold asserts the port reset. PhyStatus is a pulse of one PCLK cycle or more.
 
+Reset distribution
+------------------
+
+Reset release is the block's first risk: each port's reset must reach every reset flop of
+the port within one 8 ns cycle of ``clk_core`` or of its PCLK. The repeater nets are
+therefore built as trees from placement and are not left to repair, which strings a wide
+net into chains whose length, and insertion, grows with the net.
+
+The layout flow builds each tree after global placement. It takes the reset pins behind
+the repeater's test mux and splits them at the median across the longer side of their
+box until each group holds at most eight pins whose wire from the group's centre stays
+within 800 um. A buffer goes to each group's centre (moved out of any macro keep-out),
+and the buffers are grouped the same way, level by level, with reaches of 2,000, 4,000
+and 8,000 um, until one buffer is left. So every reset pin of a repeater stands under the
+same number of buffers. Each buffer is the smallest of ``buf_2``, ``buf_4``, ``buf_8`` and
+``buf_16`` whose share of load (0.04, 0.10, 0.25 pF, unlimited) holds the group's
+estimated wire (0.2 fF per um) and pins (4 fF each), and the root is a ``buf_16``. The
+repeater flop and its test mux move to the root buffer, at the centroid of the tree. The tree's buffers and nets are
+``dont_touch``, so later repair neither removes nor restrings them.
+
+Targets, at both corners:
+
+- at most 5 buffer levels from the test mux to any reset pin (log base 8 of 400 pins is
+  2.9; the reaches add a level where the pins spread over a partition);
+- insertion spread among one repeater's pins at most 0.5 ns;
+- recovery slack at least 1.0 ns, so that the release reaches every flop of its region
+  with a nanosecond in hand;
+- removal slack at least 0.1 ns, the hold margin of the flow.
+
+The reset report of each level (``reports/reset_STAGE.txt``) gives, per repeater, its
+reset pins, buffer levels, widest fanout, least and greatest insertion from the repeater's
+output at the slow and the fast corner, their spread, and the worst recovery and removal
+slack, and fails on any miss. The eight control flops of each port reset
+(``phy_status_q``, ``need_status``, ``settle_count`` and ``toggle``) stand behind no
+repeater: they are the port reset's own control on the PCLK, cleared by its start reset
+or its control reset, and they produce the release; the report lists them with this
+reason and fails on any other reset pin behind no repeater.
+
 Minimum reset lengths
 ---------------------
 
@@ -586,6 +624,225 @@ A ``clk_core`` to PCLK header FIFO is emptied on both sides together. Its ``clk_
 side is held until the PCLK release has been synchronized back, and it is refilled
 only by the header buffer's replay after the advertisement.
 
+Crossings at a port reset
+-------------------------
+
+Each link keeps its transmit positions (``sent``, ``seq_done``, ``seq_next`` and
+``ack_limit``, three binary bits each) in ``clk_core`` for the next session. While a
+session is live (``link_live`` with ``loaded_sync``), ``clk_core`` copies them in every
+cycle from a 12-bit two-flop synchronizer into the ``snap_`` registers. The positions are
+not Gray-coded, so only a copy of positions that were still is valid, and only the last
+copy of a session is used.
+
+Edge f is the ``clk_core`` edge at which the stop flag or ``hold_q`` rises. The port reset
+asserts without a clock right after it, through the start or hold reset synchronizer, the
+settle count and the repeaters, and ``port_up`` falls in the same cycle. Cycle f is the
+fold cycle, and the ``load_`` registers are written at edge f + 1 from the copy written at
+edge f. That copy holds the positions as sampled at edge f − 2. The clear of the port reset
+reaches the synchronizer's first stage at edge f + 1 at the earliest, so the copy never
+holds cleared positions. The copy is settled when the positions have not moved since
+before edge f − 3: the synchronizer's two edges and one period of margin, which covers the
+crossing's one-period maximum delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - port reset asserted
+     - positions last move
+     - positions still at edge f
+     - settled
+   * - PCLK stop (stop flag)
+     - at edge f, 17 to 21 ``clk_core`` cycles after the last PCLK edge
+     - at the last PCLK edge
+     - 17 cycles or more (18.1 at least in the system testbench)
+     - yes
+   * - link out of U0 (``hold_q``)
+     - at edge f, 2 to 3 ``clk_core`` cycles after ``link_state`` leaves U0
+     - at the session's last packet end, LGOOD or replay step
+     - set by link training (207 cycles at least in the system testbench)
+     - yes, under the rule below
+   * - ``rst_n``
+     - at once, together with every ``clk_core`` reset
+     - cleared
+     - no copy is read, and ``clk_core`` restarts from zero
+     - not applicable
+   * - PhyStatus
+     - never, it only delays the release
+     - none
+     - none
+     - not applicable
+   * - ``test_mode``
+     - never while it is 1, since the stop flag and the hold are masked and the port
+       reset follows ``rst_n``
+     - none
+     - none
+     - see below
+
+The stop flag rises only after 16 quiet samples of the divided toggle, so a stopped PCLK
+has left the positions still for far longer than the three cycles needed.
+
+With the link out of U0 the PCLK side keeps running until edge f, so a packet end, an
+LGOOD or a replay step in the three ``clk_core`` cycles before edge f would be copied
+torn. Link training enters U1, U2 and U3 only with both ends idle and every header
+acknowledged (see 'Advertisement after a restart'), and the positions are then still for
+the whole entry handshake. A link that left U0 with packets in flight, which this block
+does not allow, would break the copy.
+
+``test_mode`` falls only while every PCLK is held. Were it cleared with a PCLK running, a
+session live and the settle count below 16, the repeaters would assert the port reset
+without the stop flag or the hold, and ``port_up`` would fall only when the release
+synchronizer follows two cycles later, so the copy would be read after the clear.
+
+Other multi-bit crossings
+-------------------------
+
+The other crossings of more than one bit that are not Gray-coded are given below, each
+with the time for which it has been still when it is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - level
+     - written
+     - read
+     - still at the read
+   * - ``link_state`` into ``hub_port_reset``
+     - both
+     - asynchronous
+     - the hold ends on two samples of U0
+     - 3 to 4 ``clk_core`` cycles after the move
+   * - ``link_state`` into ``hub_port_if`` (``sts_link_state``)
+     - partition
+     - asynchronous
+     - on two equal samples
+     - 3 to 4 ``clk_core`` cycles after the move
+   * - ``link_state`` into ``hub_link_pclk`` (``tx_on``)
+     - both
+     - asynchronous
+     - on two samples of U0
+     - the port reset holds the PCLK side until 19 PCLK cycles after the hold ends
+   * - ``link_us_state`` into ``hub_us_link`` (``us_link_state``)
+     - top
+     - asynchronous
+     - on two equal samples
+     - 3 to 4 ``clk_core`` cycles after the move
+   * - ``base`` and the ``load_`` registers, ``read_base``, ``write_base``
+     - both, the ring bases at the top
+     - at edge f + 1
+     - the PCLK side's first cycle after the release
+     - 19 PCLK cycles or more (16 settle cycles, two synchronizer edges and the
+       repeater), 31 ``clk_core`` cycles at least in the system testbench
+   * - accepted header and packet end records
+     - both
+     - at the PCLK edge that moves the Gray count
+     - when the synchronized count shows the record
+     - 2 ``clk_core`` cycles or more
+   * - header FIFO entries (``hdr_q``, ``tag_q``, ``void_q``)
+     - both
+     - at the ``clk_core`` edge that moves the push count, void marks while the PCLK
+       side waits for the go toggle
+     - when the header is taken by the framing
+     - 2 PCLK cycles or more
+
+A record is written at the PCLK edge that moves its Gray count. The count is sampled no
+earlier than that edge, reaches the synchronizer's second stage one edge later and is read
+at the next, so the record has been still for at least two periods. There are two records
+of each kind, packets are at least five words apart, and ``clk_core`` takes a packet's
+header and end in two cycles, so a record is not written again before it is read.
+``record_settled`` covers only the two edges before the read, so an overwrite that came
+earlier would not be seen by it.
+
+The upstream status register took ``link_us_state`` from one sample in every cycle, so a
+move of both bits (U0 to U3 or back, U1 to U2 or back) could show a state that the link
+never had for one ``clk_core`` cycle in ``PORT_STATUS``; ``state_settled`` failed on it in
+the system testbench's run ``deferral``. The upstream exit request was not affected,
+because ``us_port_up`` is low through the whole move. The register now takes two equal
+samples, as the partition's does.
+
+The payload SRAMs and the upstream rings carry data ordered by Gray counts and ownership,
+and they are not covered here.
+
+Crossing checks
+---------------
+
+The system testbench binds the checks below into every ``hub_port`` and into ``hub_top``
+for the upstream link. Each one stops the run with an error when it fails. The moves of a
+source are counted wherever they happen, and a read is checked against the counts sampled
+at the edges before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - clock
+     - checked at
+     - requirement
+   * - ``position_settled``
+     - ``clk_core``
+     - every fold after a copy
+     - no move of the positions, the port reset's clear included, within three
+       ``clk_core`` cycles before the edge that wrote the kept copy
+   * - ``position_copy``
+     - ``clk_core``
+     - every fold
+     - the kept copy equals the positions' last value before the port reset
+   * - ``position_reset``
+     - ``clk_core``
+     - every fold
+     - the PCLK side is already in its port reset
+   * - ``static_settled``
+     - PCLK
+     - the first cycle after the release
+     - the loaded values still for three ``clk_core`` cycles
+   * - ``static_held``
+     - PCLK
+     - every later cycle out of the port reset
+     - the loaded values unchanged
+   * - ``state_settled``
+     - either
+     - every change of a register that takes the link state
+     - with two samples, no move of the source between them and the value taken equal
+       to the source. With one sample, no move of both bits within the sample's period
+   * - ``record_settled``
+     - the reading clock
+     - every read of a record or header entry
+     - no write to it within two edges of the reading clock
+
+Each check was seen to fail on a copy of the RTL with one fault, in the runs named below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the copy
+     - checks that failed
+     - runs
+   * - the fold one or two ``clk_core`` cycles after the port reset
+     - ``position_settled``
+     - ``stop_restart``, ``resets`` and six more
+   * - the stop flag after one quiet sample, which stops a running PCLK
+     - ``position_settled``, ``position_copy``
+     - ``stop_restart``
+   * - the port reset two cycles after the fold
+     - ``position_reset``, ``static_held``
+     - ``stop_restart``, ``resets`` and six more
+   * - the ``load_`` registers and ring bases written during the session
+     - ``static_held``
+     - all twelve
+   * - the ``load_`` registers and ring bases moving while the port is in reset
+     - ``static_settled``, ``static_held``
+     - all twelve
+   * - the hold and the status register on one sample
+     - ``state_settled`` of the hold and the status
+     - ``deferral``, ``review``, ``random``
+   * - the hold not resetting the PCLK side, and the transmitter on one sample
+     - ``state_settled`` of ``tx_on``
+     - ``deferral``, ``review``, ``random``
+   * - the packet and push counts through one flop
+     - ``record_settled``
+     - all twelve
+
 Flow control and throughput
 ===========================
 
@@ -629,6 +886,27 @@ inside, with the top's own sinks balanced to the same 3.1 ns.
 IR drop: 3% per rail, 1.5% inside the partition and 1.5% in the top, added by the
 project's own script.
 
+Partition boundary
+------------------
+
+The partition's constraints assume a ``buf_4`` driving each input pin, 10 fF of load on
+each output pin, and the arrivals and required times above (streams and sideband 4.8 ns
+of the top's, PIPE 5.5 ns, scan 5.0 ns). The top meets them by construction. Every
+partition signal pin but the clocks has a ``buf_4`` of the top just outside the
+partition's 10 um keep-out, 12 um from the pin, which alone drives the input pin or alone
+loads the output pin; the buffer and its pin net are ``dont_touch``. The PIPE, link and
+scan pins run to the top's own ports in the band under the partition instead, whose port
+buffers are ``buf_4`` too and stand within 25 um of the pin. So the top's timing of the
+partitions through their Liberty views sees the slews and loads that the partitions were
+closed for, and flat timing agrees with it at the pins.
+
+The scan inputs are timed in the functional mode like every other input, with no
+exception: a scan input reaches the SCD pin of its chain's first flop in either mode,
+and with the partition's scan ports beside the top's (both at the east end of the
+partition's south edge) those paths take a few tenths of a nanosecond of their 5.0 ns
+budget. An exception would only hide a layout that breaks the budget, as the earlier top
+did with its scan ports on the west edge, 2.0 ns of buffered wire from ``u_port2``.
+
 Floorplan
 =========
 
@@ -656,40 +934,56 @@ the scan netlist to the routed level, so both outlines use 1.10.
      - 341,218
      - 375,340
      - 385,067
-     - 873.12 x 1,678.32
-     - 878.88 x 1,685.88
+     - 962.88 x 1,519.56
+     - 968.64 x 1,527.12
    * - ``hub_top``
-     - 676,457
-     - 794,568
-     - 874,025
+     - 673,288
+     - 791,398
+     - 870,538
      - 250,054
-     - 3,635.52 x 2,203.74
-     - 3,641.28 x 2,211.30
+     - 3,994.56 x 2,003.40
+     - 4,000.32 x 2,010.96
 
-The top's core area excludes the four partitions, so its height follows from the
-partitions' row and the top's own area. Its north strip is 498 um high, not the
-plan's 230 um, because the top's own logic is about 2.4 times its estimate.
+The partition's width is set by its SRAM stack and its east column, and its height then
+follows from its area. The top's width is the partitions' row with its channels, and its
+height follows from the partitions and the top's own area. The top is held to an aspect
+ratio of 1.9:1 to 2.1:1, so the partition is made wide and short: with an east column of
+250 um the top is 1.99:1 (the floorplan check fails outside the range, and failed on the
+earlier outline of 3,641 x 2,302 um, 1.58:1). The outlines are within the goals of
+1.497 mm2 for the partition (1.479) and 8.13 mm2 for the top (8.044). The north strip is
+456 um high; the top's own logic is about 2.4 times its estimate of 15,000 cells.
 
-Partition ``hub_port``, 879 x 1,686 um: the four SRAMs (703 x 137 um, signal
-pins on the bottom edge in Metal2, supply pins upright on Metal4, Metal1 to Metal4
-blocked) stand flush with the west edge in two facing pairs, the transmit pair low
-(mirrored macro below, upright above) and the receive pair high, each pair with a
-channel of about 80 um between for both ports' SRAM logic. The ``pclk_dn`` logic
-fills the south band and the ``clk_core`` logic the north band. A column of about 160
-um on the east side carries logic, clock buffers and north-south wiring past the
-SRAMs. Signals route on Metal1 to Metal5. The grid uses Metal5 straps over the SRAMs
-and TopMetal1 for the supply pins.
+Partition ``hub_port``, 969 x 1,527 um. The four SRAMs (703 x 137 um, signal pins on
+the bottom edge in Metal2, supply pins upright on Metal4, Metal1 to Metal4 blocked)
+stand flush with the west edge in two facing pairs, each with a channel of 94 um between
+them (90 um asked, rounded to rows) for its SRAM logic. The pairs follow the data flow.
+Transmit payloads come in from the top on the north edge in ``clk_core``, are written
+into the transmit pair and read in ``pclk_dn`` for the PIPE transmitter on the south
+edge, whose output registers stand within 50 um of their pins and whose SRAM read
+(clock to DOUT 5.15 to 5.55 ns at the slow corner) is the tightest path; so the
+transmit pair stands low (mirrored macro below, upright above). Received payloads come
+from the PIPE on the south edge in ``pclk_dn`` and leave on ``up_*`` at the north edge
+in ``clk_core``, read by the same SRAM timing; the receive pair stands high, beside the
+stream pins. The ``pclk_dn`` logic fills the south band and the ``clk_core`` logic the
+north band. The east column, 250 um wide, carries what runs north and south past the
+stack (the descriptor queue, the link's control between the streams and the PIPE, and
+the clock and reset trunks); it is the one dimension that can grow, since the SRAMs fix
+the rest of the width, so it takes the width that the 2:1 top needs. Signals route on
+Metal1 to Metal5. The grid uses Metal5 straps over the SRAMs and TopMetal1 for the supply
+pins. The scan ports stand at the east end of the south edge, beside the top's scan
+ports for the partition's chains.
 
-Top ``hub_top``, 3,641 x 2,211 um: the partitions stand west to east along the
-south edge with channels of at most 40 um and a band of 20 um under them for the
-top's PIPE port buffers and antenna cells. The north strip holds
+Top ``hub_top``, 4,000 x 2,011 um: the partitions stand west to east along the
+south edge with channels of 40 um and a band of 20 um under them for the
+top's PIPE and scan port buffers and antenna cells. The north strip holds
 the upstream PIPE pins and ``pclk_us`` logic at the centre, the two upstream SRAMs
 along the north edge on either side with their pins facing south, the scheduler and
 ``hub_ep_state`` with its SRAM at the centre, per-partition interface logic above each
 partition and the register block at the west end. ``clk_core`` enters at the north
-edge centre. The top's grid uses TopMetal1 and TopMetal2, with Metal5 straps over its
-own SRAMs in the VDD! and VDDARRAY! bands of their Metal4 pins, and joins the
-partitions' TopMetal1 pins from TopMetal2.
+edge centre. Each partition signal pin but the clocks has a ``buf_4`` just outside the
+partition's keep-out (see 'Partition boundary'). The top's grid uses TopMetal1 and
+TopMetal2, with Metal5 straps over its own SRAMs in the VDD! and VDDARRAY! bands of
+their Metal4 pins, and joins the partitions' TopMetal1 pins from TopMetal2.
 
 Unit interfaces
 ===============

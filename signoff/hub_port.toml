@@ -9,6 +9,15 @@ synth = "$out/synth/hub_port.v"
 def = "$out/final.def"
 gds = "$out/final.gds"
 
+# committed views and pin order, each against the one just built
+[[rebuilt]]
+committed = "views/hub_port/hub_port*"
+built = "$out/views/hub_port*"
+
+[[rebuilt]]
+committed = "doc/pins/hub_port.pins.txt"
+built = "$out/hub_port.pins.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hub_port.func.sdc"]
@@ -59,7 +68,7 @@ load_ff = 10
 scheme = "synchroniser"
 from = ["link_state"]
 to = ["u_link_group.u_link.u_pclk.u_sync_state.stage1", "u_port_if.u_state_sync.stage1", "u_port_reset.u_state_sync.stage1"]
-reason = "the link state from link training is asynchronous, and each domain that reads it takes it through its own two-flop synchronizer"
+reason = "the link state from link training is asynchronous, and each domain that reads it takes it through its own two-flop synchronizer. The hold ends, the transmitter starts and the status changes only on two equal samples, so a move of both bits is never taken half done"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -73,7 +82,7 @@ reason = "Gray-coded packet, header and credit counts, event toggles and the loa
 scheme = "synchroniser"
 from = ["u_link_group.u_link.u_pclk.sent", "u_link_group.u_link.u_pclk.seq_done", "u_link_group.u_link.u_pclk.seq_next",
   "u_link_group.u_link.u_pclk.ack_limit"]
-reason = "transmit positions kept for the next restart, copied into clk_core through a two-flop synchronizer each cycle of a session and taken from the last copy before the port reset"
+reason = "transmit positions kept for the next restart, copied into clk_core through a two-flop synchronizer in each cycle of a session. The copy kept is the one written at the edge where the stop flag or the hold asserts the port reset, and it holds the positions sampled two edges earlier. A stopped PCLK has left them still for at least 17 clk_core cycles by then, and link training for the whole U1, U2 or U3 entry (Taveuni-HUB specification, 'Crossings at a port reset'); the system testbench asserts this at every copy taken"
 
 [[crossing]]
 scheme = "reset"

@@ -15,6 +15,11 @@ synth = "$out/synth/hub_top.v"
 def = "$out/final.def"
 gds = "$out/final.gds"
 
+# committed pin order against the one just built
+[[rebuilt]]
+committed = "doc/pins/hub_top.pins.txt"
+built = "$out/hub_top.pins.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hub_top.func.sdc"]
@@ -63,7 +68,7 @@ reason = "the registers are addressed by word, so the two byte address bits are 
 scheme = "synchroniser"
 from = ["link_us_state"]
 to = ["u_us_link.u_link.u_pclk.u_sync_state.stage1", "u_us_link.u_port_reset.u_state_sync.stage1", "u_us_link.u_sync_state.stage1"]
-reason = "the upstream link state from link training is asynchronous, and each domain that reads it takes it through its own two-flop synchronizer"
+reason = "the upstream link state from link training is asynchronous, and each domain that reads it takes it through its own two-flop synchronizer. The hold ends, the transmitter starts and the status changes only on two equal samples, so a move of both bits is never taken half done"
 
 [[crossing]]
 scheme = "other"
@@ -84,7 +89,7 @@ reason = "Gray-coded packet, header, credit and ring counts, event toggles and t
 scheme = "synchroniser"
 from = ["u_us_link.u_link.u_pclk.sent", "u_us_link.u_link.u_pclk.seq_done", "u_us_link.u_link.u_pclk.seq_next",
   "u_us_link.u_link.u_pclk.ack_limit"]
-reason = "transmit positions kept for the next restart, copied into clk_core through a two-flop synchronizer each cycle of a session and taken from the last copy before the port reset"
+reason = "transmit positions kept for the next restart, copied into clk_core through a two-flop synchronizer in each cycle of a session. The copy kept is the one written at the edge where the stop flag or the hold asserts the port reset, and it holds the positions sampled two edges earlier. A stopped PCLK has left them still for at least 17 clk_core cycles by then, and link training for the whole U1, U2 or U3 entry (Taveuni-HUB specification, 'Crossings at a port reset'); the system testbench asserts this at every copy taken"
 
 [[crossing]]
 scheme = "other"
