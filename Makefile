@@ -8,7 +8,10 @@ include tools/checks.mk
 -include flow/pnr.mk
 -include flow/flat.mk
 -include flow/ir.mk
+-include flow/handoff.mk
 include flow/checks.mk
+-include flow/docs.mk
+include tb/unit/units.mk
 
 .PHONY: all synth equiv model sim cases FORCE
 all: synth
@@ -133,7 +136,12 @@ define ci_checks
 endef
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks-hub_port
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early ci-units ci-bench
+
+# every run of the system bench with the crossing checks bound in, which the sign-off bench leaves out
+.PHONY: ci-bench
+ci-bench:
+	OUT_DIR=$(BUILD)/bench THREADS=$(THREADS) tb/run_bench.sh
 
 # the testbench, its coverage and mutants, and the lock, on the top's RTL
 ci-function:

@@ -297,6 +297,19 @@ module hub_link_partner
     resync = 1;
   endfunction
 
+  // LBAD, with the delayed LGOODs of the headers accepted before the bad packet sent ahead of it
+  function automatic void reject();
+    if (!rx_wait_lrty) begin
+      while (lgood_wait_seq.size() > 0) begin
+        queue_command(int'(LC_LGOOD), lgood_wait_seq.pop_front());
+        void'(lgood_wait_cycle.pop_front());
+      end
+      queue_command(int'(LC_LBAD), 0);
+      lbad_sent++;
+      rx_wait_lrty = 1;
+    end
+  endfunction
+
   // acknowledge the header in rx_hdr
   function automatic void acknowledge_header(input int seq);
     rx_expected = (rx_expected + 1) % 8;
@@ -348,11 +361,7 @@ module hub_link_partner
       good = 0;
     end
     if (!good) begin
-      if (!rx_wait_lrty) begin
-        queue_command(int'(LC_LBAD), 0);
-        lbad_sent++;
-        rx_wait_lrty = 1;
-      end
+      reject();
       return;
     end
     if (rx_wait_lrty) begin
@@ -535,11 +544,7 @@ module hub_link_partner
             entries_busy--;
             used--;
             rx_keep = 0;
-            if (!rx_wait_lrty) begin
-              queue_command(int'(LC_LBAD), 0);
-              lbad_sent++;
-              rx_wait_lrty = 1;
-            end
+            reject();
           end
           if (rx_keep && ack_whole) begin
             acknowledge_header(rx_pending_seq);

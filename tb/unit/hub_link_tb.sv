@@ -162,6 +162,24 @@ module hub_link_tb;
     $display("%0t ERROR: %s", $realtime, message);
   endfunction
 
+  // From a random start, a flop with an asynchronous reset is cleared only by the first edge
+  // that finds its reset low, because the reset never falls. The bench reads the outputs of a
+  // domain, checks included, from the edge after the one at which it sees that reset low.
+  bit core_reset_done = 0;
+  bit pclk_reset_done = 0;
+
+  always @(posedge clk_core) begin
+    if (core_rst_n === 1'b0) begin
+      core_reset_done <= 1'b1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (port_rst_n === 2'b00) begin
+      pclk_reset_done <= 1'b1;
+    end
+  end
+
   // downstream
 
   int  down_q [$];
@@ -179,7 +197,7 @@ module hub_link_tb;
   realtime last_done_change = 0;
 
   always @(posedge clk_core) begin
-    if (tx_buffer_free) begin
+    if (core_reset_done && tx_buffer_free) begin
       if (!buffer_busy[tx_buffer_free_index]) begin
         fail($sformatf("buffer %0d freed while not in use", tx_buffer_free_index));
       end
@@ -193,10 +211,12 @@ module hub_link_tb;
         fail($sformatf("buffer free %0t ns after the freeing edge", $realtime - last_done_change));
       end
     end
-    if (sts_hdr_error) hdr_errors++;
-    if (sts_payload_error) pay_errors++;
-    if (sts_retry) retries++;
-    if (sts_link_error) link_errors++;
+    if (core_reset_done) begin
+      if (sts_hdr_error) hdr_errors++;
+      if (sts_payload_error) pay_errors++;
+      if (sts_retry) retries++;
+      if (sts_link_error) link_errors++;
+    end
   end
 
   initial begin : down_driver
@@ -259,6 +279,7 @@ module hub_link_tb;
     bit payload;
     bit buffer;
     logic [95:0] header;
+    wait (core_reset_done);
     forever begin
       @(posedge clk_core);
       if (rx_pkt_valid) begin
@@ -327,17 +348,19 @@ module hub_link_tb;
   end
 
   always @(negedge pclk) begin
-    if (u_dut.u_link.u_pclk.tx_done_gray != done_last) begin
-      done_changes++;
-      last_done_change = $realtime;
-      if (!lgood_edge && !end_edge && !step_edge && u_dut.u_link.u_pclk.tx_state == 3'd1) begin
-        fail("done moved on an edge that neither loaded a packet end nor followed an LGOOD");
+    if (pclk_reset_done) begin
+      if (u_dut.u_link.u_pclk.tx_done_gray != done_last) begin
+        done_changes++;
+        last_done_change = $realtime;
+        if (!lgood_edge && !end_edge && !step_edge && u_dut.u_link.u_pclk.tx_state == 3'd1) begin
+          fail("done moved on an edge that neither loaded a packet end nor followed an LGOOD");
+        end
+        step_edge = 1;
+      end else begin
+        step_edge = 0;
       end
-      step_edge = 1;
-    end else begin
-      step_edge = 0;
+      done_last = u_dut.u_link.u_pclk.tx_done_gray;
     end
-    done_last = u_dut.u_link.u_pclk.tx_done_gray;
   end
 
   // link commands taken by the hub while one of its payloads is on the wire
@@ -345,7 +368,7 @@ module hub_link_tb;
   int lbad_inside [$];
 
   always @(posedge pclk) begin
-    if (u_dut.u_pipe_rx.lc_valid && u_partner.rx_state >= 3) begin
+    if (pclk_reset_done && u_dut.u_pipe_rx.lc_valid && u_partner.rx_state >= 3) begin
       if (u_dut.u_pipe_rx.lc_type == LC_LGOOD) begin
         lgood_inside.push_back(u_partner.rx_header_id);
       end else if (u_dut.u_pipe_rx.lc_type == LC_LBAD) begin
@@ -530,7 +553,7 @@ module hub_link_tb;
   int tx_hpstarts = 0;
 
   always @(negedge pclk) begin
-    if (pipe_tx_datak == 4'hF && pipe_tx_data == W_HPSTART) begin
+    if (pclk_reset_done && pipe_tx_datak == 4'hF && pipe_tx_data == W_HPSTART) begin
       tx_hpstarts++;
     end
   end

@@ -337,12 +337,25 @@ module hub_nrdy_erdy_tb;
     return count;
   endfunction
 
+  // an ERDY needs a free buffer and header credit on its port, and packets still queued on
+  // the link take them as they come back, so the 400 cycles for the ERDYs count from the
+  // cycle at which the link has handed over its last word.
   task automatic drain_all();
+    int waited;
     for (int p = 0; p < 4; p++) begin
       hold_buffers[p] = 1'b0;
       hold_headers[p] = 1'b0;
     end
     hdr_ready_percent = 100;
+    waited = 0;
+    while ((link_headers.size() != 0 || pay_stream.size() != 0) && waited < 5000) begin
+      settle(1);
+      waited++;
+    end
+    if (link_headers.size() != 0 || pay_stream.size() != 0) begin
+      $display("ERROR: %0d headers and %0d payload words still on the link", link_headers.size(), pay_stream.size());
+      errors++;
+    end
     settle(400);
     if (records_pending() != 0 || u_erdy.pending != '0) begin
       $display("ERROR: %0d records without an ERDY", records_pending());

@@ -238,7 +238,8 @@ module hub_port_if_tb;
     cycle++;
     if (!rst_n) begin
       reset_cycle = cycle;
-      if (down_ready || up_valid) begin
+      // the first edge clears a random start, so the reset values hold from the next one
+      if (cycle > 1 && (down_ready || up_valid)) begin
         fail("down_ready or up_valid in reset");
       end
     end else begin

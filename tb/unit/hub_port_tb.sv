@@ -13,7 +13,7 @@ module hub_port_tb;
   localparam logic [1:0] KIND_END_ABORT = hub_pkg::KIND_END_ABORT;
 
   logic        clk_core = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        pclk_dn;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
@@ -484,6 +484,25 @@ module hub_port_tb;
     end
   endtask
 
+  // an aborted packet leaves the partition with nothing held and no exit request, so
+  // traffic runs until one packet that is not aborted has been made
+  task automatic send_held_packet(input string where);
+    int sent_before;
+    int waited;
+    sent_before = down_sent;
+    down_enable = 1'b1;
+    core_wait(10);
+    waited = 10;
+    while (down_sent == sent_before && waited < 2000) begin
+      core_wait(1);
+      waited++;
+    end
+    down_enable = 1'b0;
+    if (down_sent == sent_before) begin
+      fail({where, ": no packet made"});
+    end
+  endtask
+
   int downs_before;
   int exits_before;
 
@@ -492,8 +511,16 @@ module hub_port_tb;
       $dumpfile("hub_port_tb.vcd");
       $dumpvars(0, hub_port_tb);
     end
+
+    // reset falls before the first edge of either clock, so that the asynchronous resets
+    // act at once from a random start
+    #0.005;
+    rst_n = 1'b0;
     #200;
+
+    // the device model ignores the hub's PIPE output until the package's reset_done is set
     rst_n = 1'b1;
+    reset_done = 1;
     wait_up(400, "first start");
 
     // traffic both ways
@@ -537,18 +564,14 @@ module hub_port_tb;
     exits_before = exits_taken;
     lp_request[DEVICE] = 1;
     core_wait(100);
-    down_enable = 1'b1;
-    core_wait(10);
-    down_enable = 1'b0;
+    send_held_packet("U1");
     wait_quiet(20000, "U1 exit");
     lp_request[DEVICE] = 3;
     core_wait(300);
     if (sts_port_up) begin
       fail("port up in U3 with its clock stopped");
     end
-    down_enable = 1'b1;
-    core_wait(10);
-    down_enable = 1'b0;
+    send_held_packet("U3");
     wait_quiet(40000, "U3 exit");
     if (exits_taken < exits_before + 2) begin
       fail("exit requests not seen by link training");
@@ -585,10 +608,12 @@ module hub_port_tb;
     check_test_resets("test mode, pclk stopped");
     core_wait(40);
     rst_n = 1'b0;
+    reset_done = 0;
     #1;
     check_test_resets("test mode, rst_n low");
     #100;
     rst_n = 1'b1;
+    reset_done = 1;
     #1;
     check_test_resets("test mode, rst_n high again");
 

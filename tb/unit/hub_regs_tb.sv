@@ -206,7 +206,8 @@ module hub_regs_tb;
     s_axi_wdata = '0;
     s_axi_wstrb = '0;
 
-    // ready low in reset
+    // ready low in reset, from the edge after the first one, which clears a random start
+    @(posedge aclk);
     repeat (4) begin
       @(posedge aclk);
       if (s_axi_awready || s_axi_wready || s_axi_arready) begin

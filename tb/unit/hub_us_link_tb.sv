@@ -124,6 +124,24 @@ module hub_us_link_tb;
     $display("%0t ERROR: %s", $realtime, message);
   endfunction
 
+  // From a random start, a flop with an asynchronous reset is cleared only by the first edge
+  // that finds its reset low, because the reset never falls. The bench reads the outputs of a
+  // domain, checks included, from the edge after the one at which it sees that reset low.
+  bit core_reset_done = 0;
+  bit pclk_reset_done = 0;
+
+  always @(posedge clk_core) begin
+    if (core_rst_n === 1'b0) begin
+      core_reset_done <= 1'b1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (u_dut.port_rst_n === 2'b00) begin
+      pclk_reset_done <= 1'b1;
+    end
+  end
+
   // packets towards the host
 
   // queues hold source * 65536 + packet number
@@ -136,6 +154,7 @@ module hub_us_link_tb;
   bit  rewound [5];
   bit  pay_gaps = 1;
   int  offered = 0;
+  realtime done_time [1024];
 
   function automatic int first_of(ref int queue [$], input int src);
     foreach (queue[i]) begin
@@ -149,18 +168,19 @@ module hub_us_link_tb;
   always @(posedge clk_core) begin
     int slot;
     int moved [$];
-    if (us_done_valid) begin
+    if (core_reset_done && us_done_valid) begin
       slot = first_of(unreleased_q, int'(us_done_src));
       if (slot < 0) begin
         fail($sformatf("done for source %0d with nothing held", us_done_src));
       end else begin
+        done_time[unreleased_q[slot] % 65536] = $realtime;
         done_q.push_back(unreleased_q[slot]);
         unreleased_q.delete(slot);
       end
       done_count++;
     end
     for (int p = 0; p < 4; p++) begin
-      if (us_rewind[p]) begin
+      if (core_reset_done && us_rewind[p]) begin
         rewinds++;
         rewound[p] = 1;
         moved.delete();
@@ -252,6 +272,7 @@ module hub_us_link_tb;
     int length;
     int index;
     logic [95:0] header;
+    wait (core_reset_done);
     forever begin
       @(negedge clk_core);
       dn_hdr_ready = $urandom_range(3) != 0;
@@ -301,10 +322,10 @@ module hub_us_link_tb;
   bit payload_open = 0;
 
   always @(negedge clk_core) begin
-    if (dn_hdr_valid && payload_open) begin
+    if (core_reset_done && dn_hdr_valid && payload_open) begin
       fail("header offered before the end word of the previous data packet was taken");
     end
-    if (dn_hdr_valid && dn_hdr_ready && u_host.is_data(dn_hdr[31:0])) begin
+    if (core_reset_done && dn_hdr_valid && dn_hdr_ready && u_host.is_data(dn_hdr[31:0])) begin
       payload_open = 1;
     end else if (dn_pay_valid && dn_pay_ready && dn_pay_kind != KIND_PAYLOAD) begin
       payload_open = 0;
@@ -315,7 +336,7 @@ module hub_us_link_tb;
   int idle_faults = 0;
 
   always @(negedge pclk) begin
-    if (u_dut.u_pipe_tx.phase == 4'd0 && !u_dut.tx_lc_valid && u_dut.u_link.u_pclk.tx_on
+    if (pclk_reset_done && u_dut.u_pipe_tx.phase == 4'd0 && !u_dut.tx_lc_valid && u_dut.u_link.u_pclk.tx_on
         && u_dut.u_link.u_pclk.tx_state == 3'd1 && u_dut.u_link.u_pclk.rd != u_dut.u_link.u_pclk.push_count
         && !u_dut.u_link.u_pclk.rd_void
         && (u_dut.u_link.u_pclk.rd != u_dut.u_link.u_pclk.high || u_dut.u_link.u_pclk.credit != 3'd0)
@@ -331,7 +352,7 @@ module hub_us_link_tb;
   int void_replays = 0;
 
   always @(negedge clk_core) begin
-    if (u_dut.replay_go) begin
+    if (core_reset_done && u_dut.replay_go) begin
       if (u_dut.replay_void) begin
         void_replays++;
       end else begin
@@ -344,9 +365,76 @@ module hub_us_link_tb;
   realtime hpstart_time [$];
 
   always @(negedge pclk) begin
-    if (pipe_tx_datak == 4'hF && pipe_tx_data == W_HPSTART) begin
+    if (pclk_reset_done && pipe_tx_datak == 4'hF && pipe_tx_data == W_HPSTART) begin
       hpstart_count++;
       hpstart_time.push_back($realtime);
+    end
+  end
+
+  // A packet is acknowledged and fully sent only after the last word of its latest copy, so
+  // us_done must not fall between the edge that loads a copy's HPSTART and the edge that
+  // loads its last word (DPPEND, or the link control word of a header without payload). A
+  // copy cut by a stop ends at the port reset. Words are taken 1 ns after the edge that loads
+  // them, because a word loaded just before a stop sees no falling edge.
+  int         wire_pos = -1;
+  int         wire_id = 0;
+  bit         wire_data = 0;
+  logic [2:0] wire_seq = '0;
+  realtime    wire_start = 0;
+  int         copies [1024];
+  int         copies_checked = 0;
+  int         replay_acks = 0;
+  int         lbad_inside = 0;
+
+  function automatic void close_copy();
+    if (wire_id != 0) begin
+      copies_checked++;
+      if (done_time[wire_id] >= wire_start) begin
+        fail($sformatf("us_done for packet %0d at %0t while its copy %0d was on the wire from %0t", wire_id,
+                       done_time[wire_id], copies[wire_id], wire_start));
+      end
+    end
+    wire_pos = -1;
+    wire_id = 0;
+  endfunction
+
+  always @(posedge pclk) begin
+    #1;
+    if (pclk_reset_done) begin
+      if (u_dut.port_rst_n[1] !== 1'b1) begin
+        if (wire_pos >= 0) begin
+          close_copy();
+        end
+      end else if (pipe_tx_datak == 4'hF && pipe_tx_data == W_HPSTART) begin
+        wire_pos = 0;
+        wire_id = 0;
+        wire_start = $realtime - 1.0;
+      end else if (wire_pos >= 0) begin
+        wire_pos++;
+        if (wire_pos == 1) begin
+          wire_data = u_host.is_data(pipe_tx_data);
+        end else if (wire_pos == 3) begin
+          wire_id = int'(pipe_tx_data[15:0]);
+          copies[wire_id]++;
+        end else if (wire_pos == 4) begin
+          wire_seq = pipe_tx_data[18:16];
+          if (!wire_data) begin
+            close_copy();
+          end
+        end else if (pipe_tx_datak == 4'hF && (pipe_tx_data == W_DPPEND || pipe_tx_data == W_DPPABORT)) begin
+          close_copy();
+        end
+      end
+
+      // the traces of counterexamples 3 and 4: the LGOOD for a copy sent again, and LBAD, arriving inside it
+      if (wire_pos >= 0 && u_dut.rx_lc_valid) begin
+        if (u_dut.rx_lc_type == LC_LGOOD && wire_pos >= 4 && u_dut.rx_lc_arg == wire_seq && copies[wire_id] > 1) begin
+          replay_acks++;
+        end
+        if (u_dut.rx_lc_type == LC_LBAD && wire_data) begin
+          lbad_inside++;
+        end
+      end
     end
   end
 
@@ -472,6 +560,8 @@ module hub_us_link_tb;
     realtime total;
     int count;
     int aborts_before;
+    int acks_before;
+    int lbad_before;
 
     void'($value$plusargs("pclk_half=%f", pclk_half));
     repeat (5) @(posedge clk_core);
@@ -518,6 +608,8 @@ module hub_us_link_tb;
     check_host("erdy path");
 
     // LBAD with the payloads whole in the ring: replay from the ring
+    acks_before = replay_acks;
+    lbad_before = lbad_inside;
     u_host.corrupt_next = 1;
     to_host(0, 1, 400);
     to_host(1, 0, 0);
@@ -525,6 +617,10 @@ module hub_us_link_tb;
     wait_idle(20000);
     if (u_host.lbad_sent != 1 || rewinds != 0) begin
       fail($sformatf("replay from the ring: %0d LBAD, %0d rewinds", u_host.lbad_sent, rewinds));
+    end
+    if (lbad_inside == lbad_before || replay_acks == acks_before) begin
+      fail($sformatf("replay from the ring: %0d LBAD inside a data packet, %0d copies sent again acknowledged on the wire",
+                     lbad_inside - lbad_before, replay_acks - acks_before));
     end
     check_host("lbad, whole");
 
@@ -561,7 +657,9 @@ module hub_us_link_tb;
     end
     check_host("stop in receive");
 
-    // stops while sending to the host
+    // stops while sending to the host, with a host that acknowledges a data packet after its
+    // whole payload, since an early host can lose a packet whose DPPEND a stop cuts (counterexample 5)
+    u_host.ack_whole = 1;
     pay_gaps = 1;
     for (int i = 0; i < 16; i++) begin
       to_host(i % 5, (i % 5) != 4, (i % 5) == 4 ? 0 : 1024);
@@ -571,6 +669,7 @@ module hub_us_link_tb;
     repeat (900) @(posedge clk_core);
     stop_clock(80);
     wait_idle(80000);
+    u_host.ack_whole = 0;
     check_host("stops in transmit");
 
     // throughput: 1,024-byte packets back to back with one ACK from the host for each
@@ -616,6 +715,8 @@ module hub_us_link_tb;
     errors += u_host.errors;
     $display("rewinds %0d, done reports %0d, LBAD sent %0d, LBAD seen %0d, aborts %0d, replays from the ring %0d, with rewind %0d",
              rewinds, done_count, u_host.lbad_sent, u_host.lbad_seen, dn_aborts, ring_replays, void_replays);
+    $display("copies checked against us_done %0d, copies sent again and acknowledged on the wire %0d",
+             copies_checked, replay_acks);
     if (errors == 0) begin
       $display("PASS hub_us_link_tb");
     end else begin

@@ -1,11 +1,12 @@
 #!/bin/bash
-# builds and runs the unit benches of the partition's own units; BENCHES, RTL_DIR, OUT_DIR and
-# SEED may be overridden
+# builds and runs the unit benches of the partition's own units from random initial values; BENCHES,
+# RTL_DIR, OUT_DIR, SEED and THREADS may be overridden
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 out=${OUT_DIR:-$root/build/port/unit}
 seed=${SEED:-1}
+threads=${THREADS:-4}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 benches=${BENCHES:-"hub_port_reset_tb hub_desc_queue_tb hub_port_if_tb hub_port_tb"}
 
@@ -30,10 +31,10 @@ for bench in $benches; do
   done
   log=$out/$bench.log
   rm -rf "$out/obj_$bench"
-  if timeout 900 verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-       --top-module "$bench" -Mdir "$out/obj_$bench" ${extras[$bench]:-} $files "$root/tb/unit/$bench.sv" \
-       > "$out/$bench.build.log" 2>&1 \
-     && timeout 900 "$out/obj_$bench/V$bench" +verilator+seed+$seed > "$log" 2>&1 \
+  if timeout 900 verilator --binary --timing --assert -j "$threads" --timescale 1ns/1ps --x-initial unique \
+       -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" -Mdir "$out/obj_$bench" ${extras[$bench]:-} $files \
+       "$root/tb/unit/$bench.sv" > "$out/$bench.build.log" 2>&1 \
+     && timeout 900 "$out/obj_$bench/V$bench" +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1 \
      && grep -q "^PASS $bench" "$log"; then
     echo "pass $bench"
     passed=$((passed + 1))
