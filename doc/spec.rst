@@ -531,13 +531,16 @@ net into chains whose length, and insertion, grows with the net.
 The layout flow builds each tree after global placement. It takes the reset pins behind
 the repeater's test mux and splits them at the median across the longer side of their
 box until each group holds at most eight pins whose wire from the group's centre stays
-within 800 um. A buffer goes to each group's centre (moved out of any macro keep-out),
+within 800 um. A buffer goes to the centre of each group's box (moved out of any macro
+keep-out),
 and the buffers are grouped the same way, level by level, with reaches of 2,000, 4,000
 and 8,000 um, until one buffer is left. So every reset pin of a repeater stands under the
 same number of buffers. Each buffer is the smallest of ``buf_2``, ``buf_4``, ``buf_8`` and
 ``buf_16`` whose share of load (0.04, 0.10, 0.25 pF, unlimited) holds the group's
 estimated wire (0.2 fF per um) and pins (4 fF each), and the root is a ``buf_16``. The
-repeater flop and its test mux move to the root buffer, at the centroid of the tree. The tree's buffers and nets are
+repeater flop and its test mux move to the root buffer, at the centre of the tree. Box
+centres rather than centroids keep each buffer's longest branch short: with centroids, one
+root at the top drove a cluster 1,200 um away and its tree's insertion spread 0.64 ns. The tree's buffers and nets are
 ``dont_touch``, so later repair neither removes nor restrings them.
 
 Targets, at both corners:

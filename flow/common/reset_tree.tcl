@@ -68,15 +68,12 @@ proc reset_tree_free_spot {x y} {
 
 # nodes are {pin x y}; groups of at most the fanout whose star wire stays within reach, split at
 # the median across the longer side so that every group has the same depth below the root
+# the centre of the nodes' box, which keeps the longest branch, and so the spread, short
 proc reset_tree_star {nodes} {
-  set sx 0.0
-  set sy 0.0
-  foreach node $nodes {
-    set sx [expr {$sx + [lindex $node 1]}]
-    set sy [expr {$sy + [lindex $node 2]}]
-  }
-  set cx [expr {$sx / [llength $nodes]}]
-  set cy [expr {$sy / [llength $nodes]}]
+  set xs [lmap node $nodes {lindex $node 1}]
+  set ys [lmap node $nodes {lindex $node 2}]
+  set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
   set wire 0.0
   foreach node $nodes {
     set wire [expr {$wire + abs([lindex $node 1] - $cx) + abs([lindex $node 2] - $cy)}]
@@ -169,7 +166,7 @@ proc build_reset_tree {flop} {
     }
   }
 
-  # the repeater and its mux beside the root buffer, at the centroid of the tree
+  # the repeater and its mux beside the root buffer, at the centre of the tree
   lassign [lindex $nodes 0] -> rx ry
   foreach inst [lsort -unique [list $flop $root]] {
     $inst setLocation [expr {round($rx * $dbu)}] [expr {round($ry * $dbu)}]
