@@ -50,25 +50,134 @@ link sideband is asynchronous and bounded by 8.0 ns inside the macro.
 Hand-off views
 ==============
 
+``make handoff``, run after ``make signoff``, collects the views of both levels into
+``build/handoff/`` and checks that they load and time. It reads the routed files of each
+level as they stand and never starts a layout stage. The target stops at once if the stop and
+restart table ``runs/stop_restart.rst`` is missing.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - folder
+     - contents
      - made by
-   * - GDS of ``hub_top`` with the partitions merged
-     - ``make signoff``
-   * - netlists of both levels
-     - ``make signoff``
-   * - constraints by mode (``func``, ``shift``) for both levels
-     - constraints/ in the repository
-   * - LEF abstract and Liberty views of ``hub_port``, one per corner, each
-       written in a session of its own, with the clock pin latency in them
-     - the partition's flow
-   * - parasitics (SPEF) per corner
-     - the sign-off command's extraction
-   * - stop and restart results
-     - the testbench run ``stop_restart``
+   * - ``gds/``
+     - ``hub_top.gds`` with the four partitions merged, and ``hub_port.gds``
+     - the layout flow's GDS step
+   * - ``netlist/``
+     - the routed netlist of each level, without (``LEVEL.v``) and with (``LEVEL.pg.v``)
+       supply pins
+     - the final stage, and ``flow/common/handoff_netlist.tcl`` from the final database
+   * - ``constraints/``
+     - ``func`` and ``shift`` constraints of both levels with their common files, and
+       ``hub_top.integration.sdc``
+     - the repository
+   * - ``views/``
+     - LEF and Liberty views of both levels at the slow, typical and fast corners
+     - ``flow/common/abstract.tcl``, one corner a session (``make hub_port-abstract``,
+       ``make hub_top-abstract``)
+   * - ``spef/``
+     - parasitics of each level
+     - the sign-off command's extraction, else the layout flow's
+   * - ``pins/``
+     - pin order of each level: pin, direction, edge, layer and centre in um
+     - ``scripts/pin_order.py`` from the routed DEF
+   * - ``checks/``
+     - the views' check, its logs and worst paths
+     - ``flow/common/handoff_check_*.tcl`` in OpenROAD
+   * - ``stop_restart.rst``
+     - the stop and restart results
+     - ``runs/stop_restart.rst``
 
-The partition's pin order is frozen from its floorplan script: PIPE, link sideband
-and ``pclk_dn`` on the south edge, the streams to the top, configuration, status,
-``clk_core``, reset and test pins on the north edge.
+``manifest.txt`` gives the commit and whether the tree differed from it, and for every file
+its SHA-256, its source and what changes between two builds. Written twice from the same
+database, the views, netlists and pin order are equal byte for byte. The GDS files carry the
+time of writing and the sign-off parasitics the time of extraction. The manifest also confirms
+that ``hub_top.gds`` holds the partition's layout, element for element.
+
+The parasitics are the sign-off command's own extraction at its three corners when the
+level's sign-off run in ``build/signoff/LEVEL`` read the final DEF at hand. Its corners differ
+only in the capacitance unit (1.12 slow, 1.0 typical, 0.88 fast). Otherwise the layout flow's
+single extraction stands for every corner, and the manifest gives the reason.
+
+The mode constraints source ``constraints/LEVEL.sdc`` by a path from the hand-off's root, so
+they are read from there. That file sources the sign-off command's ``sdc.tcl``
+(``at_mean_arrival``), which the hand-off does not hold, at ``/opt/signoff/sdc.tcl``.
+
+Integration constraints
+-----------------------
+
+``constraints/hub_top.integration.sdc`` puts the budgets of `Timing at the pins`_ around the
+macro for functional use. It is read against the macro's Liberty view, with
+``::integration_corner`` set to ``slow``, ``typ`` or ``fast`` (``slow`` if unset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - constraint
+   * - clocks
+     - ``clk_core`` and ``pclk_*`` at 8.0 ns, ``aclk`` at 16.0 ns in step with ``clk_core``;
+       each PHY clock asynchronous to the others and to the core pair
+   * - PIPE
+     - 5.2 ns in and out (min 0.0) against the PHY clock at the pin
+   * - AXI4-Lite
+     - 7.2 ns in and out from the mean clock arrival
+   * - exit requests, scan
+     - 4.0 ns from the mean clock arrival, each scan port on its own chain's clock
+   * - ``rst_n``, link states
+     - asynchronous, no timing outside the macro
+   * - every port
+     - driven by ``sg13g2_buf_4``, loaded with 10 fF; uncertainty 0.24 ns setup, 0.05 ns hold
+
+The mean clock arrival is carried by a virtual clock for each clock, delayed by the middle of
+the clock pin latency in the macro's views (``clk_core`` 1.741 ns, ``aclk`` 2.013 ns at the
+slow corner). The chip's trees to the registers on these interfaces must be balanced to that
+latency. The figures follow the views and must be renewed with them.
+
+In the constraints the 5.2 ns of the PIPE budget is the delay outside the macro, which leaves
+2.8 ns inside.
+
+Check of the views
+------------------
+
+The check reads the LEF and Liberty views back in fresh OpenROAD sessions, one corner each,
+and fails if a view does not load or timing cannot run, or if the constraints are not read
+without warnings. It times the top's routed netlist and parasitics with the partition's views
+under ``hub_top.func.sdc``, and a one-instance chip of ``hub_top`` from its own views under
+the integration constraints, where only the asynchronous inputs and the scan outputs that are
+constant in functional use may stay unconstrained. Figures of the routed build, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - corner
+     - setup WNS
+     - hold WNS
+   * - top on the partition's views
+     - slow
+     - +0.284
+     - +0.242
+   * - top on the partition's views
+     - fast
+     - +1.731
+     - +0.084
+   * - ``hub_top`` views, integration constraints
+     - slow
+     - +0.376
+     - +0.115
+   * - ``hub_top`` views, integration constraints
+     - fast
+     - +1.768
+     - +0.022
+
+Committed copies
+----------------
+
+The pin order of both levels is kept in ``doc/pins/`` and the partition's LEF and Liberty
+views in ``views/hub_port/``. Sign-off compares them with the ones just built (the
+``rebuilt`` check), so a moved pin or a changed view fails sign-off until the copies are
+renewed with ``make handoff-refresh``. The partition's pins follow its floorplan script: PIPE,
+link sideband and ``pclk_dn`` on the south edge, and the streams to the top, configuration,
+status, ``clk_core``, reset and test pins on the north edge.
