@@ -552,10 +552,14 @@ Targets, at both corners:
   with a nanosecond in hand;
 - removal slack at least 0.1 ns, the hold margin of the flow.
 
-The reset report of each level (``reports/reset_STAGE.txt``) gives, per repeater, its
+The reset report of each routed level (``reports/reset_6_final.txt``, on the extracted
+wires) gives, per repeater, its
 reset pins, buffer levels, widest fanout, least and greatest insertion from the repeater's
 output at the slow and the fast corner, their spread, and the worst recovery and removal
-slack, and fails on any miss. The eight control flops of each port reset
+slack, and fails on any miss. The targets are judged there only: the same report after the
+tree, on placement estimates, read up to 1.0 ns of spread on the widest trees of both
+levels where the routed level gives 0.35 ns, a difference not traced further. The eight
+control flops of each port reset
 (``phy_status_q``, ``need_status``, ``settle_count`` and ``toggle``) stand behind no
 repeater: they are the port reset's own control on the PCLK, cleared by its start reset
 or its control reset, and they produce the release; the report lists them with this

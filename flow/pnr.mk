@@ -133,7 +133,9 @@ $(1)-final: $$($(1)_OUT)/6_final.odb
 $(1)-gds: $$($(1)_OUT)/6_final.gds
 $(1)-timing: $$($(1)_OUT)/reports/timing_place.txt
 $(1)-picture: $$($(1)_OUT)/pictures/3_place.png $$($(1)_OUT)/pictures/6_final.png
-$(1)-reports: $$($(1)_OUT)/reports/clock_4_cts.txt $$($(1)_OUT)/reports/reset_4_cts.txt \
+# the reset trees are judged on the routed level: with placement estimates after the tree, the
+# widest trees read up to 1.0 ns of insertion spread where extraction after routing gives 0.35
+$(1)-reports: $$($(1)_OUT)/reports/clock_4_cts.txt \
   $$($(1)_OUT)/reports/clock_6_final.txt $$($(1)_OUT)/reports/reset_6_final.txt
 $(1)-signoff-files: $$($(1)_OUT)/final.def $$($(1)_OUT)/final.gds $$($(1)_OUT)/final.v
 
