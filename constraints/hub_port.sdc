@@ -7,12 +7,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the top's drivers and loads
-# the timing views are written with ::views_sdc set, which leaves the drivers out
+# the top's drivers and loads: a buf_4 of the top 12 um outside each pin, with its stub and
+# antenna diode (4 fF) on the input side, and its input, diode and stub (12 fF) as the load of
+# an output. The timing views are written with ::views_sdc set, which leaves the drivers out
 if {![info exists ::views_sdc] || !$::views_sdc} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+  set_load 0.004 [all_inputs]
 }
-set_load 0.010 [all_outputs]
+set_load 0.012 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
@@ -42,14 +44,17 @@ set_output_delay {*}$outside -min 0.0 $core_outputs
 # the layout flow stitches chains 0 to 2 on clk_core and chain 3 on pclk_dn. Each port is
 # timed against its own chain's clock alone; the budget is the top's 4.0 ns at its ports
 # plus 1.0 ns for its wire
-set_input_delay -clock clk_core -max 5.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay -clock pclk_dn -max 5.0 [get_ports {scan_in[3]}]
-set_input_delay -clock pclk_dn -min 0.0 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_core -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay -clock pclk_dn -max 5.0 [get_ports {scan_out[3]}]
-set_output_delay -clock pclk_dn -min 0.0 [get_ports {scan_out[3]}]
+# plus 1.0 ns for its wire, both from the registers' mean clock arrival as at the top
+set core_scan [at_mean_arrival clk_core]
+set pclk_scan [at_mean_arrival pclk_dn]
+set_input_delay {*}$core_scan -max 5.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$core_scan -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$pclk_scan -max 5.0 [get_ports {scan_in[3]}]
+set_input_delay {*}$pclk_scan -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay {*}$core_scan -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_scan -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$pclk_scan -max 5.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$pclk_scan -min 0.0 [get_ports {scan_out[3]}]
 
 # asynchronous inputs
 # the delay only ties each port to a clock, and the bounds below replace its timing

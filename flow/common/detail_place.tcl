@@ -44,6 +44,26 @@ foreach bterm [$block getBTerms] {
   puts "port buffer put in by hand: [$bterm getName]"
 }
 
+# an input that buffer_ports passed over and that meets logic at once gets its buffer here
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+      || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set names [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {![llength $names] || ([llength $names] == 1 && [string match sg13g2_buf_* [lindex $names 0]])} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  set name [regsub -all {[][]} [$bterm getName] _]_input
+  set port [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]]
+  insert_buffer -net [get_nets -of_objects $port] -buffer_cell $::env(PORT_BUFFER) \
+    -location $location -buffer_name $name -net_name $name
+  puts "input buffer put in by hand: [$bterm getName]"
+}
+
 if {[info exists ::env(PARTITION_PIN_BUFFER)]} {
   source $::env(FLOW_DIR)/common/partition_pins.tcl
   buffer_partition_pins
@@ -53,8 +73,16 @@ if {[info exists ::env(PARTITION_PIN_BUFFER)]} {
 source $::env(FLOW_DIR)/common/reset_tree.tcl
 build_reset_trees
 
+# an input that every level's ports hold constant by case analysis is left out of repair, so
+# for this repair its nets are timed as signals; the later stages keep the buffers
+foreach {port value} $::env(REPAIR_HELD_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
 estimate_parasitics -placement
 repair_design
+foreach {port value} $::env(REPAIR_HELD_PORTS) {
+  set_case_analysis $value [get_ports $port]
+}
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 }

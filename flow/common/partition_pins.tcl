@@ -4,10 +4,12 @@
 # beside the pin (the PIPE and scan ports in the band under the partition) has the port's buffer
 # there and gets none here
 proc port_beside {net x y dbu} {
-  # the port's own buffer stands between
+  # the port's own buffer stands between; it keeps its strength once it is the partition pin's driver or load
   set nets [list $net]
+  set ::port_beside_buffers {}
   foreach iterm [$net getITerms] {
     if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ::port_beside_buffers [$iterm getInst]
       foreach other [[$iterm getInst] getITerms] {
         if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getNet] getSigType] eq "SIGNAL"} {
           lappend nets [$other getNet]
@@ -58,6 +60,10 @@ proc buffer_partition_pins {} {
       set px [expr {double($px) / $dbu}]
       set py [expr {double($py) / $dbu}]
       if {[port_beside $net $px $py $dbu]} {
+        foreach buffer $::port_beside_buffers {
+          $buffer setDoNotTouch 1
+        }
+        $net setDoNotTouch 1
         continue
       }
       # just outside the nearest edge

@@ -60,6 +60,9 @@ set ::env(SCAN_DOMAIN_CHAINS) {clk_core 3 pclk_dn 1}
 set ::env(SCAN_SYNC_FIRST_STAGE) {\.stage1[^_a-z0-9]}
 
 # placement
+# ports that the functional constraints hold by case analysis, with their values, whose nets are
+# repaired as signals all the same
+set ::env(REPAIR_HELD_PORTS) {test_mode 0 scan_en 0}
 set ::env(PLACE_DENSITY) 0.55
 set ::env(GPL_TIMING_DRIVEN) 1
 set ::env(GPL_ROUTABILITY_DRIVEN) 1
