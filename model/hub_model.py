@@ -1117,6 +1117,12 @@ SCENARIOS = {
     "random": random_mix,
 }
 
+# cases written for the bench by hand, with the reason that the model does not make them
+BENCH_WRITTEN = {
+    "stop_restart_campaign": "the bench draws its traffic and stops from +seed and checks them itself, so the "
+                             "file holds only the partner settings and the campaign's limits",
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -1135,7 +1141,10 @@ def main():
         elif not path.exists() or path.read_text() != text:
             differ.append(name)
     if args.check:
-        stale = sorted(p.stem for p in folder.glob("*.hex") if p.stem not in SCENARIOS)
+        stale = sorted(p.stem for p in folder.glob("*.hex") if p.stem not in SCENARIOS and p.stem not in BENCH_WRITTEN)
+        for name in sorted(BENCH_WRITTEN):
+            if (folder / f"{name}.hex").exists():
+                print(f"{folder}/{name}.hex is written for the bench: {BENCH_WRITTEN[name]}")
         for name in differ:
             print(f"{folder}/{name}.hex differs from the model; run {COMMAND}")
         for name in stale:

@@ -937,6 +937,221 @@ module hub_tb;
     end
   endtask
 
+  // stop and restart campaign
+
+  int campaign_sequence [SIDES];
+
+  function automatic bit stop_free(input int side);
+    return stop_request[side] == 0 && !clock_stopped[side] && !phy_held[side] && !phy_freeze;
+  endfunction
+
+  function automatic void campaign_stop(input int side, input bit short_gap);
+    if (stop_free(side)) begin
+      stop_request[side] = short_gap ? 8.0 + $urandom_range(40) : 160.0 + $urandom_range(400);
+    end
+  endfunction
+
+  task automatic wait_phase(input int side, input int phase, input int limit);
+    longint start;
+    start = core_cycles;
+    while (core_cycles - start < limit && (side_phases(side) & (1 << phase)) == 0) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // one packet from the host to a random port and one from a random device to the host
+  function automatic void campaign_packets(input int inject_rate);
+    int lengths_down [6] = '{0, 8, 64, 200, 512, 1024};
+    int lengths_up [6] = '{0, 16, 100, 256, 700, 1024};
+    int serial;
+    int port;
+    int length;
+    int endpoint;
+    int inject;
+    logic [31:0] dw0;
+    logic [31:0] dw1;
+    logic [19:0] route;
+
+    // host to device, with tier 0 of the route string naming the port
+    port = $urandom_range(3);
+    endpoint = $urandom_range(15);
+    route = 20'($urandom);
+    route[3:0] = 4'(port + 1);
+    dw0 = {7'(8 * port + 1 + $urandom_range(6)), route, TYPE_TP};
+    inject = 0;
+    serial = new_serial();
+    if ($urandom_range(99) < 35) begin
+      dw1 = {6'd0, 5'd1, 5'($urandom), 3'd0, 1'b0, 4'(endpoint), 4'd0, 4'd7};
+      if ($urandom_range(999) < inject_rate) begin
+        inject = ($urandom_range(1) == 0) ? INJ_HEADER_CRC : INJ_FAR_CRC;
+      end
+      void'(add_packet(serial, HOST, port, OUT_DELIVER, dw0, dw1, 0, $urandom, inject));
+    end else begin
+      dw0[4:0] = TYPE_DP;
+      length = lengths_down[$urandom_range(5)];
+      campaign_sequence[HOST]++;
+      dw1 = {16'(length), 3'd0, 1'b0, 4'(endpoint), 3'd0, 5'(campaign_sequence[HOST])};
+      if ($urandom_range(999) < inject_rate) begin
+        case ($urandom_range(3))
+          0: inject = INJ_HEADER_CRC;
+          1: inject = INJ_FAR_CRC;
+          2: inject = INJ_PAYLOAD_CRC;
+          default: inject = INJ_FAR_PAYLOAD;
+        endcase
+      end
+      void'(add_packet(serial, HOST, port, OUT_MAY_NRDY, dw0, dw1, length, $urandom, inject));
+    end
+    list_push(tx_list(HOST), serial);
+
+    // device to host
+    port = $urandom_range(3);
+    endpoint = $urandom_range(15);
+    dw0 = {7'(8 * port + 1 + $urandom_range(6)), 20'd0, TYPE_TP};
+    inject = 0;
+    if ($urandom_range(999) < inject_rate) begin
+      inject = ($urandom_range(1) == 0) ? INJ_HEADER_CRC : INJ_FAR_CRC;
+    end
+    serial = new_serial();
+    if ($urandom_range(99) < 25) begin
+      dw1 = {6'd0, 5'd1, 5'($urandom), 3'd0, 1'b1, 4'(endpoint), 4'd0, 4'd4};
+      void'(add_packet(serial, port, HOST, OUT_DELIVER, dw0, dw1, 0, $urandom, inject));
+    end else begin
+      dw0[4:0] = TYPE_DP;
+      length = lengths_up[$urandom_range(5)];
+      campaign_sequence[port]++;
+      dw1 = {16'(length), 3'd0, 1'b1, 4'(endpoint), 3'd0, 5'(campaign_sequence[port])};
+      if (inject != 0 && length > 0 && $urandom_range(1) == 0) begin
+        inject = INJ_PAYLOAD_CRC;
+      end
+      void'(add_packet(serial, port, HOST, OUT_DELIVER, dw0, dw1, length, $urandom, inject));
+    end
+    list_push(tx_list(port), serial);
+  endfunction
+
+  task automatic campaign_traffic(input longint finish, input int interval, input int inject_rate);
+    while (core_cycles < finish - 2000) begin
+      campaign_packets(inject_rate);
+      core_wait(interval / 2 + $urandom_range(interval));
+    end
+  endtask
+
+  // Each stop aims at a phase and waits a while for it, and the phase is then counted where the
+  // stop lands. A stop in the release or before PhyStatus needs a restart, so it follows a
+  // first stop of the same clock.
+  task automatic campaign_stopper(input int side, input longint finish, input int pause_min, input int pause_max,
+                                  input int pace);
+    int target;
+    int other;
+    longint begin_cycle;
+    begin_cycle = core_cycles;
+    while (core_cycles < finish) begin
+      core_wait(pause_min + $urandom_range(pause_max - pause_min));
+      if (core_cycles >= finish || !stop_free(side)) begin
+        continue;
+      end
+      target = $urandom_range(PHASES - 1);
+
+      // a clock behind its pace is stopped at once
+      if (stop_count[side] + 2 < pace * (core_cycles - begin_cycle) / (finish - begin_cycle)) begin
+        campaign_stop(side, 0);
+      end else if (target == PH_IDLE) begin
+        campaign_stop(side, $urandom_range(3) == 0);
+      end else if (target == PH_RELEASE || target == PH_SETTLE) begin
+        campaign_stop(side, 0);
+        core_wait(2);
+        wait_phase(side, target, 600);
+        if (target == PH_RELEASE) begin
+          core_wait($urandom_range(10));
+        end
+        campaign_stop(side, 0);
+      end else if (target == PH_DOUBLE) begin
+        other = $urandom_range(SIDES - 1);
+        if (other != side) begin
+          campaign_stop(other, 0);
+        end
+        campaign_stop(side, 0);
+      end else begin
+        wait_phase(side, target, (target == PH_REPLAY || target == PH_NRDY_ERDY) ? 1500 : 300);
+        campaign_stop(side, 0);
+      end
+    end
+  endtask
+
+  task automatic campaign(input int span, input int interval, input int pause_min, input int pause_max,
+                          input int inject_rate, input int pace);
+    longint finish;
+    finish = core_cycles + span;
+    fork
+      campaign_traffic(finish, interval, inject_rate);
+      campaign_stopper(0, finish, pause_min, pause_max, pace);
+      campaign_stopper(1, finish, pause_min, pause_max, pace);
+      campaign_stopper(2, finish, pause_min, pause_max, pace);
+      campaign_stopper(3, finish, pause_min, pause_max, pace);
+      campaign_stopper(HOST, finish, pause_min, pause_max, pace);
+    join
+  endtask
+
+  // campaign results and checks
+  task automatic campaign_report(input int minimum);
+    int total [PHASES];
+    int order [SIDES] = '{HOST, 0, 1, 2, 3};
+    int side;
+    string line;
+    string name;
+    for (int s = 0; s < SIDES; s++) begin
+      session_close_request[s] = 1;
+    end
+    core_wait(20);
+    for (int p = 0; p < PHASES; p++) begin
+      total[p] = 0;
+    end
+    foreach (order[i]) begin
+      side = order[i];
+      line = $sformatf("CAMPAIGN clock=%s stops=%0d short=%0d", clock_name(side), stop_count[side], short_count[side]);
+      for (int p = 0; p < PHASES; p++) begin
+        line = {line, $sformatf(" %s=%0d", phase_name(p), phase_count[side][p])};
+        total[p] += phase_count[side][p];
+      end
+      $display("%s", line);
+      if (stop_count[side] < minimum) begin
+        fail($sformatf("campaign: %s stopped %0d times, %0d required", clock_name(side), stop_count[side], minimum));
+      end
+    end
+    line = "CAMPAIGN phases";
+    for (int p = 0; p < PHASES; p++) begin
+      line = {line, $sformatf(" %s=%0d", phase_name(p), total[p])};
+    end
+    $display("%s", line);
+    for (int p = 0; p < REQUIRED_PHASES; p++) begin
+      if (total[p] == 0) begin
+        fail($sformatf("campaign: no stop landed in phase %s", phase_name(p)));
+      end
+    end
+    for (int direction = 0; direction < 2; direction++) begin
+      name = (direction == 0) ? "down" : "up";
+      $display("CAMPAIGN traffic direction=%s sent=%0d checked=%0d nrdy=%0d allowed_lost=%0d lost=%0d", name,
+               direction_count(direction, -1), direction_count(direction, ST_DELIVERED),
+               direction_count(direction, ST_NRDYED), direction_count(direction, ST_LOST),
+               direction_count(direction, ST_QUEUED));
+    end
+    $display("CAMPAIGN integrity losses=%0d duplicates=%0d reorders=%0d", direction_count(0, ST_QUEUED) +
+             direction_count(1, ST_QUEUED), duplicate_count, reorder_count);
+    $display("CAMPAIGN allowed early_ack_bad_payload=%0d", early_bad_lost);
+    $display("CAMPAIGN recovered cut_down=%0d cut_up=%0d nrdy=%0d erdy=%0d", cut_tx[HOST] + cut_rx[0] + cut_rx[1] +
+             cut_rx[2] + cut_rx[3], cut_rx[HOST] + cut_tx[0] + cut_tx[1] + cut_tx[2] + cut_tx[3], nrdy_seen, erdy_seen);
+    foreach (order[i]) begin
+      side = order[i];
+      $display("CAMPAIGN credits clock=%s full=%0d restarts=%0d settled=%0d reached_full=%0d advert_min=%0d peak_min=%0d final=%0d",
+               clock_name(side), cfg_full[side], credit_sessions[side], credit_settled[side], credit_reached[side],
+               credit_advert_min[side], credit_peak_min[side], credits_seen[side]);
+      if (credits_seen[side] != cfg_full[side]) begin
+        fail($sformatf("campaign: %s ends with %0d credits, %0d expected", clock_name(side), credits_seen[side],
+                       cfg_full[side]));
+      end
+    end
+    $display("CAMPAIGN end");
+  endtask
+
   task automatic run_phase();
     int id;
     int side;
@@ -1172,6 +1387,13 @@ module hub_tb;
           core_wait(int'(word(3)));
         end
         held_reset(real'(word(4)) / 1000.0);
+      end
+      // stop and restart campaign, and its report
+      22: begin
+        campaign(int'(word(2)), int'(word(3)), int'(word(4)), int'(word(5)), int'(word(6)), int'(word(7)));
+      end
+      23: begin
+        campaign_report(int'(word(2)));
       end
       default: fail($sformatf("case file: unknown phase %0d", id));
     endcase

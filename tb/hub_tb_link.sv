@@ -129,6 +129,14 @@ module hub_tb_link
   bit restart_quiet = 0;
   int advert_deadline = -1;
 
+  // campaign views, with resend kinds 1 after LBAD and 2 after a restart
+  int resend_kind = 0;
+  int copy_kind = 0;
+  int hub_replay_until = -1;
+  bit session_open = 0;
+  int session_peak = 0;
+  int session_cycles = 0;
+
   // packets of this side that the hub may still hold: upstream ones until the host's LGOOD is in
   function automatic int sent_unresolved();
     int count;
@@ -138,7 +146,7 @@ module hub_tb_link
         if (pkt_state[i] == ST_QUEUED) begin
           count++;
         end else if (SIDE < 4 && pkt_state[i] == ST_DELIVERED &&
-                     (pkt_host_ack[i] == 0 || $realtime - pkt_host_ack[i] < 800.0)) begin
+                     (pkt_host_ack[i] == 0 || $realtime - pkt_host_ack[i] < 800.0 || $realtime < host_live_after)) begin
           count++;
         end
       end
@@ -302,6 +310,17 @@ module hub_tb_link
   // a restart or chip reset: drop what was in flight on the wire
   function automatic void link_down(input bit full);
     int packet;
+    if (current_kind == KIND_PACKET || driven_kind == KIND_PACKET) begin
+      cut_tx[SIDE]++;
+    end
+    if (rx_state == RX_HEADER || rx_state >= RX_PAYLOAD_START) begin
+      cut_rx[SIDE]++;
+    end
+    close_session();
+    hub_replay_until = -1;
+    if (SIDE == HOST) begin
+      host_live_after = 1.0e15;
+    end
     current_kind = KIND_NONE;
     driven_kind = KIND_NONE;
     command_high.delete();
@@ -395,6 +414,7 @@ module hub_tb_link
     end
     tx_seq = (number + 1 + held_count) % 8;
     resync = 0;
+    resend_kind = 2;
     note($sformatf("side %0d sends %0d packets again from number %0d", SIDE, held_count, (number + 1) % 8));
   endfunction
 
@@ -527,6 +547,7 @@ module hub_tb_link
     dw0 = rx_header[0];
     rx_expected = (rx_expected + 1) % 8;
     seen_count--;
+    hub_replay_until = -1;
     rx_last_accepted = rx_seq;
     note($sformatf("side %0d accepts header %0d of packet %0d", SIDE, rx_seq, rx_serial));
     if (SIDE == HOST) begin
@@ -576,7 +597,11 @@ module hub_tb_link
           lgood_wait_cycle[i] = cycle + cfg_lgood_delay[SIDE];
         end
       end
-      if (rx_good) begin
+      if (rx_good && rx_serial > 0 && (pkt_inject[rx_serial] & INJ_FAR_PAYLOAD) != 0 && pkt_source[rx_serial] != SIDE) begin
+        pkt_inject[rx_serial] = pkt_inject[rx_serial] & ~INJ_FAR_PAYLOAD;
+        entries_busy--;
+        lose_after_early_ack(rx_serial);
+      end else if (rx_good) begin
         complete_packet();
       end else begin
         entries_busy--;
@@ -653,6 +678,12 @@ module hub_tb_link
         advert_credits[SIDE] = 0;
         advert_deadline = cycle + 40;
         restart_resend(argument);
+        session_open = 1;
+        session_peak = credits;
+        session_cycles = 0;
+        if (SIDE == HOST) begin
+          host_live_after = $realtime + 800.0;
+        end
         return;
       end
       if (counting_advert == 1) begin
@@ -690,6 +721,9 @@ module hub_tb_link
       end
       lcrd_expect = (lcrd_expect + 1) % 4;
       credits++;
+      if (session_open && credits > session_peak) begin
+        session_peak = credits;
+      end
       if (counting_advert == 1) begin
         advert_credits[SIDE]++;
       end
@@ -704,6 +738,7 @@ module hub_tb_link
         fail($sformatf("side %0d: LRTY from the hub without an LBAD", SIDE));
       end
       rx_wait_lrty = 0;
+      hub_replay_until = cycle + 600;
     end else begin
       if (counting_advert == 1) begin
         counting_advert = 2;
@@ -711,7 +746,8 @@ module hub_tb_link
       lbad_received[SIDE]++;
       note($sformatf("side %0d receives LBAD", SIDE));
       if (lbad_expected > 0) begin
-        lbad_expected--;
+        // one LBAD stands for every bad packet sent before the LRTY, since the hub ignores them
+        lbad_expected = 0;
         // packets sent whole ahead of the bad one have their LGOODs in before the LBAD
         for (int i = 0; i < held_count && held_serial[i] != lbad_serial; i++) begin
           if (held_full[i] && !held_acked[i] && held_serial[i] != lbad_serial && held_slot(lbad_serial) > i) begin
@@ -774,6 +810,8 @@ module hub_tb_link
       if (up && since_phy > 16) begin
         receive_word(data, k, idle);
       end
+
+      publish_view();
 
       // with no wait, answer the hub's first word in the very next cycle
       if (cfg_advert_wait[SIDE] == 0 && !advertised && !idle && up && in_u0 && my_epoch == epoch) begin
@@ -999,6 +1037,9 @@ module hub_tb_link
     end
     if (advert_deadline >= 0 && cycle >= advert_deadline) begin
       advert_deadline = -1;
+      if (advert_credits[SIDE] < credit_advert_min[SIDE]) begin
+        credit_advert_min[SIDE] = advert_credits[SIDE];
+      end
       if (advert_credits[SIDE] > cfg_full[SIDE]) begin
         fail($sformatf("side %0d: the hub advertised %0d credits after a restart, more than %0d", SIDE,
                        advert_credits[SIDE], cfg_full[SIDE]));
@@ -1037,7 +1078,70 @@ module hub_tb_link
                          repeat_seq >= 0;
     credits_seen[SIDE] = credits;
     entries_used[SIDE] = entries_busy;
+    if (session_open) begin
+      session_cycles++;
+    end
+    if (session_close_request[SIDE]) begin
+      session_close_request[SIDE] = 0;
+      close_session();
+    end
+    publish_view();
   end
+
+  function automatic void close_session();
+    if (!session_open) begin
+      return;
+    end
+    session_open = 0;
+    credit_sessions[SIDE]++;
+    if (session_peak >= cfg_full[SIDE]) begin
+      credit_reached[SIDE]++;
+    end
+    if (session_cycles >= SESSION_SETTLED) begin
+      credit_settled[SIDE]++;
+      if (session_peak < credit_peak_min[SIDE]) begin
+        credit_peak_min[SIDE] = session_peak;
+      end
+    end
+  endfunction
+
+  // where a stop now would land, as this partner sees the link
+  function automatic void publish_view();
+    int mask;
+    int position;
+    mask = 0;
+    if (current_kind == KIND_PACKET || driven_kind == KIND_PACKET) begin
+      position = (driven_kind == KIND_PACKET) ? driven_position : current_position - 1;
+      mask |= (position <= 4) ? (1 << PH_HEADER) : (1 << PH_PAYLOAD);
+      if (copy_kind == 1) begin
+        mask |= 1 << PH_REPLAY;
+      end else if (copy_kind == 2) begin
+        mask |= 1 << PH_RESEND;
+      end
+    end
+    if (rx_state == RX_HEADER) begin
+      mask |= 1 << PH_HEADER;
+    end else if (rx_state >= RX_PAYLOAD_START) begin
+      mask |= 1 << PH_PAYLOAD;
+    end
+    if (retry_pending || rx_wait_lrty || cycle < hub_replay_until || (resend.size() > 0 && resend_kind == 1)) begin
+      mask |= 1 << PH_REPLAY;
+    end
+    if (resend.size() > 0 && resend_kind == 2) begin
+      mask |= 1 << PH_RESEND;
+    end
+    if (SIDE == HOST && rx_state == RX_HEADER && rx_position >= 2 && rx_header[0][4:0] == TYPE_TP &&
+        rx_header[0][24:5] == 0 && (rx_header[1][3:0] == SUB_NRDY || rx_header[1][3:0] == SUB_ERDY)) begin
+      mask |= 1 << PH_NRDY_ERDY;
+    end
+    if (my_epoch == epoch && !up) begin
+      mask |= 1 << PH_SETTLE;
+    end
+    if (up && since_phy < 17) begin
+      mask |= 1 << PH_RELEASE;
+    end
+    view_phase[SIDE] = mask;
+  endfunction
 
   function automatic void advertise();
     int count;
@@ -1158,6 +1262,7 @@ module hub_tb_link
         retry_pending = 0;
         command_high.push_back(LC_LRTY << 4);
         resend.delete();
+        resend_kind = 1;
         for (int i = 0; i < held_count; i++) begin
           if (!held_acked[i]) begin
             // the packet is fully sent again only once this copy's last word is in
@@ -1188,6 +1293,7 @@ module hub_tb_link
             held_charged[slot] = 1;
           end
           start_packet(serial, held_seq[slot], 0, slot);
+          copy_kind = resend_kind;
         end
       end else if (request_bad_credit[SIDE] > 0) begin
         request_bad_credit[SIDE]--;
@@ -1289,6 +1395,7 @@ module hub_tb_link
 
   function automatic void start_packet(input int serial, input int seq, input int inject, input int slot);
     note($sformatf("side %0d sends packet %0d as header %0d (injection %0d)", SIDE, serial, seq, inject));
+    copy_kind = 0;
     current_kind = KIND_PACKET;
     current_position = 0;
     current_serial = serial;
@@ -1298,8 +1405,10 @@ module hub_tb_link
     driven_slot = slot;
     driven_inject = inject;
     if ((inject & INJ_HEADER_ANY) != 0 || ((inject & INJ_PAYLOAD_ANY) != 0 && is_data(pkt_dw0[serial]))) begin
+      if (lbad_expected == 0) begin
+        lbad_serial = serial;
+      end
       lbad_expected++;
-      lbad_serial = serial;
     end
     if (is_data(pkt_dw0[serial])) begin
       current_crc = payload_crc(pkt_seed[serial], pkt_length[serial]);

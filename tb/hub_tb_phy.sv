@@ -124,11 +124,13 @@ module hub_tb_phy
         stop_request[SIDE] = 0;
         unstable = unstable_request[SIDE];
         unstable_request[SIDE] = 0;
+        stop_landed(SIDE, gap >= STOP_GAP);
         if (gap >= STOP_GAP) begin
           go_down();
           settle = settle_min + $urandom_range(settle_max - settle_min);
         end
         stopped_until(last_rise + gap);
+        stop_ended(SIDE);
         for (int i = 0; i < unstable; i++) begin
           cycle(4.0 + $urandom_range(8000) / 1000.0);
         end

@@ -349,6 +349,46 @@ package hub_tb_pkg;
   bit measure_starts;
   bit reset_done = 0;
 
+  // stop and restart campaign, phases where a stop lands
+  localparam int PH_HEADER = 0;
+  localparam int PH_PAYLOAD = 1;
+  localparam int PH_REPLAY = 2;
+  localparam int PH_RESEND = 3;
+  localparam int PH_NRDY_ERDY = 4;
+  localparam int PH_RELEASE = 5;
+  localparam int PH_DOUBLE = 6;
+  localparam int PH_SETTLE = 7;
+  localparam int PH_IDLE = 8;
+  localparam int PHASES = 9;
+  localparam int REQUIRED_PHASES = 7;
+  localparam int SESSION_SETTLED = 200;
+
+  int view_phase [SIDES];
+  bit clock_stopped [SIDES];
+  bit stop_overlap [SIDES];
+  int stop_count [SIDES];
+  int short_count [SIDES];
+  int phase_count [SIDES][PHASES];
+
+  // traffic and integrity
+  int duplicate_count;
+  int reorder_count;
+  int early_bad_lost;
+  int cut_tx [SIDES];
+  int cut_rx [SIDES];
+
+  // credits held by each partner after each restart
+  int credit_sessions [SIDES];
+  int credit_settled [SIDES];
+  int credit_reached [SIDES];
+  int credit_peak_min [SIDES];
+  int credit_advert_min [SIDES];
+  bit session_close_request [SIDES];
+
+  // a partition frees a packet for the host only once the upstream link has confirmed it in
+  // a live session, so a pclk_us restart defers it
+  realtime host_live_after;
+
   function automatic void reset_scoreboard();
     for (int i = 0; i < MAX_PACKETS; i++) begin
       pkt_state[i] = ST_FREE;
@@ -401,7 +441,27 @@ package hub_tb_pkg;
       completions[s] = 0;
       receptions[s] = 0;
       last_resolved[s] = 0;
+      view_phase[s] = 0;
+      clock_stopped[s] = 0;
+      stop_overlap[s] = 0;
+      stop_count[s] = 0;
+      short_count[s] = 0;
+      for (int p = 0; p < PHASES; p++) begin
+        phase_count[s][p] = 0;
+      end
+      cut_tx[s] = 0;
+      cut_rx[s] = 0;
+      credit_sessions[s] = 0;
+      credit_settled[s] = 0;
+      credit_reached[s] = 0;
+      credit_peak_min[s] = 99;
+      credit_advert_min[s] = 99;
+      session_close_request[s] = 0;
     end
+    duplicate_count = 0;
+    host_live_after = 0;
+    reorder_count = 0;
+    early_bad_lost = 0;
     host_payload_index = -1;
     host_data_starts.delete();
     host_send_starts.delete();
@@ -587,6 +647,7 @@ package hub_tb_pkg;
       return;
     end
     if (pkt_state[serial] == ST_DELIVERED) begin
+      duplicate_count++;
       fail($sformatf("packet %0d delivered twice to side %0d", serial, target));
       return;
     end
@@ -616,6 +677,7 @@ package hub_tb_pkg;
     end
     if (position < 0) begin
       if (pkt_state[serial] != ST_LOST) begin
+        reorder_count++;
         fail($sformatf("packet %0d from side %0d reached side %0d out of order", serial, source, target));
       end
     end else begin
@@ -627,6 +689,7 @@ package hub_tb_pkg;
         if (pkt_outcome[skipped_serial] == OUT_MAY_NRDY || pkt_outcome[skipped_serial] == OUT_NRDY) begin
           list_push(skip_list(target), skipped_serial);
         end else begin
+          reorder_count++;
           fail($sformatf("packet %0d from side %0d to side %0d was overtaken by packet %0d", skipped_serial, source,
                          target, serial));
         end
@@ -855,6 +918,99 @@ package hub_tb_pkg;
         fail($sformatf("packet %0d to port %0d was skipped and never answered with NRDY", list_at(skip_list(k), 0), k));
       end
     end
+  endfunction
+
+  // phases of a side, from its partner's view and the NRDY records
+  function automatic int side_phases(input int side);
+    int mask;
+    mask = view_phase[side];
+    for (int i = 0; i < 256; i++) begin
+      if (entry_pending[i] && (side == HOST || i / 64 == side)) begin
+        mask |= 1 << PH_NRDY_ERDY;
+        break;
+      end
+    end
+    return mask;
+  endfunction
+
+  // a PHY takes a stop
+  function automatic void stop_landed(input int side, input bit seen);
+    int mask;
+    if (!seen) begin
+      short_count[side]++;
+      return;
+    end
+    stop_count[side]++;
+    mask = side_phases(side);
+    stop_overlap[side] = 0;
+    for (int s = 0; s < SIDES; s++) begin
+      if (s != side && clock_stopped[s]) begin
+        mask |= 1 << PH_DOUBLE;
+        if (!stop_overlap[s]) begin
+          stop_overlap[s] = 1;
+          phase_count[s][PH_DOUBLE]++;
+        end
+      end
+    end
+    stop_overlap[side] = (mask & (1 << PH_DOUBLE)) != 0;
+    if ((mask & ~(1 << PH_DOUBLE)) == 0) begin
+      mask |= 1 << PH_IDLE;
+    end
+    for (int p = 0; p < PHASES; p++) begin
+      if (mask[p]) begin
+        phase_count[side][p]++;
+      end
+    end
+    clock_stopped[side] = 1;
+  endfunction
+
+  function automatic void stop_ended(input int side);
+    clock_stopped[side] = 0;
+  endfunction
+
+  // A far end that acknowledged a data packet header at once drops its bad payload. The
+  // transmitter cannot see that, and the far end's protocol layer recovers the packet by timeout.
+  function automatic void lose_after_early_ack(input int serial);
+    if (pkt_state[serial] != ST_QUEUED) begin
+      return;
+    end
+    pkt_state[serial] = ST_LOST;
+    early_bad_lost++;
+    release_endpoint(serial);
+    note($sformatf("packet %0d lost after an early acknowledgement", serial));
+  endfunction
+
+  // packets sent one way (0 down, 1 up) that ended in a state
+  function automatic int direction_count(input int direction, input int state);
+    int count;
+    bit way;
+    count = 0;
+    for (int i = 1; i < next_serial; i++) begin
+      way = (direction == 0) ? (pkt_source[i] == HOST && pkt_target[i] < 4) : (pkt_source[i] < 4 && pkt_target[i] == HOST);
+      if (way && pkt_sent[i] && pkt_outcome[i] != OUT_DROP_ROUTE && pkt_outcome[i] != OUT_DROP_ERROR &&
+          (state < 0 || pkt_state[i] == state)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic string phase_name(input int phase);
+    case (phase)
+      PH_HEADER: return "header";
+      PH_PAYLOAD: return "payload";
+      PH_REPLAY: return "replay";
+      PH_RESEND: return "resend";
+      PH_NRDY_ERDY: return "nrdy_erdy";
+      PH_RELEASE: return "release";
+      PH_DOUBLE: return "double";
+      PH_SETTLE: return "settle";
+      default: return "idle";
+    endcase
+  endfunction
+
+  function automatic string clock_name(input int side);
+    return (side == HOST) ? "pclk_us" : $sformatf("pclk_dn%0d", side);
   endfunction
 
 endpackage
