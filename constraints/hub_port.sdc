@@ -8,10 +8,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # the top's drivers and loads: a buf_4 of the top 12 um outside each pin, with its stub and
-# antenna diode (4 fF) on the input side, and its input, diode and stub (12 fF) as the load of
-# an output. The timing views are written with ::views_sdc set, which leaves the drivers out
+# antenna diode (4 fF) on the input side and a 0.4 ns slew at its own input, and its input,
+# diode and stub (12 fF) as the load of an output. The timing views are written with
+# ::views_sdc set, which leaves the drivers out
 if {![info exists ::views_sdc] || !$::views_sdc} {
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 0.4 -input_transition_fall 0.4 [all_inputs]
   set_load 0.004 [all_inputs]
 }
 set_load 0.012 [all_outputs]
@@ -23,7 +24,9 @@ source /opt/signoff/sdc.tcl
 set pipe_inputs [get_ports {pipe_rx_* pipe_phy_status}]
 set pipe_outputs [get_ports {pipe_tx_*}]
 set_input_delay -clock pclk_dn -max 5.5 $pipe_inputs
-set_input_delay -clock pclk_dn -min 0.0 $pipe_inputs
+# the top's port buffer and the pclk_dn route from the port to the pin let data arrive up to
+# 0.2 ns before the clock reaches the pin
+set_input_delay -clock pclk_dn -min -0.2 $pipe_inputs
 set_output_delay -clock pclk_dn -max 5.5 $pipe_outputs
 set_output_delay -clock pclk_dn -min 0.0 $pipe_outputs
 
