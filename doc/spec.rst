@@ -254,6 +254,13 @@ entry that the first copy took. A data packet header sent again is followed by i
 whole payload again, and the packet counts as fully sent only when the last word of
 that latest copy has been sent.
 
+When the oldest held payload is no longer whole in the upstream transmit ring, the replay
+voids the held partition packets and the partitions offer them again. A voided entry that
+the replay skips keeps its place in the replay window, so the packet offered again goes out
+under the same number without a credit and takes the entry that the far end kept for the
+first copy. (Shrinking the window instead left the new headers waiting for credits that the
+host held for the replay, and the link stalled; stop and restart campaign, seed 75.)
+
 Link commands have priority over header packets at every packet boundary, LGOOD and
 LBAD ahead of LCRD. A transmitter holding a complete packet and a credit never sends
 idle. A transmitter starts no packet and no link command while its link is out of U0.
@@ -342,8 +349,10 @@ and counted as well.
 
 A data packet is granted a transmit buffer and a descriptor entry of its partition,
 or answered with NRDY and discarded, while its header is decoded. It is answered with
-NRDY when the port has no buffer credit, no header credit, or a header waiting. So the upstream receive ring never holds
-a payload without a destination, and it drains as it fills. Payload words are
+NRDY when the port has no buffer credit, no header credit, or a header waiting. NRDYs
+wait in a queue of four in the scheduler, so the decode never waits for the upstream
+arbiter to take one. So the upstream receive ring never holds a payload without a
+destination, and it drains as it fills. Payload words are
 forwarded to the granted partition as they arrive, followed by a good or abort mark.
 A cut or bad payload is marked abort, and the partition frees the buffer without
 sending. A header without a payload takes no buffer. Without a header credit, or behind a
@@ -449,6 +458,14 @@ read on port A and written on port B, and the pipeline takes one read-modify-wri
 a cycle. A read of an entry with a write in flight, including a read and a write of
 one address in one cycle, takes the newest value by bypass. After reset the entries are
 cleared one a cycle, and no header is decoded until all 256 are clear.
+
+Known fault, open: the rule lets an ERDY reach the wrong device. When a granted packet of
+the NRDY's own device clears bit 7 while the ERDY record is still set, a later granted
+packet of another device writes its address over the NRDY's, and the ERDY goes to that
+device while the host still waits for the ERDY of the one answered with NRDY (stop and
+restart campaign, seeds 69 and 84). Keeping the address whenever bit 7 was set at the NRDY
+until its ERDY is sent passes those seeds on a copy of the RTL, but needs this rule, the
+endpoint state unit bench's reference model and the RTL to change together.
 
 Clocks
 ======
@@ -856,9 +873,16 @@ Flow control and throughput
 - A link credit is advertised only while a header entry and room for one maximum-size
   payload are both free, at a partition's receiver. A header without a payload
   returns its room at once.
-- The upstream receiver ties its four credits to header entries alone, because every
-  payload is forwarded as it arrives to a buffer that the scheduler has already
-  granted.
+- The upstream receiver ties its four credits to header entries and to the scheduler's
+  four NRDY slots: every payload is forwarded as it arrives to a buffer that the scheduler
+  has already granted, and a header taken by the decode keeps its entry, and so its credit,
+  until the count of host headers that the decode still holds (in the route queue or as an
+  NRDY) falls below the headers taken. Credits given, headers not yet taken and headers
+  held by the decode thus never exceed four, and a decision never waits for an NRDY slot.
+  A copy with a bad payload that the decode still holds keeps its entry while its credit
+  stays given for the replay, so each such copy can take one NRDY slot beyond the credits;
+  the decode could then wait again, which needs such a copy and four more packets that all
+  want an NRDY at once. No run reaches it.
 - A downstream data packet is granted a buffer or answered with NRDY while its header
   is decoded.
 - A transmit buffer is freed only when its header has been acknowledged and its last

@@ -43,5 +43,20 @@ Changes after the freeze:
        a value that the index never takes
      - CI: the equivalence proof of the synthesized partition ended INCONCLUSIVE on the
        undefined reads of the spare index values (``runs/ci.rst``)
+   * - ``936607a``
+     - ``TOP_SCAN_CHAINS`` 11 in place of 4 (27 scan ports), so that the top's chains hold
+       about 870 flops, as the partition's do
+     - review of the layout: the top's ``clk_core`` chains held 3,497 flops each, four times
+       the partition's, and shift time is set by the longest chain (``replan.rst``)
+   * - ``bc63b07``
+     - ``hub_us_link`` takes the upstream link state on two equal samples
+     - the system bench's crossing check ``state_settled`` failed run ``deferral``: a two-bit
+       move could show a state the link never had for a cycle in ``PORT_STATUS``
+   * - ``61f780f``
+     - the scheduler's NRDY register is a queue of four, the top counts the host headers that
+       the decode holds and the upstream link returns a credit only when its header can no
+       longer need an NRDY; a voided entry keeps its place in a replay
+     - the stop and restart campaign: 30 seeds with a false LBAD after a receive ring
+       overflow, one stalled upstream link and one payload mix-up (``stop_restart.rst``)
 
 The freeze does not cover the layout flow.
