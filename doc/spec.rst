@@ -920,9 +920,13 @@ project's own script.
 Partition boundary
 ------------------
 
-The partition's constraints assume a ``buf_4`` driving each input pin, 10 fF of load on
-each output pin, and the arrivals and required times above (streams and sideband 4.8 ns
-of the top's, PIPE 5.5 ns, scan 5.0 ns). The top meets them by construction. Every
+The partition's constraints assume a ``buf_4`` driving each input pin through 4 fF of
+stub and diode with a 0.4 ns slew at its own input, 12 fF of load on each output pin (a
+``buf_4`` input, a diode and the stub), and the arrivals and required times above (streams
+and sideband 4.8 ns of the top's, PIPE 5.5 ns, scan 5.0 ns from the registers' mean clock
+arrival, as the top counts). PIPE and scan inputs may arrive up to 0.2 ns before their
+reference at the pin, since the top's clock reaches the pin after its port buffer has
+passed the data on. The top meets them by construction. Every
 partition signal pin but the clocks has a ``buf_4`` of the top just outside the
 partition's 10 um keep-out, 12 um from the pin, which alone drives the input pin or alone
 loads the output pin; the buffer and its pin net are ``dont_touch``. The PIPE, link and

@@ -176,3 +176,43 @@ Sign-off and CI runs
      - scan shift simulation of every chain, four-state check
      - pass: every chain of both levels; no control output unknown after reset
      - ``checks.rst``
+   * - 26
+     - ``614b770``
+     - floorplan check with the aspect-ratio and chain rules on the previous top; reset
+       report with per-repeater targets on the previous partition
+     - fail, as meant: 1.58:1, chains of 3,497 flops; 46 buffer levels, 4.7 ns spread
+     - ``replan.rst``
+   * - 27
+     - ``936607a``
+     - both levels at 2:1 with the first reset trees and partition pin buffers
+     - partition spread 0.556 ns on one tree; top placed, every floorplan rule passes
+     - ``replan.rst``
+   * - 28
+     - ``84456bd``
+     - both levels with box-centred trees, routed
+     - every reset target met; top setup +0.885 ns, hold +0.087 ns; flat timing passes
+     - ``replan.rst``
+   * - 29
+     - ``623a815``
+     - sign-off of the 2:1 layout from a clean checkout
+     - partition: every check but the record passes; top: electrical fails (a 4.1 ns slew
+       on the held ``test_mode`` net, ``link_us_state`` without a port buffer)
+     - ``replan.rst``
+   * - 30
+     - ``dd52b44``
+     - both levels with the repaired held nets and the partition's new budgets; boundary
+       report and flat correlation
+     - top electrical, slack and clocks pass; flat timing passes; boundary report fails
+       (882 of 2,816 pin checks)
+     - ``replan.rst``, ``boundary.rst``
+   * - 31
+     - ``dd52b44`` with the campaign
+     - stop and restart campaign, 100 seeds
+     - 67 of 100 pass; after the RTL repairs of ``61f780f``, 98 of 100
+     - ``stop_restart.rst``, ``rtl_freeze.rst``
+   * - 32
+     - ``61f780f``
+     - both levels with the repaired RTL, flat timing
+     - fail: functional and shift hold -0.007 ns at the fast corner on a top scan input
+       into ``u_port3``, whose minimum arrival the partition took as 0.0 ns
+     - ``replan.rst``
