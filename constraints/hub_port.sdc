@@ -51,9 +51,10 @@ set_output_delay {*}$outside -min 0.0 $core_outputs
 set core_scan [at_mean_arrival clk_core]
 set pclk_scan [at_mean_arrival pclk_dn]
 set_input_delay {*}$core_scan -max 5.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay {*}$core_scan -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+# the top's port beside the pin lets a scan input arrive up to 0.2 ns before the mean arrival
+set_input_delay {*}$core_scan -min -0.2 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_input_delay {*}$pclk_scan -max 5.0 [get_ports {scan_in[3]}]
-set_input_delay {*}$pclk_scan -min 0.0 [get_ports {scan_in[3]}]
+set_input_delay {*}$pclk_scan -min -0.2 [get_ports {scan_in[3]}]
 set_output_delay {*}$core_scan -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}$core_scan -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}$pclk_scan -max 5.0 [get_ports {scan_out[3]}]
