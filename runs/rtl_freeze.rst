@@ -58,5 +58,10 @@ Changes after the freeze:
        longer need an NRDY; a voided entry keeps its place in a replay
      - the stop and restart campaign: 30 seeds with a false LBAD after a receive ring
        overflow, one stalled upstream link and one payload mix-up (``stop_restart.rst``)
+   * - ``ce25158``
+     - the replay-window repair behind the parameter ``REPLAY_VOID``, set only in the upstream
+       link
+     - the equivalence proof of the synthesized partition ended INCONCLUSIVE with the repair in
+       every link
 
 The freeze does not cover the layout flow.
