@@ -52,3 +52,246 @@ Random start
 From a random start the bench's ``rst_n`` could begin low, so no falling edge cleared
 the design before the first clock edge, and RTL assertions fired at 4 ns. The bench now
 drives ``rst_n`` high and then low before any clock edge (commit ``3909695``).
+
+Stop and restart campaign repairs
+=================================
+
+The stop and restart campaign (case ``stop_restart_campaign``, 100 seeds) failed 33 seeds on
+the RTL of commit ``623a815``. The failures fall into four causes. Two are RTL faults that are
+now repaired, one is a consequence of the first, and one is a fault of the specification's
+endpoint state rule that is left open. No fault of the testbench was found, and the
+testbench files are unchanged.
+
+Every figure below comes from the system testbench at ``+period_ns=8``. Traces were taken
+with monitors bound into copies of the RTL, outside the project.
+
+False LBAD to the host
+----------------------
+
+Cause
+~~~~~
+
+The scheduler held one NRDY at a time. A data packet for a full port that found the NRDY
+register taken stopped the downstream decode until the upstream arbiter took that NRDY into
+the header buffer. The buffer holds four headers and frees them in order. A header without
+payload stands behind every data header before it, including one whose payload is still
+streaming into the transmit ring, and after a ``pclk_us`` restart the whole buffer waits for
+the advertisement and the replay. The decode therefore stood still for hundreds of cycles,
+while the host still held up to four credits. Every payload behind the stalled header stayed
+in the 256-word receive ring, the ring filled, the receiver refused the word that would not
+fit, and the good payload was answered with LBAD.
+
+Seed 1 shows it. Ring fill is ``write_seen - rd`` in ``hub_us_link``::
+
+   172444 ns  nrdy=1 used=4  decode waits (header buffer: one data packet, NRDY, two ERDY)
+   173924 ns  pclk_us stop, fill 115
+   175396 ns  fill 200, route_valid=1 route_ready=0
+   176188 ns  first entry freed, taken by partitions 0 and 2 before the NRDY
+   178518 ns  receive ring full, payload cut, LBAD to the host
+   181751 ns  ERROR side 4: LBAD from the hub, but no header with an error was sent
+
+Repair
+~~~~~~
+
+The downstream decode never waits for an NRDY now, and each host credit is backed by an NRDY
+slot.
+
+- ``hub_sched.sv`` (lines 98 to 107, 185 and 413 to 442): the NRDY register becomes a queue
+  of four entries (index and device address). A packet is answered with NRDY while the queue
+  has room. The header is formed at the queue's head as before.
+- ``hub_top.sv`` (lines 428 and 470 to 489): the top counts the host headers that the decode
+  still holds, those in the route queue and those waiting as an NRDY, and gives the count to
+  the upstream link (``dn_hdr_held``). A decision shows as an NRDY one cycle late, so the route
+  count drops one cycle late as well, and a header is never missing from both counts.
+- ``hub_us_link.sv`` (lines 28 to 29, 207 to 226 and 268): a header taken by the decode keeps
+  its receive entry until the count falls below the number of taken headers, so its credit
+  returns only once it can no longer need an NRDY. Credits given, headers not yet taken and
+  headers held by the decode then never exceed the four NRDY slots, and the ring drains as it
+  fills. The new port has a default of zero, because the link's unit testbench leaves it open.
+
+A credit returns three cycles later than before, and the throughput figures do not move.
+
+Payload mix-up on port 0
+------------------------
+
+Cause
+~~~~~
+
+This is a consequence of the decode stall above, seen through the upstream receiver's header
+store. That store (``hub_link_core``, four entries, written at ``rx_wr``) is protected only by
+the credit rule. In seed 94 the decode stood behind the NRDY register while the host sent
+packet 529 again after a restart, then 531, then 533 with a bad CRC-32. In the receiver that
+forwards as it receives, the bad copy of 533 keeps its entry until the decode takes it, while
+its credit stays given for the replay, so its replay needs a fifth entry. Header 4 (packet 535)
+was written at ``rx_wr`` = 7 over the header of 529, which the decode had not yet taken::
+
+   325644 ns  header 1 (529) stored at rx_wr 3, decode still stalled
+   325876 ns  header 3 (533) stored at rx_wr 5, its payload ends bad
+   326412 ns  replayed header 4 (535) stored at rx_wr 7, slot 3 overwritten
+   327044 ns  decode takes 535, 531, 533 (bad), 533, 535
+   328240 ns  ERROR side 3: packet 537 payload word 0 is 6a12e404, 99b7af2d sent
+   328338 ns  ERROR packet 535 delivered twice to side 0
+
+The payload of 529 was left in the ring and went out with the next data header, so every
+later payload to ports 1 and 3 was one packet late.
+
+Repair
+~~~~~~
+
+No separate change: with the decode no longer waiting for an NRDY, seed 94 passes. The
+bound that remains is listed under 'Open items'.
+
+Upstream link stall after LBAD
+------------------------------
+
+Cause
+~~~~~
+
+After LBAD the transmitter sends every held header again without a credit, because the far
+end keeps the entry and credit of each first copy for the replay. When the oldest held payload
+is no longer whole in the transmit ring, the replay voids the held partition packets and the
+partitions offer them again. ``hub_link_pclk`` skipped each voided entry and shrank the
+replay window with it, so the packets offered again came back as new headers that needed a
+credit. The host still held those credits for the replay and never returned them, the
+transmitter's credit count stayed at zero, and nothing but a return to U0 could free it.
+
+Seed 75 shows it in ``hub_us_link``::
+
+   474046 ns  LBAD received, packet in progress finished
+   476094 ns  LRTY sent
+   476180 ns  replay decision voids the held entries (R_VOID)
+   476348 ns  new header from partition 0 held, credit 0, never sent
+   1213988 ns ERROR no quiet point after 100000 cycles: 49 packets unresolved
+
+Repair
+~~~~~~
+
+``hub_link_pclk.sv`` (lines 5 and 461 to 469): a voided entry that is skipped keeps its place
+in the replay window (``high`` moves with ``rd``). The next header, under the same number, is
+sent without a credit and takes the entry that the far end kept. Outside a replay the window
+is empty and nothing changes. The parameter ``REPLAY_VOID`` (``hub_link.sv`` lines 7 and 206,
+set only in ``hub_us_link.sv`` line 232) selects this. The partitions tie ``replay_void`` to 0
+and never void an entry, but the equivalence check cannot see that without a reset, so they
+keep the logic they were synthesized from.
+
+Written without the parameter, the equivalence of the synthesized partition with the changed
+RTL stopped at::
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+With the parameter, the same job on the same netlist passes::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+
+ERDY to the wrong device
+------------------------
+
+Cause
+~~~~~
+
+This is a fault of the specification's endpoint state rule, carried into the RTL. The
+'NRDY and ERDY' section sends the ERDY to the device address last answered with NRDY on a
+shared entry. The 'Endpoint state' section clears bit 7 when a granted packet of the NRDY's
+own device follows, and a later granted packet of another device then writes its address
+over the NRDY's. The ERDY record in ``hub_erdy`` is still set, and the ERDY that a lookup
+builds goes to the other device, while the host still waits for the ERDY of the device it
+saw answered. The testbench keeps the address of the last NRDY on each entry as the
+specification says, so its bookkeeping is right.
+
+Seed 92, entry 25 (port 0)::
+
+   199524 ns  NRDY for address 7, entry written 8788 (bit 7 set)
+   200332 ns  NRDY taken into the transmit path, record set
+   200508 ns  packet of address 7 granted (a second copy after a restart), entry 8708
+   201588 ns  packet of address 1 granted, entry 8109
+   208740 ns  lookup reads 8109
+   214316 ns  ERDY taken for address 1
+   215634 ns  ERROR ERDY to address 1, but the last NRDY of that entry went to address 7
+
+Repair, not applied
+~~~~~~~~~~~~~~~~~~~
+
+In ``hub_ep_state.sv`` (line 123) a granted packet would leave the address in place whenever
+bit 7 is set (the address comparison dropped), so that only an NRDY writes the address of an
+entry that has had one. On a copy of the RTL with this change, seeds 69, 84 and 92 pass and
+the NRDY and ERDY unit testbench passes, but the endpoint state unit testbench fails, because
+its reference model holds the specification's rule::
+
+   ERROR: result lookup 0 index 48 entry 9483, want lookup 0 index 48 entry 9403
+
+The change needs the 'Endpoint state' section and that reference model to change with it, so
+it is left out of the RTL. Seeds 69 and 84 fail on this cause. Seed 92 passes after the two
+repairs above only because its timing moved.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before (``623a815``)
+     - after
+   * - campaign, 100 seeds
+     - 67 pass (30 false LBAD, seeds 75, 92, 94)
+     - 98 pass (seeds 69 and 84, ERDY to the wrong device)
+   * - system testbench runs (``tb/run_bench.sh``)
+     - 12 of 12
+     - 12 of 12
+   * - IN payload cycles (``workload``)
+     - 267.99
+     - 267.99
+   * - OUT payload cycles (``out_traffic``)
+     - 263.95
+     - 263.95
+   * - top unit testbenches, seed 1
+     - 6 of 6
+     - 6 of 6
+   * - link unit testbenches, seed 1
+     - 2 of 2
+     - 2 of 2
+
+With the first repair alone the campaign passed 97 seeds: seed 71 stalled as seed 75 did,
+and seeds 69 and 84 failed on the ERDY address. Each repair was taken out again on its own
+to see its seeds fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - seed
+     - result
+   * - ``hub_sched``, ``hub_top`` and ``hub_us_link`` as before, with the parameter
+     - 1
+     - ERROR 181751.0 ns: side 4: LBAD from the hub, but no header with an error was sent
+   * - the same
+     - 94
+     - ERROR 328240.0 ns: side 3: packet 537 payload word 0 is 6a12e404, 99b7af2d sent
+   * - ``REPLAY_VOID`` at 0 in ``hub_us_link``
+     - 71
+     - ERROR 1214372.0 ns: no quiet point after 100000 cycles: 78 packets unresolved
+   * - the first RTL with only the replay window repair
+     - 75
+     - BENCH PASS
+   * - both repairs
+     - 1, 71, 75, 94
+     - BENCH PASS
+
+Seed 71 without the replay window repair shows the trace of seed 75: LBAD at 487794 ns,
+the held entries voided, the credit count at 0 and the new headers never sent.
+
+Open items
+----------
+
+- ERDY to the wrong device on a shared entry (seeds 69 and 84), as above.
+- In the receiver that forwards as it receives, a copy with a bad payload keeps its header
+  entry while its credit stays given for the replay. Each such copy that the decode still
+  holds can take one NRDY slot beyond the host's credits. The decode can wait again, for as
+  long as the upstream header buffer is full, only when such a copy and four more packets all
+  need an NRDY before the first of them leaves. The header store is overrun only with seven
+  such copies held at once. The campaign does not reach either case.
+- A voided entry whose first copy the far end accepted, with its LGOOD lost, is reused by a
+  packet offered again under the same number, which the far end drops as a repeat. This
+  comes from the replay decision, not from the repair, and the campaign does not reach it.
+- The top was not synthesized or laid out again. The NRDY header now comes through a
+  four-way multiplexer of 15 bits, in front of the arbiter's header multiplexer.
