@@ -158,7 +158,9 @@ set ::env(MIN_CLOCK_ROUTING_LAYER) Metal3
 set ::env(GLOBAL_ROUTE_ADJUSTMENTS) {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0 TopMetal1 0 TopMetal2 0}
 set ::env(GLOBAL_ROUTE_ITERATIONS) 100
 # rounds of repair and routing at most, each after the first routing every net again
-set ::env(GLOBAL_ROUTE_ROUNDS) 4
+# with the NRDY queue the top left 78, 21, 10 and 4 gcells over after rounds one to four,
+# beside the upstream receive ring's pins
+set ::env(GLOBAL_ROUTE_ROUNDS) 6
 set ::env(EDGE_STRIP_LAYERS) {Metal2 Metal4}
 set ::env(EDGE_STRIP_REACH) 10
 # setup may miss by this much at global route and still go on to detailed routing
