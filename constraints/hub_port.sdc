@@ -45,20 +45,17 @@ set_output_delay {*}$outside -min 0.0 $core_outputs
 
 # scan chains
 # the layout flow stitches chains 0 to 2 on clk_core and chain 3 on pclk_dn. Each port is
-# timed against its own chain's clock alone; the budget is the top's 4.0 ns at its ports
-# plus 1.0 ns for its wire
-# plus 1.0 ns for its wire, both from the registers' mean clock arrival as at the top
-set core_scan [at_mean_arrival clk_core]
-set pclk_scan [at_mean_arrival pclk_dn]
-set_input_delay {*}$core_scan -max 5.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-# the top's port beside the pin lets a scan input arrive up to 0.2 ns before the mean arrival
-set_input_delay {*}$core_scan -min -0.2 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay {*}$pclk_scan -max 5.0 [get_ports {scan_in[3]}]
-set_input_delay {*}$pclk_scan -min -0.2 [get_ports {scan_in[3]}]
-set_output_delay {*}$core_scan -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay {*}$core_scan -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay {*}$pclk_scan -max 5.0 [get_ports {scan_out[3]}]
-set_output_delay {*}$pclk_scan -min 0.0 [get_ports {scan_out[3]}]
+# timed against its own chain's clock alone, at the pin: the budget is the top's 4.0 ns at its
+# ports plus 1.0 ns for its wire, and the top's port beside the pin may deliver a scan input
+# 0.2 ns before the clock reaches the pin
+set_input_delay -clock clk_core -max 5.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay -clock clk_core -min -0.2 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay -clock pclk_dn -max 5.0 [get_ports {scan_in[3]}]
+set_input_delay -clock pclk_dn -min -0.2 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_core -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay -clock pclk_dn -max 5.0 [get_ports {scan_out[3]}]
+set_output_delay -clock pclk_dn -min 0.0 [get_ports {scan_out[3]}]
 
 # asynchronous inputs
 # the delay only ties each port to a clock, and the bounds below replace its timing

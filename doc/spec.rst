@@ -923,8 +923,8 @@ Partition boundary
 The partition's constraints assume a ``buf_4`` driving each input pin through 4 fF of
 stub and diode with a 0.4 ns slew at its own input, 12 fF of load on each output pin (a
 ``buf_4`` input, a diode and the stub), and the arrivals and required times above (streams
-and sideband 4.8 ns of the top's, PIPE 5.5 ns, scan 5.0 ns from the registers' mean clock
-arrival, as the top counts). PIPE and scan inputs may arrive up to 0.2 ns before their
+and sideband 4.8 ns of the top's, PIPE 5.5 ns, scan 5.0 ns at the pin, as the locked port
+limits ask). PIPE and scan inputs may arrive up to 0.2 ns before their
 reference at the pin, since the top's clock reaches the pin after its port buffer has
 passed the data on. The top meets them by construction. Every
 partition signal pin but the clocks has a ``buf_4`` of the top just outside the
