@@ -193,8 +193,9 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    # expected chains, with each partition's four at 4 + 4k
+    # expected chains: the level's own first, then each partition's four
     expected = read_chains(args.chains)
+    own = len(expected)
     netlists = []
     if args.partition:
         partition_name, partition_netlist, partition_report = args.partition.split(":")
@@ -204,13 +205,13 @@ def main():
         partition_chains = read_chains(partition_report)
         for k, instance in enumerate(sorted(instances)):
             for chain, (clock, length, head) in partition_chains.items():
-                expected[PARTITION_CHAINS + PARTITION_CHAINS * k + chain] = (f"{instance}.{clock}", length, head)
+                expected[own + PARTITION_CHAINS * k + chain] = (f"{instance}.{clock}", length, head)
         netlists.append(Path(partition_netlist))
     if not Path(args.netlist).is_file():
         fail(f"no netlist at {args.netlist}")
     netlist = Path(args.netlist)
     if args.cut_chain is not None:
-        if args.cut_chain not in expected or args.cut_chain >= PARTITION_CHAINS:
+        if args.cut_chain not in expected or args.cut_chain >= own:
             fail(f"chain {args.cut_chain} is not one of the level's own")
         copy = out / "cut.v"
         cut_chain(netlist, copy, expected[args.cut_chain][2])
