@@ -209,3 +209,76 @@ Second reading
        ordered transmit path.
      - ``hub_erdy`` unit bench, bench run ``nrdy_erdy``
      - closed: unit bench and ``nrdy_erdy`` pass
+
+Reading of the layout hand-off
+==============================
+
+A reading of the signed-off layout, as its receiver would read it (documents,
+constraints, reports and pictures), found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22 10
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+     - status
+   * - F1
+     - The top is 1.58:1 (3,641 x 2,302 um) against a plan of about 2:1: tall, narrow
+       partitions and a 498 um north strip, and no check looks at the aspect ratio.
+     - medium
+     - The partition's east column grows to 250 um (969 x 1,527 um); the top is 4,000 x
+       2,011 um. The floorplan check holds the top between 1.9:1 and 2.1:1.
+     - floorplan check, rule ``aspect ratio`` (seen to fail on the old outline,
+       ``runs/hub_top/check_floorplan_old_outline.txt``)
+     - closed: 1.99:1
+   * - F2
+     - Repair strung each reset repeater's net into chains of up to 46 buffer levels,
+       whose insertion grows with the net, not the design.
+     - high
+     - Each repeater's net is a balanced tree built from placement, kept from repair,
+       with the repeater at its root; targets per repeater in the specification.
+     - reset report of each routed level, which fails on a miss (seen to fail on the
+       chained build, ``runs/hub_port/reset_chained.txt``)
+     - open: at the top every target is met (spread at most 0.243 ns); in the partition one tree spreads 0.578 ns at the slow corner, over 0.5 ns (release build, ``runs/release.rst``)
+   * - F3
+     - The top breaks the partitions' input assumptions: a scan input reached
+       ``u_port2`` through 2.0 ns of ``buf_1`` chain, and flat timing missed setup by
+       65 ps where the top's sign-off saw nothing.
+     - high
+     - Partition scan ports sit beside the top's on the south edge; every other
+       partition signal pin has a ``buf_4`` of the top 12 um outside it; the partition's
+       budgets give the stub, the buffer's input slew and the early PIPE and scan data.
+     - ``make flat-timing`` (four sessions), ``make boundary-report``,
+       ``make flat-correlation`` (``runs/boundary.rst``)
+     - partly open: flat timing passes in all four sessions (setup +0.146 ns, hold +0.036 ns); the boundary report still fails 146 of 2,816 pin checks (``runs/boundary.rst``)
+   * - F4
+     - The top's ``clk_core`` chains hold 3,497 flops, four times the partition's, and
+       shift time follows the longest chain.
+     - medium
+     - Eight ``clk_core``, one ``aclk`` and two ``pclk_us`` chains at the top (27 scan
+       ports), one clock domain a chain.
+     - floorplan check, rule ``longest scan chain`` (at most 950); ``make scan-sim``
+     - closed: at most 874 flops at the top and 924 in the partition; the scan shift simulation of the release build is in ``runs/release.rst``
+   * - F5
+     - The transmit positions cross into ``clk_core`` bit by bit and are taken from the
+       last copy before a port reset, which holds only if the copy is settled.
+     - high
+     - A proof per event that asserts a port reset (specification, 'Crossings at a port
+       reset'), and assertions bound into every partition and the top.
+     - ``tb/hub_cdc_check.sv`` in every system bench run (``make ci`` runs them); each
+       assertion seen to fail on a faulty RTL copy
+     - closed: every run passes; the check found the upstream status register taking
+       a two-bit state from one sample, now fixed
+   * - F6
+     - ``hub_link_tb`` failed from random initial values, no unit bench ran from them in
+       CI, and the upstream link bench had no ownership check during a replay.
+     - medium
+     - The benches wait for each domain's reset; ``make ci-units`` runs every unit bench
+       from random initial values; the upstream bench checks ``us_done`` against each
+       copy on the wire.
+     - ``make ci-units`` in CI; the ownership check seen to fail on a mutant
+     - closed: every unit bench passes from random initial values (seeds 1 to 8)

@@ -8,8 +8,8 @@ regional repeater flops, each of which drives a buffered tree of reset pins. A p
 asserted by the chip reset, by its PCLK monitor's stop flag or by the hold while the link is
 out of U0, and it is released 16 PCLK cycles after PhyStatus. State that must outlive a stopped
 PCLK is kept in ``clk_core``. The rules are those of the Taveuni-HUB specification, 'Resets'
-and 'Unit interfaces', 'Port reset'. The repeater figures come from build RUN_NAME at commit
-RUN_COMMIT. The stage of each level's reset report is named with its tables, which are
+and 'Unit interfaces', 'Port reset'. The repeater figures come from the release build, a clean
+checkout of commit ``eb6ea57`` built by ``make signoff``. The stage of each level's reset report is named with its tables, which are
 generated from the reports by ``make reset-tables``.
 
 Reset domains

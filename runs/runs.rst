@@ -216,3 +216,10 @@ Sign-off and CI runs
      - fail: functional and shift hold -0.007 ns at the fast corner on a top scan input
        into ``u_port3``, whose minimum arrival the partition took as 0.0 ns
      - ``replan.rst``
+   * - 33
+     - ``eb6ea57``
+     - both levels from a clean checkout, ``make signoff SIGNOFF_FLAGS=--record``; flat
+       timing, IR drop, boundary report, hand-off and gate-level campaign seeds on that build
+     - SIGNOFF PASS at both levels; partition reset report fails one spread (0.578 ns);
+       flat timing and IR pass; boundary report fails 146 of 2,816 pin checks
+     - ``release.rst``
