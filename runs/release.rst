@@ -45,4 +45,4 @@ Run on the same build from the working tree:
   zero delay, seeds 1 and 2 pass (1,382 s and 1,294 s each).
 
 Not run: the sign-off command's ``--release`` runs of either level. Release 1.0 is not
-declared.
+declared. Each open item stands in ``signoff/pending`` with its figure.

@@ -111,3 +111,12 @@ partition took the scan inputs' minimum arrival as 0.0 ns from the mean clock ar
 while the top's port buffer beside the pin delivers it a little earlier than the mean.
 The scan inputs now have a minimum of -0.2 ns, as the PIPE inputs do.
 
+Run 34: global route of the repaired RTL
+========================================
+
+With the NRDY queue of ``61f780f`` the top's global route left 78, 21, 10 and 4 gcells over
+capacity after its four rounds of repair and routing, all beside the west end of the
+upstream receive ring's pins (x 1,015 to 1,095 um, y 1,814 to 1,865 um), and the flow held
+it back. A fifth round, run on that database, left none (setup +0.312 ns), so the top now
+takes up to six rounds; the release build needed two.
+

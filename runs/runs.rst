@@ -101,6 +101,121 @@ this table.
      - 0
      - 870,660
 
+   * - 27
+     - ``936607a``
+     - hub_port
+     - 6_final
+     - +0.75
+     - 0.00
+     - +0.10
+     - 0
+     - 0
+     - 378,057
+   * - 27
+     - ``936607a``
+     - hub_top
+     - 3_place (trial)
+     - —
+     - —
+     - —
+     - —
+     - —
+     - —
+   * - 28
+     - ``84456bd``
+     - hub_port
+     - 6_final
+     - +0.75
+     - 0.00
+     - +0.10
+     - 0
+     - 0
+     - 379,589
+   * - 28
+     - ``84456bd``
+     - hub_top
+     - 6_final
+     - +0.89
+     - 0.00
+     - +0.09
+     - 0
+     - 0
+     - 879,960
+   * - 30
+     - ``dd52b44``
+     - hub_port
+     - 6_final
+     - +0.69
+     - 0.00
+     - +0.09
+     - 0
+     - 0
+     - 378,364
+   * - 30
+     - ``dd52b44``
+     - hub_top
+     - 6_final
+     - +0.46
+     - 0.00
+     - +0.09
+     - 0
+     - 0
+     - 883,234
+   * - 32
+     - ``61f780f``
+     - hub_port
+     - 6_final
+     - +0.52
+     - 0.00
+     - +0.08
+     - 0
+     - 0
+     - 382,042
+   * - 32
+     - ``61f780f``
+     - hub_top
+     - 6_final
+     - +0.30
+     - 0.00
+     - +0.06
+     - 0
+     - 0
+     - 882,584
+   * - 34
+     - ``ce25158``
+     - hub_top
+     - 5_1_grt, held back
+     - +0.31
+     - 0.00
+     - +0.10
+     - 4
+     - —
+     - —
+   * - 33
+     - ``eb6ea57``
+     - hub_port
+     - 6_final, clean checkout
+     - +0.40
+     - 0.00
+     - +0.08
+     - 0
+     - 0
+     - 382,116
+   * - 33
+     - ``eb6ea57``
+     - hub_top
+     - 6_final, clean checkout
+     - +0.26
+     - 0.00
+     - +0.09
+     - 0
+     - 0
+     - 884,798
+
+Runs 27 to 34 are the flow's own figures of the 2:1 layout (``replan.rst``); run 27's
+top stopped after placement by intent. Run 34 held the top at global route with 4 gcells over capacity after four rounds,
+which six rounds cleared.
+
 Run 4 stopped at global route in every try. The overflow is one vertical gcell column
 below the ``clk_core`` pin at the north edge centre (x = 1,843 to 1,850 um), with a
 capacity of one track and two nets in it. The top's routed figures in the records above
@@ -223,3 +338,9 @@ Sign-off and CI runs
      - SIGNOFF PASS at both levels; partition reset report fails one spread (0.578 ns);
        flat timing and IR pass; boundary report fails 146 of 2,816 pin checks
      - ``release.rst``
+   * - 34
+     - ``ce25158``
+     - hub_top with the repaired RTL and four rounds of repair and global routing
+     - fail: held back at global route, 4 gcells over capacity beside the upstream receive
+       ring's pins (78, 21, 10, 4 after rounds one to four); six rounds reached 0
+     - ``replan.rst``
