@@ -69,3 +69,5 @@ The floorplan script's self-test prints its expected misses on the bad inputs
 (``FAIL pins on the north edge``, ``FAIL SRAM rx pair faces its channel``) and passes.
 
 At ``6ade055``, the closing commit of the 2:1 layout, ``.ci/run`` passed from a fresh checkout with an empty ``HOME`` (exit 0), with the unit benches from random initial values and every system bench run with its crossing checks, in about 16 minutes.
+
+At ``7e95263``, ``.ci/run`` passed from a fresh ``git clone`` with an empty ``HOME`` (exit 0) in 14 minutes.
