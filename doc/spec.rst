@@ -447,25 +447,25 @@ Endpoint state
 --------------
 
 ``hub_ep_state`` holds an entry of 16 bits for each endpoint index: bit 15 valid,
-bits 14:8 the device address, bit 7 set when the entry's last NRDY has not yet been
-followed by a granted packet of that device, and bits 4:0 the data sequence number
-of the last data packet decoded. Every decoded data packet reads and writes its
-entry. A packet answered with NRDY writes its address and sequence number and sets
-bit 7. A granted packet writes its sequence number, and writes its address and
-clears bit 7 unless bit 7 is set for another device address, so that the ERDY
-reaches the device that was answered with NRDY. The SRAM is
-read on port A and written on port B, and the pipeline takes one read-modify-write
-a cycle. A read of an entry with a write in flight, including a read and a write of
-one address in one cycle, takes the newest value by bypass. After reset the entries are
-cleared one a cycle, and no header is decoded until all 256 are clear.
+bits 14:8 the device address, bit 7 set once the entry's address is that of an NRDY, and
+bits 4:0 the data sequence number of the last data packet decoded. Every decoded data
+packet reads and writes its entry. A packet answered with NRDY writes its address and
+sequence number and sets bit 7. A granted packet writes its sequence number, and writes its
+address only while bit 7 is clear; once set, bit 7 stays set until the clear after reset.
+The entry's address is therefore always the device of the entry's last NRDY, which is the
+device that an ERDY record of that entry is for: ERDY records are set only by NRDYs, and a
+lookup reads the address only for one. When two devices share an entry and both are
+answered with NRDY, the ERDY goes to the later one, as one ERDY record stands for the entry.
+The SRAM is read on port A and written on port B, and the pipeline takes one
+read-modify-write a cycle. A read of an entry with a write in flight, including a read and
+a write of one address in one cycle, takes the newest value by bypass. After reset the
+entries are cleared one a cycle, and no header is decoded until all 256 are clear.
 
-Known fault, open: the rule lets an ERDY reach the wrong device. When a granted packet of
-the NRDY's own device clears bit 7 while the ERDY record is still set, a later granted
-packet of another device writes its address over the NRDY's, and the ERDY goes to that
-device while the host still waits for the ERDY of the one answered with NRDY (stop and
-restart campaign, seeds 69 and 84). Keeping the address whenever bit 7 was set at the NRDY
-until its ERDY is sent passes those seeds on a copy of the RTL, but needs this rule, the
-endpoint state unit bench's reference model and the RTL to change together.
+An earlier rule cleared bit 7 on a granted packet of the NRDY's own device. With the ERDY
+record still set, a later granted packet of another device then wrote its address over the
+NRDY's, and the ERDY reached that device while the host still waited for the ERDY of the
+one answered with NRDY (stop and restart campaign at ``7381b27``, seeds 69 and 84). The
+endpoint state unit bench checks that case at every spacing.
 
 Clocks
 ======

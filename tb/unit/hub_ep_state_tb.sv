@@ -34,10 +34,11 @@ module hub_ep_state_tb;
   int          bypass_hits = 0;
   int          kept_addresses = 0;
 
-  // entry written by a data packet: NRDY takes the entry, a grant leaves another device's NRDY
+  // entry written by a data packet: NRDY takes the entry, and once an NRDY has written it a
+  // grant writes only its sequence number, so the address stays that of the last NRDY
   function automatic logic [15:0] next_entry(input logic [15:0] entry, input logic nrdy, input logic [6:0] address,
                                               input logic [4:0] seq_number);
-    if (!nrdy && entry[15] && entry[7] && entry[14:8] != address) begin
+    if (!nrdy && entry[15] && entry[7]) begin
       return {1'b1, entry[14:8], 1'b1, 2'd0, seq_number};
     end
     return {1'b1, address, nrdy, 2'd0, seq_number};
@@ -166,8 +167,9 @@ module hub_ep_state_tb;
     idle();
     repeat (4) @(negedge clk);
 
-    // two devices on one entry: a grant of the second keeps the first one's NRDY, at every
-    // spacing from back-to-back to past the bypass
+    // two devices on one entry: after the first one's NRDY, grants of the second, of the first
+    // and of the second again keep the first one's address, at every spacing from
+    // back-to-back to past the bypass
     for (int gap = 0; gap <= 3; gap++) begin
       logic [7:0] index;
       index = 8'h30 + 8'(gap);
@@ -194,7 +196,7 @@ module hub_ep_state_tb;
       @(negedge clk);
       idle();
       repeat (4) @(negedge clk);
-      if (model[index] != {1'b1, 7'd22, 1'b0, 2'd0, 5'd4}) begin
+      if (model[index] != {1'b1, 7'd20, 1'b1, 2'd0, 5'd4}) begin
         $display("ERROR: model of entry %h is %h", index, model[index]);
         errors++;
       end
