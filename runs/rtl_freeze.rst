@@ -63,5 +63,11 @@ Changes after the freeze:
        link
      - the equivalence proof of the synthesized partition ended INCONCLUSIVE with the repair in
        every link
+   * - ``b7df7d7``
+     - ``hub_ep_state`` keeps an entry's address once an NRDY has written it: a granted
+       packet then writes only its sequence number
+     - the stop and restart campaign at ``7381b27``: seeds 69 and 84 sent an ERDY to the
+       wrong device after a grant of the NRDY's own device had cleared bit 7
+       (``stop_restart.rst``)
 
 The freeze does not cover the layout flow.
