@@ -66,8 +66,9 @@ proc reset_tree_free_spot {x y} {
   return [list $x $y]
 }
 
-# nodes are {pin x y}; groups of at most the fanout whose star wire stays within reach, split at
-# the median across the longer side so that every group has the same depth below the root
+# nodes are {pin x y}; groups of at most the fanout whose star wire stays within reach and whose
+# farthest node stays within the radius, split at the median across the longer side so that
+# every group has the same depth below the root
 # the centre of the nodes' box, which keeps the longest branch, and so the spread, short
 proc reset_tree_star {nodes} {
   set xs [lmap node $nodes {lindex $node 1}]
@@ -81,9 +82,19 @@ proc reset_tree_star {nodes} {
   return [list $cx $cy $wire]
 }
 
-proc reset_tree_groups {nodes fanout reach} {
+# the farthest node from the centre, so that no one pin hangs on a long branch of its group
+proc reset_tree_radius {nodes cx cy} {
+  set radius 0.0
+  foreach node $nodes {
+    set radius [expr {max($radius, abs([lindex $node 1] - $cx) + abs([lindex $node 2] - $cy))}]
+  }
+  return $radius
+}
+
+proc reset_tree_groups {nodes fanout reach radius} {
   lassign [reset_tree_star $nodes] cx cy wire
-  if {[llength $nodes] <= $fanout && ($wire <= $reach || [llength $nodes] == 1)} {
+  if {[llength $nodes] == 1 || ([llength $nodes] <= $fanout && $wire <= $reach &&
+      [reset_tree_radius $nodes $cx $cy] <= $radius)} {
     return [list $nodes]
   }
   set xs [lmap node $nodes {lindex $node 1}]
@@ -93,8 +104,8 @@ proc reset_tree_groups {nodes fanout reach} {
   set index [expr {$span_x >= $span_y ? 1 : 2}]
   set sorted [lsort -real -index $index $nodes]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [reset_tree_groups [lrange $sorted 0 $half-1] $fanout $reach] \
-    [reset_tree_groups [lrange $sorted $half end] $fanout $reach]]
+  return [concat [reset_tree_groups [lrange $sorted 0 $half-1] $fanout $reach $radius] \
+    [reset_tree_groups [lrange $sorted $half end] $fanout $reach $radius]]
 }
 
 # the smallest buffer that drives the group's wire and pins within its share of load
@@ -143,7 +154,8 @@ proc build_reset_tree {flop} {
   while {1} {
     incr level
     set reach [lindex $::env(RESET_TREE_REACH) [expr {min($level, [llength $::env(RESET_TREE_REACH)]) - 1}]]
-    set groups [reset_tree_groups $nodes $::env(RESET_TREE_FANOUT) $reach]
+    set radius [lindex $::env(RESET_TREE_RADIUS) [expr {min($level, [llength $::env(RESET_TREE_RADIUS)]) - 1}]]
+    set groups [reset_tree_groups $nodes $::env(RESET_TREE_FANOUT) $reach $radius]
     set next {}
     set index 0
     foreach group $groups {

@@ -127,10 +127,13 @@ set ::env(RESET_PINS) {RESET_B}
 set ::env(RESET_PINS_LIMIT) 400
 set ::env(RESET_FANOUT_LIMIT) 8
 # each repeater's net as a buffer tree built from placement: groups of at most the fanout whose
-# wire from their centre stays within the reach of the level (um, leaves first), buffered by the
-# first cell whose load limit (pF) holds the group's wire and pins
+# wire from their centre stays within the reach of the level and whose farthest node stays
+# within its radius (um, leaves first), buffered by the first cell whose load limit (pF) holds
+# the group's wire and pins; without the radius, one leaf of a partition tree took two
+# synchronizer flops 400 um apart and spread its insertion over 0.58 ns at the slow corner
 set ::env(RESET_TREE_FANOUT) 8
 set ::env(RESET_TREE_REACH) {800 2000 4000 8000}
+set ::env(RESET_TREE_RADIUS) {150 500 8000 8000}
 set ::env(RESET_TREE_WIRE_CAP) 0.00020
 set ::env(RESET_TREE_PIN_CAP) 0.004
 # loads of a fifth to a tenth of each cell's limit; at half of it, a buf_2 root between two
