@@ -13,12 +13,10 @@ set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# PIPE budgets count against the pin in functional mode. Scan shift has no PIPE budget
-# of its own, so there they count from the mean clock arrival like every other port
+# PIPE budgets count against the pin in both modes. In shift, counted from the mean clock
+# arrival, they resolved to the partition view's clock pin at this level and to the
+# partition's registers in flat timing, about 0.9 ns apart (flat correlation, run 33)
 proc pipe_reference {clock} {
-  if {[info exists ::shift_mode] && $::shift_mode} {
-    return [at_mean_arrival $clock]
-  }
   return [list -clock $clock]
 }
 

@@ -560,6 +560,26 @@ centres rather than centroids keep each buffer's longest branch short: with cent
 root at the top drove a cluster 1,200 um away and its tree's insertion spread 0.64 ns. The tree's buffers and nets are
 ``dont_touch``, so later repair neither removes nor restrings them.
 
+The flow builds the radius into the grouping too: a group is split while its farthest pin
+lies more than 150 um from its centre at the leaves, or 500 um at the next level. Without
+it, one leaf of the partition's core reset tree took two synchronizer flops 400 um apart
+and spread the tree's insertion over 0.58 ns at the slow corner (runs 33 and 35).
+
+Each synchronizer's net to its repeater flops (behind its test mux) is built once the
+repeaters have moved: pins are grouped as above while more than eight remain, a line of
+``buf_8`` repeaters, one every 600 um, runs toward each group or pin farther away, and a
+``buf_16`` root stands beside the test mux, which stays beside its synchronizer. Left to
+repair, the top's core reset net to its five repeaters, 1.6 to 2.9 mm away, became a chain
+of about 40 ``buf_1`` and ``buf_2`` cells that took 7 ns of the 8 ns recovery window
+(0.46 ns of recovery slack at the slow corner, run 37); a single ``buf_16`` star over the
+6.5 mm of that net left its far ends slower than the top's 0.75 ns repair limit.
+
+The nets of every tree and feed are routed at twice each layer's spacing. They hold one
+value for long stretches beside switching wires, and the router's estimate of crosstalk
+named up to 19 of them at the top and 15 in the partition that a switching neighbour could
+pull by 0.73 to 0.81 of the supply. No sign-off check judges crosstalk; the figures with
+the wider spacing are in the run record.
+
 Targets, at both corners:
 
 - at most 5 buffer levels from the test mux to any reset pin (log base 8 of 400 pins is
@@ -921,25 +941,50 @@ Partition boundary
 ------------------
 
 The partition's constraints assume a ``buf_4`` driving each input pin through 4 fF of
-stub and diode with a 0.4 ns slew at its own input, 12 fF of load on each output pin (a
-``buf_4`` input, a diode and the stub), and the arrivals and required times above (streams
-and sideband 4.8 ns of the top's, PIPE 5.5 ns, scan 5.0 ns at the pin, as the locked port
-limits ask). PIPE and scan inputs may arrive up to 0.2 ns before their
-reference at the pin, since the top's clock reaches the pin after its port buffer has
-passed the data on. The top meets them by construction. Every
-partition signal pin but the clocks has a ``buf_4`` of the top just outside the
+stub and diode with a 0.4 ns slew at its own input, 18 fF of load on each output pin (a
+``buf_4`` input, a diode and the stub: the band under the partition holds its PIPE port
+buffers and diodes in two rows, and legalization moved some of them 35 um from their pins,
+15 fF in run 41), and the
+arrivals and required times above. Streams and sideband take 4.8 ns of the top's from the
+mean clock arrival. The exit request takes 5.6 ns: it runs to the top's own port on the
+south edge, about 380 um from the pin, which the top times 4.0 ns from the mean clock
+arrival, and the top's buffers and wire to that port took 0.77 to 1.12 ns (runs 39 and
+40), against the 0.8 ns that 4.8 ns left it. PIPE inputs take 5.5 ns
+at the pin and PIPE outputs 5.7 ns: the top's 5.2 ns at its ports, plus its port buffer,
+its wire and the ``pclk_dn`` route to the pin (an output's path through the top to its port
+took up to 0.17 ns at the slow corner). PIPE inputs may arrive up to 0.2 ns before the
+clock reaches the pin, since the top's port buffer passes the data on before its clock
+reaches the pin.
+
+The scan budgets stand at the pin, as the partition's sign-off port limits ask, with the
+figures that the top delivers there. The top times its scan ports 4.0 ns from its
+registers' mean clock arrival, which lies about 1.2 ns after the partition's ``clk_core``
+pin (the top's trees are balanced to the partition's registers) and at the partition's
+``pclk_dn`` pin itself (the top has no ``pclk_dn`` register of its own). So a ``clk_core``
+scan input may arrive up to 5.4 ns after the pin's edge (budget 5.6 ns) and never before
+it (minimum 0.0 ns), and the top holds a ``clk_core`` scan output up to 0.4 ns after that
+edge (minimum -0.5 ns). The ``pclk_dn`` chain keeps 5.0 ns, the top's 4.0 ns plus 1.0 ns
+for its wire, with inputs up to 0.2 ns early. With the earlier 5.0 ns and 0.0 ns on the
+``clk_core`` chains, the boundary report found the top's scan budgets 0.37 to 0.39 ns past
+the partition's on every one of those pins.
+
+Every partition signal pin but the clocks has a buffer of the top just outside the
 partition's 10 um keep-out, 12 um from the pin, which alone drives the input pin or alone
-loads the output pin; the buffer and its pin net are ``dont_touch``. The PIPE, link and
-scan pins run to the top's own ports in the band under the partition instead, whose port
-buffers are ``buf_4`` too and stand within 25 um of the pin. So the top's timing of the
-partitions through their Liberty views sees the slews and loads that the partitions were
-closed for, and flat timing agrees with it at the pins.
+loads the output pin; the buffer and its pin net are ``dont_touch``. Outputs are loaded by
+a ``buf_4``. Inputs are driven by a ``buf_8``, whose output slew stays within the
+``buf_4``'s budget when the top's own net into it is slower than 0.4 ns: with ``buf_4`` on
+inputs too, 62 inputs behind chains of two to five top buffers missed their slew budget by
+up to 35 ps. The PIPE, link and scan pins run to the top's own ports in the band under the
+partition instead, whose port buffers are ``buf_4`` and move to the same place 12 um
+outside the pin; legalization in the band's two crowded rows leaves some of them up to
+35 um away. The top's global placement is kept out of that band by a soft blockage. So
+the top's timing of the partitions through their Liberty views sees the slews and loads
+that the partitions were closed for, and flat timing agrees with it at the pins.
 
 The scan inputs are timed in the functional mode like every other input, with no
 exception: a scan input reaches the SCD pin of its chain's first flop in either mode,
 and with the partition's scan ports beside the top's (both at the east end of the
-partition's south edge) those paths take a few tenths of a nanosecond of their 5.0 ns
-budget. An exception would only hide a layout that breaks the budget, as the earlier top
+partition's south edge) those paths take a few tenths of a nanosecond of their budget. An exception would only hide a layout that breaks the budget, as the earlier top
 did with its scan ports on the west edge, 2.0 ns of buffered wire from ``u_port2``.
 
 Floorplan

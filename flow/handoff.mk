@@ -127,8 +127,19 @@ handoff-stop-restart:
 handoff-views: $(HUB_TOP_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(PNR_BUILD)/$(level)/6_final.pg.v $(PNR_BUILD)/$(level)/$(level).pins.txt)
 	@for view in $(HUB_PORT_VIEWS); do test -s $$view || { echo "$$view is missing: run make hub_port-abstract"; exit 1; }; done
 
+# the integration constraints' mean clock arrivals, written from the top's views and checked in
+# the hand-off against the views it holds
+INTEGRATION_ARRIVALS = python3 $(CURDIR)/scripts/integration_arrivals.py
+.PHONY: integration-arrivals
+integration-arrivals: $(HUB_TOP_VIEWS)
+	$(INTEGRATION_ARRIVALS) --write --sdc constraints/hub_top.integration.sdc \
+	  $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(PNR_BUILD)/hub_top/hub_top_$(corner).lib)
+
 handoff-check:
 	mkdir -p $(HANDOFF)/checks
+	cd $(HANDOFF) && $(INTEGRATION_ARRIVALS) --check --sdc constraints/hub_top.integration.sdc \
+	  $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=views/hub_top_$(corner).lib) > checks/integration_arrivals.txt \
+	  || { cat checks/integration_arrivals.txt; exit 1; }
 	$(call check_session,handoff_check_top,slow,$(KIT_VIEWS) $(SRAM_VIEWS) views/hub_port.lef,\
 	  $(CHECK_LIBS_slow) views/hub_port_slow.lib,constraints/hub_top.func.sdc,$(call handoff_top_spef,slow))
 	$(call check_session,handoff_check_top,fast,$(KIT_VIEWS) $(SRAM_VIEWS) views/hub_port.lef,\

@@ -33,7 +33,7 @@ $(1)_COMMON := flow/common/open.tcl flow/common/platform.tcl flow/$(1)/settings.
   $(wildcard constraints/$(1).sdc) $(SIGNOFF_SDC_DIR)/sdc.tcl
 $(1)_STAMPS := $$($(1)_OUT)/stamps
 
-$$($(1)_STAMPS)/1_floorplan.sha: $(2) $(4) $$($(1)_COMMON) flow/common/floorplan.tcl \
+$$($(1)_STAMPS)/1_floorplan.sha: $(2) $(4) $$($(1)_COMMON) flow/common/floorplan.tcl doc/pins/$(1).pins.txt \
     flow/common/tapcell.tcl flow/common/scan_swap.tcl flow/common/io_registers.tcl \
     flow/$(1)/outline.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl FORCE
 	$$(call stage_stamp,$$@,$$^,$(1))
@@ -57,7 +57,7 @@ $$($(1)_OUT)/3_place.odb: $$($(1)_STAMPS)/3_place.sha
 	$$(call run_stage,$(1),3_place,detail_place.tcl)
 
 $$($(1)_STAMPS)/4_cts.sha: $$($(1)_OUT)/3_place.odb $$($(1)_COMMON) flow/common/cts.tcl \
-    flow/common/clock_arrival.tcl FORCE
+    flow/common/clock_arrival.tcl flow/common/partition_pins.tcl FORCE
 	$$(call stage_stamp,$$@,$$^,$(1))
 $$($(1)_OUT)/4_cts.odb: $$($(1)_STAMPS)/4_cts.sha
 	$$(call run_stage,$(1),4_cts,cts.tcl)

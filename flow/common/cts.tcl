@@ -240,9 +240,15 @@ foreach {clock reference} [expr {[info exists ::env(CLOCK_BALANCE)] ? $::env(CLO
 # port budgets against the built tree, then setup and hold at every corner
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+flow_design_rules
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
+if {[info exists ::env(PARTITION_PIN_BUFFER)]} {
+  source $::env(FLOW_DIR)/common/partition_pins.tcl
+  estimate_parasitics -placement
+  drive_partition_pins
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -80,6 +80,10 @@ foreach {port value} $::env(REPAIR_HELD_PORTS) {
 }
 estimate_parasitics -placement
 repair_design
+if {[info exists ::env(PARTITION_PIN_BUFFER)]} {
+  estimate_parasitics -placement
+  drive_partition_pins
+}
 foreach {port value} $::env(REPAIR_HELD_PORTS) {
   set_case_analysis $value [get_ports $port]
 }

@@ -43,6 +43,12 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 source $::env(FLOW_DIR)/$::env(LEVEL)/outline.tcl
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# a frozen outline holds the pin order and the top's plan still, while synthesis of a changed
+# constraint moves the planned outline by a row; the plan is reported beside it
+set planned_core [list $core_width $core_height]
+if {[info exists ::env(FROZEN_CORE)]} {
+  lassign $::env(FROZEN_CORE) core_width core_height
+}
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set placeable_area [expr {$core_width * $core_height - $excluded_area}]
@@ -67,7 +73,9 @@ puts $report [format "macro area                %12.1f um2" $macro_area]
 puts $report [format "placeable core area       %12.1f um2" $placeable_area]
 puts $report [format "planned utilization       %12.1f %%" \
   [expr {100.0 * ($planned_cell_area + $macro_area) / $placeable_area}]]
-puts $report [format "core                      %8.2f x %8.2f um" $core_width $core_height]
+puts $report [format "planned core              %8.2f x %8.2f um" {*}$planned_core]
+puts $report [format "core                      %8.2f x %8.2f um%s" $core_width $core_height \
+  [expr {[info exists ::env(FROZEN_CORE)] ? " (frozen)" : ""}]]
 puts $report [format "die                       %8.2f x %8.2f um" $die_width $die_height]
 close $report
 
@@ -85,7 +93,46 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/macros.tcl
 source $::env(FLOW_DIR)/common/tapcell.tcl
 source $::env(FLOW_DIR)/common/scan_swap.tcl
 source $::env(PDN_TCL)
-source $::env(FLOW_DIR)/$::env(LEVEL)/pins.tcl
+# the frozen pin order: each pin where the committed order puts it, so that a new netlist
+# cannot move the pins that the other level and the chip were built against; without a
+# committed order the level's own placement rules choose
+proc place_pins_from_order {file} {
+  set block [ord::get_db_block]
+  set handle [open $file]
+  set placed {}
+  while {[gets $handle line] >= 0} {
+    if {[string match #* $line] || [lindex $line 0] eq "pin" || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name direction edge layer x y
+    if {[$block findBTerm $name] eq "NULL"} {
+      close $handle
+      error "pin order $file names $name, which the netlist lacks"
+    }
+    if {![dict exists $::env(PIN_SIZES) $layer]} {
+      close $handle
+      error "pin order $file puts $name on $layer, which has no pin size"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [dict get $::env(PIN_SIZES) $layer]
+    lappend placed $name
+  }
+  close $handle
+  set missing {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [lsearch -exact $placed [$bterm getName]] < 0} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "pin order $file lacks [llength $missing] pins, such as [lindex $missing 0]"
+  }
+  puts "pins placed from $file: [llength $placed]"
+}
+if {[info exists ::env(PIN_ORDER)]} {
+  place_pins_from_order $::env(PIN_ORDER)
+} else {
+  source $::env(FLOW_DIR)/$::env(LEVEL)/pins.tcl
+}
 
 # held beside their pins, so that the logic is placed around them
 source $::env(FLOW_DIR)/common/io_registers.tcl

@@ -31,7 +31,14 @@ if {[info exists open_stage]} {
 if {[info exists open_tree_built] && $open_tree_built} {
   set ::clock_tree_built 1
 }
+# the level's own limit on transitions for repair, beside the constraints' and the cells'
+proc flow_design_rules {} {
+  if {[info exists ::env(REPAIR_MAX_TRANSITION)]} {
+    set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
+  }
+}
 read_sdc $::env(SDC_FILE)
+flow_design_rules
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

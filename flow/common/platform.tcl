@@ -18,6 +18,9 @@ set ::env(TRACK_PITCHES) {
   TopMetal2 4.0 4.0
 }
 
+# pin shapes by layer (um), as the pin placer draws them
+set ::env(PIN_SIZES) {Metal3 {0.72 0.2} Metal4 {0.2 0.72}}
+
 # each plain flop and its scan twin
 set ::env(SCAN_FLOP_MAP) {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1

@@ -212,6 +212,141 @@ proc build_reset_tree {flop} {
     $sinks $level [llength $buffers] $rx $ry]
 }
 
+# the net from a reset synchronizer (behind its test mux) to the repeater flops: after the
+# repeaters move to their trees' centres it spans the level, and repair strung it into chains
+# of up to 40 small buffers (7 ns of the 8 ns recovery window). It is rebuilt here as a tree
+# with its root buffer beside the driver, which stays beside its synchronizer
+proc reset_feed_driver {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc reset_feed_buffers {net} {
+  set found {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend found [$inst getName]
+        lappend todo [[reset_tree_output $inst] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc build_reset_feed {driver} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$driver getInst]
+  set pin [[$driver getMTerm] getName]
+  set old [reset_feed_buffers [$driver getNet]]
+  if {[llength $old]} {
+    remove_buffers {*}$old
+  }
+  set driver [$inst findITerm $pin]
+  set net [$driver getNet]
+  lassign [$driver getAvgXY] ok dx dy
+  if {!$ok} {
+    lassign [$inst getLocation] dx dy
+  }
+  set dx [expr {double($dx) / $dbu}]
+  set dy [expr {double($dy) / $dbu}]
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend nodes [list [get_pins [$iterm getName /]] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set sinks [llength $nodes]
+  set tag [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  set buffers {}
+  set level 0
+  while {[llength $nodes] > $::env(RESET_TREE_FANOUT)} {
+    incr level
+    set reach [lindex $::env(RESET_TREE_REACH) [expr {min($level, [llength $::env(RESET_TREE_REACH)]) - 1}]]
+    set radius [lindex $::env(RESET_TREE_RADIUS) [expr {min($level, [llength $::env(RESET_TREE_RADIUS)]) - 1}]]
+    set next {}
+    set index 0
+    foreach group [reset_tree_groups $nodes $::env(RESET_TREE_FANOUT) $reach $radius] {
+      lassign [reset_tree_star $group] cx cy wire
+      lassign [reset_tree_free_spot $cx $cy] bx by
+      set name reset_feed_${tag}_${level}_$index
+      set buffer [insert_buffer -buffer_cell [reset_tree_cell $group $wire] -load_pins [lmap node $group {lindex $node 0}] \
+        -location [list $bx $by] -buffer_name $name -net_name $name]
+      lappend buffers $buffer
+      lappend next [list [get_pins [get_full_name $buffer]/A] $bx $by]
+      incr index
+    }
+    set nodes $next
+  }
+  # a line of repeaters toward each node farther than the repeat distance, so that no buffer
+  # drives more than that length of the feed's wire
+  set step $::env(RESET_FEED_REPEAT)
+  set starts {}
+  set index 0
+  foreach node $nodes {
+    lassign $node pin nx ny
+    set length [expr {abs($nx - $dx) + abs($ny - $dy)}]
+    set count [expr {int(ceil($length / $step)) - 1}]
+    for {set k $count} {$k >= 1} {incr k -1} {
+      # the k-th point along the path, across first and then up or down
+      set along [expr {$k * $step}]
+      set across [expr {abs($nx - $dx)}]
+      if {$along <= $across} {
+        set px [expr {$dx + ($nx >= $dx ? $along : -$along)}]
+        set py $dy
+      } else {
+        set px $nx
+        set py [expr {$dy + ($ny >= $dy ? $along - $across : $across - $along)}]
+      }
+      lassign [reset_tree_free_spot $px $py] px py
+      set name reset_feed_${tag}_line_${index}_$k
+      set buffer [insert_buffer -buffer_cell $::env(RESET_FEED_REPEATER) -load_pins [list $pin] \
+        -location [list $px $py] -buffer_name $name -net_name $name]
+      lappend buffers $buffer
+      set pin [get_pins [get_full_name $buffer]/A]
+    }
+    lappend starts $pin
+    incr index
+  }
+  incr level
+  lassign [reset_tree_free_spot $dx $dy] bx by
+  set name reset_feed_${tag}_root
+  set buffer [insert_buffer -buffer_cell $::env(RESET_TREE_ROOT_CELL) -load_pins $starts \
+    -location [list $bx $by] -buffer_name $name -net_name $name]
+  lappend buffers $buffer
+  set_dont_touch $buffers
+  foreach buffer $buffers {
+    set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+  }
+  set_dont_touch [get_nets -of_objects [get_pins [get_full_name [get_cells [$inst getName]]]/$pin]]
+  puts [format "reset feed %-60s %3d sinks, %d levels, %d buffers, root at %.0f %.0f" [$inst getName] \
+    $sinks $level [llength $buffers] $bx $by]
+}
+
 proc build_reset_trees {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -232,7 +367,26 @@ proc build_reset_trees {} {
       lappend flops $inst
     }
   }
-  foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+  set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
+  foreach flop $flops {
     build_reset_tree $flop
+  }
+  # then the feeds of the repeaters, from their new places
+  set drivers [dict create]
+  foreach flop $flops {
+    foreach pin $::env(RESET_PINS) {
+      set iterm [$flop findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [reset_feed_driver $iterm]
+      if {$driver ne ""} {
+        dict set drivers [$driver getName /] [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+      }
+    }
+  }
+  foreach key [lsort [dict keys $drivers]] {
+    lassign [dict get $drivers $key] name pin
+    build_reset_feed [[$block findInst $name] findITerm $pin]
   }
 }

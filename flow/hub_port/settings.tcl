@@ -8,6 +8,12 @@ foreach {corner suffix} $::env(SRAM_LIB_SUFFIXES) {
 
 # floorplan
 set ::env(CORE_UTILIZATION) 52
+# the outline is frozen at the plan of the 2:1 layout (968.64 x 1,527.12 um die), with which the pin order
+# was frozen: a changed constraint moved the planned outline by a row (run 41)
+set ::env(FROZEN_CORE) {962.88 1519.56}
+# the pin order, frozen with the outline: the committed order of the routed level, which the
+# pin placer chose from the netlist and which a new synthesis would move
+set ::env(PIN_ORDER) [file normalize $::env(FLOW_DIR)/../doc/pins/hub_port.pins.txt]
 set ::env(PLACE_SITE) CoreSite
 set ::env(CORE_MARGIN) 2.88
 # the tree and repair over the cell area with scan, whose twins are counted from the netlist.
@@ -109,6 +115,15 @@ set ::env(RESET_TREE_CELLS) {sg13g2_buf_2 0.04 sg13g2_buf_4 0.10 sg13g2_buf_8 0.
 set ::env(RESET_TREE_ROOT_CELL) sg13g2_buf_16
 # the buffer that takes the repeater's scan load off its net to the mux
 set ::env(RESET_TREE_SIDE_CELL) sg13g2_buf_2
+# a synchronizer's feed to its repeaters: a repeater every so many um (Manhattan) toward each
+# far repeater; one buf_16 star over 6.5 mm at the top left a slew over the 0.75 ns repair limit
+# repair holds every net to this transition (ns), not the cells' 2.5 ns: a scan chain's last
+# flop reached its scan output pin 1 mm away over an inv_1 at a 1.3 ns slew, which the top's
+# functional timing reads through the partition's view as a 4.4 ns arc (run 42). The sign-off
+# limits stay the cells'
+set ::env(REPAIR_MAX_TRANSITION) 0.75
+set ::env(RESET_FEED_REPEAT) 600
+set ::env(RESET_FEED_REPEATER) sg13g2_buf_8
 # targets of the specification ('Reset distribution'): buffer levels at most, insertion spread
 # among one repeater's sinks at most (ns), recovery and removal slack at least (ns), each corner
 set ::env(RESET_TREE_TARGETS) {5 0.5 1.0 0.1}

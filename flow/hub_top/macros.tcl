@@ -32,6 +32,14 @@ foreach name $partitions {
 }
 set strip_bottom [expr {double([[[$block findInst [lindex $partitions 0]] getBBox] yMax]) / $dbu}]
 
+# the band under the partitions holds their PIPE and scan port buffers, pin buffers and diodes
+# in two rows: a soft blockage keeps global placement from pulling the top's own logic there
+# (status flops of the north strip's logic were placed in it, 1.5 mm from their reset tree,
+# whose insertion then spread over 0.80 ns, run 41), while the buffers placed by hand stay legal
+set band [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] \
+  [expr {[$core yMin] + round($::env(PARTITION_BAND) * $dbu)}]]
+$band setSoft
+
 # upstream SRAMs on the north edge either side of the centre, pins facing south
 set north [instances_of $block $::env(SRAM_NORTH_MASTER) *]
 if {[llength $north] != 2} {

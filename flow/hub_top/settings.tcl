@@ -14,6 +14,12 @@ foreach {corner suffix} $::env(SRAM_LIB_SUFFIXES) {
 
 # floorplan
 set ::env(CORE_UTILIZATION) 54
+# the outline is frozen at the plan of the 2:1 layout (4,000.32 x 2,010.96 um die), with which the pin order
+# was frozen: a changed constraint moved the planned outline by a row (run 41)
+set ::env(FROZEN_CORE) {3994.56 2003.40}
+# the pin order, frozen with the outline: the committed order of the routed level, which the
+# pin placer chose from the netlist and which a new synthesis would move
+set ::env(PIN_ORDER) [file normalize $::env(FLOW_DIR)/../doc/pins/hub_top.pins.txt]
 set ::env(PLACE_SITE) CoreSite
 set ::env(CORE_MARGIN) 2.88
 # the tree and repair over the cell area with scan, whose twins are counted from the netlist.
@@ -61,6 +67,20 @@ set ::env(PORT_BUFFER) sg13g2_buf_4
 # outside the partition's 10 um keep-out, so that no top net loads or drives a partition pin
 # otherwise than the partition's constraints assume
 set ::env(PARTITION_PIN_BUFFER) sg13g2_buf_4
+# with buf_4 on inputs too, 62 partition inputs behind slow top nets (buffer chains of 2 to 5
+# cells, a 0.4 to 0.9 ns slew at the buffer's input) missed the partition's slew budget by up
+# to 35 ps (boundary report of build n2)
+set ::env(PARTITION_PIN_INPUT_BUFFER) sg13g2_buf_8
+# after each repair, a feed buffer beside the driver of any top net into an input buffer that
+# is slower than this (ns): buf_8 passed a 1.2 ns slew at its input on to the pin 21 ps over
+# the partition's budget, while at 0.66 ns it was 2 ps over with 5 fF of wire (run 37)
+set ::env(PARTITION_PIN_FEED_SLEW) 0.4
+# repair holds every net of the top to this transition (ns), not the cells' 2.5 ns: with the
+# cells' limit alone, 1,025 pins were over 0.8 ns, and a partition's status output crossed the
+# top to its register on four buf_1 cells at 0.8 to 1.1 ns each, 4.2 ns against the 4.8 ns
+# that the partition's budget leaves the top (run 38). The sign-off limits stay the cells'
+set ::env(REPAIR_MAX_TRANSITION) 0.75
+set ::env(PARTITION_PIN_FEED_BUFFER) sg13g2_buf_8
 set ::env(PARTITION_PIN_BUFFER_REACH) 12
 set ::env(PARTITION_PIN_UNBUFFERED) {clk_core pclk_dn}
 set ::env(PIPE_OUTPUT_PORTS) {pipe_us_tx_*}
@@ -142,6 +162,10 @@ set ::env(RESET_TREE_CELLS) {sg13g2_buf_2 0.04 sg13g2_buf_4 0.10 sg13g2_buf_8 0.
 set ::env(RESET_TREE_ROOT_CELL) sg13g2_buf_16
 # the buffer that takes the repeater's scan load off its net to the mux
 set ::env(RESET_TREE_SIDE_CELL) sg13g2_buf_2
+# a synchronizer's feed to its repeaters: a repeater every so many um (Manhattan) toward each
+# far repeater; one buf_16 star over 6.5 mm at the top left a slew over the 0.75 ns repair limit
+set ::env(RESET_FEED_REPEAT) 600
+set ::env(RESET_FEED_REPEATER) sg13g2_buf_8
 # targets of the specification ('Reset distribution'): buffer levels at most, insertion spread
 # among one repeater's sinks at most (ns), recovery and removal slack at least (ns), each corner
 set ::env(RESET_TREE_TARGETS) {5 0.5 1.0 0.1}
