@@ -462,14 +462,33 @@ if {$view ne "port"} {
         stop "paths through the $class ${direction}s: $ends"
       }
       if {![llength $ends]} {
-        row class $class $direction $side - - - [llength $pins] - -
+        row class $class $direction $side - - - [llength $pins] - - - -
         continue
       }
       set end [lindex [lsort -real -index 0 [lmap end $ends { list [$end slack] $end }]] 0 1]
       set capture [$end target_clk]
-      row class $class $direction $side [format %.5f [expr {[$end slack] * 1e9}]] \
+      # everything read off the path first: a pin's arrival queried below may free it
+      set fields [list [format %.5f [expr {[$end slack] * 1e9}]] \
         [get_full_name [[[$end path] start_path] pin]] [get_full_name [$end pin]] [llength $pins] \
-        [start_clock $end] [expr {$capture eq "NULL" ? "-" : [get_name $capture]}]
+        [start_clock $end] [expr {$capture eq "NULL" ? "-" : [get_name $capture]}]]
+      # a delay bound that ends at a register inside a partition: the clock insertion from the
+      # partition's clock pin to that register, which the partition's view nets out of its
+      # setup and hold arcs and the bound does not credit
+      # (the register's clock arrival here; the report takes off the arrival at the partition's
+      # clock pin from the latency rows, since a hierarchical pin has no arrival of its own)
+      set bound 0
+      set inner -
+      if {$view eq "flat" && [$end is_path_delay] && $capture ne "NULL"
+          && [regexp {^(u_port[0-9]+)/} [get_full_name [$end pin]] -> block]} {
+        set partition_port [expr {[string match pclk_dn* [get_name $capture]] ? "pclk_dn" : "clk_core"}]
+        set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects [$end pin]] -filter is_register_clock]
+        if {[llength $clock_pins] == 1} {
+          set which [expr {$side eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]
+          set inner [format %.5f [get_property $clock_pins $which]]
+          set bound $block:$partition_port
+        }
+      }
+      row class $class $direction $side {*}$fields $bound $inner
     }
   }
 }

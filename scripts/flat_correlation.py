@@ -17,18 +17,30 @@ EQUAL_NS = 0.005
 
 def class_slacks(build, view, mode, corner):
     rows = load_session(build, view, mode, corner)
+    latency = clock_latency(build, view, mode, corner)
     found = {}
     for fields in rows:
         if fields[0] != "class":
             continue
-        if len(fields) != 10:
+        if len(fields) != 12:
             raise Failure(f"{view} {mode} {corner}: class row not understood: {fields}")
-        interface, direction, _, slack, start, end, pins, start_clock, end_clock = fields[1:]
+        interface, direction, _, slack, start, end, pins, start_clock, end_clock, bound, inner = fields[1:]
         slack = number(slack, f"{view} {mode} {corner}")
-        entry = found.setdefault(interface, dict(slack=None, path="no path", pins=0, clocks="-"))
+        if bound in ("0", "-"):
+            inner = None
+        elif re.fullmatch(r"u_port\d+:(clk_core|pclk_dn)", bound):
+            # a bound into a partition register: its clock insertion from the partition's clock pin
+            arrival = number(inner, f"{view} {mode} {corner}")
+            pin = latency.get(tuple(bound.split(":")))
+            if arrival is None or pin is None:
+                raise Failure(f"{view} {mode} {corner}: a bound without the partition's clock insertion: {fields}")
+            inner = arrival - pin[0]
+        else:
+            raise Failure(f"{view} {mode} {corner}: bound not understood: {fields}")
+        entry = found.setdefault(interface, dict(slack=None, path="no path", pins=0, clocks="-", inner=None))
         entry["pins"] += int(pins)
         if slack is not None and (entry["slack"] is None or slack < entry["slack"]):
-            entry.update(slack=slack, path=f"{start} -> {end}", clocks=f"{start_clock} -> {end_clock}")
+            entry.update(slack=slack, path=f"{start} -> {end}", clocks=f"{start_clock} -> {end_clock}", inner=inner)
     if not found:
         raise Failure(f"{view} {mode} {corner}: no class rows")
     return found
@@ -101,12 +113,17 @@ def correlate(args):
                     problem = abs(whole - hier) > TOLERANCE_NS
                 elif hier is None and whole is not None:
                     problem = True
-                elif hier is not None and (whole - hier < -TOLERANCE_NS or whole < 0 <= hier):
-                    problem = True
+                elif hier is not None and whole is not None:
+                    # a bound into a partition register: the view credits the insertion to it
+                    credit = flat[interface]["inner"] or 0.0
+                    problem = whole - hier + credit < -TOLERANCE_NS or whole < 0 <= hier
                 difference = None if hier is None or whole is None else whole - hier
                 if problem:
                     flagged.append(f"{interface} {mode} {corner}: flat {whole} against top {hier}")
                 kind = difference_class(hier, whole, problem)
+                if flat[interface]["inner"] is not None and hier is not None and whole is not None:
+                    kind = (f"bound; view credits {flat[interface]['inner']:.3f} of insertion"
+                            + (", beyond tolerance" if problem else ""))
                 if measure == "latency" and kind == "flat better":
                     kind = "clock later flat" if corner == "slow" else "clock earlier flat"
                 rows.append([interface, mode, corner, measure, top[interface]["pins"],
