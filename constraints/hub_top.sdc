@@ -13,10 +13,15 @@ set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# PIPE budgets count against the pin in both modes. In shift, counted from the mean clock
-# arrival, they resolved to the partition view's clock pin at this level and to the
-# partition's registers in flat timing, about 0.9 ns apart (flat correlation, run 33)
+# PIPE budgets count against the pin in functional mode. Scan shift has no PIPE budget
+# of its own, so there they count from the mean clock arrival like every other port (the
+# lock lets no other file count them from the pin). At this level that mean resolves to the
+# partition view's clock pin, and in flat timing to the partition's registers, about 0.9 ns
+# later (flat correlation, runs 33 and 44)
 proc pipe_reference {clock} {
+  if {[info exists ::shift_mode] && $::shift_mode} {
+    return [at_mean_arrival $clock]
+  }
   return [list -clock $clock]
 }
 

@@ -48,19 +48,8 @@ gds = "$port_out/final.gds"
 lib = { slow = "$port_out/hub_port_slow.lib", typical = "$port_out/hub_port_typ.lib", fast = "$port_out/hub_port_fast.lib" }
 report = "$port_report"
 
-# PIPE in shift mode against the pin too, as in the functional mode, so that the budget
-# means the same at this level as in flat timing
-[[timing.port]]
-name = "pipe_*"
-modes = ["shift"]
-input_ns = [0.0, 5.2]
-output_ns = [0.0, 5.2]
-against = "pin"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
 # drivers and loads at every port, and the budget of the remaining ports: scan, the
-# exit requests, and the other ports in shift mode
+# exit requests, and every port in shift mode
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 4.0]
