@@ -211,7 +211,120 @@ this table.
      - 0
      - 0
      - 884,798
+   * - 35
+     - ``51c7871``
+     - hub_port
+     - 6_final, reset report fails as in run 33
+     - +0.40
+     - 0.00
+     - +0.08
+     - 0
+     - 0
+     - 382,116
+   * - 36
+     - ``b7df7d7``
+     - hub_port
+     - 6_final
+     - +0.44
+     - 0.00
+     - +0.10
+     - 0
+     - 0
+     - 381,770
+   * - 36
+     - ``b7df7d7``
+     - hub_top
+     - 6_final
+     - +0.27
+     - 0.00
+     - +0.10
+     - 0
+     - 0
+     - 882,283
+   * - 37
+     - uncommitted
+     - hub_top
+     - 6_final, reset report fails (feed recovery)
+     - +0.46
+     - 0.00
+     - +0.08
+     - 0
+     - 0
+     - 885,346
+   * - 38
+     - uncommitted
+     - hub_top
+     - 6_final
+     - +0.45
+     - 0.00
+     - +0.09
+     - 0
+     - 0
+     - 876,304
+   * - 39
+     - uncommitted
+     - hub_top
+     - 6_final
+     - +0.53
+     - 0.00
+     - +0.10
+     - 0
+     - 0
+     - 897,333
+   * - 40
+     - uncommitted
+     - hub_top
+     - 6_final
+     - +0.21
+     - 0.00
+     - +0.03
+     - 0
+     - 0
+     - 902,987
+   * - 41
+     - uncommitted
+     - hub_top
+     - 6_final, reset report fails (spread 0.801 ns)
+     - +0.55
+     - 0.00
+     - +0.06
+     - 0
+     - 0
+     - 906,238
+   * - 42
+     - uncommitted
+     - hub_top
+     - 6_final
+     - +0.01
+     - 0.00
+     - +0.09
+     - 0
+     - 0
+     - 893,554
+   * - 43
+     - uncommitted, committed as ``dd7840f``
+     - hub_port
+     - 6_final
+     - +0.48
+     - 0.00
+     - +0.09
+     - 0
+     - 0
+     - 387,391
+   * - 43
+     - uncommitted, committed as ``dd7840f``
+     - hub_top
+     - 6_final
+     - +0.57
+     - 0.00
+     - +0.08
+     - 0
+     - 0
+     - 896,805
 
+Runs 35 to 43 are recorded in ``boundary_close.rst``; the uncommitted runs were laid out
+from the working tree between ``42b1567`` and ``dd7840f``, each with the changes that its
+record names.
 Runs 27 to 34 are the flow's own figures of the 2:1 layout (``replan.rst``); run 27's
 top stopped after placement by intent. Run 34 held the top at global route with 4 gcells over capacity after four rounds,
 which six rounds cleared.
@@ -344,3 +457,8 @@ Sign-off and CI runs
      - fail: held back at global route, 4 gcells over capacity beside the upstream receive
        ring's pins (78, 21, 10, 4 after rounds one to four); six rounds reached 0
      - ``replan.rst``
+   * - 35 to 43
+     - ``51c7871`` to ``dd7840f``
+     - both levels with the reset feeds, the boundary fixes and frozen outlines; boundary report and flat correlation on each
+     - boundary report from 181 misses (run 36) to 0 (runs 42 and 43); flat correlation 2 of 24 rows flagged (run 43)
+     - ``boundary_close.rst``
