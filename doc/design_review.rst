@@ -243,7 +243,7 @@ constraints, reports and pictures), found the cases below.
        with the repeater at its root; targets per repeater in the specification.
      - reset report of each routed level, which fails on a miss (seen to fail on the
        chained build, ``runs/hub_port/reset_chained.txt``)
-     - open: at the top every target is met (spread at most 0.243 ns); in the partition one tree spreads 0.578 ns at the slow corner, over 0.5 ns (release build, ``runs/release.rst``)
+     - closed: tree groups are also split by a radius per level, and every target is met at both levels (spread at most 0.273 ns; release build, ``runs/release.rst``)
    * - F3
      - The top breaks the partitions' input assumptions: a scan input reached
        ``u_port2`` through 2.0 ns of ``buf_1`` chain, and flat timing missed setup by
@@ -254,7 +254,7 @@ constraints, reports and pictures), found the cases below.
        budgets give the stub, the buffer's input slew and the early PIPE and scan data.
      - ``make flat-timing`` (four sessions), ``make boundary-report``,
        ``make flat-correlation`` (``runs/boundary.rst``)
-     - partly open: flat timing passes in all four sessions (setup +0.146 ns, hold +0.036 ns); the boundary report still fails 146 of 2,816 pin checks (``runs/boundary.rst``)
+     - closed: the boundary report passes all 2,816 pin checks and flat timing passes in all four sessions (release build, ``runs/boundary.rst``); the flat correlation still flags rows, each explained (F9)
    * - F4
      - The top's ``clk_core`` chains hold 3,497 flops, four times the partition's, and
        shift time follows the longest chain.
@@ -282,3 +282,31 @@ constraints, reports and pictures), found the cases below.
        copy on the wire.
      - ``make ci-units`` in CI; the ownership check seen to fail on a mutant
      - closed: every unit bench passes from random initial values (seeds 1 to 8)
+   * - F7
+     - The stop and restart campaign sent an ERDY to the wrong device on a shared endpoint
+       entry (seeds 69 and 84): a granted packet of the NRDY's own device cleared the
+       entry's NRDY bit, and another device's grant then wrote its address over it.
+     - high
+     - Once an NRDY has written an entry, granted packets write only their sequence
+       number (specification, 'Endpoint state'); the unit bench's model and two-device case
+       changed with the RTL (``b7df7d7``).
+     - ``hub_ep_state_tb`` (fails on the old RTL), the campaign
+     - closed: 100 of 100 seeds pass at the release RTL (``runs/stop_restart.rst``)
+   * - F8
+     - Each reset synchronizer's net to its repeaters spans the level once the repeaters move
+       to their trees' centres, and repair strung the top's into about 40 small buffers
+       (0.46 ns of recovery slack, run 37).
+     - high
+     - The net is built as a feed: a ``buf_16`` beside the test mux and a ``buf_8`` every
+       600 um toward each far repeater, kept from repair.
+     - reset report, reset pins behind no tree (recovery target 1.0 ns)
+     - closed: at least 4.30 ns of recovery slack at the slow corner on both levels
+   * - F9
+     - The flat correlation reads the top's view of a partition 0.15 ns better than flat
+       timing on stream inputs: the partition's timing views are written without the
+       on-chip variation derate on their internal arcs.
+     - medium
+     - Listed; flat timing, which derates every cell, is run on every release build.
+       Bounds that end at a partition register are now credited with its clock insertion.
+     - ``make flat-correlation`` (``runs/boundary.rst``)
+     - open: row ``hub_correlation`` in ``signoff/pending``

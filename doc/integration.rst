@@ -131,9 +131,38 @@ macro for functional use. It is read against the macro's Liberty view, with
      - driven by ``sg13g2_buf_4``, loaded with 10 fF; uncertainty 0.24 ns setup, 0.05 ns hold
 
 The mean clock arrival is carried by a virtual clock for each clock, delayed by the middle of
-the clock pin latency in the macro's views (``clk_core`` 1.741 ns, ``aclk`` 2.013 ns at the
-slow corner). The chip's trees to the registers on these interfaces must be balanced to that
-latency. The figures follow the views and must be renewed with them.
+the clock pin latency in the macro's views. The chip's trees to the registers on these
+interfaces must be balanced to that latency. The figures are written into the constraints
+from the top's views by ``make integration-arrivals`` (``scripts/integration_arrivals.py``),
+and the hand-off's check fails when they differ from the views it holds by more than half a
+picosecond.
+
+Clock pin latency of the release build's ``hub_top`` views, from the clock pin to the
+registers, least and greatest, at an ideal edge on the pin (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - fast
+     - mean arrival used, slow / fast
+   * - ``clk_core``
+     - 1.029 to 1.624
+     - 0.483 to 0.776
+     - 1.326 / 0.630
+   * - ``aclk``
+     - 1.585 to 1.593
+     - 0.674 to 0.677
+     - 1.589 / 0.676
+   * - ``pclk_us``
+     - 0.764 to 1.055
+     - 0.341 to 0.464
+     - 0.910 / 0.402
+   * - ``pclk_dn0`` to ``pclk_dn3``
+     - 0.416 to 0.834
+     - 0.191 to 0.393
+     - 0.625 / 0.292
 
 In the constraints the 5.2 ns of the PIPE budget is the delay outside the macro, which leaves
 2.8 ns inside.
@@ -146,7 +175,8 @@ and fails if a view does not load or timing cannot run, or if the constraints ar
 without warnings. It times the top's routed netlist and parasitics with the partition's views
 under ``hub_top.func.sdc``, and a one-instance chip of ``hub_top`` from its own views under
 the integration constraints, where only the asynchronous inputs and the scan outputs that are
-constant in functional use may stay unconstrained. Figures of the routed build, in ns:
+constant in functional use may stay unconstrained. Figures of the release build (run 44), in
+ns:
 
 .. list-table::
    :header-rows: 1
@@ -157,27 +187,64 @@ constant in functional use may stay unconstrained. Figures of the routed build, 
      - hold WNS
    * - top on the partition's views
      - slow
-     - +0.284
-     - +0.242
+     - +0.561
+     - +0.205
    * - top on the partition's views
      - fast
-     - +1.731
-     - +0.084
+     - +1.758
+     - +0.051
    * - ``hub_top`` views, integration constraints
      - slow
-     - +0.376
-     - +0.115
+     - +0.570
+     - +0.088
    * - ``hub_top`` views, integration constraints
      - fast
-     - +1.768
-     - +0.022
+     - +1.760
+     - +0.054
+
+The same hand-off found all 21 mean arrivals of the integration constraints equal to its
+views.
 
 Committed copies
 ----------------
 
 The pin order of both levels is kept in ``doc/pins/`` and the partition's LEF and Liberty
-views in ``views/hub_port/``. Sign-off compares them with the ones just built (the
-``rebuilt`` check), so a moved pin or a changed view fails sign-off until the copies are
-renewed with ``make handoff-refresh``. The partition's pins follow its floorplan script: PIPE,
+views in ``views/hub_port/``. Both outlines are frozen, and the layout flow places every pin
+of each level where ``doc/pins`` puts it, so a new netlist cannot move a pin; a pin in the
+netlist that the file lacks, or the reverse, stops the floorplan. Sign-off compares the
+committed copies with the ones just built (the ``rebuilt`` check), so a changed view fails
+sign-off until the copies are renewed with ``make handoff-refresh``. The partition's pins follow its floorplan script: PIPE,
 link sideband and ``pclk_dn`` on the south edge, and the streams to the top, configuration,
 status, ``clk_core``, reset and test pins on the north edge.
+
+Test mode and scan
+==================
+
+``test_mode`` and ``scan_en`` are held low in functional use. In shift, every clock port is
+driven from the scan clock pad at 25 MHz (40 ns), ``rst_n`` is held high by the tester, and
+``test_mode`` bypasses every reset synchronizer and repeater. The top has 27 scan chains:
+``scan_in[0]`` to ``scan_in[7]`` on ``clk_core``, ``[8]`` on ``aclk``, ``[9]`` and ``[10]`` on
+``pclk_us``, and per partition ``k`` chains ``4k+11`` to ``4k+13`` on ``clk_core`` and
+``4k+14`` on ``pclk_dnk``; the longest holds 924 flops. Each scan output is gated by
+``scan_en`` and is constant in functional use. The scan shift simulation of the release build
+shifted a pattern through every chain of both levels (``make scan-sim``).
+
+Power
+=====
+
+The static IR drop of both levels added, on the workload run's activity, is 0.550% on VDD and
+1.115% on VSS at the release build, against 3% per rail (``runs/ir_drop.rst``); each partition
+draws 18.9 mW and the top's own cells 46.4 mW in that run. Each partition's supply pins are straps
+on TopMetal1 over the block, joined by the top's grid on TopMetal2.
+
+Known limits
+============
+
+- The partition's timing views carry no on-chip variation derate on their internal arcs, so
+  timing the top through them reads a partition input up to 0.15 ns better than flat timing
+  does (``runs/boundary.rst``). Flat timing of the release build passes in every mode and
+  corner; an integrator timing the chip through these views should keep that margin.
+- The router's crosstalk estimate names reset-tree nets that a switching neighbour could pull
+  by up to 0.81 of the supply; no crosstalk analysis was run.
+- The link sideband and ``rst_n`` are asynchronous and bounded by 8.0 ns inside the macro
+  only; the chip's own synchronization of link training is outside it.

@@ -9,7 +9,7 @@ asserted by the chip reset, by its PCLK monitor's stop flag or by the hold while
 out of U0, and it is released 16 PCLK cycles after PhyStatus. State that must outlive a stopped
 PCLK is kept in ``clk_core``. The rules are those of the Taveuni-HUB specification, 'Resets'
 and 'Unit interfaces', 'Port reset'. The repeater figures come from the release build, a clean
-checkout of commit ``eb6ea57`` built by ``make signoff``. The stage of each level's reset report is named with its tables, which are
+checkout of commit ``2847ee7`` built by ``make signoff`` (run 44). The stage of each level's reset report is named with its tables, which are
 generated from the reports by ``make reset-tables``.
 
 Reset domains
@@ -102,7 +102,12 @@ from later repair. The report of each level gives, for every repeater, its reset
 levels and widest fanout, the least and greatest insertion from the repeater's output at the
 slow and the fast corner with their spread, and the worst recovery and removal slack. It also
 times the reset pins outside the trees (the synchronizers, the repeaters themselves and the
-port reset's control flops) and fails on any miss. The targets at every corner are:
+port reset's control flops) and fails on any miss. Each synchronizer's net to its repeaters
+is built too, once the repeaters have moved to their trees' centres: a ``buf_16`` beside the
+synchronizer's test mux and a ``buf_8`` every 600 um toward each far repeater, so the
+repeaters' own clear pins keep at least 4.3 ns of recovery slack at the slow corner (left to
+repair, that net at the top was a chain of about 40 small buffers with 0.46 ns). The targets at
+every corner are:
 
 .. list-table::
    :header-rows: 1

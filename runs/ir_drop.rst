@@ -2,6 +2,27 @@
 IR drop
 =======
 
+Release build, run 44
+=====================
+
+``make ir-drop`` on the release build (clean checkout of ``2847ee7``) passed: VDD 0.550% and
+VSS 1.115% summed over a partition and the top, against 3% per rail. Power from the workload
+run: 18.9 mW for each partition, 46.4 mW for the top's own cells. Its report
+(``build/ir/ir_drop.txt``), copied unchanged::
+
+   rail  level     instance   drop mV % of supply limit %  worst pin
+   VDD   hub_port  u_port0       3.27       0.273    1.50  _17580_ (320.8, 264.9)
+   VDD   hub_top   hub_top       3.33       0.278    1.50  clkbuf_9_7_0_pclk_us (3027.6, 1875.4)
+   VDD   sum                     6.60       0.550    3.00
+   VSS   hub_port  u_port0       6.32       0.527    1.50  clkbuf_8_67__f_clk_core (718.5, 1062.5)
+   VSS   hub_top   hub_top       7.06       0.588    1.50  _42095_ (2223.8, 1719.6)
+   VSS   sum                    13.38       1.115    3.00
+
+   u_port0: own power 18.94 mW, partitions 0.00 mW, activity vcd hub_tb/dut/u_port0 capped_pins 800, sources build/ir/feeds/u_port0
+   u_port1: own power 18.93 mW, partitions 0.00 mW, activity vcd hub_tb/dut/u_port1 capped_pins 798, sources build/ir/feeds/u_port1
+   u_port2: own power 18.94 mW, partitions 0.00 mW, activity vcd hub_tb/dut/u_port2 capped_pins 797, sources build/ir/feeds/u_port2
+   u_port3: own power 18.93 mW, partitions 0.00 mW, activity vcd hub_tb/dut/u_port3 capped_pins 800, sources build/ir/feeds/u_port3
+
 Run at commit ``72043a8``
 =========================
 

@@ -1,48 +1,63 @@
-===============================
-Closing build of the 2:1 layout
-===============================
+=================================
+Release build and release 1.0
+=================================
 
-A clean checkout of commit ``eb6ea57`` (worktree with an empty ``build/``) ran
-``make signoff SIGNOFF_FLAGS=--record``. It took 52 minutes and gave:
+Run 44. A clean checkout of commit ``2847ee7`` (worktree with an empty ``build/``, empty
+``HOME``) ran ``make signoff SIGNOFF_FLAGS=--record``. It took 56 minutes, exited 0 and gave:
 
-- ``hub_port``: SIGNOFF PASS, 30 checks (setup +0.459 ns, hold +0.088 ns, utilization
-  52.4%, mutants 86.7% / 75%, DRC 0, LVS clean); ``runs/hub_port/signoff_report.txt``.
-- ``hub_top``: SIGNOFF PASS, 31 checks (setup +0.192 ns, hold +0.087 ns, mutants 90% /
+- ``hub_port``: SIGNOFF PASS, 30 checks (setup +0.545 ns, hold +0.089 ns, utilization
+  52.8%, mutants 86.7% / 75%, DRC 0, LVS clean); ``runs/hub_port/signoff_report.txt``.
+- ``hub_top``: SIGNOFF PASS, 31 checks (setup +0.561 ns, hold +0.051 ns, mutants 90% /
   90%, lines 98.6%, branches 97.0%, DRC 0, LVS clean); ``runs/hub_top/signoff_report.txt``.
-- Both runs are recorded in ``runs/signoff.csv``.
+- Every project check that ``make signoff`` runs passed: the floorplan checks, the clock
+  and reset reports of both levels (``runs/hub_*/reset_6_final.txt``), the scan shift
+  simulation of all chains and the four-state check.
+- Both runs are recorded in ``runs/signoff.csv``, committed as ``a47312f`` with the rest
+  of the records. That commit changes only ``runs/`` and ``signoff/pending`` against
+  ``2847ee7``, so no input of the layout differs.
 
-``make signoff`` then stopped on the partition's reset report
-(``runs/hub_port/reset_6_final.txt``): the tree of ``u_core_reset_repeat`` spreads its
-insertion over 0.578 ns at the slow corner, against the 0.5 ns target (recovery slack
-5.5 ns). The same tree spread 0.12 ns on the layout before the partition's boundary
-budgets last changed (``replan.rst``, run 28); the budgets moved its cells, and the tree
-builder's reaches were not tuned again. The remaining project checks were run on the same
-build on their own:
+A first try at ``bac3701`` was stopped: the sign-off command's lock check failed the top,
+whose configuration set ``against`` on the locked PIPE budgets in shift mode; ``2847ee7``
+takes that back.
 
-- top reset report: every target met (``runs/hub_top/reset_6_final.txt``);
-- clock reports and floorplan checks of both levels: pass;
-- four-state check (``make xcheck``): pass;
-- scan shift simulation: the partition's four chains pass. The top's check failed at
-  first: ``scripts/scan_shift.py`` placed the partitions' chains after four own chains,
-  not eleven. With the script mended (in the commit after this record's build), all 27
-  chains of the top pass on the same build.
+Release runs
+============
 
-Run on the same build from the working tree:
+The same worktree, checked out at ``a47312f`` on the same build, then ran:
 
-- ``make flat-timing``: all four sessions pass; functional setup +0.146 ns, hold
-  +0.036 ns, shift setup +1.575 ns; ``clk_core`` with ``aclk`` 2.39 / 0.34 ns, ``pclk_us``
-  1.52 / 0.08 ns, each ``pclk_dnK`` 1.06 / 0.11 ns (insertion / skew, slow corner).
-- ``make ir-drop``: VDD 0.69%, VSS 1.03% summed over both levels (limit 3%).
-- ``make boundary-report``: fail, 146 of 2,816 pin checks; ``make flat-correlation``:
-  fail, 4 of 24 rows flagged (``boundary.rst``).
-- ``make handoff`` (in the clean checkout): the folder and its manifest were written
-  (``runs/handoff/manifest.txt``; the tree counted as dirty only by ``runs/signoff.csv``,
-  which the record run had written). The view check read every view back and timed; the
-  integration constraints gave -0.002 ns of hold at the fast corner on the top's own
-  views, since their mean clock arrivals are typed from an earlier build's views.
-- Stop and restart campaign at the release RTL (``7381b27``, the RTL of this build):
-  98 of 100 seeds pass (``stop_restart.rst``); on the routed netlists of this build at
-  zero delay, seeds 1 and 2 pass (1,382 s and 1,294 s each).
+- ``signoff run signoff/hub_port.toml --release``: SIGNOFF PASS, 31 checks, record
+  included, about 10 minutes (``runs/hub_port/release_report.txt``);
+- ``signoff run signoff/hub_top.toml --release``: SIGNOFF PASS, 32 checks, record included,
+  about 16 minutes (``runs/hub_top/release_report.txt``).
 
-Not run: the sign-off command's ``--release`` runs of either level. Release 1.0 is not
-declared. Each open item stands in ``signoff/pending`` with its figure.
+Release 1.0 is commit ``a47312f``. One row stays in ``signoff/pending``,
+``hub_correlation``: the flat correlation flags four of its 24 rows (below). The sign-off
+command does not judge that row, so both release runs passed with it listed.
+
+Project checks on the release build
+===================================
+
+- ``make flat-timing``: all four sessions pass. Functional setup +0.485 ns, hold
+  +0.018 ns; shift setup +2.318 ns, hold +0.018 ns. Insertion / skew at the slow corner:
+  ``clk_core`` with ``aclk`` 1.83 / 0.26 ns, ``pclk_us`` 1.23 / 0.06 ns, each ``pclk_dnK``
+  1.01 / 0.10 ns.
+- ``make ir-drop``: VDD 0.550%, VSS 1.115% summed (limit 3%); ``ir_drop.rst``.
+- ``make boundary-report``: pass, 0 of 2,816 pin checks missed; ``boundary.rst``.
+- ``make flat-correlation``: fail, 4 of 24 rows flagged (streams in both modes, from the
+  partition's views without on-chip variation derate; PIPE in shift, from the mean-arrival
+  references); ``boundary.rst``.
+- ``make handoff``: pass. The manifest names ``a47312f`` with a clean tree
+  (``runs/handoff/manifest.txt``); the view check times the top on the partition's views
+  (slow +0.561 / +0.205 ns, fast +1.758 / +0.051 ns setup / hold) and ``hub_top``'s own views
+  under the integration constraints (slow +0.570 / +0.088 ns, fast +1.760 / +0.054 ns), and
+  all 21 mean arrivals of those constraints match the views.
+- Stop and restart campaign at ``bac3701`` (the RTL of the release build): 100 of 100 seeds
+  pass, at least 120 stops a clock a seed (``stop_restart.rst``, 111 s on the wall clock).
+  Seeds 1 and 2 pass on the routed netlists of the release build at zero delay (1,117 s and
+  1,059 s).
+- Pictures of both levels after placement and routing: ``runs/hub_*/place.png`` and
+  ``runs/hub_*/route.png``.
+
+Not run on this build: ``make boundary-report-selftest`` and ``make flat-correlation-selftest``
+(run on earlier builds, ``boundary.rst``); the correlation's new credit for bounds was not
+re-run against a bad input.

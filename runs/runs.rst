@@ -321,6 +321,26 @@ this table.
      - 0
      - 0
      - 896,805
+   * - 44
+     - ``2847ee7``
+     - hub_port
+     - 6_final, clean checkout
+     - +0.48
+     - 0.00
+     - +0.09
+     - 0
+     - 0
+     - 387,391
+   * - 44
+     - ``2847ee7``
+     - hub_top
+     - 6_final, clean checkout
+     - +0.57
+     - 0.00
+     - +0.08
+     - 0
+     - 0
+     - 896,805
 
 Runs 35 to 43 are recorded in ``boundary_close.rst``; the uncommitted runs were laid out
 from the working tree between ``42b1567`` and ``dd7840f``, each with the changes that its
@@ -462,3 +482,12 @@ Sign-off and CI runs
      - both levels with the reset feeds, the boundary fixes and frozen outlines; boundary report and flat correlation on each
      - boundary report from 181 misses (run 36) to 0 (runs 42 and 43); flat correlation 2 of 24 rows flagged (run 43)
      - ``boundary_close.rst``
+   * - 44
+     - ``2847ee7``, records ``a47312f``
+     - both levels from a clean checkout, ``make signoff SIGNOFF_FLAGS=--record``, then
+       ``--release`` on both levels; flat timing, IR drop, boundary report, correlation,
+       hand-off, campaign and gate-level seeds on that build
+     - SIGNOFF PASS at both levels, record and release; every project check of ``make
+       signoff``, flat timing, IR drop, boundary report and hand-off pass; correlation 4 of
+       24 rows flagged; campaign 100 of 100
+     - ``release.rst``
