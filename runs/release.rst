@@ -58,6 +58,7 @@ Project checks on the release build
 - Pictures of both levels after placement and routing: ``runs/hub_*/place.png`` and
   ``runs/hub_*/route.png``.
 
-Not run on this build: ``make boundary-report-selftest`` and ``make flat-correlation-selftest``
-(run on earlier builds, ``boundary.rst``); the correlation's new credit for bounds was not
-re-run against a bad input.
+``make flat-correlation-selftest`` on this build passed: the correlation, with its new credit
+for bounds, failed on the top timed through the fast partition view at the slow corner, and
+stopped on a dropped boundary net and on a missing session table. Not run on this build:
+``make boundary-report-selftest`` (run on earlier builds, ``boundary.rst``).

@@ -536,7 +536,7 @@ def selftest(args):
     text = Path(args.def_file).read_text()
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     moved_pin = "clk_core" if args.level == "hub_port" else "s_axi_awvalid"
-    pin = re.compile(rf"(- {re.escape(moved_pin)} \+ NET .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )(\S+)", re.S)
+    pin = re.compile(rf"(- {re.escape(moved_pin)} \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\S+)", re.S)
     wrong_edge = pin.sub(lambda m: f"{m.group(1)}{m.group(2) if args.level == 'hub_port' else int(die.group(3)) // 2} "
                          f"{die.group(2)}{m.group(4)}N", text, count=1)
     flipped = re.sub(r"(RM_IHPSG13_2P_256x32_c2_bm_bist \+ FIXED \( -?\d+ -?\d+ \) )N ;", r"\1FS ;", text, count=1)
