@@ -71,3 +71,10 @@ The floorplan script's self-test prints its expected misses on the bad inputs
 At ``6ade055``, the closing commit of the 2:1 layout, ``.ci/run`` passed from a fresh checkout with an empty ``HOME`` (exit 0), with the unit benches from random initial values and every system bench run with its crossing checks, in about 16 minutes.
 
 At ``7e95263``, ``.ci/run`` passed from a fresh ``git clone`` with an empty ``HOME`` (exit 0) in 14 minutes.
+
+At ``126220f``, the release records, ``.ci/run`` from a fresh ``git clone`` with an empty
+``HOME`` failed (exit 2) in the floorplan check's self-test: the pins, now placed from the
+committed order, are FIXED in the DEF, and the self-test could not make its moved-pin case.
+At ``2d5aa06``, with the self-test's pattern mended, ``.ci/run`` passed from a fresh
+``git clone`` with an empty ``HOME`` (exit 0) in 13 minutes; the self-test refused both bad
+layouts.
