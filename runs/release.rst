@@ -62,3 +62,8 @@ Project checks on the release build
 for bounds, failed on the top timed through the fast partition view at the slow corner, and
 stopped on a dropped boundary net and on a missing session table. Not run on this build:
 ``make boundary-report-selftest`` (run on earlier builds, ``boundary.rst``).
+
+CI of the release: ``.ci/run`` failed at the records commit ``126220f`` in the floorplan
+check's self-test, which could not move a pin that the flow now places as fixed. ``2d5aa06``
+mends only that self-test, and CI passes from a fresh clone there (``ci.rst``); the design,
+flow and constraints of release 1.0 (``a47312f``) are unchanged by it.
