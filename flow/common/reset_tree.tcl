@@ -119,6 +119,29 @@ proc reset_tree_cell {nodes wire} {
   return $cell
 }
 
+# the loads of a net as nodes {pin x y}, at their pins or else at their cells
+proc reset_tree_sinks {net dbu} {
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend nodes [list [get_pins [$iterm getName /]] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  return $nodes
+}
+
+# the reach and radius of a level, the last ones for every level beyond the lists
+proc reset_tree_limits {level} {
+  set reach [lindex $::env(RESET_TREE_REACH) [expr {min($level, [llength $::env(RESET_TREE_REACH)]) - 1}]]
+  set radius [lindex $::env(RESET_TREE_RADIUS) [expr {min($level, [llength $::env(RESET_TREE_RADIUS)]) - 1}]]
+  return [list $reach $radius]
+}
+
 proc build_reset_tree {flop} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -136,25 +159,14 @@ proc build_reset_tree {flop} {
   set root_out [reset_tree_output $root]
   set net [$root_out getNet]
 
-  set nodes {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] ok x y
-    if {!$ok} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    lappend nodes [list [get_pins [$iterm getName /]] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
+  set nodes [reset_tree_sinks $net $dbu]
   set sinks [llength $nodes]
   set tag [regsub -all {[^A-Za-z0-9]+} [$flop getName] _]
   set level 0
   set buffers {}
   while {1} {
     incr level
-    set reach [lindex $::env(RESET_TREE_REACH) [expr {min($level, [llength $::env(RESET_TREE_REACH)]) - 1}]]
-    set radius [lindex $::env(RESET_TREE_RADIUS) [expr {min($level, [llength $::env(RESET_TREE_RADIUS)]) - 1}]]
+    lassign [reset_tree_limits $level] reach radius
     set groups [reset_tree_groups $nodes $::env(RESET_TREE_FANOUT) $reach $radius]
     set next {}
     set index 0
@@ -269,25 +281,14 @@ proc build_reset_feed {driver} {
   }
   set dx [expr {double($dx) / $dbu}]
   set dy [expr {double($dy) / $dbu}]
-  set nodes {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] ok x y
-    if {!$ok} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    lappend nodes [list [get_pins [$iterm getName /]] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
+  set nodes [reset_tree_sinks $net $dbu]
   set sinks [llength $nodes]
   set tag [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
   set buffers {}
   set level 0
   while {[llength $nodes] > $::env(RESET_TREE_FANOUT)} {
     incr level
-    set reach [lindex $::env(RESET_TREE_REACH) [expr {min($level, [llength $::env(RESET_TREE_REACH)]) - 1}]]
-    set radius [lindex $::env(RESET_TREE_RADIUS) [expr {min($level, [llength $::env(RESET_TREE_RADIUS)]) - 1}]]
+    lassign [reset_tree_limits $level] reach radius
     set next {}
     set index 0
     foreach group [reset_tree_groups $nodes $::env(RESET_TREE_FANOUT) $reach $radius] {
