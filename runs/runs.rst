@@ -482,6 +482,13 @@ Sign-off and CI runs
      - both levels with the reset feeds, the boundary fixes and frozen outlines; boundary report and flat correlation on each
      - boundary report from 181 misses (run 36) to 0 (runs 42 and 43); flat correlation 2 of 24 rows flagged (run 43)
      - ``boundary_close.rst``
+   * - 44, first try
+     - ``bac3701``
+     - both levels from a clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+     - stopped by hand: hub_port SIGNOFF PASS; hub_top failed the lock check (the
+       configuration set ``against`` on the locked PIPE budgets in shift); taken back in
+       ``2847ee7``
+     - ``release.rst``
    * - 44
      - ``2847ee7``, records ``a47312f``
      - both levels from a clean checkout, ``make signoff SIGNOFF_FLAGS=--record``, then
@@ -491,3 +498,9 @@ Sign-off and CI runs
        signoff``, flat timing, IR drop, boundary report and hand-off pass; correlation 4 of
        24 rows flagged; campaign 100 of 100
      - ``release.rst``
+   * - 45
+     - ``126220f``, ``2d5aa06``
+     - ``.ci/run`` from fresh clones with an empty ``HOME``
+     - ``126220f`` failed (exit 2): the floorplan self-test could not move a pin placed as
+       fixed; ``2d5aa06`` passed in 13 minutes
+     - ``ci.rst``

@@ -2,6 +2,10 @@
 hub_port placement
 ==================
 
+The pictures ``place.png`` and ``route.png`` beside this record are now those of the release
+build (run 44, ``runs/release.rst``); the figures below are those of the earlier run that
+this record names.
+
 The partition was placed from the synthesized netlist of 14,930 cells and 3,372
 registers (``build/hub_port/synth/inputs.sha`` with sha256 ``3e0e14a23491...``, netlist
 ``906aac10d100...``), with the four SRAMs and an 8 ns clock on ``clk_core`` and

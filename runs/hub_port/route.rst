@@ -2,6 +2,10 @@
 hub_port, clock tree to GDS
 ===========================
 
+The pictures ``place.png`` and ``route.png`` beside this record are now those of the release
+build (run 44, ``runs/release.rst``); the figures below are those of the earlier run that
+this record names.
+
 The partition was taken from placement through the clock tree, global and detailed
 routing to GDS and its views for the top. Every figure below comes from the netlist of
 14,930 cells and 3,372 registers (``build/hub_port/synth/inputs.sha`` with sha256

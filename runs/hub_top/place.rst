@@ -2,6 +2,10 @@
 hub_top placement
 =================
 
+The pictures ``place.png`` and ``route.png`` beside this record are now those of the release
+build (run 44, ``runs/release.rst``); the figures below are those of the earlier run that
+this record names.
+
 The top was placed from the synthesized netlist of 38,597 cells and 8,131 registers
 (``build/hub_top/synth/inputs.sha`` with sha256 ``2bebad0c020e...``, netlist
 ``afa0d91b0dc4...``), with its three SRAMs and the four partitions as hard blocks from

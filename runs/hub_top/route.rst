@@ -2,6 +2,10 @@
 hub_top, clock tree to GDS
 ==========================
 
+The pictures ``place.png`` and ``route.png`` beside this record are now those of the release
+build (run 44, ``runs/release.rst``); the figures below are those of the earlier run that
+this record names.
+
 The top was taken from placement through its clock trees, global and detailed routing to
 GDS, with the four partitions as hardened blocks from the routed ``hub_port``'s abstract
 and its three timing views. Every figure below comes from the top's netlist of 38,597
