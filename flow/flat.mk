@@ -5,11 +5,14 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_INSTANCES := u_port0 u_port1 u_port2 u_port3
 
+# the cells' Liberty that the layout flow, the partition's views and the sign-off command read (the
+# flow's copy of the kit's library), so that flat timing and the views differ only by the views;
+# the kit's own later revision of the cell library has other pin capacitances and delays
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-FLAT_LIBS_slow := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+FLAT_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
-FLAT_LIBS_fast := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+FLAT_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib
 
