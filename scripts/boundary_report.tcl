@@ -462,7 +462,7 @@ if {$view ne "port"} {
         stop "paths through the $class ${direction}s: $ends"
       }
       if {![llength $ends]} {
-        row class $class $direction $side - - - [llength $pins] - - - -
+        row class $class $direction $side - - - [llength $pins] - - - - - -
         continue
       }
       set end [lindex [lsort -real -index 0 [lmap end $ends { list [$end slack] $end }]] 0 1]
@@ -471,6 +471,19 @@ if {$view ne "port"} {
       set fields [list [format %.5f [expr {[$end slack] * 1e9}]] \
         [get_full_name [[[$end path] start_path] pin]] [get_full_name [$end pin]] [llength $pins] \
         [start_clock $end] [expr {$capture eq "NULL" ? "-" : [get_name $capture]}]]
+      # a path that starts at a top input port or ends at a top output port: the port's arrival or
+      # required time, which holds the budget's reference, the clock arrival at the register
+      # nearest the clock's mean (at the top the views' clock pins stand in for the partitions'
+      # registers, so that reference can resolve elsewhere than flat)
+      set start_pin [[[$end path] start_path] pin]
+      set port_arrival -
+      set port_required -
+      if {[get_property $start_pin is_port] && [get_property $start_pin direction] eq "input"} {
+        set port_arrival [format %.5f [expr {[[[$end path] start_path] arrival] * 1e9}]]
+      }
+      if {[get_property [$end pin] is_port] && [$end is_output_delay]} {
+        set port_required [format %.5f [expr {[$end data_required_time] * 1e9}]]
+      }
       # a delay bound that ends at a register inside a partition: the clock insertion from the
       # partition's clock pin to that register, which the partition's view nets out of its
       # setup and hold arcs and the bound does not credit
@@ -488,7 +501,7 @@ if {$view ne "port"} {
           set bound $block:$partition_port
         }
       }
-      row class $class $direction $side {*}$fields $bound $inner
+      row class $class $direction $side {*}$fields $bound $inner $port_arrival $port_required
     }
   }
 }

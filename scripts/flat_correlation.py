@@ -22,10 +22,13 @@ def class_slacks(build, view, mode, corner):
     for fields in rows:
         if fields[0] != "class":
             continue
-        if len(fields) != 12:
+        if len(fields) != 14:
             raise Failure(f"{view} {mode} {corner}: class row not understood: {fields}")
-        interface, direction, _, slack, start, end, pins, start_clock, end_clock, bound, inner = fields[1:]
+        (interface, direction, _, slack, start, end, pins, start_clock, end_clock, bound, inner,
+         port_arrival, port_required) = fields[1:]
         slack = number(slack, f"{view} {mode} {corner}")
+        port_arrival = number(port_arrival, f"{view} {mode} {corner}")
+        port_required = number(port_required, f"{view} {mode} {corner}")
         if bound in ("0", "-"):
             inner = None
         elif re.fullmatch(r"u_port\d+:(clk_core|pclk_dn)", bound):
@@ -37,10 +40,17 @@ def class_slacks(build, view, mode, corner):
             inner = arrival - pin[0]
         else:
             raise Failure(f"{view} {mode} {corner}: bound not understood: {fields}")
-        entry = found.setdefault(interface, dict(slack=None, path="no path", pins=0, clocks="-", inner=None))
+        entry = found.setdefault(interface, dict(slack=None, path="no path", pins=0, clocks="-", inner=None,
+                                                 directions={}))
         entry["pins"] += int(pins)
+        path = dict(slack=slack, path=f"{start} -> {end}", clocks=f"{start_clock} -> {end_clock}", inner=inner,
+                    start_clock=start_clock, end_clock=end_clock, port_arrival=port_arrival,
+                    port_required=port_required)
+        if direction in entry["directions"]:
+            raise Failure(f"{view} {mode} {corner}: two {direction} rows for class {interface}")
+        entry["directions"][direction] = path
         if slack is not None and (entry["slack"] is None or slack < entry["slack"]):
-            entry.update(slack=slack, path=f"{start} -> {end}", clocks=f"{start_clock} -> {end_clock}", inner=inner)
+            entry.update(slack=slack, path=path["path"], clocks=path["clocks"], inner=inner)
     if not found:
         raise Failure(f"{view} {mode} {corner}: no class rows")
     return found
@@ -64,6 +74,26 @@ def clock_latency(build, view, mode, corner):
     if not found:
         raise Failure(f"{view} {mode} {corner}: no clock latency at the partition pins")
     return found
+
+
+# the budgets' frame: a port budget counts from the clock's arrival at the register nearest its
+# mean, which at the top can be a view's clock pin and flat a register inside the partition. Where
+# both views' worst paths start at input ports of one clock, or end at output ports of one clock,
+# the difference of the port's arrival or required time is that frame, and the rest is the views'.
+# Returns the frame's share of flat less top, and what moved, or (0.0, None)
+def port_frame(top, flat, corner):
+    setup = corner == "slow"
+    if (top["port_arrival"] is not None and flat["port_arrival"] is not None
+            and top["start_clock"] == flat["start_clock"]):
+        shift = flat["port_arrival"] - top["port_arrival"]
+        # a later arrival at an input port takes setup slack and gives hold slack
+        return (-shift if setup else shift), f"port arrival {shift:+.3f} flat"
+    if (top["port_required"] is not None and flat["port_required"] is not None
+            and top["end_clock"] == flat["end_clock"]):
+        shift = flat["port_required"] - top["port_required"]
+        # a later required time at an output port gives setup slack and takes hold slack
+        return (shift if setup else -shift), f"port required {shift:+.3f} flat"
+    return 0.0, None
 
 
 def difference_class(hier, whole, flagged):
@@ -113,38 +143,68 @@ def correlate(args):
                     problem = abs(whole - hier) > TOLERANCE_NS
                 elif hier is None and whole is not None:
                     problem = True
-                elif hier is not None and whole is not None:
-                    # a bound into a partition register: the view credits the insertion to it
-                    credit = flat[interface]["inner"] or 0.0
-                    problem = whole - hier + credit < -TOLERANCE_NS or whole < 0 <= hier
+                # each direction against its own kind of path: inputs with inputs, outputs with outputs
+                judged = None
+                by_direction = {}
+                if measure == "slack" and hier is not None and whole is not None:
+                    for direction in sorted(set(top[interface]["directions"]) | set(flat[interface]["directions"])):
+                        mine = top[interface]["directions"].get(direction)
+                        theirs = flat[interface]["directions"].get(direction)
+                        if theirs is None or theirs["slack"] is None:
+                            continue
+                        if mine is None or mine["slack"] is None:
+                            problem = True
+                            continue
+                        frame, moved = port_frame(mine, theirs, corner)
+                        # a bound into a partition register: the view credits the insertion to it
+                        credit = theirs["inner"] or 0.0
+                        views = theirs["slack"] - mine["slack"] - frame + credit
+                        by_direction[direction] = views
+                        if judged is None or views < judged[0]:
+                            judged = (views, frame, moved, theirs["inner"], direction)
+                    if judged is None:
+                        raise Failure(f"class {interface} {mode} {corner}: no direction with a path in both views")
+                    problem = problem or judged[0] < -TOLERANCE_NS or whole < 0 <= hier
                 difference = None if hier is None or whole is None else whole - hier
                 if problem:
                     flagged.append(f"{interface} {mode} {corner}: flat {whole} against top {hier}")
                 kind = difference_class(hier, whole, problem)
-                if flat[interface]["inner"] is not None and hier is not None and whole is not None:
-                    kind = (f"bound; view credits {flat[interface]['inner']:.3f} of insertion"
-                            + (", beyond tolerance" if problem else ""))
+                if judged is not None:
+                    views, frame, moved, inner, direction = judged
+                    tail = ", beyond tolerance" if problem else ""
+                    if inner is not None:
+                        kind = f"{direction}s: bound; view credits {inner:.3f} of insertion{tail}"
+                    elif moved is not None and abs(frame) > EQUAL_NS:
+                        kind = f"{direction}s: budget frame ({moved}); views {views:+.3f}{tail}"
+                    elif abs(views - (whole - hier)) > EQUAL_NS:
+                        kind = f"{direction}s: views {views:+.3f}{tail}"
                 if measure == "latency" and kind == "flat better":
                     kind = "clock later flat" if corner == "slow" else "clock earlier flat"
+                views_text = " / ".join(f"{'in' if direction == 'input' else 'out'} {value:+.3f}"
+                                        for direction, value in sorted(by_direction.items())) or "-"
                 rows.append([interface, mode, corner, measure, top[interface]["pins"],
                              "-" if hier is None else f"{hier:+.3f}", "-" if whole is None else f"{whole:+.3f}",
-                             "-" if difference is None else f"{difference:+.3f}", kind, clocks, path])
+                             "-" if difference is None else f"{difference:+.3f}", views_text, kind, clocks, path])
 
     check = {"slow": "setup", "fast": "hold"}
     body = []
-    for interface, mode, corner, measure, pins, hier, whole, difference, kind, clocks, path in rows:
+    for interface, mode, corner, measure, pins, hier, whole, difference, views, kind, clocks, path in rows:
         what = check[corner] if measure == "slack" else ("late latency" if corner == "slow" else "early latency")
-        body.append([interface, f"{mode} {corner}", what, str(pins), hier, whole, difference, kind, clocks])
+        body.append([interface, f"{mode} {corner}", what, str(pins), hier, whole, difference, views, kind, clocks])
     lines = [f"Generated by ``make flat-correlation`` (``scripts/flat_correlation.py``) from the sessions in "
              f"``{build}``.", ""]
     lines += rst_table(["class", "mode", "check", "pins", "top (ns)", "flat (ns)", "flat less top",
-                        "difference class", "clocks of the flat path"], body)
+                        "views, by direction", "difference class", "clocks of the flat path"], body)
+    lines += ["", "\"Views, by direction\" is flat less top for the worst input path and the worst output path "
+              "apiece, less the budgets' frame and with a bound's insertion credited; a class is flagged when "
+              f"either is below -{TOLERANCE_NS} ns, when a direction has a path flat only, or when flat "
+              "timing misses where the top meets."]
     lines += ["", f"FLAT CORRELATION {'FAIL' if flagged else 'PASS'}: {len(rows)} class rows, {len(flagged)} flagged "
               f"(tolerance {TOLERANCE_NS} ns)"]
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
-    for interface, mode, corner, measure, pins, hier, whole, difference, kind, clocks, path in rows:
+    for interface, mode, corner, measure, pins, hier, whole, difference, views, kind, clocks, path in rows:
         print(f"{interface:9} {mode:5} {corner:4} {measure:7} {pins:4} top {hier:>7} flat {whole:>7} "
-              f"diff {difference:>7}  {kind:28} {clocks:20} {path}")
+              f"diff {difference:>7}  views {views:22} {kind:28} {clocks:20} {path}")
     for item in flagged:
         print(f"  flat worse than the top's view: {item}")
     print(f"FLAT CORRELATION {'FAIL' if flagged else 'PASS'}: {len(rows)} class rows, {len(flagged)} flagged "
