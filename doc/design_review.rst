@@ -303,10 +303,13 @@ constraints, reports and pictures), found the cases below.
      - closed: at least 4.30 ns of recovery slack at the slow corner on both levels
    * - F9
      - The flat correlation reads the top's view of a partition 0.15 ns better than flat
-       timing on stream inputs: the partition's timing views are written without the
-       on-chip variation derate on their internal arcs.
+       timing on stream inputs, and PIPE in shift up to 0.98 ns better.
      - medium
-     - Listed; flat timing, which derates every cell, is run on every release build.
-       Bounds that end at a partition register are now credited with its clock insertion.
+     - Flat timing read the kit's later cell library (0.1.4) where the flow, the views and the
+       sign-off read the flow's copy (0.1.3); it now reads the same. The views' check arcs
+       carry the 5% derates. The correlation compares inputs with inputs and outputs with
+       outputs and takes out the budgets' frame, the mean clock arrival that resolves to the
+       view's clock pin at the top and to a partition register flat.
      - ``make flat-correlation`` (``runs/boundary.rst``)
-     - open: row ``hub_correlation`` in ``signoff/pending``
+     - closed: 0 of 24 rows flagged on the release build; flat is at most 0.003 ns worse
+       than the views in any direction once the frame is out

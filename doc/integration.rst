@@ -240,10 +240,16 @@ on TopMetal1 over the block, joined by the top's grid on TopMetal2.
 Known limits
 ============
 
-- The partition's timing views carry no on-chip variation derate on their internal arcs, so
-  timing the top through them reads a partition input up to 0.15 ns better than flat timing
-  does (``runs/boundary.rst``). Flat timing of the release build passes in every mode and
-  corner; an integrator timing the chip through these views should keep that margin.
+- The partition's timing views are characterised on the flow's copy of the cell library
+  (revision 0.1.3), which the sign-off command reads too. The kit's later revision (0.1.4) has
+  other pin capacitances and delays, so a chip timed on it needs views written again from the
+  partition's routed database. Timed through these views, no interface class of the top reads
+  more than 0.003 ns better than flat timing, once the shift budgets' frame below is taken out
+  (``runs/boundary.rst``).
+- In scan shift the top's PIPE budgets count from the mean clock arrival of each PCLK. Through
+  the views that mean resolves to the partition's clock pin, and flat to a register inside the
+  partition, 0.84 ns later at the slow corner, so the PIPE ports read 0.84 ns more setup slack
+  through the views than flat. Shift leaves more than 31 ns of slack on them either way.
 - The router's crosstalk estimate names reset-tree nets that a switching neighbour could pull
   by up to 0.81 of the supply; no crosstalk analysis was run.
 - The link sideband and ``rst_n`` are asynchronous and bounded by 8.0 ns inside the macro

@@ -141,3 +141,9 @@ The partition's repair holds its nets to 0.75 ns too.
   ``u_port_if.skid_head[1]`` needs a setup arc of 1.088 ns with the 5% derates and 0.975 ns
   without; the view gives 0.953 ns, and flat timing, which derates the partition's cells,
   reads 1.099 ns.
+- That reading was wrong, as found later (``boundary.rst``, release 1.0). The 1.088 and
+  0.975 ns came from the boundary report's partition session, which read the kit's cell
+  library (0.1.4) like flat timing, while the views are written on the flow's copy (0.1.3). On
+  the flow's copy the derated arc is the view's own figure (``up_ready`` rising 0.948 ns,
+  falling 1.064 ns, and 0.841 and 0.951 ns without the derates), and flat timing on that copy
+  agrees with the view within 0.002 ns.

@@ -237,6 +237,8 @@ What was not checked
   capacitance, fanout and pulse width were not checked either.
 - The flow's own reports use the platform's copy of the cell Liberty (revision 0.1.3)
   where this run uses the kit's (revision 0.1.4), so the per-level figures differ slightly.
+  From commit ``db8fb6e`` on, flat timing reads the flow's copy as well
+  (``boundary.rst``, release 1.0).
 
 Self-test
 =========
