@@ -322,7 +322,7 @@ Testbench conventions
 
 The top-level testbench fills the points that the specification leaves open as follows.
 
-- A PCLK is stopped at its minimum length when no rising edge comes for 160 ns (one period and 152 ns), and a gap of 56 ns or less is not a stop.
+- A PCLK is stopped at its minimum length when no rising edge comes for 160 ns (one period and 152 ns), and a gap of 124 ns or less is not a stop.
 - PhyStatus is a pulse of one to three PCLK cycles that comes at least 12 cycles after the clock restarts or ``rst_n`` rises, and the 16 cycles count from the first edge that captures it.
 - After a return to U0 with the PCLK running, the 16 cycles count from the first PCLK edge after the return.
 - The hub's advertisement starts within 36 PCLK cycles of PhyStatus or of the return to U0.

@@ -125,6 +125,8 @@ SLVERR = 2
 
 # stops: a gap of this many ps from one rising edge to the next is a stop the hub must see
 MIN_STOP_PS = 160_000
+# a gap of 15.5 core cycles, which leaves the monitor at most 15 of the 16 quiet samples of a stop
+SHORT_GAP_PS = 124_000
 MAX_PAYLOAD = 1024
 TRANSMIT_BUFFERS = 2
 HEADER_ENTRIES = 4
@@ -485,6 +487,31 @@ def resets():
             case.device_data(index % 4, 300)
         case.stop(side, MIN_STOP_PS, delay=250)
         case.quiet()
+
+    # a gap just short of a stop, in mid-traffic, is no reset: the port stays up and loses nothing
+    for side in range(5):
+        for index in range(6):
+            case.host_data(index % 4, 300)
+            case.device_data(index % 4, 300)
+        case.stop(side, SHORT_GAP_PS, delay=250)
+        case.wait(100)
+        case.read(REG_PORT_STATUS, 0x11010101, 0xFF0F0F0F)
+        case.quiet()
+
+    # a stop with two and then three headers sent whole and not yet acknowledged, which the
+    # advertisement acknowledges, so that none goes out twice
+    for side in range(5):
+        for count in (2, 3):
+            case.config(side, SET_HOLD_LGOOD, 1)
+            for index in range(count):
+                if side == HOST:
+                    case.device_tp(index, delay=4)
+                else:
+                    case.host_tp(side, delay=4)
+            case.wait(200)
+            case.stop(side, MIN_STOP_PS)
+            case.config(side, SET_HOLD_LGOOD, 0)
+            case.quiet()
 
     # every reset together
     for index in range(8):

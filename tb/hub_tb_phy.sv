@@ -17,7 +17,8 @@ module hub_tb_phy
   output int         reset_epoch
 );
 
-  // a gap longer than this is a stop that the hub must see; a shorter one stays below 12 core cycles
+  // a gap this long is a stop that the hub must see; the runs keep shorter ones to 124 ns, below
+  // the 16 quiet core cycles of a stop
   localparam real STOP_GAP = 160.0;
 
   real ideal = 0;
