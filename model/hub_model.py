@@ -513,6 +513,19 @@ def resets():
             case.config(side, SET_HOLD_LGOOD, 0)
             case.quiet()
 
+    # pclk_us stops inside a payload that the ring no longer holds whole, while three more packets
+    # of its port fill the rest of that partition's receive entries; every packet is offered again
+    # and goes out whole, the cut one from each of the partition's two buffers in turn
+    for trial in range(2):
+        case.device_data(2, MAX_PAYLOAD)
+        for index in range(3):
+            case.device_tp(2, delay=4)
+        for index in range(3):
+            for port in (0, 1, 3):
+                case.device_data(port, MAX_PAYLOAD, delay=40 if index == 0 and port == 0 else 0)
+        case.phase(PH_STOP_UPSTREAM_PAYLOAD, 1, 200, MIN_STOP_PS, 1)
+        case.quiet(60000)
+
     # every reset together
     for index in range(8):
         case.host_data(index % 4, 400)
