@@ -986,7 +986,8 @@ def regs():
 
 
 def burst():
-    """A device bursts four full packets while the three others saturate the upstream link."""
+    """A device bursts four full packets while the three others saturate the upstream link, then short
+    payloads, and packets held behind a full upstream header buffer."""
     case = Case("burst", 9)
     case.config(HOST, SET_HOST_ACKS, 1)
     for index in range(6):
@@ -996,6 +997,33 @@ def burst():
     for index in range(4):
         case.device_data(0, MAX_PAYLOAD, endpoint=index)
     case.quiet(60000)
+    case.counters()
+
+    # short payloads, odd and even in words, from every device; the upstream transmitter never
+    # idles while the hub holds one
+    case.config(HOST, SET_IDLE_CHECK, 1)
+    for length in (4, 33, 100, 8, 1, 60, 12, 2):
+        for port in range(4):
+            case.device_data(port, length)
+    case.quiet(60000)
+    case.config(HOST, SET_IDLE_CHECK, 0)
+
+    # the host gives no credits and four headers fill the upstream header buffer, so a header of
+    # port 0 waits at the top with the next packet behind it, and a third packet comes while the
+    # top takes no word of that port; all go out whole once the credits come
+    case.config(HOST, SET_HOLD_CREDITS, 1)
+    case.stop(HOST, MIN_STOP_PS)
+    case.wait(300)
+    for port in (1, 2, 3, 1):
+        case.device_tp(port, delay=10)
+    case.wait(100)
+    case.device_tp(0)
+    case.device_data(0, 0, delay=10)
+    case.wait(100)
+    case.device_data(0, 64)
+    case.wait(300)
+    case.config(HOST, SET_HOLD_CREDITS, 0)
+    case.quiet()
     case.counters()
     return case
 
