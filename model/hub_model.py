@@ -1029,7 +1029,7 @@ def burst():
 
 
 def out_traffic():
-    """The host streams full data packets to the four ports in turn."""
+    """The host streams full data packets to the four ports in turn, then header packets to each port."""
     case = Case("out_traffic", 10)
     case.config(HOST, SET_MEASURE, 1)
     case.wait(200)
@@ -1038,6 +1038,13 @@ def out_traffic():
         case.host_data(port, MAX_PAYLOAD, endpoint=index // 4 % 8, address=address_of(port, index // 4), spaced=True)
     case.quiet(60000)
     case.phase(PH_OUT_RATE, 4, 2)
+
+    # back-to-back header packets to each port, carried on as fast as the host sends them, so
+    # that none waits long enough to be dropped
+    for port in range(4):
+        for index in range(64):
+            case.host_tp(port)
+        case.quiet()
     case.counters()
     return case
 
