@@ -784,6 +784,25 @@ def nrdy_erdy():
     case.quiet()
     case.counters()
 
+    # every NRDY slot taken while the host gives no credits: the hub gives the host no credit
+    # without a free NRDY slot behind it, so the decode never waits and the receive ring drains
+    case.config(3, SET_HOLD_CREDITS, 1)
+    case.stop(3, MIN_STOP_PS)
+    case.config(HOST, SET_HOLD_CREDITS, 1)
+    case.stop(HOST, MIN_STOP_PS)
+    case.wait(300)
+    case.hub.withheld[3] = True
+    for endpoint in range(14):
+        case.host_data(3, MAX_PAYLOAD, endpoint=endpoint, address=address_of(3, 0))
+    case.wait(3000)
+    case.config(HOST, SET_HOLD_CREDITS, 0)
+    case.wait(600)
+    case.config(3, SET_HOLD_CREDITS, 0)
+    case.hub.withheld[3] = False
+    case.hub.drain(3)
+    case.quiet()
+    case.counters()
+
     # the wait queue of one port alone, after each other port's, so that the round robin meets
     # it at every position; then all four filled together
     for ports in ([2], [3], [0], [1], [0, 1, 2, 3]):
