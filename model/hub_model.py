@@ -459,7 +459,8 @@ def stop_restart():
 
 
 def resets():
-    """Each reset alone and together, at minimum length, and at each cycle after a packet crosses."""
+    """Each reset alone and together, at minimum length, and at each cycle after a packet crosses; a gap
+    just short of a stop, and stops with headers unacknowledged or a payload no longer whole."""
     case = Case("resets", 4)
     for side in range(5):
         case.config(side, SET_ADVERT_WAIT, 0)
