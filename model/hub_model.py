@@ -497,7 +497,7 @@ def resets():
         case.stop(side, SHORT_GAP_PS, delay=250)
         case.wait(100)
         case.read(REG_PORT_STATUS, 0x11010101, 0xFF0F0F0F)
-        case.quiet()
+        case.quiet(8000)
 
     # a stop with two and then three headers sent whole and not yet acknowledged, which the
     # advertisement acknowledges, so that none goes out twice
@@ -1064,7 +1064,7 @@ def out_traffic():
     for port in range(4):
         for index in range(64):
             case.host_tp(port)
-        case.quiet()
+        case.quiet(8000)
     case.counters()
     return case
 
