@@ -296,16 +296,16 @@ Open items
 - The top was not synthesized or laid out again. The NRDY header now comes through a
   four-way multiplexer of 15 bits, in front of the arbiter's header multiplexer.
 
-Survivor tests after the release sign-off
-=========================================
+Survivor tests for release 1.0
+==============================
 
-The mutant check of the release build left four survivors over all modules and five in
+The mutant check of the release build of run 44 left four survivors over all modules and five in
 control logic in the partition, and three and two in the top. Each was looked at in the RTL
 as the checker reads it, and each one with a behaviour that the specification requires was
 answered with a scene in an existing run. The bench already has the twelve runs that the
 sign-off command allows, so no run was added and the run lists are unchanged. The RTL is
-unchanged. Every changed run passes on that RTL and on the final netlists of the release
-build at both levels, from zero (RTL only), from all ones and from random starts with seeds 1
+unchanged. Every changed run passes on that RTL and on the final netlists of that build
+(equal to those of run 48) at both levels, from zero (RTL only), from all ones and from random starts with seeds 1
 to 3.
 
 .. list-table::
@@ -402,29 +402,30 @@ The survivors below change nothing that an output can show within a run:
      - control logic
      - simulated time of all runs
      - simulation, sign-off figure
-   * - partition, release
+   * - partition, run 44
      - 26 of 30
      - 15 of 20
      - 2,339 us
      - 11.99 s
-   * - partition, now
+   * - partition, run 48
      - 28 of 30
      - 19 of 20
      - 2,585 us
-     - 14.77 s
-   * - top, release
+     - 14.33 s
+   * - top, run 44
      - 27 of 30
      - 18 of 20
      - 2,339 us
      - 12.19 s
-   * - top, now
+   * - top, run 48
      - 28 of 30
      - 18 of 20
      - 2,585 us
-     - 11.80 s
+     - 15.06 s
 
-The sign-off figure is wall time and moves with the load of the machine, so the first runs
-on these scenes, with the same simulated time, gave 12.16 s (partition) and 14.21 s (top).
+The sign-off figure is wall time and moves with the load of the machine: sign-off runs of
+these scenes outside run 48, with the same simulated time, gave 12.16 to 14.77 s
+(partition) and 11.80 to 14.21 s (top).
 
 From random starts, ``tb/run_bench.sh`` stops at 4 ns with seeds 5 and 13 on the RTL
 assertions at ``hub_sched.sv`` line 462 and ``hub_port_if.sv`` line 483, before the first

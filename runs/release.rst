@@ -2,13 +2,42 @@
 Release build and release 1.0
 =================================
 
+Run 48. A clean checkout of commit ``4bf4976`` (worktree with an empty ``build/``, empty
+``HOME``) ran ``make signoff SIGNOFF_FLAGS=--record``. It took 64 minutes, exited 0 and gave:
+
+- ``hub_port``: SIGNOFF PASS, 30 checks (setup +0.545 ns, hold +0.089 ns, utilization
+  52.8%, mutants 93.3% / 95%, lines 98.7%, branches 97.2%, DRC 0, LVS clean);
+  ``runs/hub_port/signoff_report.txt``.
+- ``hub_top``: SIGNOFF PASS, 31 checks (setup +0.561 ns, hold +0.051 ns, mutants 93.3% /
+  90%, lines 98.6%, branches 97.0%, DRC 0, LVS clean); ``runs/hub_top/signoff_report.txt``.
+- Every project check that ``make signoff`` runs passed: the floorplan checks, the clock
+  and reset reports of both levels, the scan shift simulation of all chains and the
+  four-state check.
+- The recorded figures are those already in ``runs/signoff.csv``, which the run left
+  unchanged. The routed netlists, the SPEF files and the partition's timing views are equal
+  byte for byte to those of runs 44 and 47; the GDS files differ in their time stamps.
+
+``4bf4976`` differs from the earlier release build (run 44, ``2847ee7``) in flat timing's
+cell library, the correlation script, new scenes in four runs of the system bench
+(``runs/bench.rst``) and documents. None of these is an input of the layout.
+
+Run 47 built ``6b49a2d`` the same way, before the bench's new scenes, and passed every step
+that run 48 repeats: ``make signoff`` (58 minutes), both ``--release`` runs at its records
+commit ``d5927eb`` (SIGNOFF PASS, 31 and 32 checks, 14 and 25 minutes), flat timing, IR drop,
+the boundary report, the correlation with both self-tests, and ``make handoff``. The new
+scenes change the sign-off's bench, coverage and mutant figures, so the release was built
+again.
+
+Earlier release build
+=====================
+
 Run 44. A clean checkout of commit ``2847ee7`` (worktree with an empty ``build/``, empty
 ``HOME``) ran ``make signoff SIGNOFF_FLAGS=--record``. It took 56 minutes, exited 0 and gave:
 
 - ``hub_port``: SIGNOFF PASS, 30 checks (setup +0.545 ns, hold +0.089 ns, utilization
-  52.8%, mutants 86.7% / 75%, DRC 0, LVS clean); ``runs/hub_port/signoff_report.txt``.
+  52.8%, mutants 86.7% / 75%, DRC 0, LVS clean); its report excerpt is ``runs/hub_port/signoff_report.txt`` at ``a47312f``.
 - ``hub_top``: SIGNOFF PASS, 31 checks (setup +0.561 ns, hold +0.051 ns, mutants 90% /
-  90%, lines 98.6%, branches 97.0%, DRC 0, LVS clean); ``runs/hub_top/signoff_report.txt``.
+  90%, lines 98.6%, branches 97.0%, DRC 0, LVS clean); excerpt at ``a47312f``.
 - Every project check that ``make signoff`` runs passed: the floorplan checks, the clock
   and reset reports of both levels (``runs/hub_*/reset_6_final.txt``), the scan shift
   simulation of all chains and the four-state check.
@@ -21,21 +50,21 @@ whose configuration set ``against`` on the locked PIPE budgets in shift mode; ``
 takes that back.
 
 Release runs
-============
+------------
 
 The same worktree, checked out at ``a47312f`` on the same build, then ran:
 
 - ``signoff run signoff/hub_port.toml --release``: SIGNOFF PASS, 31 checks, record
-  included, about 10 minutes (``runs/hub_port/release_report.txt``);
+  included, about 10 minutes (``runs/hub_port/release_report.txt`` at ``a47312f``);
 - ``signoff run signoff/hub_top.toml --release``: SIGNOFF PASS, 32 checks, record included,
-  about 16 minutes (``runs/hub_top/release_report.txt``).
+  about 16 minutes (excerpt at ``a47312f``).
 
-Release 1.0 is commit ``a47312f``. One row stays in ``signoff/pending``,
-``hub_correlation``: the flat correlation flags four of its 24 rows (below). The sign-off
-command does not judge that row, so both release runs passed with it listed.
+``a47312f`` was named release 1.0 with one row in ``signoff/pending``, ``hub_correlation``:
+the flat correlation flagged four of its 24 rows (below). The sign-off command does not
+judge that row, so both release runs passed with it listed.
 
 Project checks on the release build
-===================================
+-----------------------------------
 
 - ``make flat-timing``: all four sessions pass. Functional setup +0.485 ns, hold
   +0.018 ns; shift setup +2.318 ns, hold +0.018 ns. Insertion / skew at the slow corner:
@@ -43,9 +72,10 @@ Project checks on the release build
   1.01 / 0.10 ns.
 - ``make ir-drop``: VDD 0.550%, VSS 1.115% summed (limit 3%); ``ir_drop.rst``.
 - ``make boundary-report``: pass, 0 of 2,816 pin checks missed; ``boundary.rst``.
-- ``make flat-correlation``: fail, 4 of 24 rows flagged (streams in both modes, from the
-  partition's views without on-chip variation derate; PIPE in shift, from the mean-arrival
-  references); ``boundary.rst``.
+- ``make flat-correlation``: fail, 4 of 24 rows flagged (streams in both modes, put down
+  then to the partition's views lacking the on-chip variation derate, and found later to come
+  from flat timing's other cell library; PIPE in shift, from the mean-arrival references);
+  ``boundary.rst``.
 - ``make handoff``: pass. The manifest names ``a47312f`` with a clean tree
   (``runs/handoff/manifest.txt``); the view check times the top on the partition's views
   (slow +0.561 / +0.205 ns, fast +1.758 / +0.051 ns setup / hold) and ``hub_top``'s own views
@@ -66,4 +96,4 @@ stopped on a dropped boundary net and on a missing session table. Not run on thi
 CI of the release: ``.ci/run`` failed at the records commit ``126220f`` in the floorplan
 check's self-test, which could not move a pin that the flow now places as fixed. ``2d5aa06``
 mends only that self-test, and CI passes from a fresh clone there (``ci.rst``); the design,
-flow and constraints of release 1.0 (``a47312f``) are unchanged by it.
+flow and constraints of that candidate (``a47312f``) are unchanged by it.

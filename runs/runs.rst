@@ -504,3 +504,26 @@ Sign-off and CI runs
      - ``126220f`` failed (exit 2): the floorplan self-test could not move a pin placed as
        fixed; ``2d5aa06`` passed in 13 minutes
      - ``ci.rst``
+   * - 46
+     - ``9740ab0``
+     - flat timing, boundary report and flat correlation on the layouts of run 44, with flat
+       timing on the flow's cell library and the correlation by direction with the budgets'
+       frame taken out
+     - flat functional setup +0.568 ns; boundary report pass; correlation 0 of 24 rows
+       flagged; both self-tests fail on their bad inputs as they should
+     - ``boundary.rst``
+   * - 47
+     - ``6b49a2d``, records ``d5927eb``
+     - both levels from a clean checkout, ``make signoff SIGNOFF_FLAGS=--record``, then
+       ``--release`` on both levels and every project check on that build
+     - SIGNOFF PASS at both levels, record and release, with nothing pending; netlists,
+       parasitics and views identical to run 44's; superseded by run 48, which adds the
+       bench's new scenes
+     - ``release.rst``
+   * - 48
+     - ``4bf4976``
+     - both levels from a clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+     - SIGNOFF PASS at both levels with every project check of ``make signoff``; mutants
+       93.3% / 95% (partition) and 93.3% / 90% (top); netlists, parasitics and views
+       identical to run 44's
+     - ``release.rst``
