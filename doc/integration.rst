@@ -175,7 +175,7 @@ and fails if a view does not load or timing cannot run, or if the constraints ar
 without warnings. It times the top's routed netlist and parasitics with the partition's views
 under ``hub_top.func.sdc``, and a one-instance chip of ``hub_top`` from its own views under
 the integration constraints, where only the asynchronous inputs and the scan outputs that are
-constant in functional use may stay unconstrained. Figures of the release build (run 44), in
+constant in functional use may stay unconstrained. Figures of the release build (run 48), in
 ns:
 
 .. list-table::

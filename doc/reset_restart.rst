@@ -9,7 +9,8 @@ asserted by the chip reset, by its PCLK monitor's stop flag or by the hold while
 out of U0, and it is released 16 PCLK cycles after PhyStatus. State that must outlive a stopped
 PCLK is kept in ``clk_core``. The rules are those of the Taveuni-HUB specification, 'Resets'
 and 'Unit interfaces', 'Port reset'. The repeater figures come from the release build, a clean
-checkout of commit ``2847ee7`` built by ``make signoff`` (run 44). The stage of each level's reset report is named with its tables, which are
+checkout of commit ``4bf4976`` built by ``make signoff`` (run 48), whose routed layouts and
+reset reports equal those of the earlier build of ``2847ee7`` (run 44). The stage of each level's reset report is named with its tables, which are
 generated from the reports by ``make reset-tables``.
 
 Reset domains

@@ -2,6 +2,13 @@
 IR drop
 =======
 
+Release build, run 48
+=====================
+
+``make ir-drop`` on the release build of release 1.0 (clean checkout of ``4bf4976``) passed
+with the report below unchanged, line for line: the layouts and the workload run's activity
+are those of run 44.
+
 Release build, run 44
 =====================
 

@@ -21,6 +21,50 @@ Run 48. A clean checkout of commit ``4bf4976`` (worktree with an empty ``build/`
 cell library, the correlation script, new scenes in four runs of the system bench
 (``runs/bench.rst``) and documents. None of these is an input of the layout.
 
+Release runs
+============
+
+The same worktree, checked out at the records commit ``f2bd6ea`` on the same build, then ran:
+
+- ``signoff run signoff/hub_port.toml --release``: SIGNOFF PASS, 31 checks, record
+  included, 12 minutes (``runs/hub_port/release_report.txt``);
+- ``signoff run signoff/hub_top.toml --release``: SIGNOFF PASS, 32 checks, record included,
+  24 minutes (``runs/hub_top/release_report.txt``).
+
+``signoff/pending`` is empty, so **release 1.0 is commit** ``f2bd6ea``. It changes only
+documents and records against ``4bf4976``.
+
+Project checks on the release build
+===================================
+
+All at ``f2bd6ea`` on the release build, from the same worktree:
+
+- ``make flat-timing``: all four sessions pass. Functional setup +0.568 ns, hold +0.078 ns;
+  shift setup +2.498 ns, hold +0.078 ns. Insertion / skew at the slow corner: ``clk_core``
+  with ``aclk`` 1.764 / 0.254 ns, ``pclk_us`` 1.167 / 0.061 ns, each ``pclk_dnK`` 0.942 /
+  0.101 ns. Flat timing now reads the flow's cell library, so these differ from run 44's
+  (+0.485 and +0.018 ns on the kit's later library).
+- ``make ir-drop``: VDD 0.550%, VSS 1.115% summed (limit 3%), the report of run 44 line for
+  line (``ir_drop.rst``).
+- ``make boundary-report``: pass, 0 of 2,816 pin checks missed. ``make flat-correlation``:
+  pass, 0 of 24 class rows flagged. ``make flat-correlation-selftest`` and ``make
+  boundary-report-selftest``: pass; the fast view at the slow corner flags 5 rows against 0,
+  and a dropped boundary net and a missing session table stop both reports
+  (``boundary.rst``, release 1.0).
+- ``make handoff``: pass. The manifest names ``f2bd6ea`` with a clean tree
+  (``runs/handoff/manifest.txt``). Against run 44's manifest only the GDS files and the
+  sign-off SPEF files differ, each in its time stamp. The view check gives the same figures:
+  the top on the partition's views slow +0.561 / +0.205 ns and fast +1.758 / +0.051 ns setup /
+  hold, ``hub_top``'s own views under the integration constraints slow +0.570 / +0.088 ns and
+  fast +1.760 / +0.054 ns, and all 21 mean arrivals of those constraints match the views.
+- Pictures of both levels after placement and routing, equal byte for byte to the committed
+  ``runs/hub_*/place.png`` and ``runs/hub_*/route.png``.
+- The stop and restart campaign (``scripts/stop_restart_campaign.py --seeds 100``) ran again
+  at ``f2bd6ea``: 100 of 100 seeds pass in 92 s on the wall clock, and its table equals the
+  committed one of ``bac3701`` (``stop_restart.rst``) in every figure but the run times. Seeds
+  1 and 2 passed on the routed netlists of run 44 at zero delay, which equal run 48's byte for
+  byte; they were not run again.
+
 Run 47 built ``6b49a2d`` the same way, before the bench's new scenes, and passed every step
 that run 48 repeats: ``make signoff`` (58 minutes), both ``--release`` runs at its records
 commit ``d5927eb`` (SIGNOFF PASS, 31 and 32 checks, 14 and 25 minutes), flat timing, IR drop,

@@ -521,9 +521,11 @@ Sign-off and CI runs
        bench's new scenes
      - ``release.rst``
    * - 48
-     - ``4bf4976``
-     - both levels from a clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
-     - SIGNOFF PASS at both levels with every project check of ``make signoff``; mutants
-       93.3% / 95% (partition) and 93.3% / 90% (top); netlists, parasitics and views
-       identical to run 44's
+     - ``4bf4976``, records ``f2bd6ea``
+     - both levels from a clean checkout, ``make signoff SIGNOFF_FLAGS=--record``, then
+       ``--release`` on both levels; flat timing, IR drop, boundary report, correlation,
+       hand-off and campaign on that build
+     - SIGNOFF PASS at both levels, record and release, with nothing pending; every project
+       check passes; mutants 93.3% / 95% (partition) and 93.3% / 90% (top); netlists,
+       parasitics and views identical to run 44's; release 1.0
      - ``release.rst``
