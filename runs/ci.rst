@@ -78,3 +78,10 @@ committed order, are FIXED in the DEF, and the self-test could not make its move
 At ``2d5aa06``, with the self-test's pattern mended, ``.ci/run`` passed from a fresh
 ``git clone`` with an empty ``HOME`` (exit 0) in 13 minutes; the self-test refused both bad
 layouts.
+
+At ``824950f``, the records of release 1.0, ``.ci/run`` passed from a fresh ``git clone``
+with an empty ``HOME`` (exit 0) in 15 minutes 31 seconds, with the bench's new scenes: the
+top's bench, coverage and mutant checks passed (mutants in 653 s), the partition's flow
+through placement, its floorplan and constraint checks and both equivalence proofs passed,
+all 12 unit benches passed from random initial values, and all 12 system bench runs passed
+with their crossing checks bound in.
