@@ -529,3 +529,8 @@ Sign-off and CI runs
        check passes; mutants 93.3% / 95% (partition) and 93.3% / 90% (top); netlists,
        parasitics and views identical to run 44's; release 1.0
      - ``release.rst``
+   * - 49
+     - ``824950f``
+     - ``.ci/run`` from a fresh clone with an empty ``HOME``
+     - passed (exit 0) in 15 minutes 31 seconds
+     - ``ci.rst``
