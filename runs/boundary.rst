@@ -559,6 +559,12 @@ the partitions' registers flat). A class is flagged when flat reads worse than t
 more than 0.1 ns in either direction once the frame is out, when a direction has a path flat
 only, or when flat timing misses where the top meets.
 
+Run 46 reached this in three steps on the layouts of run 44. With the flow's library alone
+(``db8fb6e``), the correlation still failed, 2 of 24 rows flagged, both PIPE in shift. With the
+frame taken out but only the class's worst path compared, it failed with 1 flagged, PIPE shift
+hold: the top's worst path there was an input and flat's an output. Comparing each direction
+with its own kind of path passed.
+
 In run 46, on the layouts of run 44 (commit ``9740ab0`` with ``PNR_BUILD`` at that build), both targets
 pass, and the self-tests still fail on their bad inputs: the top timed through the fast view
 at the slow corner flags 5 class rows against 0, and a dropped boundary net and a missing

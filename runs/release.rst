@@ -13,6 +13,8 @@ Run 48. A clean checkout of commit ``4bf4976`` (worktree with an empty ``build/`
 - Every project check that ``make signoff`` runs passed: the floorplan checks, the clock
   and reset reports of both levels, the scan shift simulation of all chains and the
   four-state check.
+- The size check counted 14,875 cells in the partition and 36,192 in the top's own logic,
+  buffers and ties aside (limit 45,000 each; ``build/signoff/*/report.json``).
 - The recorded figures are those already in ``runs/signoff.csv``, which the run left
   unchanged. The routed netlists, the SPEF files and the partition's timing views are equal
   byte for byte to those of runs 44 and 47; the GDS files differ in their time stamps.

@@ -534,3 +534,11 @@ Sign-off and CI runs
      - ``.ci/run`` from a fresh clone with an empty ``HOME``
      - passed (exit 0) in 15 minutes 31 seconds
      - ``ci.rst``
+   * - 50
+     - ``855358f`` to ``ee4903b``
+     - beside run 47, the sign-off's bench and mutant checks (``--only bench,mutants``) on both levels with
+       the bench's new scenes
+     - pass; mutants 28 of 30 and 19 of 20 (partition), 28 of 30 and 18 of 20 (top). A first
+       run counted mutant 110 as hung with an empty log; the scenes' quiet waits were bounded
+       and the final run shows its failing line
+     - ``bench.rst``
