@@ -85,3 +85,7 @@ top's bench, coverage and mutant checks passed (mutants in 653 s), the partition
 through placement, its floorplan and constraint checks and both equivalence proofs passed,
 all 12 unit benches passed from random initial values, and all 12 system bench runs passed
 with their crossing checks bound in.
+
+At ``fbeae6a``, the last commit with anything but CI records, ``.ci/run`` passed again from a
+fresh ``git clone`` with an empty ``HOME`` (exit 0) in 16 minutes 7 seconds, with the same
+checks passing.

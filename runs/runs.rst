@@ -530,9 +530,9 @@ Sign-off and CI runs
        parasitics and views identical to run 44's; release 1.0
      - ``release.rst``
    * - 49
-     - ``824950f``
-     - ``.ci/run`` from a fresh clone with an empty ``HOME``
-     - passed (exit 0) in 15 minutes 31 seconds
+     - ``824950f``, ``fbeae6a``
+     - ``.ci/run`` from fresh clones with an empty ``HOME``
+     - passed (exit 0) in 15 minutes 31 seconds and 16 minutes 7 seconds
      - ``ci.rst``
    * - 50
      - ``855358f`` to ``ee4903b``
