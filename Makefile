@@ -138,10 +138,24 @@ endef
 .PHONY: ci ci-function ci-flow ci-early ci-checks-hub_port
 ci: ci-function ci-flow ci-early ci-units ci-bench
 
-# every run of the system bench with the crossing checks bound in, which the sign-off bench leaves out
+# every run of the system bench with its assertions and the crossing checks bound in, which the
+# sign-off bench leaves out, from zero and from three random starts that follow the commit
+CI_START_SEEDS ?= $(shell base=$$(( 0x$$(git rev-parse --short=6 HEAD 2>/dev/null || echo 0) % 90000 + 1000 )); \
+  echo $$base $$((base + 1)) $$((base + 2)))
 .PHONY: ci-bench
 ci-bench:
-	OUT_DIR=$(BUILD)/bench THREADS=$(THREADS) tb/run_bench.sh
+	OUT_DIR=$(BUILD)/bench THREADS=$(THREADS) START_SEEDS="$(CI_START_SEEDS)" tb/run_bench.sh
+
+# every run of the system bench from 100 random starts, tabled in runs/random_start.csv
+RANDOM_START_SEEDS ?= $(shell seq 1 100)
+.PHONY: random-starts
+random-starts:
+	OUT_DIR=$(BUILD)/random_starts THREADS=$(THREADS) START_SEEDS="$(RANDOM_START_SEEDS)" \
+	  tb/run_bench.sh > $(BUILD)/random_starts.log 2>&1; echo $$? > $(BUILD)/random_starts.rc
+	tail -1 $(BUILD)/random_starts.log
+	python3 scripts/random_start_table.py $(BUILD)/random_starts/results.tsv --runs $$(grep -c . tb/runs.txt) \
+	  --seeds "$(RANDOM_START_SEEDS)" --commit $$(git describe --always --dirty --abbrev=7) --out runs/random_start.csv
+	test "$$(cat $(BUILD)/random_starts.rc)" = 0
 
 # the testbench, its coverage and mutants, and the lock, on the top's RTL
 ci-function:

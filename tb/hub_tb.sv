@@ -1581,10 +1581,17 @@ module hub_tb;
     // reset at its minimum length from whatever state the design starts in; the
     // falling edge comes before any clock edge, as at power-up, whatever value a
     // random start gave rst_n
+    // A two-state start can leave a synchronizer's output low with no falling edge, and the
+    // flops behind it then keep their random values until the first clock edge, which a
+    // real asynchronous reset never does. Test mode carries rst_n to every reset net at
+    // once, so that each sees this falling edge, and is left before the first clock edge.
+    test_mode = 1'b1;
     rst_n = 1'b1;
     #0.5;
     rst_n = 1'b0;
-    #100.5;
+    #0.5;
+    test_mode = 1'b0;
+    #100.0;
     reset_acted = 1;
     reset_done = 1;
     rst_n = 1'b1;
