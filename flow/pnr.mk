@@ -40,7 +40,8 @@ $$($(1)_STAMPS)/1_floorplan.sha: $(2) $(4) $$($(1)_COMMON) flow/common/floorplan
 $$($(1)_OUT)/1_floorplan.odb: $$($(1)_STAMPS)/1_floorplan.sha
 	$$(call run_stage,$(1),1_floorplan,floorplan.tcl)
 
-$$($(1)_STAMPS)/2_1_global.sha: $$($(1)_OUT)/1_floorplan.odb $$($(1)_COMMON) flow/common/global_place.tcl FORCE
+$$($(1)_STAMPS)/2_1_global.sha: $$($(1)_OUT)/1_floorplan.odb $$($(1)_COMMON) flow/common/global_place.tcl \
+    flow/common/spares.tcl FORCE
 	$$(call stage_stamp,$$@,$$^,$(1))
 $$($(1)_OUT)/2_1_global.odb: $$($(1)_STAMPS)/2_1_global.sha
 	$$(call run_stage,$(1),2_1_global,global_place.tcl)

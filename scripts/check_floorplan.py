@@ -27,6 +27,10 @@ PIPE_PORTS = {
 SYNC_FIRST_STAGE = re.compile(r"\.stage1(\[\d+\])?\$")
 SCAN_FLOPS = re.compile(r"sg13g2_sdf")
 PLAIN_FLOPS = re.compile(r"sg13g2_df")
+# spare cells for metal-only changes, by name; their share of the level's logic cells
+SPARE = re.compile(r"^spare_(\d+)_")
+SPARE_SHARE = (0.8, 1.5)
+SPARE_CLUSTER_UM = 40.0
 SRAM_32 = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SRAM_16 = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
@@ -230,6 +234,9 @@ def check_level(level, design, macros, settings, failures):
     partition_area = 0.0
     srams = {}
     partitions = {}
+    spares = []
+    spare_area = 0.0
+    logic_cells = 0
     for name, component in components.items():
         master = macros.get(component["master"])
         if master is None:
@@ -244,6 +251,11 @@ def check_level(level, design, macros, settings, failures):
             macro_area += width * height
         elif "SPACER" not in master["class"] and "WELLTAP" not in master["class"]:
             cell_area += width * height
+            if SPARE.match(name):
+                spare_area += width * height
+                spares.append(name)
+            else:
+                logic_cells += 1
 
     if level in ASPECT_RATIO:
         low, high = ASPECT_RATIO[level]
@@ -259,7 +271,9 @@ def check_level(level, design, macros, settings, failures):
     target = TARGET_UTILIZATION[level]
     failures.check(abs(placed_utilization - target) <= UTILIZATION_BAND, "utilization",
                    f"{placed_utilization:.1f}% placed, target {target}% +- {UTILIZATION_BAND} "
-                   f"({projected_utilization:.1f}% once x {repair} for tree and repair)")
+                   f"({projected_utilization:.1f}% once x {repair} for tree and repair), "
+                   f"{100.0 * (cell_area - spare_area + macro_area) / placeable:.1f}% without the spare cells")
+    check_spares(spares, spare_area, logic_cells, components, macros, core, failures)
     failures.check(float(settings.get("CORE_UTILIZATION", "0")) == target, "settings: CORE_UTILIZATION",
                    f"{settings.get('CORE_UTILIZATION')} against {target}")
 
@@ -307,6 +321,31 @@ def check_level(level, design, macros, settings, failures):
     design["pin_net"] = {term: net for net, terms in design["nets"].items() for term in terms}
     check_pipe_registers(level, design, driver, loads, macros, failures)
     check_scan(level, design, driver, loads, macros, failures)
+
+
+def check_spares(spares, spare_area, logic_cells, components, macros, core, failures):
+    clusters = {}
+    for name in spares:
+        box = box_of(components[name], macros)
+        clusters.setdefault(SPARE.match(name).group(1), []).append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    share = 100.0 * len(spares) / max(logic_cells, 1)
+    failures.check(SPARE_SHARE[0] <= share <= SPARE_SHARE[1], "spare cells",
+                   f"{len(spares)} cells ({share:.2f}% of {logic_cells} logic cells, ties included), "
+                   f"{spare_area:.0f} um2, limits {SPARE_SHARE[0]}% to {SPARE_SHARE[1]}%")
+
+    # each cluster together, and the clusters over the core in a 3 x 3 grid of regions
+    loose = []
+    regions = set()
+    for cluster, points in sorted(clusters.items()):
+        x = sum(p[0] for p in points) / len(points)
+        y = sum(p[1] for p in points) / len(points)
+        if max(abs(p[0] - x) + abs(p[1] - y) for p in points) > SPARE_CLUSTER_UM:
+            loose.append(cluster)
+        regions.add((min(int(3 * (x - core[0]) / (core[2] - core[0])), 2), min(int(3 * (y - core[1]) / (core[3] - core[1])), 2)))
+    failures.check(len(clusters) >= 10 and not loose, "spare clusters",
+                   f"{len(clusters)} clusters, {len(loose)} with a cell over {SPARE_CLUSTER_UM:.0f} um from their centre"
+                   + (f" (spare_{loose[0]})" if loose else ""))
+    failures.check(len(regions) >= 3, "spare spread", f"clusters in {len(regions)} of 9 regions of the core")
 
 
 def check_port_macros(srams, components, macros, core, failures):
@@ -442,8 +481,9 @@ def reach(design, loads, net):
 
 
 def check_scan(level, design, driver, loads, macros, failures):
-    plain = [n for n, c in design["components"].items() if PLAIN_FLOPS.match(c["master"])]
-    flops = {n for n, c in design["components"].items() if SCAN_FLOPS.match(c["master"])}
+    # spare flops stay off the chains, so that a metal change can take them for logic
+    plain = [n for n, c in design["components"].items() if PLAIN_FLOPS.match(c["master"]) and not SPARE.match(n)]
+    flops = {n for n, c in design["components"].items() if SCAN_FLOPS.match(c["master"]) and not SPARE.match(n)}
     failures.check(not plain and flops, "scan flops", f"{len(flops)} scan flops, {len(plain)} plain"
                    + (f", such as {plain[0]}" if plain else ""))
 

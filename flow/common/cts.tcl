@@ -29,6 +29,16 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# spare flops are held from here on, once the tree has taken their clock pins
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "spare flops held: $held"
+
 # each SRAM clock pin on the tree net whose arrival leads the SRAM's own registers by SRAM_CLOCK_LEAD
 set corner [lindex $::env(CORNERS) 0]
 set lead [open $reports/sram_clock.txt w]

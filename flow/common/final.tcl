@@ -27,6 +27,8 @@ set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
 set block_area 0.0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -38,12 +40,19 @@ foreach inst [$block getInsts] {
     }
   } elseif {[$master getName] ni $::env(FILL_CELLS)} {
     set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_cells
+    }
   }
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $block_area}]
 puts $summary [format "cell area %.0f um2, SRAM area %.0f um2, own core %.0f um2, utilization %.1f%%" \
   $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+# spare cells and their ties are no logic, so utilization is given without them too
+puts $summary [format "spare cells %d (ties included), %.0f um2, utilization %.1f%% without them" \
+  $spare_cells $spare_area [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
 close $summary
 
 set paths $::env(TIMING_REPORT_PATHS)

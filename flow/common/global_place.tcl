@@ -31,4 +31,6 @@ if {[llength $stranded]} {
   remove_buffers {*}$stranded
 }
 
+source $::env(FLOW_DIR)/common/spares.tcl
+
 write_stage 2_1_global

@@ -26,6 +26,10 @@ foreach clock $scan_domains {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [$block findInst [get_full_name $cell]]
+    # spare flops stay off the chains, since a metal change may take them for logic
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[lsearch -exact $twins [[$inst getMaster] getName]] >= 0 && ![dict exists $seen $inst]} {
       dict set seen $inst $clock
       lappend flops $inst
@@ -35,6 +39,9 @@ foreach clock $scan_domains {
 }
 set unclocked 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[lsearch -exact $twins [[$inst getMaster] getName]] >= 0 && ![dict exists $seen $inst]} {
     puts "scan flop [$inst getName] is on none of $scan_domains"
     incr unclocked

@@ -10,7 +10,9 @@ set swapped 0
 foreach {plain twin} $::env(SCAN_FLOP_MAP) {
   set twin_master [$db findMaster $twin]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $plain} {
+    # spare flops keep their cell: they come after this stage, and a rerun on a later
+    # database must not swap them or wire their enables
+    if {[[$inst getMaster] getName] ne $plain || [string match spare_* [$inst getName]]} {
       continue
     }
     set name [$inst getName]

@@ -99,6 +99,16 @@ set ::env(SCAN_DOMAIN_CHAINS) {clk_core 8 aclk 1 pclk_us 2}
 # first stages of the synchronizer wrappers, by register name
 set ::env(SCAN_SYNC_FIRST_STAGE) {\.stage1[^_a-z0-9]}
 
+# spare cells, about 1% of the logic cells: clusters at the flops of the upstream link, the
+# scheduler, the registers, the arbiter and the ERDY logic
+set ::env(SPARE_GROUPS) {u_us_link 12 u_sched 10 u_regs 4 u_up_arb 2 u_erdy 2}
+# the kit's flops all have a reset pin: a spare flop's RESET_B is tied high and can be moved
+# onto a reset net by the same metal change
+set ::env(SPARE_CLUSTER) {
+  sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1
+  sg13g2_a22oi_1 1 sg13g2_mux2_1 1 sg13g2_dfrbpq_1 1 sg13g2_sdfrbpq_1 1
+}
+
 # placement
 # ports that the functional constraints hold by case analysis, with their values, whose nets are
 # repaired as signals all the same
@@ -172,6 +182,7 @@ set ::env(RESET_TREE_TARGETS) {5 0.5 1.0 0.1}
 # reset pins behind no repeater, with the reason
 set ::env(RESET_UNREPEATED) {
   {u_us_link\.u_port_reset\.(phy_status_q|need_status|settle_count\[\d\]|toggle)\$} {the port reset's own control on the PCLK, reset by the start reset or the control reset, which it releases}
+  {^spare_\d+_} {spare flops, whose reset pins are tied high until a metal change uses them}
 }
 
 # routing
