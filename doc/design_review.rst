@@ -313,3 +313,35 @@ constraints, reports and pictures), found the cases below.
      - ``make flat-correlation`` (``runs/boundary.rst``)
      - closed: 0 of 24 rows flagged on the release build; flat is at most 0.003 ns worse
        than the views in any direction once the frame is out
+   * - N1
+     - From random initial values the system bench with assertions stopped at 4 ns (start
+       seeds 5 and 13): a synchronizer output that starts low gives its repeater no
+       falling edge, so the flops behind it stay unreset until the first clock edge.
+     - medium
+     - The bench holds ``test_mode`` for the first nanosecond, so every reset net follows
+       ``rst_n`` and sees its falling edge; the RTL is unchanged.
+     - ``make random-starts`` (100 start seeds), ``make ci-bench`` (three start seeds)
+     - closed: 100 of 100 start seeds pass all twelve runs (run 51)
+   * - N2
+     - Neither level had spare cells, so a late fix needed new base layers.
+     - medium
+     - Clusters of spare gates and flops at about 1% of each level's logic cells, placed
+       after global placement and excluded by name from scan and the reset report.
+     - floorplan check (count, clusters, spread), sign-off of run 54
+     - open: partition sign-off passes with them but for the views' comparison, since
+       renewed; the top's sign-off with spares and release 1.1 are not run
+   * - N3
+     - The router's crosstalk estimate names reset nets that a neighbour could pull by up to
+       0.81 of the supply, and no check judges reset or clock nets for noise.
+     - high
+     - Cell limits from circuit simulation and a net-level noise report on extracted
+       coupling; the estimate was shown not to read spacing (run 52).
+     - ``runs/noise_cells.rst``, ``runs/crosstalk_estimate.rst``
+     - open: the noise report is not finished, no net is judged, nothing is fixed
+   * - N4
+     - Seven mutant survivors were argued unobservable, none proved.
+     - low
+     - Proofs from reset by the equivalence checker and an open prover.
+     - ``formal/survivors``, ``runs/bench.rst``
+     - open: top 4 and partition 109 proved (109 under stated assumptions), five open,
+       top 94 a real change of the replay timing

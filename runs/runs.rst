@@ -542,3 +542,30 @@ Sign-off and CI runs
        run counted mutant 110 as hung with an empty log; the scenes' quiet waits were bounded
        and the final run shows its failing line
      - ``bench.rst``
+   * - 51
+     - ``13b0d2f``
+     - ``make random-starts``: every bench run with assertions from start seeds 1 to 100
+     - 100 of 100 seeds pass all 12 runs; the bench before the fix failed seeds 5 and 13 of
+       4, 5 and 13
+     - ``bench.rst``, ``random_start.csv``
+   * - 52
+     - ``13b0d2f`` and the spare flow of run 53
+     - the partition's global and detailed routing from run 53's clock tree with a spacing rule
+       in two forms and with a weaker driver
+     - the estimate reads 0.70 as built and with the ``2x`` rule (no spacing), 0.72 to 0.74
+       with the ``*2`` rule (global route 5 gcells over), 0.79 with a ``buf_1`` driver
+     - ``crosstalk_estimate.rst``
+   * - 53
+     - spare flow before ``bd16842``, release netlists
+     - both levels to GDS with spare cells, by hand; the partition's sign-off
+     - flow and floorplan checks pass; sign-off stopped: a tie net named as its cell broke
+       the netlist reader of the equivalence and crossing checks
+     - this table
+   * - 54
+     - ``bd16842``, release netlists
+     - both levels to GDS with spare cells, by hand; the partition's full sign-off; the placed
+       partition's equivalence
+     - partition setup +0.550 ns, hold +0.066 ns, 30 checks pass, views' comparison fails
+       (views renewed in ``bd16842``); top flow setup +0.593 ns, hold +0.063 ns, top
+       sign-off not run; placed netlist equivalent to the RTL
+     - this table
