@@ -8,6 +8,7 @@ include tools/checks.mk
 -include flow/pnr.mk
 -include flow/flat.mk
 -include flow/ir.mk
+-include flow/noise.mk
 -include flow/handoff.mk
 include flow/checks.mk
 -include flow/docs.mk
