@@ -560,7 +560,7 @@ Sign-off and CI runs
      - both levels to GDS with spare cells, by hand; the partition's sign-off
      - flow and floorplan checks pass; sign-off stopped: a tie net named as its cell broke
        the netlist reader of the equivalence and crossing checks
-     - this table
+     - ``spares.rst``
    * - 54
      - ``bd16842``, release netlists
      - both levels to GDS with spare cells, by hand; the partition's full sign-off; the placed
@@ -568,4 +568,20 @@ Sign-off and CI runs
      - partition setup +0.550 ns, hold +0.066 ns, 30 checks pass, views' comparison fails
        (views renewed in ``bd16842``); top flow setup +0.593 ns, hold +0.063 ns, top
        sign-off not run; placed netlist equivalent to the RTL
-     - this table
+     - ``spares.rst``
+   * - 55
+     - ``5b38d94`` (uncommitted until then), layouts of run 48
+     - ``make noise-report``, ``noise-report-selftest`` and ``noise-correlation``
+     - report fails: tied reset pins at both levels, 3 ``pclk_dn`` sinks, the top's ``rst_n`` and
+       ``test_mode`` feeds into the partitions, and hold -0.112 ns (partition) and -0.061 ns
+       (top) under the coupling delay bound; self-test fails on a weakened driver as it should;
+       estimate 1.04 to 2.47 times simulation on 396 pins
+     - ``noise.rst``, ``noise_correlation.rst``
+   * - 56
+     - ``b41ee4b``
+     - proofs of mutant survivors from reset: the equivalence checker on top 4 and on whole
+       partitions, an open prover on partition 21 and 109 and top 94
+     - top 4 equivalent; partition 109 proved under stated assumptions; partition 21 passes
+       only under unbacked far-end assumptions; top 94 fails (a real change); whole-partition
+       runs undecided
+     - ``bench.rst``
