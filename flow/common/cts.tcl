@@ -25,7 +25,29 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -max_skew $::env(CTS_MAX_SKEW)
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -max_skew $::env(CTS_MAX_SKEW) \
+  -apply_ndr $::env(CTS_APPLY_NDR)
+# the tree's rule on every clock net that has none, the leaf nets among them
+if {$::env(CTS_LEAF_NDR)} {
+  set rule ""
+  set ruled 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      set rule [[$net getNonDefaultRule] getName]
+      break
+    }
+  }
+  if {$rule eq ""} {
+    error "the clock tree set no rule to give its leaf nets"
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL" && ![$net isSpecial]} {
+      assign_ndr -ndr $rule -net [$net getName]
+      incr ruled
+    }
+  }
+  puts "clock nets given the rule $rule: $ruled"
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -31,4 +31,7 @@ set ::env(SCAN_FLOP_MAP) {
 set ::env(SCAN_OUT_GATE) {sg13g2_and2_1 A B X}
 set ::env(PORT_BUFFER) sg13g2_buf_2
 set ::env(TIE_CELLS) {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
-set ::env(TIE_SEPARATION) 0
+# a tie cell beside each load, which repair then keeps (with no gap it merges the ties of
+# neighbouring loads): one merged tie held eight flops' reset pins over 100 um of Metal3, and
+# a neighbour's edge lifted that net to 0.55 of the supply (noise report on run 48)
+set ::env(TIE_SEPARATION) 1

@@ -273,6 +273,36 @@ proc build_reset_feed {driver} {
   if {[llength $old]} {
     remove_buffers {*}$old
   }
+  # repair keeps buffers on a net that the constraints held constant before the release: those
+  # are spliced out here, their loads joined to their inputs' nets
+  set spliced 0
+  foreach name $old {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set in_net [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm X] getNet]
+    if {[llength [$out_net getBTerms]]} {
+      error "reset feed: buffer $name drives a port"
+    }
+    foreach iterm [$out_net getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $buffer} {
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $in_net
+        $load setDoNotTouch $held
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    incr spliced
+  }
+  if {$spliced} {
+    puts "reset feed: $spliced buffers spliced out of [$driver getName /]"
+  }
   set driver [$inst findITerm $pin]
   set net [$driver getNet]
   lassign [$driver getAvgXY] ok dx dy
@@ -283,6 +313,14 @@ proc build_reset_feed {driver} {
   set dy [expr {double($dy) / $dbu}]
   set nodes [reset_tree_sinks $net $dbu]
   set sinks [llength $nodes]
+  # loads held by dont_touch (the partition pins' buffers) are freed while the feed is built
+  set held_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      lappend held_loads [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
   set tag [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
   set buffers {}
   set level 0
@@ -344,6 +382,9 @@ proc build_reset_feed {driver} {
     set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
   }
   set_dont_touch [get_nets -of_objects [get_pins [get_full_name [get_cells [$inst getName]]]/$pin]]
+  foreach load $held_loads {
+    $load setDoNotTouch 1
+  }
   puts [format "reset feed %-60s %3d sinks, %d levels, %d buffers, root at %.0f %.0f" [$inst getName] \
     $sinks $level [llength $buffers] $bx $by]
 }
@@ -389,5 +430,74 @@ proc build_reset_trees {} {
   foreach key [lsort [dict keys $drivers]] {
     lassign [dict get $drivers $key] name pin
     build_reset_feed [[$block findInst $name] findITerm $pin]
+  }
+  # and the feeds of the listed input ports, each from its port buffer
+  if {[info exists ::env(RESET_FEED_PORTS)]} {
+    foreach port $::env(RESET_FEED_PORTS) {
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "reset feed port $port is not in the level"
+      }
+      set buffers {}
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          lappend buffers [$iterm getInst]
+        }
+      }
+      if {[llength $buffers] != 1 || [llength [[$bterm getNet] getITerms]] != 1} {
+        error "reset feed port $port does not drive one port buffer alone"
+      }
+      # a port that the constraints hold is a constant to repair, which then keeps the buffers
+      # that placement put on its net: it is released while they are taken out
+      set held [dict create {*}$::env(REPAIR_HELD_PORTS)]
+      if {[dict exists $held $port]} {
+        unset_case_analysis [get_ports $port]
+      }
+      build_reset_feed [[lindex $buffers 0] findITerm X]
+      [lindex $buffers 0] setDoNotTouch 1
+      if {[dict exists $held $port]} {
+        set_case_analysis [dict get $held $port] [get_ports $port]
+      }
+    }
+  }
+  # and the nets into the listed partition pins, each from the cell that drives it through
+  # repair's buffers, unless a feed already drives it
+  if {[info exists ::env(RESET_FEED_PARTITION_PINS)]} {
+    set drivers [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
+        continue
+      }
+      foreach pin $::env(RESET_FEED_PARTITION_PINS) {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          error "reset feed: partition pin [$inst getName]/$pin is not connected"
+        }
+        # the pin's own buffer, then the cell behind repair's buffers
+        set pin_driver [reset_feed_driver $iterm]
+        if {$pin_driver eq ""} {
+          error "reset feed: nothing drives [$inst getName]/$pin"
+        }
+        set buffer [$pin_driver getInst]
+        if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+          set driver [reset_feed_driver [$buffer findITerm A]]
+        } else {
+          set driver $pin_driver
+        }
+        if {$driver eq ""} {
+          puts "reset feed: [$inst getName]/$pin comes from a port of the level"
+          continue
+        }
+        set cell [$driver getInst]
+        if {[$cell isDoNotTouch] && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+          continue
+        }
+        dict set drivers [$driver getName /] [list [$cell getName] [[$driver getMTerm] getName]]
+      }
+    }
+    foreach key [lsort [dict keys $drivers]] {
+      lassign [dict get $drivers $key] name pin
+      build_reset_feed [[$block findInst $name] findITerm $pin]
+    }
   }
 }

@@ -90,6 +90,14 @@ set ::env(CTS_CLUSTER_SIZE) 8
 # nearer repeaters chained the trunk to 19 levels and 1.7 ns at 200 um
 set ::env(CTS_BUF_DISTANCE) 400
 set ::env(CTS_MAX_SKEW) 0.25
+# every level of the tree above the leaf nets at about twice the spacing: with the stock choice
+# of the upper half, a pclk_dn branch of 930 um beside a data net took a glitch of 0.52 of the
+# supply, which its leaf inverter passed to three flops (noise report on run 48)
+set ::env(CTS_APPLY_NDR) full
+# the leaf nets keep the default rule: under the tree's rule they put the partition 4 gcells
+# over capacity in its channel between the SRAMs at x = 716 um (run 58), and with the upper
+# levels ruled hold between registers keeps +0.04 ns or more with coupling bounded (run 60)
+set ::env(CTS_LEAF_NDR) 0
 set ::env(SRAM_CLOCK_PINS) {A_CLK B_CLK}
 # an SRAM's input hold of up to 0.40 ns at the fast corner against 0.15 ns clock to output
 set ::env(SRAM_CLOCK_LEAD) 0.3

@@ -127,6 +127,14 @@ set ::env(CTS_CLUSTER_SIZE) 8
 # nearer repeaters chained the trunk to 19 levels and 1.7 ns at 200 um
 set ::env(CTS_BUF_DISTANCE) 400
 set ::env(CTS_MAX_SKEW) 0.25
+# every level of the tree above the leaf nets at about twice the spacing: with the stock choice
+# of the upper half, a pclk_dn branch of 930 um beside a data net took a glitch of 0.52 of the
+# supply, which its leaf inverter passed to three flops (noise report on run 48)
+set ::env(CTS_APPLY_NDR) full
+# the leaf nets keep the default rule: under the tree's rule they put the partition 4 gcells
+# over capacity in its channel between the SRAMs at x = 716 um (run 58), and with the upper
+# levels ruled hold between registers keeps +0.04 ns or more with coupling bounded (run 60)
+set ::env(CTS_LEAF_NDR) 0
 set ::env(SRAM_CLOCK_PINS) {A_CLK B_CLK}
 # an SRAM's input hold of up to 0.40 ns at the fast corner against 0.15 ns clock to output
 set ::env(SRAM_CLOCK_LEAD) 0.3
@@ -176,6 +184,17 @@ set ::env(RESET_TREE_SIDE_CELL) sg13g2_buf_2
 # far repeater; one buf_16 star over 6.5 mm at the top left a slew over the 0.75 ns repair limit
 set ::env(RESET_FEED_REPEAT) 600
 set ::env(RESET_FEED_REPEATER) sg13g2_buf_8
+# input ports whose nets are built as such feeds too, from their port buffers: the chip reset
+# to the top's synchronizers and reset gate, and the test mode to the partitions' pins and the
+# top's test muxes. Left to repair they were chains of buf_1 to buf_4 cells, and a neighbour's
+# edge lifted them to 0.64 to 0.74 of the supply, which passed the partition pins' buffers into
+# every reset tree inside (noise report on run 48)
+set ::env(RESET_FEED_PORTS) {rst_n test_mode}
+# and the nets into these partition pins, from the cells that drive them: the partitions' chip
+# reset comes from the top's reset gate, not from the port, and crossed the top to the four
+# partitions on buf_2 and buf_4 chains that a neighbour lifted to 0.45 to 0.85 of the supply
+# (noise report on run 59)
+set ::env(RESET_FEED_PARTITION_PINS) {rst_n test_mode}
 # targets of the specification ('Reset distribution'): buffer levels at most, insertion spread
 # among one repeater's sinks at most (ns), recovery and removal slack at least (ns), each corner
 set ::env(RESET_TREE_TARGETS) {5 0.5 1.0 0.1}
