@@ -185,4 +185,12 @@ signoff-hub_port: hub_port-signoff-files
 signoff-hub_top: signoff-hub_port hub_top-signoff-files
 	signoff run signoff/hub_top.toml -j 8 $(SIGNOFF_FLAGS)
 
-signoff: signoff-hub_top hub_port-check-floorplan hub_top-check-floorplan hub_port-reports hub_top-reports scan-sim xcheck
+# the noise report on both routed levels, and its self-test, once both layouts are final
+.PHONY: signoff-noise
+signoff-noise: hub_port-signoff-files hub_top-signoff-files
+	$(MAKE) --no-print-directory noise-report
+	$(MAKE) --no-print-directory noise-report-selftest
+	$(MAKE) --no-print-directory noise-spef-check
+
+signoff: signoff-hub_top hub_port-check-floorplan hub_top-check-floorplan hub_port-reports hub_top-reports scan-sim xcheck \
+  signoff-noise

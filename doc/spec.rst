@@ -602,6 +602,40 @@ repeater: they are the port reset's own control on the PCLK, cleared by its star
 or its control reset, and they produce the release; the report lists them with this
 reason and fails on any other reset pin behind no repeater.
 
+Crosstalk on reset and clock nets
+---------------------------------
+
+No net whose glitch can clear, set or clock a register may glitch past its receivers' limits
+through coupling: at both levels and across the partition boundary, the chip reset from its pin
+to each synchronizer and the reset gate, each synchronizer's feed to its repeaters, every reset
+tree net to its sinks, the port resets and their control, the PCLK monitors' outputs, the
+``RESET_B`` pins tied high on flops without reset, and every clock net (``clk_core``, ``aclk``,
+``pclk_us``, ``pclk_dn0`` to ``pclk_dn3`` and the partition's ``clk_core`` and ``pclk_dn``, which
+carry the scan clock in shift mode).
+
+- Limits. For each receiving cell and pin (flop ``RESET_B`` and ``CLK``, the SRAM clock pins) the
+  limit is the least glitch height, at each width, that changes a stored value or clocks the flop
+  in circuit simulation of the kit's cells with its models, at the slow, typical and fast corners;
+  a cell that never fails up to the supply has the supply as its limit. A glitch at the input of a
+  tree cell (buffer, inverter, mux, gate) is carried to its output by the cell's simulated
+  transfer and judged at the sinks below. The tables and their failure criteria are given in
+  "Crosstalk noise cell tables".
+- Margin. Each sink passes at most 80% of its limit at the next tabulated width up.
+- Glitch. Each net is held at both levels by its own driver (its weakest holding resistance up to
+  the deviation), every coupled neighbour switches against it at once at its fastest slew, with
+  no timing window, on the extracted RC network with every coupling capacitor, at the cells of
+  each of the three corners on the layout flow's extraction.
+- Estimate. The net-level estimate must not read below full circuit simulation of the net
+  (driver, RC network, couplings, aggressor ramps, receivers) on any net simulated for
+  correlation.
+- Delay. With the coupling of the clock and reset nets taken twice on late and not at all on
+  early paths, hold between registers keeps at least 0, and removal and recovery at least the
+  0.1 ns and 1.0 ns of "Reset distribution", at each corner.
+
+The layout meets these by building the chip reset and test mode nets into the partitions as reset
+feeds (a ``buf_16`` root and a ``buf_8`` every 600 um, held by ``dont_touch``), a tie cell beside
+each tied load, and the clock tree's double-spacing rule on every level above the leaf nets.
+
 Minimum reset lengths
 ---------------------
 

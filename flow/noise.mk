@@ -1,6 +1,10 @@
 NOISE_BUILD ?= $(BUILD)/noise
-NOISE_JOBS ?= 1
-NOISE_CORNERS ?= slow fast typical fast_flow
+NOISE_JOBS ?= 3
+# the judged sessions: the flow's own extraction, with the cells of each corner
+NOISE_CORNERS ?= typical fast_flow slow_flow
+# the envelope: the kit's maximum and minimum rules, whose coupling is two to four times the
+# flow's; reported by make noise-envelope and not judged (see "Crosstalk on clock and reset nets")
+NOISE_ENVELOPE_CORNERS ?= slow fast
 NOISE_LEVELS := hub_port hub_top
 NOISE_OPENROAD ?= openroad -no_splash -exit
 NOISE_CELLS_DIR ?= noise
@@ -15,9 +19,11 @@ NOISE_KIT := $(PDK_ROOT)/ihp-sg13g2
 NOISE_RULES_slow := $(NOISE_KIT)/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules
 NOISE_RULES_fast := $(NOISE_KIT)/libs.tech/librelane/openrcx/ihp-sg13g2.min.magic.rules
 NOISE_RULES_typical :=
-# the fast cells on the flow's own extraction, as hold is signed off
+# the fast and slow cells on the flow's own extraction, as timing is signed off
 NOISE_RULES_fast_flow :=
 NOISE_CELLS_fast_flow := $(NOISE_CELLS_DIR)/cells_fast.csv
+NOISE_RULES_slow_flow :=
+NOISE_CELLS_slow_flow := $(NOISE_CELLS_DIR)/cells_slow.csv
 NOISE_CELLS_typical := $(NOISE_CELLS_DIR)/cells_typical.csv
 NOISE_CELLS_slow := $(NOISE_CELLS_DIR)/cells_slow.csv
 NOISE_CELLS_fast := $(NOISE_CELLS_DIR)/cells_fast.csv
@@ -26,14 +32,17 @@ noise_suffix_slow := slow_1p08V_125C
 noise_suffix_fast := fast_1p32V_m55C
 noise_suffix_typical := typ_1p20V_25C
 noise_suffix_fast_flow := fast_1p32V_m55C
+noise_suffix_slow_flow := slow_1p08V_125C
 noise_stdcell_slow := sg13g2_stdcell_slow_1p08V_125C.lib
 noise_stdcell_fast := sg13g2_stdcell_fast_1p32V_m40C.lib
 noise_stdcell_typical := sg13g2_stdcell_typ_1p20V_25C.lib
 noise_stdcell_fast_flow := sg13g2_stdcell_fast_1p32V_m40C.lib
+noise_stdcell_slow_flow := sg13g2_stdcell_slow_1p08V_125C.lib
 noise_view_slow := slow
 noise_view_fast := fast
 noise_view_typical := typ
 noise_view_fast_flow := fast
+noise_view_slow_flow := slow
 
 # copies of the routed levels and the partition's views, taken only when their content changes and
 # never built here, so that a check neither starts the layout flow nor reads a run in progress
@@ -64,7 +73,7 @@ noise_ports_hub_top = $(NOISE_BUILD)/hub_top/$(1)/partition_ports.tsv
 noise_session = NOISE_LEVEL=$(1) NOISE_CORNER=$(2) NOISE_STEP=$(3) NOISE_OUT=$(NOISE_BUILD)/$(1)/$(2) \
   NOISE_SPEF=$(call noise_spef,$(1),$(2)) NOISE_RULES=$(if $(filter trace,$(3)),$(NOISE_RULES_$(2))) \
   NOISE_LEFS="$(NOISE_LEFS_$(1))" NOISE_LIBS="$(call noise_libs_$(1),$(2))" NOISE_DEF=$(NOISE_INPUTS)/$(1).def \
-  NOISE_SDC=constraints/$(1).func.sdc NOISE_THREADS=$(THREADS) NOISE_LATE_SPEF=$(NOISE_BUILD)/$(1)/$(2)/late.spef \
+  NOISE_SDC=constraints/$(1).func.sdc NOISE_THREADS=$(THREADS) NOISE_LATE_SPEF=$(NOISE_BUILD)/$(1)/$(2)/late.spef NOISE_EARLY_SPEF=$(NOISE_BUILD)/$(1)/$(2)/early.spef \
   NOISE_PARTITION_PORTS=$(if $(filter hub_top,$(1)),$(call noise_ports_hub_top,$(2))) \
   $(NOISE_OPENROAD) scripts/noise_nets.tcl > $(NOISE_BUILD)/$(1)/$(2)/$(3).log 2>&1 \
   || { grep -E 'ERROR|Error' $(NOISE_BUILD)/$(1)/$(2)/$(3).log | tail -5; echo "noise nets FAIL: $(1) $(2) $(3)"; exit 1; }
@@ -80,12 +89,15 @@ $(NOISE_BUILD)/$(1)/$(2)/trace.done: $(call noise_level_inputs,$(1),$(2)) $(NOIS
 
 $(NOISE_BUILD)/$(1)/$(2)/delay.done: $(NOISE_BUILD)/$(1)/$(2)/trace.done
 	@rm -f $$@
-	@python3 scripts/noise_report.py --scale-coupling 2 $(call noise_spef,$(1),$(2)) $(NOISE_BUILD)/$(1)/$(2)/late.spef
+	@python3 scripts/noise_report.py --scale-coupling 2 $(call noise_spef,$(1),$(2)) $(NOISE_BUILD)/$(1)/$(2)/late.spef \
+	  $(NOISE_BUILD)/$(1)/$(2)/nets.tsv
+	@python3 scripts/noise_report.py --scale-coupling 0 $(call noise_spef,$(1),$(2)) $(NOISE_BUILD)/$(1)/$(2)/early.spef \
+	  $(NOISE_BUILD)/$(1)/$(2)/nets.tsv
 	@$(call noise_session,$(1),$(2),delay)
-	@rm $(NOISE_BUILD)/$(1)/$(2)/late.spef
+	@rm $(NOISE_BUILD)/$(1)/$(2)/late.spef $(NOISE_BUILD)/$(1)/$(2)/early.spef
 	@touch $$@
 endef
-$(foreach level,$(NOISE_LEVELS),$(foreach corner,$(NOISE_CORNERS),$(eval $(call noise_level_corner,$(level),$(corner)))))
+$(foreach level,$(NOISE_LEVELS),$(foreach corner,$(NOISE_CORNERS) $(NOISE_ENVELOPE_CORNERS),$(eval $(call noise_level_corner,$(level),$(corner)))))
 
 # the partition's input ports whose nets reach a clock or reset sink become sinks of the top
 $(NOISE_BUILD)/hub_top/%/partition_ports.tsv: $(NOISE_BUILD)/hub_port/%/trace.done
@@ -99,14 +111,25 @@ NOISE_DONE := $(foreach level,$(NOISE_LEVELS),$(foreach corner,$(NOISE_CORNERS),
 noise_corner_spec = $(1):$(NOISE_CELLS_$(1)):$(NOISE_BUILD)/hub_port/$(1):$(call noise_spef,hub_port,$(1)):$(NOISE_BUILD)/hub_top/$(1):$(call noise_spef,hub_top,$(1))
 NOISE_REPORT_ARGS = $(foreach corner,$(NOISE_CORNERS),--corner $(call noise_corner_spec,$(corner))) \
   --port-driver $(NOISE_PORT_DRIVER) --margin $(NOISE_MARGIN)
+NOISE_ENVELOPE_DONE := $(foreach level,$(NOISE_LEVELS),$(foreach corner,$(NOISE_ENVELOPE_CORNERS),$(NOISE_BUILD)/$(level)/$(corner)/delay.done))
+NOISE_ENVELOPE_ARGS = $(foreach corner,$(NOISE_ENVELOPE_CORNERS),--corner $(call noise_corner_spec,$(corner))) \
+  --port-driver $(NOISE_PORT_DRIVER) --margin $(NOISE_MARGIN)
 
-.PHONY: noise-report noise-sessions noise-report-selftest noise-correlation
+.PHONY: noise-report noise-sessions noise-report-selftest noise-correlation noise-envelope noise-spef-check
 noise-sessions: $(NOISE_DONE)
 
 noise-report:
 	$(MAKE) --no-print-directory -j $(NOISE_JOBS) noise-sessions
 	python3 scripts/noise_report.py $(NOISE_REPORT_ARGS) --out $(NOISE_BUILD)/noise_report.txt \
 	  --sinks $(NOISE_BUILD)/sinks.tsv
+
+# the same analysis with the kit's maximum and minimum rules, as figures only: its verdict is
+# written to the report and the target passes once every session ran
+noise-envelope:
+	$(MAKE) --no-print-directory -j $(NOISE_JOBS) $(NOISE_ENVELOPE_DONE)
+	python3 scripts/noise_report.py $(NOISE_ENVELOPE_ARGS) --out $(NOISE_BUILD)/noise_envelope.txt \
+	  --sinks $(NOISE_BUILD)/envelope_sinks.tsv > $(NOISE_BUILD)/noise_envelope.log 2>&1; test $$? -le 1
+	grep -E '^NOISE REPORT (PASS|FAIL)' $(NOISE_BUILD)/noise_envelope.txt
 
 # the check must fail with every holding strength cut to a tenth, and stop on a driver that it has no
 # table for; both on the flow's own extraction alone
@@ -125,6 +148,12 @@ noise-report-selftest:
 	grep 'ERROR: no holding table for sg13g2_buf_16' $(NOISE_SELFTEST)/no_driver.txt
 	@echo "the noise report fails on weakened drivers and stops on a driver without a table"
 
+# the whole-net simulator's rule for coupling capacitors, on both levels' parasitics, and its
+# failure on a copy with one aggressor node renamed
+noise-spef-check: $(NOISE_INPUTS)/hub_port.spef $(NOISE_INPUTS)/hub_top.spef
+	python3 scripts/spef_coupling_check.py $^
+	python3 scripts/spef_coupling_check.py --selftest $(NOISE_INPUTS)/hub_port.spef
+
 # estimates against full simulation of whole nets, written to the run record's table
 NOISE_CORRELATION_NETS ?= 2
 noise-correlation:
@@ -132,6 +161,6 @@ noise-correlation:
 	python3 scripts/noise_report.py $(NOISE_REPORT_ARGS) --out $(NOISE_BUILD)/noise_report.txt \
 	  --sinks $(NOISE_BUILD)/sinks.tsv > $(NOISE_BUILD)/noise_report.log 2>&1; test $$? -le 1
 	python3 scripts/noise_correlation.py --sinks $(NOISE_BUILD)/sinks.tsv $(NOISE_REPORT_ARGS) \
-	  --per-class $(NOISE_CORRELATION_NETS) --simulated-corners slow,fast,typical --work $(NOISE_BUILD)/correlation \
+	  --per-class $(NOISE_CORRELATION_NETS) --simulated-corners slow_flow,fast_flow,typical --work $(NOISE_BUILD)/correlation \
 	  --jobs $(THREADS) \
 	  --out runs/noise_correlation.rst

@@ -585,3 +585,28 @@ Sign-off and CI runs
        only under unbacked far-end assumptions; top 94 fails (a real change); whole-partition
        runs undecided
      - ``bench.rst``
+   * - 57
+     - flow of ``c5676ef`` before it, with a hold margin of 0.25 ns, release netlists
+     - the partition to GDS by hand
+     - slow-corner setup +0.044 ns, 45,000 um2 more cells than with 0.1 ns; not taken
+     - ``noise.rst``
+   * - 58
+     - flow of ``c5676ef`` before it, with the tree's rule on the leaf nets too, release
+       netlists
+     - the partition to global routing by hand
+     - 4 gcells over capacity in the channel between the SRAMs at x = 716 um; not taken
+     - ``noise.rst``
+   * - 59
+     - flow of ``c5676ef`` without the partition pin feeds, release netlists
+     - both levels to GDS by hand, ``make noise-report``
+     - partition and top nets under their limits; 5,496 sinks inside ``u_port1`` over, fed by the
+       top's reset gate on ``buf_2`` and ``buf_4`` chains
+     - ``noise.rst``
+   * - 60
+     - ``c5676ef``, release netlists
+     - both levels to GDS by hand; ``make noise-report``, ``noise-report-selftest``,
+       ``noise-spef-check`` and ``noise-correlation``; both levels' full sign-off
+     - noise report passes at typical, fast_flow and slow_flow; hold between registers with
+       coupling +0.039 ns or more; partition setup +0.482 ns, hold +0.095 ns (flow); top setup
+       +0.513 ns, hold +0.101 ns (flow)
+     - ``noise.rst``, ``noise_correlation.rst``, ``noise/``

@@ -52,7 +52,8 @@ def description(level, row, corner, port_driver):
     for own, _, value, aggressor in spef_net["coupling"]:
         aggressors[aggressor] = {"slew_ns": level.slews.get(aggressor, level.default_slew)}
         coupling.append([own, aggressor, value * 1e12])
-    return {"net": row["net"], "corner": corner, "level": row["held"], "store": "both", "clock": "low",
+    # a session on the flow's extraction simulates its cells' corner
+    return {"net": row["net"], "corner": corner.removesuffix("_flow"), "level": row["held"], "store": "both", "clock": "low",
             "aggressors": {"slew_ns": level.default_slew, "time_ns": 1.0, "direction": "against",
                            "nets": aggressors},
             "elements": {"driver": driver_entry, "receivers": receivers,

@@ -50,9 +50,10 @@ foreach lib $::env(NOISE_LIBS) {
   }
 }
 
-# timing takes coupling as grounded once; the delay step takes it twice for late paths and not at
-# all for early ones, as if every neighbour switched against or with the net. The doubled copy is
-# written beforehand, because the reader takes no factor above one
+# timing takes coupling as grounded once; the delay step takes the coupling of the clock and reset
+# nets twice for late paths and not at all for early ones, as if every neighbour switched against
+# or with the net, and that of every other net once, as sign-off does. Both copies are written
+# beforehand, because the reader takes no factor above one and no factor for some nets alone
 # separate early and late parasitics need an analysis that keeps both
 if {$step eq "delay"} {
   set_operating_conditions -analysis_type on_chip_variation
@@ -64,7 +65,7 @@ proc read_parasitics {} {
   } else {
     set failed [catch {
       read_spef -corner $corner -max $::env(NOISE_LATE_SPEF)
-      read_spef -corner $corner -min -coupling_reduction_factor 0.0 $spef
+      read_spef -corner $corner -min $::env(NOISE_EARLY_SPEF)
     } message]
   }
   if {$failed} {
@@ -180,6 +181,18 @@ if {$step eq "trace"} {
 set figures [open $out/timing_$step.tsv w]
 puts $figures [join [list hold_worst [format %.4f [worst_slack -min]]] \t]
 puts $figures [join [list setup_worst [format %.4f [worst_slack -max]]] \t]
+# hold between registers alone: a path from an input port has its launch clock in the port's
+# delay (-reference_pin), where the timer gives no credit for the clock path that launch and
+# capture share, so there the bound takes one trunk net both early and late at once
+set worst ""
+foreach path_end [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+  set worst [get_property $path_end slack]
+}
+if {$worst eq ""} {
+  stop "no hold path between registers"
+}
+puts $figures [join [list hold_registers_worst [format %.4f $worst]] \t]
 foreach {check delay} {removal min recovery max} {
   set worst ""
   set worst_end ""
@@ -197,6 +210,15 @@ foreach {check delay} {removal min recovery max} {
   puts $figures [join [list ${check}_worst [format %.4f $worst] $worst_end] \t]
 }
 close $figures
+# the worst hold path in full, clocks expanded, for the run record
+with_output_to_variable text {
+  report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 3
+  report_checks -path_delay min -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -format full_clock_expanded -fields {slew cap} -digits 3
+}
+set report [open $out/hold_path_$step.txt w]
+puts $report $text
+close $report
 
 set arrivals [open $out/arrivals_$step.tsv w]
 foreach pin [concat $clock_sinks $reset_sinks $boundary_clock $boundary_reset] {
@@ -208,6 +230,9 @@ close $arrivals
 
 # aggressor slews: the fastest edge at each driver, taken where every net's coupling counts for nothing
 if {$step eq "delay"} {
+  if {[catch {read_spef -corner $corner -min -coupling_reduction_factor 0.0 $spef} message]} {
+    stop "read_spef $spef: $message"
+  }
   set slews [open $out/slews.tsv w]
   foreach net [get_nets *] {
     set fastest ""

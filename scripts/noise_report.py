@@ -669,7 +669,7 @@ def read_timing(folder, step):
     for line in path.read_text().splitlines():
         fields = line.split("\t")
         figures[fields[0]] = (float(fields[1]), fields[2] if len(fields) > 2 else "")
-    for key in ("hold_worst", "removal_worst", "recovery_worst"):
+    for key in ("hold_worst", "hold_registers_worst", "removal_worst", "recovery_worst"):
         if key not in figures:
             raise AnalysisError(f"{path}: no {key}")
     return figures
@@ -714,22 +714,44 @@ def delay_rows(level):
 
 # report
 
-def scale_coupling(source, target, factor):
-    """A copy of the parasitics with every coupling capacitor scaled, for late timing at a Miller factor."""
+def scale_coupling(source, target, factor, nets=None):
+    """A copy of the parasitics with the coupling capacitors of the named nets (all without a list)
+    scaled, for late or early timing at a Miller factor."""
+    names = {}
     section = None
+    scaled = True
     with open(source) as spef, open(target, "w") as out:
         for line in spef:
             words = line.split()
-            if words and words[0] in ("*CAP", "*RES", "*CONN", "*END", "*D_NET"):
+            if words and words[0] == "*NAME_MAP":
+                section = "map"
+            elif section == "map" and len(words) == 2 and words[0].startswith("*") and words[0][1:].isdigit():
+                names[words[0]] = words[1]
+            elif words and words[0] in ("*CAP", "*RES", "*CONN", "*END", "*D_NET"):
                 section = words[0]
-            elif section == "*CAP" and len(words) == 4:
+                if words[0] == "*D_NET":
+                    scaled = nets is None or plain(names.get(words[1], words[1])) in nets
+            elif section == "*CAP" and len(words) == 4 and scaled:
                 line = f"{words[0]} {words[1]} {words[2]} {float(words[3]) * factor:.6g}\n"
             out.write(line)
 
 
+def traced_nets(path):
+    """The clock and reset nets that the trace step wrote."""
+    nets = set()
+    for line in pathlib.Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) > 1:
+            nets.add(plain(fields[1]))
+    if not nets:
+        raise AnalysisError(f"{path} names no net")
+    return nets
+
+
 def main():
-    if len(sys.argv) == 5 and sys.argv[1] == "--scale-coupling":
-        scale_coupling(sys.argv[3], sys.argv[4], float(sys.argv[2]))
+    if len(sys.argv) in (5, 6) and sys.argv[1] == "--scale-coupling":
+        nets = traced_nets(sys.argv[5]) if len(sys.argv) == 6 else None
+        scale_coupling(sys.argv[3], sys.argv[4], float(sys.argv[2]), nets)
         return 0
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corner", action="append", required=True,
@@ -805,12 +827,24 @@ def main():
             for row in net_rows:
                 table.write("\t".join(f"{row[c]:.4f}" if isinstance(row[c], float) else str(row[c])
                                        for c in columns) + "\n")
+    timing = [row for row in failures if "timing" in row]
+    sinks = len(failures) - len(timing)
+    for row in timing:
+        lines.append(f"timing with coupling below its target: {row['timing']}")
     verdict = "NOISE REPORT FAIL" if failures else "NOISE REPORT PASS"
-    lines.append(verdict + (f": {len(failures)} sinks over their limit" if failures else ""))
+    reasons = ([f"{sinks} sinks over their limit"] if sinks else []) + \
+        ([f"{len(timing)} timing figures below their targets"] if timing else [])
+    lines.append(verdict + (": " + ", ".join(reasons) if reasons else ""))
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines[-60:]))
     return 1 if failures else 0
+
+
+# judged with coupling: hold between registers, and removal and recovery at the targets of
+# "Reset distribution". Hold from input ports is reported only: its launch clock is in the
+# port's delay, where the timer credits none of the clock path that launch and capture share
+TIMING_TARGETS = {"hold_registers_worst": 0.0, "removal_worst": 0.1, "recovery_worst": 1.0}
 
 
 def corner_report(corner, cells, partition, top, alone, rows, fed, failures):
@@ -850,16 +884,22 @@ def corner_report(corner, cells, partition, top, alone, rows, fed, failures):
 
     for level in (partition, top):
         classes, before, after = delay_rows(level)
-        lines.append(f"{level.name} delay from coupling (late at Miller factor 2, early at 0, against 1):")
+        lines.append(f"{level.name} delay from coupling on the clock and reset nets (late at Miller factor 2, "
+                     f"early at 0, against 1; other nets at 1):")
         lines.append(f"  {'class':24} {'pins':>6} {'late+':>7} {'early-':>7} {'insertion':>9} {'coupled':>8} "
                      f"{'spread':>7} {'coupled':>8}")
         for row in classes:
             lines.append(f"  {row['class']:24} {row['pins']:6d} {row['late']:7.3f} {row['early']:7.3f} "
                          f"{row['insertion']:9.3f} {row['insertion_coupled']:8.3f} {row['spread']:7.3f} "
                          f"{row['spread_coupled']:8.3f}")
-        for key in ("hold_worst", "removal_worst", "recovery_worst", "setup_worst"):
+        for key in ("hold_worst", "hold_registers_worst", "removal_worst", "recovery_worst", "setup_worst"):
             if key in before and key in after:
-                lines.append(f"  {key:15} {before[key][0]:8.3f} -> {after[key][0]:8.3f}  {after[key][1]}")
+                target = TIMING_TARGETS.get(key)
+                mark = "" if target is None else f"  (target {target:.3f})"
+                lines.append(f"  {key:20} {before[key][0]:8.3f} -> {after[key][0]:8.3f}{mark}  {after[key][1]}")
+                if target is not None and after[key][0] < target:
+                    failures.append({"timing": f"{level.name} {corner} {key} {after[key][0]:.3f} ns against {target:.3f} ns",
+                                     "slack": after[key][0] - target})
         lines.append("")
     return lines
 
