@@ -327,17 +327,21 @@ constraints, reports and pictures), found the cases below.
      - medium
      - Clusters of spare gates and flops at about 1% of each level's logic cells, placed
        after global placement and excluded by name from scan and the reset report.
-     - floorplan check (count, clusters, spread), sign-off of run 54
-     - open: partition sign-off passes with them but for the views' comparison, since
-       renewed; the top's sign-off with spares and release 1.1 are not run
+     - floorplan check (count, clusters, spread), sign-off of the release 1.1 build (run 61)
+     - closed: 204 spare cells in the partition and 510 at the top, ties included, and both
+       levels signed off with them in
    * - N3
      - The router's crosstalk estimate names reset nets that a neighbour could pull by up to
        0.81 of the supply, and no check judges reset or clock nets for noise.
      - high
-     - Cell limits from circuit simulation and a net-level noise report on extracted
-       coupling; the estimate was shown not to read spacing (run 52).
-     - ``runs/noise_cells.rst``, ``runs/crosstalk_estimate.rst``
-     - open: the noise report is not finished, no net is judged, nothing is fixed
+     - Cell limits from circuit simulation, a noise report on extracted coupling at three
+       corners with its circuit-simulation correlation, and the fixes it called for: a tie
+       beside each load, the chip reset and test mode built as feeds into the partitions,
+       the clock tree's spacing rule on every level above the leaves.
+     - ``make noise-report`` in ``make signoff`` (``runs/noise.rst``,
+       ``runs/noise_correlation.rst``)
+     - closed: no sink over 80% of its limit at any judged corner, hold between registers
+       +0.039 ns or more with coupling bounded (run 60, and run 61 for release 1.1)
    * - N4
      - Seven mutant survivors were argued unobservable, none proved.
      - low

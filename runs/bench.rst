@@ -439,8 +439,18 @@ The survivors below change nothing that an output can show within a run:
        start that ``hub_link_core`` gives, because ``push`` is cleared at the fold and moves
        only once ``link_live`` is set, two ``clk_core`` edges after ``loaded`` at the least.
        The mutant leaves ``T_SETTLE`` at once and the RTL waits for the push, so the module's
-       output does change. Whether the earlier request reaches the partition's outputs was
-       not checked.
+       output does change. Bench probe (run 63, at ``8ba488a``): with a monitor on the five PIPE transmit
+       words and on every ``hub_link_pclk``, all twelve runs give the same traces, time stamps
+       included, with the mutant as without: the bench's far end advertises only after the
+       hub's first word, so its LGOOD is taken 5 PCLK cycles after ``loaded``, and the first
+       re-pushed entry is visible at exactly 5 cycles too in all 47 sessions measured. A far
+       end changed outside the bench to advertise at its own cycle 18 makes it reachable: in
+       16 restarts the mutant sends the same replay, same words, numbers and order, 2 PCLK
+       periods earlier (96 PIPE word events shifted), and both pass. The specification gives
+       no replay latency, so no check that it states kills the mutant, and the bench was not
+       padded with one. That far end also makes three runs (``deferral``, ``random``,
+       ``review``) stop with "no quiet point" for the RTL and the mutant alike, which was not
+       traced and is listed as a weakness of the far-end model or the RTL.
    * - top 106
      - the youngest of four held upstream entries counts only when voided
      - the decision changes only when the three older entries hold no payload. No header

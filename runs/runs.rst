@@ -610,3 +610,20 @@ Sign-off and CI runs
        coupling +0.039 ns or more; partition setup +0.482 ns, hold +0.095 ns (flow); top setup
        +0.513 ns, hold +0.101 ns (flow)
      - ``noise.rst``, ``noise_correlation.rst``, ``noise/``
+   * - 61
+     - ``8ba488a``
+     - release 1.1 build: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, 83
+       minutes; the stop and restart campaign, 100 seeds
+     - SIGNOFF PASS at both levels (partition setup +0.445 ns, hold +0.098 ns; top setup
+       +0.460 ns, hold +0.096 ns; DRC 0, LVS clean); every project check and the noise report
+       pass; routed DEFs equal to run 60's; campaign 100 of 100
+     - ``release_1_1.rst``, ``hub_port/signoff_report.txt``, ``hub_top/signoff_report.txt``,
+       ``stop_restart.rst``
+   * - 63
+     - ``8ba488a``, bench and RTL copies in a build folder
+     - top 94 in the system bench with a monitor on the PIPE transmit words, and with a far end
+       that advertises early
+     - no difference in any of the twelve runs; with the early far end, the same replay 2 PCLK
+       periods earlier, which no stated check can see; that far end stops three runs for the RTL
+       too
+     - ``bench.rst``
