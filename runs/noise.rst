@@ -5,8 +5,10 @@ Crosstalk on clock and reset nets
 Every net that must not glitch is checked for crosstalk at both levels and across the partition
 boundary by ``make noise-report``, which ``make signoff`` runs once both layouts are final. The
 figures below come from run 60 (the hand build of the flow with the fixes below, commit
-``c5676ef``) unless a run is named, and from the cell tables of "Crosstalk noise cell tables". The
-criteria are those of the Taveuni-HUB specification, "Crosstalk on reset and clock nets".
+``c5676ef``) unless a run is named, and from the cell tables of "Crosstalk noise cell tables".
+The release 1.1 build (run 61) has the same routed layouts byte for byte, and its noise report,
+run by ``make signoff``, is run 60's line for line. The criteria are those of the Taveuni-HUB
+specification, "Crosstalk on reset and clock nets".
 
 Nets
 ====

@@ -42,3 +42,51 @@ Run 61. A clean checkout of commit ``8ba488a`` (worktree with an empty ``build/`
 
 The stop and restart campaign ran at ``8ba488a`` from the same worktree, into its own folder:
 100 of 100 seeds pass (``runs/stop_restart.rst``, the table of this run).
+
+Project checks on the release build
+===================================
+
+At the records commit ``7fe9517``, from the same worktree and build (run 62):
+
+- ``signoff run ... --release`` at ``7fe9517``: SIGNOFF PASS for ``hub_port`` (31 checks, 12
+  minutes) and ``hub_top`` (32 checks, 22 minutes), record included, with nothing in
+  ``signoff/pending``.
+- ``make flat-timing``: all four sessions pass. Functional setup +0.513 ns, hold +0.100 ns;
+  shift setup +2.338 ns, hold +0.100 ns. Insertion / skew at the slow corner: ``clk_core``
+  with ``aclk`` 2.427 / 0.365 ns, ``pclk_us`` 1.559 / 0.058 ns, each ``pclk_dnK`` 1.044 /
+  0.129 ns (release 1.0: 1.764 / 0.254, 1.167 / 0.061 and 0.942 / 0.101 ns).
+- ``make ir-drop``: VDD 0.897%, VSS 1.002% summed (limit 3%; release 1.0: 0.550% and 1.115%).
+- ``make boundary-report``: pass, 0 of 2,816 pin checks missed. ``make flat-correlation``:
+  pass, 0 of 24 class rows flagged. ``make flat-correlation-selftest`` and ``make
+  boundary-report-selftest``: pass.
+- ``make random-starts``: 100 of 100 start seeds pass all twelve runs with assertions
+  (``runs/random_start.csv``).
+- ``make handoff`` failed its integration check: the mean clock arrivals that the integration
+  constraints hold for the top's clocks no longer matched the top's views (21 of 21; ``clk_core``
+  1.326 against 1.916 ns at the slow corner). ``make integration-arrivals`` renewed them from the
+  build, and ``make reset-tables`` the reset tables, in ``dcd8f68``.
+
+At ``dcd8f68``, which changes against ``7fe9517`` only the integration constraints, the random
+start table, the reset tables and documents (none of them read by the sign-off, flat timing, IR
+drop or boundary report), the same worktree and build ran again (run 62):
+
+- ``signoff run ... --release``: SIGNOFF PASS, 31 checks, 12 minutes, for ``hub_port`` and SIGNOFF PASS, 32 checks, 23 minutes, for ``hub_top``
+  (``runs/hub_port/release_report.txt``, ``runs/hub_top/release_report.txt``), record included;
+- ``make handoff``: pass. The manifest names ``dcd8f68`` with a clean tree
+  (``runs/handoff/manifest.txt``); both pin order files are equal byte for byte to release
+  1.0's. The view check gives setup / hold for the top on the partition's views of +0.460 /
+  +0.310 ns (slow) and +1.685 / +0.096 ns (fast), and for the top's own views under the
+  integration constraints +0.546 / +0.155 ns (slow) and +1.728 / +0.019 ns (fast).
+
+``signoff/pending`` is empty at ``dcd8f68``, so **release 1.1 is commit** ``dcd8f68``.
+
+Clock trees
+===========
+
+The trees are slower than release 1.0's, within every target: the partition's ``clk_core``
+insertion rose from 1.140 to 1.405 ns (limit 1.5 ns) and its skew from 0.183 to 0.329 ns, over
+the flow's plan of 0.3 ns and within the limit of 0.5 ns; the top's ``clk_core`` insertion rose
+from 1.827 to 2.498 ns, since the top balances its own sinks to the partitions' latency. The
+change came with the fixes of ``c5676ef``; the tree's spacing rule on every level
+(``CTS_APPLY_NDR`` full) is the likeliest cause, since the ties and feeds change placement only
+a little, but the mechanism was not traced. Hold improved at both levels.

@@ -619,6 +619,14 @@ Sign-off and CI runs
        pass; routed DEFs equal to run 60's; campaign 100 of 100
      - ``release_1_1.rst``, ``hub_port/signoff_report.txt``, ``hub_top/signoff_report.txt``,
        ``stop_restart.rst``
+   * - 62
+     - ``7fe9517`` and ``dcd8f68`` on run 61's build
+     - both ``--release`` runs at each commit; flat timing, IR drop, boundary report, flat
+       correlation and their self-tests, random starts and the hand-off
+     - SIGNOFF PASS at both levels, both times; flat functional +0.513 / +0.100 ns; IR 0.897% /
+       1.002%; 0 of 2,816 pin checks missed, 0 of 24 rows flagged; 100 of 100 random starts;
+       hand-off passes at ``dcd8f68`` after the integration arrivals were renewed
+     - ``release_1_1.rst``, ``handoff/manifest.txt``
    * - 63
      - ``8ba488a``, bench and RTL copies in a build folder
      - top 94 in the system bench with a monitor on the PIPE transmit words, and with a far end
