@@ -395,13 +395,15 @@ The survivors below change nothing that an output can show within a run:
 
    * - mutant
      - change
-     - why no run can see it
+     - why no run can see it, or the state
+     - attempts
    * - partition 18
      - a header without payload in end record 1 clears the buffer bit of record 0, and one
        in record 0 keeps the old bit
      - ``clk_core`` reads a payload's end record within three core cycles, and the next
        header is accepted five PCLK cycles after the payload ends at the earliest. A
        header without payload reads no buffer.
+     - none
    * - partition 21
      - ``ack_limit`` takes the replay number through the whole wait for the go
      - open, needs the far end
@@ -424,9 +426,11 @@ The survivors below change nothing that an output can show within a run:
      - ``in_valid`` of a receive pin register not reset
      - its data and K flags are reset, so a stale ``in_valid`` marks an idle word, and the
        first PCLK edge after the release loads it
+     - proved from reset, see the table of proofs below
    * - top 17
      - byte 2 of an NRDY counter never full
      - it needs 2^24 NRDYs on one port
+     - none, see the table of proofs below
    * - top 94
      - the transmitter of ``u_port0`` settles without a visible entry
      - open, output changed
@@ -456,6 +460,7 @@ The survivors below change nothing that an output can show within a run:
      - the decision changes only when the three older entries hold no payload. No header
        can then have been taken behind the youngest, so its payload is whole, and the
        replay reads it ahead of every new write.
+     - see the table of proofs below
 
 .. list-table::
    :header-rows: 1
