@@ -387,9 +387,9 @@ Self-test
 ``make noise-report-selftest`` runs the check on the flow's extraction with every holding
 resistance ten times larger and requires it to fail (run 60: 39,418 sinks over their limit), then
 removes the ``buf_16`` holding table and requires it to stop (``no holding table for
-sg13g2_buf_16 held high``). Both pass. ``make noise-spef-check`` checks that the whole-net
-simulator's rule for coupling capacitors attaches every one of them to a node of its net and to
-an aggressor that holds the same capacitor: on run 60, 617,112 in the partition and 1,427,008 at
+sg13g2_buf_16 held high``). Both pass. ``make noise-spef-check`` reads every net with the whole-net
+simulator's own reader and checks that it attaches every coupling capacitor to a node of its net
+and to an aggressor that holds the same capacitor: on run 60, 617,112 in the partition and 1,427,008 at
 the top, none misattached; it fails on a copy with one aggressor node renamed. The same check on
 the partition's maximum-rule extraction of run 48, whose lines name the aggressor first in half
 the cases, found none of 655,602 misattached, so the weakness that an earlier version of this

@@ -90,3 +90,14 @@ from 1.827 to 2.498 ns, since the top balances its own sinks to the partitions' 
 change came with the fixes of ``c5676ef``; the tree's spacing rule on every level
 (``CTS_APPLY_NDR`` full) is the likeliest cause, since the ties and feeds change placement only
 a little, but the mechanism was not traced. Hold improved at both levels.
+
+After the release
+=================
+
+After ``dcd8f68`` the parasitics check (``make noise-spef-check``) was changed to read every
+net with the whole-net simulator's own reader, which ``scripts/noise_spice.py`` now splits into
+a one-pass parser and the per-net rule, in place of a copy of that rule. On the release build's
+parasitics it gives the figures above (617,112 and 1,427,008 coupling capacitors, none
+misattached) and still fails on a renamed aggressor node; the reader returns the same nets as
+before on the eight nets compared (``_00001_``, ``rst_n``, ``clk_core`` and five at random).
+The runs table gains the flow figures of runs 54 and 57 to 61.

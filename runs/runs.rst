@@ -341,6 +341,96 @@ this table.
      - 0
      - 0
      - 896,805
+   * - 54
+     - ``bd16842``
+     - hub_port
+     - 6_final, by hand
+     - +0.52
+     - 0.00
+     - +0.08
+     - 0
+     - 0
+     - 391,437
+   * - 54
+     - ``bd16842``
+     - hub_top
+     - 6_final, by hand
+     - +0.59
+     - 0.00
+     - +0.06
+     - 0
+     - 0
+     - 901,641
+   * - 57
+     - flow of ``c5676ef`` with a hold margin of 0.25 ns
+     - hub_port
+     - 6_final, by hand; not taken
+     - +0.04
+     - 0.00
+     - +0.17
+     - 0
+     - 0
+     - 455,509
+   * - 58
+     - flow of ``c5676ef`` with the tree's rule on the leaf nets
+     - hub_port
+     - 5_1_grt, held back by the flow's overflow gate
+     - +0.40
+     - 0.00
+     - +0.10
+     - 4 gcells
+     - -
+     - -
+   * - 59
+     - flow of ``c5676ef`` without the partition pin feeds
+     - hub_top
+     - 6_final, by hand (partition as run 60)
+     - +0.54
+     - 0.00
+     - +0.08
+     - 0
+     - not kept
+     - 942,374
+   * - 60
+     - ``c5676ef``
+     - hub_port
+     - 6_final, by hand
+     - +0.48
+     - 0.00
+     - +0.10
+     - 0
+     - 0
+     - 410,274
+   * - 60
+     - ``c5676ef``
+     - hub_top
+     - 6_final, by hand
+     - +0.51
+     - 0.00
+     - +0.10
+     - 0
+     - 0
+     - 944,049
+   * - 61
+     - ``8ba488a``
+     - hub_port
+     - 6_final, clean checkout
+     - +0.48
+     - 0.00
+     - +0.10
+     - 0
+     - 0
+     - 410,274
+   * - 61
+     - ``8ba488a``
+     - hub_top
+     - 6_final, clean checkout
+     - +0.51
+     - 0.00
+     - +0.10
+     - 0
+     - 0
+     - 944,049
 
 Runs 35 to 43 are recorded in ``boundary_close.rst``; the uncommitted runs were laid out
 from the working tree between ``42b1567`` and ``dd7840f``, each with the changes that its

@@ -332,15 +332,18 @@ def cell_instance(instance, cell, ports, connections):
 
 # SPEF
 
-def read_spef(path, net_name):
+def parse_spef(path, wanted=None):
+    """One pass over a SPEF file: the name map, the net of every pin, and the D_NET sections of the
+    wanted nets (of every net without a set), with capacitance in farads and resistance in ohms."""
     if not pathlib.Path(path).is_file():
         raise SimulationError(f"SPEF {path} is missing")
     names = {}
     units = {"cap": 1e-12, "res": 1.0}
     section = None
-    found = None
+    found = {}
     pin_nets = {}
     current = None
+    kept = None
     with open(path) as spef:
         for number, line in enumerate(spef, 1):
             words = line.split()
@@ -363,14 +366,16 @@ def read_spef(path, net_name):
                 section = "conn"
                 name = names.get(words[1], words[1])
                 current = {"name": name, "id": words[1], "pins": [], "res": [], "cap": [], "coupling": []}
-                if name == net_name:
-                    found = current
+                kept = current if wanted is None or name in wanted else None
+                if kept is not None:
+                    found[name] = kept
                 continue
             if key in ("*CONN", "*CAP", "*RES"):
                 section = key[1:].lower()
                 continue
             if key == "*END":
                 current = None
+                kept = None
                 section = None
                 continue
             if current is None:
@@ -378,20 +383,28 @@ def read_spef(path, net_name):
             if section == "conn" and key in ("*I", "*P"):
                 node = words[1]
                 pin_nets[node] = current["name"]
-                if current is found:
+                if kept is not None:
                     cell = words[words.index("*D") + 1] if "*D" in words else None
-                    found["pins"].append({"kind": key[1:], "node": node, "direction": words[2], "cell": cell})
-            elif current is found and section == "cap":
+                    kept["pins"].append({"kind": key[1:], "node": node, "direction": words[2], "cell": cell})
+            elif kept is not None and section == "cap":
                 if len(words) == 3:
-                    found["cap"].append((words[1], float(words[2]) * units["cap"]))
+                    kept["cap"].append((words[1], float(words[2]) * units["cap"]))
                 elif len(words) == 4:
-                    found["coupling"].append((words[1], words[2], float(words[3]) * units["cap"]))
+                    kept["coupling"].append((words[1], words[2], float(words[3]) * units["cap"]))
                 else:
                     raise SimulationError(f"{path}:{number}: unparsed *CAP line: {line.strip()}")
-            elif current is found and section == "res":
+            elif kept is not None and section == "res":
                 if len(words) != 4:
                     raise SimulationError(f"{path}:{number}: unparsed *RES line: {line.strip()}")
-                found["res"].append((words[1], words[2], float(words[3]) * units["res"]))
+                kept["res"].append((words[1], words[2], float(words[3]) * units["res"]))
+    return {"path": str(path), "names": names, "pin_nets": pin_nets, "nets": found}
+
+
+def spef_net(parsed, net_name):
+    """One net of a parsed SPEF as the deck takes it: driver, receivers, RC in pF and ohms, and each
+    coupling capacitor from a node of the net to the aggressor net that holds its other end."""
+    path, names, pin_nets = parsed["path"], parsed["names"], parsed["pin_nets"]
+    found = parsed["nets"].get(net_name)
     if found is None:
         raise SimulationError(f"{path}: no D_NET for {net_name}")
 
@@ -426,6 +439,10 @@ def read_spef(path, net_name):
             raise SimulationError(f"{path}: coupling capacitor {a} {b} touches no node of {net_name}")
         net["coupling"].append((a, b, value * 1e12, aggressor_net(b)))
     return net
+
+
+def read_spef(path, net_name):
+    return spef_net(parse_spef(path, {net_name}), net_name)
 
 
 def explicit_net(description):

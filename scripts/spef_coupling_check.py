@@ -1,9 +1,9 @@
-"""Check that the whole-net simulator's SPEF rule attaches every coupling capacitor to its net.
+"""Check that the whole-net simulator's SPEF reader attaches every coupling capacitor to its net.
 
-For every *D_NET of a SPEF file, each coupling capacitor is taken as the simulator's reader takes
-it (scripts/noise_spice.py, read_spef): the end that is a node of the net is its own, the other
-end names the aggressor, by the pin's net or by the node's net number. The check fails where no
-end is a node of the net, or where the aggressor's own *D_NET does not hold the same capacitor.
+Every *D_NET of a SPEF file is read by the simulator's own reader (scripts/noise_spice.py,
+parse_spef and spef_net), as a simulation of that net would read it. The check fails where the
+reader finds no node of the net at either end of a coupling capacitor, or where the aggressor
+that it names does not hold the same capacitor in its own *D_NET.
 
 usage: spef_coupling_check.py SPEF [SPEF ...]
        spef_coupling_check.py --selftest SPEF   (a copy with one aggressor node renamed must fail)
@@ -12,63 +12,26 @@ import pathlib
 import sys
 import tempfile
 
-
-def read(path):
-    names = {}
-    section = None
-    current = None
-    nets = {}
-    with open(path) as spef:
-        for line in spef:
-            words = line.split()
-            if not words:
-                continue
-            key = words[0]
-            if key == "*NAME_MAP":
-                section = "map"
-            elif section == "map" and key.startswith("*") and key[1:].isdigit() and len(words) == 2:
-                names[key] = words[1]
-            elif key == "*D_NET":
-                current = {"pins": set(), "nodes": set(), "coupling": []}
-                nets[words[1]] = current
-                section = "conn"
-            elif key in ("*CONN", "*CAP", "*RES"):
-                section = key[1:].lower()
-            elif key == "*END":
-                current = None
-            elif current is None:
-                continue
-            elif section == "conn" and key in ("*I", "*P"):
-                current["pins"].add(words[1])
-            elif section == "cap" and len(words) == 3:
-                current["nodes"].add(words[1])
-            elif section == "cap" and len(words) == 4:
-                current["coupling"].append((words[1], words[2]))
-            elif section == "res" and len(words) == 4:
-                current["nodes"].update(words[1:3])
-            elif section in ("cap", "res"):
-                raise SystemExit(f"{path}: unparsed line: {line.strip()}")
-    return names, nets
+import noise_spice
 
 
 def check(path):
-    names, nets = read(path)
-    pin_net = {pin: net for net, entry in nets.items() for pin in entry["pins"]}
-    pairs = {net: {frozenset(pair) for pair in entry["coupling"]} for net, entry in nets.items()}
+    parsed = noise_spice.parse_spef(path)
+    nets = parsed["nets"]
+    pairs = {name: {frozenset(coupling[:2]) for coupling in entry["coupling"]} for name, entry in nets.items()}
     total = 0
     faults = []
-    for net, entry in nets.items():
-        own = entry["pins"] | entry["nodes"]
-        for a, b in entry["coupling"]:
+    for name in nets:
+        try:
+            net = noise_spice.spef_net(parsed, name)
+        except noise_spice.SimulationError as error:
+            faults.append(str(error))
+            total += len(nets[name]["coupling"])
+            continue
+        for own, other, _, aggressor in net["coupling"]:
             total += 1
-            if a not in own and b in own:
-                a, b = b, a
-            if a not in own:
-                faults.append(f"{names.get(net, net)}: coupling {a} {b} touches no node of the net")
-                continue
-            aggressor = pin_net.get(b, b.partition(":")[0])
-            if aggressor == net or frozenset((a, b)) not in pairs.get(aggressor, set()):
-                faults.append(f"{names.get(net, net)}: coupling {a} {b} not held by aggressor {names.get(aggressor, aggressor)}")
+            if aggressor == name or frozenset((own, other)) not in pairs.get(aggressor, set()):
+                faults.append(f"{name}: coupling {own} {other} not held by aggressor {aggressor}")
     print(f"{path}: {len(nets)} nets, {total} coupling capacitors, {len(faults)} misattached")
     for fault in faults[:10]:
         print("  " + fault)
