@@ -89,7 +89,8 @@ Top ports
      - in
      - 2
      - async
-     - link state from link training: U0 0, U1 1, U2 2, U3 3
+     - link state from link training: U0 0, U1 1, U2 2, U3 3; U0 only while link
+       training is in U0, and 1 to 3 in Recovery, Polling and every other state
    * - ``link_us_exit_req``, ``link_dnK_exit_req``
      - out
      - 1
@@ -108,6 +109,11 @@ not up. Both are driven from ``clk_core`` outside every port reset, so a port wi
 its PCLK stopped can still be woken. Once the link is in U0 and its PCLK runs, the
 port leaves its port reset as the specification describes, and the request falls
 when nothing is held.
+
+Link training keeps ``rx_valid`` low for its own ordered sets and passes the far end's
+words from the far end's entry to U0 on. The specification ("Far end and link
+training") gives the shortest time that link training spends out of U0, and the port
+leaves its port reset well within it.
 
 ``scan_out`` is driven low in functional mode.
 
@@ -242,7 +248,9 @@ other responses are OKAY.
      - RO
      - 0
      - bits 8K+3 to 8K for downstream port K: up, link state (two bits), exit
-       requested, from the lowest bit. Bits 31:28 the same for the upstream port
+       requested, from the lowest bit. Bits 31:28 the same for the upstream port. A
+       port restarts as its link leaves U0, so it reads up again while its link is
+       still in U1 or U2
    * - 0x00C
      - ``SCRATCH``
      - RW
@@ -324,8 +332,8 @@ The top-level testbench fills the points that the specification leaves open as f
 
 - A PCLK is stopped at its minimum length when no rising edge comes for 160 ns (one period and 152 ns), and a gap of 124 ns or less is not a stop.
 - PhyStatus is a pulse of one to three PCLK cycles that comes at least 12 cycles after the clock restarts or ``rst_n`` rises, and the 16 cycles count from the first edge that captures it.
-- After a return to U0 with the PCLK running, the 16 cycles count from the first PCLK edge after the return.
-- The hub's advertisement starts within 36 PCLK cycles of PhyStatus or of the return to U0.
+- The far end sends its advertisement once after each return to U0, in a cycle drawn for each restart from its own first U0 cycle to a few cycles past the hub's release, and link training never spends less than the shortest times out of U0 that the specification gives.
+- The hub's advertisement starts within 8 PCLK cycles of the later of its port's release and the return to U0.
 - A far end counts a packet as fully sent once the hub's PIPE input register has captured its last word.
 - The far ends acknowledge a data packet header after its payload, as the hub does, except for two devices in the random run, which acknowledge at the header as USB 3.2 allows.
 - DPPABORT takes the place of the CRC-32 word and is not followed by DPPEND.
@@ -337,5 +345,5 @@ The top-level testbench fills the points that the specification leaves open as f
 - The host keeps at most one data packet in flight for each endpoint, and sends a packet again as a new one after the ERDY that follows its NRDY.
 - The upstream transmitter holds a packet once its last word has been at its partition for its payload words plus 44 core cycles and the previous upstream packet started its payload words plus 20 core cycles before, and holds a credit 8 core cycles after the LCRD reached it.
 - In the cycle after the hub's first word following a port reset, the far end sends its own first word, and an AXI access waiting across the end of ``rst_n`` is taken at the first ``aclk`` edge that the slave allows.
-- The hub sends nothing on a PIPE from the 12th PCLK cycle after its link leaves U0 until the link is back in U0.
+- The hub sends nothing on a PIPE from the 12th PCLK cycle after its link leaves U0 until the link is back in U0, and nothing within its port reset.
 - A read and a write presented in one cycle are both taken at one edge, and a write's data may be taken while an earlier write response waits, though its address may not.

@@ -223,8 +223,11 @@ to ``pclk_us``. Edge f is the ``clk_core`` edge at which the stop flag rises.
      - at the next quiet point
      - system testbench, every run, and the campaign ``stop_restart_campaign``
 
-A return to U0 without a stop follows the same path from the hold, which ends on two samples of
-U0 in ``clk_core``, and it releases the port 21 to 25 PCLK cycles after the return. The stop flag also clears the
+A move out of U0 without a stop follows the same path from the hold, which rises on the first
+sample out of U0 and ends once the port reset is seen back in ``clk_core``. The port is
+released 23 to 28 PCLK cycles after the move, while link training still keeps the link out of
+U0. Release 1.1 held the port until 21 to 25 PCLK cycles after the return to U0 instead, and
+lost an advertisement that the far end sent in its first U0 cycles (``runs/eco_trace.rst``). The stop flag also clears the
 PhyStatus capture and the settle count, so every restart waits for a new PhyStatus and 16
 cycles, even when the port has run before, and a stop inside the settle count starts it again.
 

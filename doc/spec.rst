@@ -301,10 +301,11 @@ Advertisement after a restart
 -----------------------------
 
 A link restarts at both ends whenever it comes back to U0, after a PCLK stop or
-after U1, U2 or U3. The port reset is therefore also held while the link is out of
-U0, and released 16 PCLK cycles after the link is back in U0 (and, after a PCLK
-stop, 16 PCLK cycles after the new PhyStatus as well). When a port leaves its port
-reset, each end first sends LGOOD with the number of the last header that it acknowledged (7 if it has acknowledged none since the chip reset), then
+after U1, U2 or U3. The port reset is therefore asserted as the link leaves U0, and
+released while link training still keeps the link out of U0: at most 28 PCLK cycles
+after the move out of U0 (and, after a PCLK stop, 16 PCLK cycles after the new
+PhyStatus as well). Its receiver is then live before either end can send. When a port
+leaves its port reset, each end first sends LGOOD with the number of the last header that it acknowledged (7 if it has acknowledged none since the chip reset), then
 LCRD for each credit that it can give, starting again at A. Each end sets the far
 end's credit count to zero before the advertisement and counts the LCRDs that
 follow. A transmitter sends no header packet after a restart until it has received
@@ -313,6 +314,48 @@ the far end's advertisement.
 Link training takes a link out of U0 with its PCLK running (U1 or U2) only when both
 ends are idle and every header is acknowledged, as the U1 and U2 entry handshakes of
 USB 3.2 ensure. A PCLK stop may come at any time.
+
+Far end and link training
+-------------------------
+
+The far end of a link (the host upstream, a device or hub downstream) sends its
+advertisement once after each return to U0, at any PCLK cycle from its own entry to U0
+on. Its entry can come before the hub's synchronized ``link_state`` shows U0, because
+the two link training state machines leave Recovery independently and ``link_state``
+crosses into the hub through synchronizers. The hub must take an advertisement that
+arrives in any of those cycles.
+
+``link_state`` reads U0 only while link training is in U0. In every other state,
+Recovery and Polling included, it reads U1, U2 or U3. Every return to U0 passes through
+Recovery (after U1, U2 or U3, or a link error) or Polling (after Rx.Detect). By the
+Universal Serial Bus 3.2 Specification, chapter 7 (Link Layer), section 7.5 (Link
+Training and Status State Machine), Recovery ends only after its port has received
+eight consecutive TS1 ordered sets in Recovery.Active, sent sixteen TS2 ordered sets in
+Recovery.Configuration after receiving the first TS2, and sent sixteen Idle Symbols in
+Recovery.Idle. Polling.Active, Polling.Configuration and Polling.Idle have the same
+minimum. At Gen 1, a symbol lasts 2 ns and the 32-bit PIPE carries four symbols a PCLK
+cycle, so an ordered set of sixteen symbols takes four cycles. The shortest time out of
+U0 is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interval
+     - shortest time
+     - made of
+   * - from leaving U0 to the next return to U0, PCLK running (U1 or U2 exit, or a
+       link error)
+     - 100 PCLK cycles
+     - 8 TS1 (32 cycles), 16 TS2 (64 cycles) and 16 Idle Symbols (4 cycles) of Recovery
+   * - from PhyStatus after a PCLK stop to the return to U0
+     - 100 PCLK cycles
+     - the same sets in Recovery (U3 exit) or Polling (after Rx.Detect), which need
+       the clock that PhyStatus reports stable
+
+The low-power states, their entry handshakes and the LFPS exit only add to these times.
+The port's restart, from the move of ``link_state`` out of U0 to the release of its port
+reset, takes at most 28 PCLK cycles, so 72 cycles or more remain before the far end can
+send its first word.
 
 A transmitter decides from the advertised number what it still owes. Headers up to
 that number are acknowledged. Every packet that is not both acknowledged and, if it
@@ -520,11 +563,13 @@ A PCLK domain (each ``pclk_dn`` and ``pclk_us``) has two resets:
   monitor watches.
 - the port reset clears the rest of the domain. It is asserted by ``rst_n``, by the
   monitor's stop flag while the clock is stopped, and by a hold flag in ``clk_core``
-  while the link state is out of U0. It is released 16 PCLK cycles after PhyStatus
+  as the link state leaves U0. It is released 16 PCLK cycles after PhyStatus
   reports the clock stable following a chip reset or a stop, and after the hold has
-  ended. The hold ends after two samples of U0 in ``clk_core`` and reaches the PCLK
-  domain through a synchronizer, so a return to U0 releases the port 21 to 25 PCLK
-  cycles later.
+  ended. The hold rises on the first sample of a state other than U0 that follows a
+  sample of U0 in ``clk_core``. It ends once the port reset has been synchronized back
+  into ``clk_core``, and its end reaches the PCLK domain through a synchronizer, so the
+  port is released 23 to 28 PCLK cycles after the link leaves U0, while the link is
+  still out of U0.
 
 The stop flag also clears the PhyStatus capture and the release counter, and its
 release into the PCLK domain is synchronized. So every restart waits for a new
@@ -655,6 +700,12 @@ Minimum reset lengths
    * - PhyStatus to release
      - 16 PCLK cycles
      - required by the plan for the PHY's clock to settle
+   * - hold (link out of U0)
+     - until the port reset is seen in ``clk_core`` (3 ``clk_core`` cycles), then 2
+       PCLK cycles for the synchronizer and 16 for the settle count
+     - the PCLK side is cleared at once, ``port_up`` falls with the hold and rises only
+       after the release is synchronized back, and the header FIFO is emptied on both
+       sides; the restart ends at least 72 PCLK cycles before the link can return to U0
 
 A transfer on ``down_``, ``up_`` or AXI is never accepted while the logic behind it is
 in reset. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low in reset.
@@ -789,8 +840,9 @@ with the time for which it has been still when it is read.
    * - ``link_state`` into ``hub_port_reset``
      - both
      - asynchronous
-     - the hold ends on two samples of U0
-     - 3 to 4 ``clk_core`` cycles after the move
+     - the hold rises on one sample out of U0 after a sample of U0
+     - 2 to 3 ``clk_core`` cycles after the move; a sample of U0 taken in a two-bit move
+       between U1 and U2 restarts the port once more, out of U0, which is harmless
    * - ``link_state`` into ``hub_port_if`` (``sts_link_state``)
      - partition
      - asynchronous
