@@ -10,6 +10,7 @@ include tools/checks.mk
 -include flow/ir.mk
 -include flow/noise.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 include flow/checks.mk
 -include flow/docs.mk
 include tb/unit/units.mk
