@@ -852,7 +852,9 @@ with the time for which it has been still when it is read.
      - both
      - asynchronous
      - on two samples of U0
-     - the port reset holds the PCLK side until 19 PCLK cycles after the hold ends
+     - 2 to 3 PCLK cycles after the move; the synchronizer takes no port reset, so at a
+       release out of U0 it already holds the link state, and ``tx_on`` needs two samples
+       of U0 after the release
    * - ``link_us_state`` into ``hub_us_link`` (``us_link_state``)
      - top
      - asynchronous

@@ -45,17 +45,16 @@
  
 --- a/rtl/hub_link_pclk.sv
 +++ b/rtl/hub_link_pclk.sv
-@@ -102,7 +102,12 @@
+@@ -102,9 +102,11 @@
    logic       u0_last;
    logic       tx_on;
  
--  hub_sync #(.WIDTH(2)) u_sync_state (
-+  // The synchronizer reads U3 until it has taken the link state. A release out of U0 would
-+  // otherwise give two samples of U0 from the reset value and one word sent outside U0.
-+  hub_sync #(
-+    .WIDTH(2),
-+    .RESET_VALUE(LINK_U3)
-+  ) u_sync_state (
++  // The synchronizer takes no port reset, so it holds the link state at a release out of U0.
++  // Cleared with the port, it read U0 and gave the transmitter two false samples of U0.
+   hub_sync #(.WIDTH(2)) u_sync_state (
      .clk(pclk),
-     .rst_n(rst_n),
+-    .rst_n(rst_n),
++    .rst_n(1'b1),
      .d(link_state),
+     .q(state_sync)
+   );
