@@ -1,0 +1,290 @@
+# metal-only change on the base level's routed database: the mapped cones on spare cells, the
+# touched nets routed again, written as this build's routed stage
+source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
+set_thread_count $::env(NUM_CORES)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  set name [string toupper $corner]_LIB_FILES
+  foreach lib [concat $::env($name) $::env(ADDITIONAL_LIBS_$corner)] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(PNR_OUT)/reports
+
+# the router's settings of the base flow, and its incremental mode from before the first edit.
+# The detailed router leaves the guides for free upper tracks, and held below Metal4 on a routed
+# database it reported 5,433 violations after six minutes, so the change may use every signal layer.
+foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+file mkdir $reports
+source $::env(ECO_PLAN)
+set log [open $reports/eco_patch.txt w]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc must_find_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: instance $name is not in the start database"
+  }
+  return $inst
+}
+
+# cut points and sinks as the start database names them
+set nets [dict create]
+set places [dict create]
+dict for {name reference} $eco_inputs {
+  if {[dict get $reference kind] eq "port"} {
+    set bterm [$block findBTerm [dict get $reference name]]
+    if {$bterm eq "NULL"} {
+      error "eco: port [dict get $reference name] is not in the start database"
+    }
+    dict set nets $name [$bterm getNet]
+    set box [$bterm getBBox]
+    dict set places $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } else {
+    set inst [must_find_inst $block [dict get $reference instance]]
+    set net [[$inst findITerm [dict get $reference pin]] getNet]
+    if {$net eq "NULL"} {
+      error "eco: [dict get $reference instance]/[dict get $reference pin] drives no net"
+    }
+    dict set nets $name $net
+    dict set places $name [center $inst]
+  }
+}
+set sink_places {}
+foreach sink $eco_sinks {
+  if {[lindex $sink 2] ni {1'b0 1'b1}} {
+    lappend sink_places [center [must_find_inst $block [lindex $sink 0]]]
+  }
+}
+
+# spares and their ties are held against the tools, so each edit lifts that for its own cell and nets
+proc edit {iterm script} {
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set inst_held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set net_held 0
+  if {$net ne "NULL"} {
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+  }
+  uplevel 1 $script
+  $inst setDoNotTouch $inst_held
+  if {$net ne "NULL"} {
+    $net setDoNotTouch $net_held
+  }
+}
+
+# free spares: named as spares, with no net on their output
+set free {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_} [$inst getName]] || [string match *_tie* [$inst getName]]} {
+    continue
+  }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    lappend free $inst
+  }
+}
+
+# each gate on the nearest free spare of its cell to the middle of its cone's pins
+set anchor_points [concat [dict values $places] $sink_places]
+set anchor_x 0
+set anchor_y 0
+foreach point $anchor_points {
+  set anchor_x [expr {$anchor_x + [lindex $point 0]}]
+  set anchor_y [expr {$anchor_y + [lindex $point 1]}]
+}
+set count [llength $anchor_points]
+set anchor [list [expr {$count ? $anchor_x / $count : 0}] [expr {$count ? $anchor_y / $count : 0}]]
+set reach [expr {round($::env(ECO_SPARE_REACH) * $dbu)}]
+set touched {}
+set used_spares {}
+set short {}
+foreach gate $eco_gates {
+  lassign $gate gate_name master gate_pins
+  set best ""
+  set best_distance 0
+  foreach inst $free {
+    if {[[$inst getMaster] getName] ne $master || [lsearch -exact $used_spares $inst] >= 0} {
+      continue
+    }
+    set gap [distance [center $inst] $anchor]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $inst
+      set best_distance $gap
+    }
+  }
+  if {$best eq "" || $best_distance > $reach} {
+    lappend short [list $master [expr {$best eq "" ? "none" : $best_distance / double($dbu)}]]
+    continue
+  }
+  lappend used_spares $best
+  puts $log [format "%-20s on %-28s %7.1f um from the cone's middle" $gate_name [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+
+  # spare inputs leave their ties by metal
+  dict for {pin net_name} $gate_pins {
+    set iterm [$best findITerm $pin]
+    set old [$iterm getNet]
+    if {[dict exists $nets $net_name]} {
+      set net [dict get $nets $net_name]
+    } else {
+      set net [odb::dbNet_create $block eco_${net_name}]
+      dict set nets $net_name $net
+    }
+    edit $iterm {
+      if {$old ne "NULL"} {
+        lappend touched $old
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    lappend touched $net
+  }
+}
+if {[llength $short]} {
+  foreach item $short {
+    puts $log "no free spare within $::env(ECO_SPARE_REACH) um: [lindex $item 0] (nearest: [lindex $item 1] um)"
+  }
+  close $log
+  error "eco: the spares within reach do not hold the cells that the change needs, see $reports/eco_patch.txt"
+}
+
+# constant pins go on the nearest tie of their value that drives fewer than eight pins
+proc nearest_tie {block value point} {
+  set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    set gap [distance [center $inst] $point]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  return [list $best $best_distance]
+}
+
+foreach sink $eco_sinks {
+  lassign $sink sink_instance sink_pin source
+  set inst [must_find_inst $block $sink_instance]
+  set iterm [$inst findITerm $sink_pin]
+  if {$source in {1'b0 1'b1}} {
+    lassign [nearest_tie $block [string index $source end] [center $inst]] net gap
+    if {$net eq ""} {
+      error "eco: no tie for $sink_instance/$sink_pin"
+    }
+    set from "[$net getName], [format %.1f [expr {$gap / double($dbu)}]] um away"
+  } else {
+    set net [dict get $nets $source]
+    set from [$net getName]
+  }
+  set old [$iterm getNet]
+  edit $iterm {
+    if {$old ne "NULL"} {
+      lappend touched $old
+      $iterm disconnect
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+  }
+  lappend touched $net
+  puts $log "$sink_instance/$sink_pin from $from (was [expr {$old eq "NULL" ? "open" : [$old getName]}])"
+}
+
+# every net whose pins changed is routed again; the others keep their wires
+set touched [lsort -unique $touched]
+puts $log "nets routed again: [llength $touched]"
+foreach net $touched {
+  puts $log "  [$net getName]"
+}
+close $log
+puts [exec cat $reports/eco_patch.txt]
+
+set names {}
+foreach net $touched {
+  lappend names [$net getName]
+}
+set channel [open $reports/eco_nets.txt w]
+puts $channel [join $names \n]
+close $channel
+write_db $::env(PNR_OUT)/5_1_eco.odb
+
+# the touched nets lose their wires and are routed again
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/drc_eco.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -or_seed $::env(DETAILED_ROUTE_SEED) -verbose 1
+
+set violations 0
+if {[file exists $reports/drc_eco.rpt]} {
+  set channel [open $reports/drc_eco.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+set antennas [check_antennas -report_file $reports/antenna_eco.rpt]
+set summary [open $reports/summary_eco.txt w]
+puts $summary "cells rewired: [llength $used_spares] spares, [llength $eco_sinks] register pins"
+puts $summary "nets routed again: [llength $touched]"
+puts $summary "router violations: $violations"
+puts $summary "antenna violations: $antennas"
+close $summary
+puts [exec cat $reports/summary_eco.txt]
+if {$violations > 0} {
+  error "eco: the router left $violations violations"
+}
+write_db $::env(PNR_OUT)/5_2_route.odb

@@ -1,0 +1,132 @@
+include = "signoff/hub_port.limits.toml"
+name = "hub_port_eco"
+design = "designs/hub_port_eco.json"
+
+[vars]
+out = "build/eco/hub_port"
+
+[files]
+synth = "$out/synth/hub_port.v"
+def = "$out/final.def"
+gds = "$out/final.gds"
+
+# the pin order against the one just built
+[[rebuilt]]
+committed = "doc/pins/hub_port.pins.txt"
+built = "$out/hub_port.pins.txt"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hub_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hub_port.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# in the top's RTL, which the partition's bench runs around it
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after the floorplan"
+
+# the partition's own port budgets, set by the top's timing of each interface
+[[timing.port]]
+name = "pipe_*"
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["link_state"]
+to = ["u_link_group.u_link.u_pclk.u_sync_state.stage1", "u_port_if.u_state_sync.stage1", "u_port_reset.u_state_sync.stage1"]
+reason = "the link state from link training is asynchronous, and each domain that reads it takes it through its own two-flop synchronizer. The transmitter starts and the status changes only on two equal samples, so a move of both bits is never taken half done. The hold starts on one sample out of U0 after a sample of U0, and a sample taken half way through a move between U1 and U2 only restarts the port once more while the link is out of U0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_group.u_link.u_pclk.rx_acc_gray", "u_link_group.u_link.u_pclk.rx_end_gray", "u_link_group.u_link.u_pclk.tx_done_gray",
+  "u_link_group.u_link.u_pclk.loaded", "u_link_group.u_link.u_pclk.replay_toggle", "u_link_group.u_link.u_pclk.hdr_error_toggle",
+  "u_link_group.u_link.u_pclk.retry_toggle", "u_link_group.u_link.u_core.push_gray", "u_link_group.u_link.u_core.grant_gray",
+  "u_link_group.u_link.u_core.go_toggle", "u_port_reset.toggle", "u_port_reset.g_repeat[0].u_repeat.repeat_n"]
+reason = "Gray-coded packet, header and credit counts, event toggles and the loaded and released levels, each from one register into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_group.u_link.u_pclk.sent", "u_link_group.u_link.u_pclk.seq_done", "u_link_group.u_link.u_pclk.seq_next",
+  "u_link_group.u_link.u_pclk.ack_limit"]
+reason = "transmit positions kept for the next restart, copied into clk_core through a two-flop synchronizer in each cycle of a session. The copy kept is the one written at the edge where the stop flag or the hold asserts the port reset, and it holds the positions sampled two edges earlier. A stopped PCLK has left them still for at least 17 clk_core cycles by then, and link training for the whole U1, U2 or U3 entry (Taveuni-HUB specification, 'Crossings at a port reset'); the system testbench asserts this at every copy taken"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_pclk_monitor.stop_flag", "u_port_reset.hold_q"]
+modes = ["func"]
+reason = "the chip reset, the stop flag and the hold clear only the reset synchronizers of each domain, which release on their own clock"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the tester holds rst_n released through scan shift, and test_mode bypasses the reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_group.u_link.u_core.hdr_q", "u_link_group.u_link.u_core.tag_q", "u_link_group.u_link.u_core.void_q"]
+reason = "header FIFO entries, written before the push count moves and read in PCLK only below the synchronized push count. Void marks change only while the PCLK side waits for the synchronized go toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_group.u_link.u_pclk.acc_header", "u_link_group.u_link.u_pclk.acc_payload", "u_link_group.u_link.u_pclk.end_good",
+  "u_link_group.u_link.u_pclk.end_words", "u_link_group.u_link.u_pclk.end_buffer", "u_link_group.u_link.u_pclk.end_payload"]
+reason = "records of accepted headers and packet ends, written before the Gray packet counts move and read in clk_core only once the synchronized counts show them"
+
+[[crossing]]
+scheme = "static"
+from = ["u_link_group.u_link.u_core.base", "u_link_group.u_link.u_core.load_rx_seq", "u_link_group.u_link.u_core.load_rx_buffer",
+  "u_link_group.u_link.u_core.load_tx_sent", "u_link_group.u_link.u_core.load_seq_done", "u_link_group.u_link.u_core.load_seq_next",
+  "u_link_group.u_link.u_core.load_ack_limit"]
+gated_by = ["u_port_reset.g_repeat[1].u_repeat.repeat_n", "u_link_group.u_link.u_pclk.loaded"]
+reason = "loaded by clk_core only at the end of a session, while the PCLK side is held in its port reset, and static until the release has been synchronized back. The PCLK side takes them in its first cycle after the release"
+
+# metal-only change on release 1.1's routed partition
+[frozen]
+start = "$out/start.def"
+keep = ["pins", "pin_order", "outline", "base_layers"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "the fix of the restart with a far end that advertises first is wired on spare cells, so every cell, pin and the grid stay as released. The nearest spares lie up to 190 um from the logic that they replace, and the router takes such nets onto Metal4 and Metal5; held below Metal4 on the routed database it left 5,433 violations, so the grid layers above Metal5 are the layers held"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
