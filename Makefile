@@ -138,7 +138,7 @@ define ci_checks
 endef
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks-hub_port
-ci: ci-function ci-flow ci-early ci-units ci-bench
+ci: ci-function ci-flow ci-early ci-units ci-bench ci-eco
 
 # every run of the system bench with its assertions and the crossing checks bound in, which the
 # sign-off bench leaves out, from zero and from three random starts that follow the commit
@@ -194,4 +194,4 @@ signoff-noise: hub_port-signoff-files hub_top-signoff-files
 	$(MAKE) --no-print-directory noise-spef-check
 
 signoff: signoff-hub_top hub_port-check-floorplan hub_top-check-floorplan hub_port-reports hub_top-reports scan-sim xcheck \
-  signoff-noise
+  signoff-noise signoff-eco

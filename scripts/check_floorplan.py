@@ -143,7 +143,8 @@ def read_def(path):
 
     for statement in statements(section("NETS")):
         words = statement.split()
-        terminals = re.findall(r"\( (\S+) (\S+) \)", statement)
+        # a routed net's points follow its first '+'
+        terminals = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
         design["nets"][unescape(words[1])] = [(unescape(a), unescape(b)) for a, b in terminals]
 
     for statement in statements(section("BLOCKAGES")):
@@ -473,8 +474,9 @@ def reach(design, loads, net):
         seen.add(net)
         for owner, pin in loads.get(net, []):
             master = design["components"].get(owner, {}).get("master", "")
-            if re.match(r"sg13g2_(buf|inv)_", master):
-                todo.append(design["pin_net"].get((owner, "X" if "buf" in master else "Y")))
+            # a routed layout also has hold delay cells on these nets
+            if re.match(r"sg13g2_(buf|inv|dlygate4sd\d)_", master):
+                todo.append(design["pin_net"].get((owner, "Y" if "inv" in master else "X")))
             else:
                 found.append((owner, pin))
     return found

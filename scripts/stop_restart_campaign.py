@@ -12,6 +12,8 @@ import textwrap
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
+# the folder with rtl/, tb/ and tests/ that the bench is built from: the checkout, or a patched copy
+SOURCE = ROOT
 CASE = "stop_restart_campaign"
 CLOCKS = ["pclk_us", "pclk_dn0", "pclk_dn1", "pclk_dn2", "pclk_dn3"]
 PHASES = ["header", "payload", "replay", "resend", "nrdy_erdy", "release", "double", "settle", "idle"]
@@ -69,7 +71,7 @@ def cell_models(out):
 def bench_files(rtl_dir, netlists, out):
     """The bench's file list, with the RTL taken from rtl_dir, or replaced by gate-level netlists."""
     files = []
-    for line in (ROOT / "tb/hub_tb.f").read_text().split():
+    for line in (SOURCE / "tb/hub_tb.f").read_text().split():
         path = pathlib.Path(line)
         if path.parts[0] == "rtl":
             if not netlists:
@@ -78,7 +80,7 @@ def bench_files(rtl_dir, netlists, out):
         if netlists:
             # the cell models replace the bench's own clock gate, and checkers bound into the RTL
             # hierarchy have nothing to bind to in a netlist
-            if path.parts[:2] == ("tb", "models") or re.search(r"^\s*bind\s", (ROOT / path).read_text(), re.M):
+            if path.parts[:2] == ("tb", "models") or re.search(r"^\s*bind\s", (SOURCE / path).read_text(), re.M):
                 continue
         files.append(line)
     if netlists:
@@ -93,7 +95,7 @@ def build(out, threads, rtl_dir, netlists, limit):
                "-Mdir", str(out / "obj"), "+define+FUNCTIONAL"] + sram_models() + bench_files(rtl_dir, netlists, out)
     start = time.monotonic()
     with open(log, "w") as handle:
-        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, cwd=SOURCE, stdout=handle, stderr=subprocess.STDOUT)
     seconds = time.monotonic() - start
     if result.returncode != 0:
         print("".join(log.read_text().splitlines(keepends=True)[-20:]))
@@ -177,7 +179,7 @@ def run_seed(binary, seed, out, limit):
                "+period_ns=8"]
     start = time.monotonic()
     with open(log, "w") as handle:
-        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, cwd=SOURCE, stdout=handle, stderr=subprocess.STDOUT)
     seconds = time.monotonic() - start
     text = log.read_text(errors="replace")
     bench = [line for line in text.splitlines() if not line.startswith("- ")]
@@ -310,12 +312,16 @@ def commit_text(netlists, rtl_dir):
     commit = head.stdout.strip() or "unknown"
     inputs = [line for line in (ROOT / "tb/hub_tb.f").read_text().split()]
     inputs += ["tb/hub_tb.f", f"tests/cases/{CASE}.hex", "scripts/stop_restart_campaign.py"]
+    if SOURCE != ROOT:
+        inputs += [str(path.relative_to(ROOT)) for path in sorted((ROOT / "eco").glob("*.patch"))]
     changed = subprocess.run(["git", "status", "--porcelain", "--"] + inputs, cwd=ROOT,
                              capture_output=True, text=True).stdout.split("\n")
     changed = sorted(line[3:] for line in changed if line.strip())
     text = commit
     if changed:
         text += ", with uncommitted changes in " + ", ".join(changed)
+    if SOURCE != ROOT:
+        text += ", with the ECO's patches applied"
     if rtl_dir:
         text += f", RTL from {rtl_dir}"
     if netlists:
@@ -337,7 +343,11 @@ def main():
                         help="gate-level netlist in place of the RTL, zero delay with the kit's cell models; "
                              "give each level's netlist")
     parser.add_argument("--reuse", action="store_true", help="run the bench already built in the folder")
+    parser.add_argument("--source", help="folder with rtl/, tb/ and tests/ in place of the checkout's, such as the ECO's copy")
     args = parser.parse_args()
+    global SOURCE
+    if args.source:
+        SOURCE = (ROOT / args.source).resolve()
 
     out = (ROOT / args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
