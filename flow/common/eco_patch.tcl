@@ -184,11 +184,12 @@ if {[llength $short]} {
   error "eco: the spares within reach do not hold the cells that the change needs, see $reports/eco_patch.txt"
 }
 
-# constant pins go on the nearest tie of their value that drives fewer than eight pins
-proc nearest_tie {block value point} {
+# a constant pin goes on the tie of its value whose net stays shortest with it, counted as the
+# half perimeter of its pins, so that the tied pin gets no long net that coupling could lift
+proc shortest_tie {block value point} {
   set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
   set best ""
-  set best_distance 0
+  set best_length 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master} {
       continue
@@ -202,13 +203,22 @@ proc nearest_tie {block value point} {
     if {$net eq "NULL" || [llength [$net getITerms]] > 8} {
       continue
     }
-    set gap [distance [center $inst] $point]
-    if {$best eq "" || $gap < $best_distance} {
+    lassign $point x_min y_min
+    lassign $point x_max y_max
+    foreach iterm [$net getITerms] {
+      lassign [center [$iterm getInst]] x y
+      set x_min [expr {min($x_min, $x)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set y_max [expr {max($y_max, $y)}]
+    }
+    set length [expr {$x_max - $x_min + $y_max - $y_min}]
+    if {$best eq "" || $length < $best_length} {
       set best $net
-      set best_distance $gap
+      set best_length $length
     }
   }
-  return [list $best $best_distance]
+  return [list $best $best_length]
 }
 
 foreach sink $eco_sinks {
@@ -216,11 +226,11 @@ foreach sink $eco_sinks {
   set inst [must_find_inst $block $sink_instance]
   set iterm [$inst findITerm $sink_pin]
   if {$source in {1'b0 1'b1}} {
-    lassign [nearest_tie $block [string index $source end] [center $inst]] net gap
+    lassign [shortest_tie $block [string index $source end] [center $inst]] net length
     if {$net eq ""} {
       error "eco: no tie for $sink_instance/$sink_pin"
     }
-    set from "[$net getName], [format %.1f [expr {$gap / double($dbu)}]] um away"
+    set from "[$net getName], [format %.1f [expr {$length / double($dbu)}]] um of net half perimeter"
   } else {
     set net [dict get $nets $source]
     set from [$net getName]
