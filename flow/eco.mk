@@ -1,4 +1,4 @@
-# the ECO's sources: the frozen rtl/, tb/ and tests/ with the patches of eco/ applied in name order
+# the ECO's sources: the frozen rtl/, tb/, tests/ and model/ with the patches of eco/ applied in name order
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SRC := $(BUILD)/eco/src
 ECO_BASE_SRC := $(BUILD)/eco/base_src
@@ -7,7 +7,7 @@ ECO_BASE_SRC := $(BUILD)/eco/base_src
 define eco_copy
 	rm -rf $(1)
 	mkdir -p $(1)
-	cp -r rtl tb tests $(1)/
+	cp -r rtl tb tests model $(1)/
 	for patch in $(2); do \
 	  patch -s -d $(1) -p1 --no-backup-if-mismatch -r - < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
@@ -250,9 +250,14 @@ signoff-hub_top_eco: signoff-hub_port_eco hub_top-eco-signoff-files
 
 signoff-eco: signoff-hub_top_eco eco-checks
 
+# the patched bench's case files against the patched reference model
+.PHONY: eco-cases
+eco-cases: eco-src
+	cd $(ECO_SRC) && python3 model/hub_model.py --check tests/cases
+
 # the design and bench checks of the top's ECO level, on the patched copy
 .PHONY: ci-eco
-ci-eco: eco-src eco-designs
+ci-eco: eco-src eco-designs eco-cases
 	signoff run signoff/hub_top_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_eco
 
 # the stop and restart campaign on the patched RTL and bench, and seeds 1 and 2 on the ECO's routed
