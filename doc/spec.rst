@@ -569,7 +569,9 @@ A PCLK domain (each ``pclk_dn`` and ``pclk_us``) has two resets:
   sample of U0 in ``clk_core``. It ends once the port reset has been synchronized back
   into ``clk_core``, and its end reaches the PCLK domain through a synchronizer, so the
   port is released 23 to 28 PCLK cycles after the link leaves U0, while the link is
-  still out of U0.
+  still out of U0. Where the port reset is already seen in ``clk_core`` (a move out of U0
+  during the settle count after a stop), the hold lasts one cycle and the release can come
+  22 cycles after the move.
 
 The stop flag also clears the PhyStatus capture and the release counter, and its
 release into the PCLK domain is synchronized. So every restart waits for a new
@@ -701,8 +703,8 @@ Minimum reset lengths
      - 16 PCLK cycles
      - required by the plan for the PHY's clock to settle
    * - hold (link out of U0)
-     - until the port reset is seen in ``clk_core`` (3 ``clk_core`` cycles), then 2
-       PCLK cycles for the synchronizer and 16 for the settle count
+     - until the port reset is seen in ``clk_core`` (one to three ``clk_core`` cycles),
+       then 2 PCLK cycles for the synchronizer and 16 for the settle count
      - the PCLK side is cleared at once, ``port_up`` falls with the hold and rises only
        after the release is synchronized back, and the header FIFO is emptied on both
        sides; the restart ends at least 72 PCLK cycles before the link can return to U0
@@ -974,6 +976,12 @@ Each check was seen to fail on a copy of the RTL with one fault, in the runs nam
    * - the packet and push counts through one flop
      - ``record_settled``
      - all twelve
+
+The ECO of release 1.2 starts the hold on one sample by design, so its test patch checks
+the hold in ``hub_cdc_hold_check`` instead: the hold may rise only where the sampled link
+state was out of U0 and the sample before it was U0. That check failed on a copy of the RTL
+that took the hold from the unsynchronized ``link_state``. The status registers keep their
+two equal samples and their ``state_settled`` check.
 
 Flow control and throughput
 ===========================
