@@ -349,3 +349,87 @@ constraints, reports and pictures), found the cases below.
      - ``formal/survivors``, ``runs/bench.rst``
      - open: top 4 and partition 109 proved (109 under stated assumptions), five open,
        top 94 a real change of the replay timing
+
+Reading of the ECO for release 1.2
+==================================
+
+The plan of the ECO that fixes the restart with a far end that advertises first was read
+before the ECO was written (E1 to E5). The rows from E6 on are faults that the ECO's own
+runs found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22 10
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+     - status
+   * - E1
+     - The far end advertises in its first U0 cycle. The port reset holds until 22 to 25
+       PCLK cycles after the return to U0, so the LGOOD is lost and the transmitter waits
+       for ever. Accepting it during the hold would break the rule that no port accepts a
+       transfer while the logic behind it is in reset.
+     - high
+     - The port restarts as its link leaves U0 and is released 23 to 28 PCLK cycles later,
+       while Recovery or Polling keeps the link out of U0 for at least 100 cycles; the 16
+       cycles after PhyStatus are kept (specification, "Far end and link training").
+     - runs 64 and 65 (``runs/eco_trace.rst``), the ECO's bench with the advertisement
+       drawn for every restart and 36 directed restarts, ``make eco-faults``
+     - closed: twelve runs pass on the ECO's RTL, all twelve fail on release 1.1's
+   * - E2
+     - ``hub_link`` and ``hub_port_reset`` sit in the partition and in the top's upstream
+       link; patching the partition alone leaves the top failing, and the top's ECO needs
+       the partition's new views.
+     - high
+     - The change is an ECO at both levels; the partition's views are written one corner
+       a session before the top's ECO reads them; the host advertises early as the devices do.
+     - ``signoff/hub_port_eco.toml`` and ``signoff/hub_top_eco.toml`` (equiv, rtl, levels)
+     - closed: both levels rewired on their own spares
+   * - E3
+     - ``[frozen] layers`` read as the layers that the change may use fails by construction,
+       and ``except`` for the spares used matches nothing.
+     - high
+     - ``layers`` lists the layers held; only the touched nets are routed again, which
+       ``scripts/eco_route_check.py`` checks against the start DEF; no ``except``.
+     - frozen check of both ECO levels, ``eco_route_check`` (seen to fail on a moved wire)
+     - closed: frozen passes with nothing excepted
+   * - E4
+     - Scenes that fail on release 1.1 put into ``tb/`` fail the base levels' bench, CI and
+       the release runs; three far-end settings times twelve runs exceed the bench's limits.
+     - high
+     - ``tb/`` stays as released; the far end and the scenes live in the ECO's test patches,
+       drawn for each restart inside the twelve runs; ``make eco-faults`` records release
+       1.1's failures.
+     - CI (``ci-eco``), the base and ECO levels' bench checks, ``runs/eco_faults_1_1.tsv``
+     - closed
+   * - E5
+     - Drawing the advertisement only within the 16-cycle tail misses cycles 17 to 25, a
+       change of the model could narrow the far end back, and a scene can pass without
+       reaching its state.
+     - medium
+     - The legal range is fixed in the specification; directed restarts aim one cycle
+       before, at and after each repeater's release; every directed case and scene has a
+       cover that fails the run at zero.
+     - 36 covers in ``deferral``, the scenes' covers, the link training self-check at 90
+       cycles (seen to fail)
+     - closed
+   * - E6
+     - With the port released out of U0, the transmitter's link state synchronizer, cleared
+       to U0 by the port reset, gave ``tx_on`` two false samples of U0 and let one word out
+       while the link was in U1.
+     - high
+     - The synchronizer takes no port reset.
+     - ``state_settled`` of ``tx_on`` in run 65, ``hub_link_tb`` (seen to fail on the
+       cleared synchronizer)
+     - closed
+   * - E7
+     - The first ECO layout tied the four synchronizer flops' ``RESET_B`` to the nearest tie
+       cell, whose net ran 200 um; the noise report found a glitch of 0.72 V against
+       0.62 V on two of those pins in every partition.
+     - high
+     - A constant pin goes on the tie whose net stays shortest with it.
+     - ``make noise-report`` on the ECO's layouts
+     - closed: worst tied reset pin 0.34 V against 0.62 V
