@@ -101,24 +101,36 @@ $(eval $(call eco_synth_level,hub_top,hub_port,$(ECO_BASE)/hub_port/hub_port_slo
 # the ECO's layout of one level, each stage redone when its inputs' content changes:
 # $(1) level, $(2) constraints, $(3) extra inputs
 ECO_SPARE_REACH ?= 200
+# the change is routed below Metal4, so that every layer from Via3 up stays as released
+ECO_TOP_LAYER ?= Metal3
 define eco_level
 $(1)_ECO_OUT := $(ECO_BUILD)/$(1)
 $(1)_ECO_STAMPS := $(ECO_BUILD)/$(1)/stamps
 $(1)_ECO_ENV := LEVEL=$(1) PNR_OUT=$$($(1)_ECO_OUT) FLOW_DIR=$(CURDIR)/flow NETLIST=$$($(1)_ECO_SYNTH)/$(1).v \
   SDC_FILE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(PNR_THREADS) PNR_BUILD=$(ECO_BUILD) \
-  ECO_START=$(ECO_BASE)/$(1)/6_final.odb ECO_PLAN=$$($(1)_ECO_CONES)/eco_plan.tcl ECO_SPARE_REACH=$(ECO_SPARE_REACH)
+  ECO_START=$(ECO_BASE)/$(1)/6_final.odb ECO_PLAN=$$($(1)_ECO_CONES)/eco_plan.tcl ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_TOP_LAYER=$(ECO_TOP_LAYER)
 $(1)_ECO_LEFS := $$(subst $(PNR_BUILD)/,$(ECO_BUILD)/,$$($(1)_LEFS))
 $(1)_ECO_GDS := $$(subst $(PNR_BUILD)/,$(ECO_BUILD)/,$$($(1)_GDS))
 
 eco_run_$(1) = mkdir -p $$($(1)_ECO_OUT)/logs $$($(1)_ECO_OUT)/reports && \
   $$($(1)_ECO_ENV) $(PNR) flow/common/$$(1) > $$($(1)_ECO_OUT)/logs/$$(2).log 2>&1 || { tail -20 $$($(1)_ECO_OUT)/logs/$$(2).log; exit 1; }
 
-# the cones on the spares, and the touched nets routed again
-$$($(1)_ECO_STAMPS)/eco_route.sha: $(ECO_BASE)/$(1)/6_final.odb $$($(1)_ECO_CONES)/eco.json $$($(1)_ECO_CONES)/eco_plan.tcl $$($(1)_COMMON) \
-    flow/common/eco_patch.tcl $(3) FORCE
+# the cones and hold buffers on the spares, with the touched nets' wires taken off
+$$($(1)_ECO_STAMPS)/eco_patch.sha: $(ECO_BASE)/$(1)/6_final.odb $$($(1)_ECO_CONES)/eco.json $$($(1)_ECO_CONES)/eco_plan.tcl \
+    $$($(1)_COMMON) flow/common/eco_patch.tcl $(wildcard flow/$(1)/eco.tcl) $(3) FORCE
+	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),echo $$($(1)_ECO_ENV); $(PNR) -version)
+$$($(1)_ECO_OUT)/5_1_eco.def: $$($(1)_ECO_STAMPS)/eco_patch.sha
+	$$(call eco_run_$(1),eco_patch.tcl,eco_patch)
+
+# the touched nets routed in a scratch session that holds every other wire, spliced back
+$$($(1)_ECO_STAMPS)/eco_route.sha: $$($(1)_ECO_OUT)/5_1_eco.def flow/common/eco_route.tcl flow/common/eco_load.tcl \
+    scripts/eco_splice.py $$($(1)_COMMON) FORCE
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),echo $$($(1)_ECO_ENV); $(PNR) -version)
 $$($(1)_ECO_OUT)/5_2_route.odb: $$($(1)_ECO_STAMPS)/eco_route.sha
-	$$(call eco_run_$(1),eco_patch.tcl,eco_route)
+	$$(call eco_run_$(1),eco_route.tcl,eco_route)
+	python3 scripts/eco_splice.py --patched $$($(1)_ECO_OUT)/5_1_eco.def --routed $$($(1)_ECO_OUT)/5_2_scratch.def \
+	  --touched $$($(1)_ECO_OUT)/reports/eco_nets.txt --out $$($(1)_ECO_OUT)/5_2_route.def
+	$$(call eco_run_$(1),eco_load.tcl,eco_load)
 
 # extraction, netlist and DEF as in the base flow's last stage
 $$($(1)_ECO_STAMPS)/6_final.sha: $$($(1)_ECO_OUT)/5_2_route.odb $$($(1)_COMMON) flow/common/final.tcl FORCE
@@ -220,11 +232,13 @@ eco-scan-sim: eco-layouts
 	  --partition hub_port:$(ECO_BUILD)/hub_port/6_final.v:$(ECO_BASE)/hub_port/reports/scan_chains.txt \
 	  --out $(ECO_BUILD)/scan/hub_top/shift
 
-# the noise report on reset and clock nets, and its self-tests
+# the noise report on reset and clock nets, its self-tests, and hold in flat timing under the
+# report's coupling bound
 eco-noise: eco-layouts
 	$(ECO_CHECK_MAKE) noise-report
 	$(ECO_CHECK_MAKE) noise-report-selftest
 	$(ECO_CHECK_MAKE) noise-spef-check
+	$(ECO_CHECK_MAKE) flat-noise-hold
 
 # flat timing, IR drop, the boundary report and the flat correlation
 eco-timing: eco-layouts
@@ -257,8 +271,10 @@ eco-cases: eco-src
 
 # the design and bench checks of the top's ECO level, on the patched copy
 .PHONY: ci-eco
+# the sign-off bench leaves out the probes bound into the design, so the whole bench runs too
 ci-eco: eco-src eco-designs eco-cases
 	signoff run signoff/hub_top_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_eco
+	$(MAKE) --no-print-directory eco-bench
 
 # the stop and restart campaign on the patched RTL and bench, and seeds 1 and 2 on the ECO's routed
 # netlists at zero delay

@@ -116,8 +116,8 @@ reason = "loaded by clk_core only at the end of a session, while the PCLK side i
 [frozen]
 start = "$out/start.def"
 keep = ["pins", "pin_order", "outline", "base_layers"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "the fix of the restart with a far end that advertises first is wired on spare cells, so every cell, pin and the grid stay as released. The nearest spares lie up to 190 um from the logic that they replace, and the router takes such nets onto Metal4 and Metal5; held below Metal4 on the routed database it left 5,433 violations, so the grid layers above Metal5 are the layers held"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the fix of the restart with a far end that advertises first is wired on spare cells up to 190 um from the logic that they replace and its nets are routed on Metal1 to Metal3 in a session that holds every other wire, so every cell, pin, the grid and every layer from Via3 up stay as released"
 
 [[goal]]
 figure = "cells_added"

@@ -135,8 +135,8 @@ reason = "loaded by clk_core only at the end of a session, while the pclk_us sid
 [frozen]
 start = "$out/start.def"
 keep = ["pins", "pin_order", "outline", "base_layers"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the fix of the restart with a far end that advertises first is wired on the top's spare cells within 40 um of the logic that they replace, and the router keeps those nets below Metal5, so every cell, pin, the grid and every layer from Via4 up stay as released"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the fix of the restart with a far end that advertises first is wired on the top's spare cells, with four hold buffers on scan links of the scheduler, and its nets are routed on Metal1 to Metal3 in a session that holds every other wire, so every cell, pin, the grid and every layer from Via3 up stay as released"
 
 [[goal]]
 figure = "cells_added"

@@ -1,5 +1,5 @@
-# metal-only change on the base level's routed database: the mapped cones on spare cells, the
-# touched nets routed again, written as this build's routed stage
+# metal-only change on the base level's routed database: the mapped cones and hold buffers on
+# spare cells, with the touched nets' wires taken off for the scratch session to route
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 set_thread_count $::env(NUM_CORES)
@@ -26,15 +26,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(PNR_OUT)/reports
 
-# the router's settings of the base flow, and its incremental mode from before the first edit.
-# The detailed router leaves the guides for free upper tracks, and held below Metal4 on a routed
-# database it reported 5,433 violations after six minutes, so the change may use every signal layer.
-foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 file mkdir $reports
 source $::env(ECO_PLAN)
 set log [open $reports/eco_patch.txt w]
@@ -103,7 +94,11 @@ proc edit {iterm script} {
   }
 }
 
-# free spares: named as spares, with no net on their output
+# free spares: named as spares, with no net on their output, and not excluded by the level
+if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/eco.tcl]} {
+  source $::env(FLOW_DIR)/$::env(LEVEL)/eco.tcl
+}
+set spare_excluded [expr {[info exists ::env(ECO_SPARE_EXCLUDE)] ? $::env(ECO_SPARE_EXCLUDE) : {}}]
 set free {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_\d+_} [$inst getName]] || [string match *_tie* [$inst getName]]} {
@@ -115,7 +110,7 @@ foreach inst [$block getInsts] {
       set used 1
     }
   }
-  if {!$used} {
+  if {!$used && [lsearch -exact $spare_excluded [$inst getName]] < 0} {
     lappend free $inst
   }
 }
@@ -250,6 +245,49 @@ foreach sink $eco_sinks {
   puts $log "$sink_instance/$sink_pin from $from (was [expr {$old eq "NULL" ? "open" : [$old getName]}])"
 }
 
+# hold repair on spare buffers: each listed pin is fed through the nearest free buffer
+set hold_pins [expr {[info exists ::env(ECO_HOLD_PINS)] ? $::env(ECO_HOLD_PINS) : {}}]
+set hold_index 0
+foreach hold_pin $hold_pins {
+  set split [string last / $hold_pin]
+  set inst [must_find_inst $block [string range $hold_pin 0 [expr {$split - 1}]]]
+  set iterm [$inst findITerm [string range $hold_pin [expr {$split + 1}] end]]
+  set net [$iterm getNet]
+  set best ""
+  set best_distance 0
+  foreach spare $free {
+    if {[[$spare getMaster] getName] ne $::env(ECO_HOLD_BUFFER) || [lsearch -exact $used_spares $spare] >= 0} {
+      continue
+    }
+    set gap [distance [center $spare] [center $inst]]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $spare
+      set best_distance $gap
+    }
+  }
+  if {$best eq "" || $best_distance > round($::env(ECO_HOLD_REACH) * $dbu)} {
+    close $log
+    error "eco: no free $::env(ECO_HOLD_BUFFER) within $::env(ECO_HOLD_REACH) um of $hold_pin"
+  }
+  lappend used_spares $best
+  set delayed [odb::dbNet_create $block eco_hold_$hold_index]
+  edit [$best findITerm A] {
+    lappend touched [[$best findITerm A] getNet]
+    [$best findITerm A] disconnect
+    [$best findITerm A] connect $net
+  }
+  edit [$best findITerm X] {
+    [$best findITerm X] connect $delayed
+  }
+  edit $iterm {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  lappend touched $net $delayed
+  puts $log [format "%s through %s, %.1f um away (hold)" $hold_pin [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr hold_index
+}
+
 # every net whose pins changed is routed again; the others keep their wires
 set touched [lsort -unique $touched]
 puts $log "nets routed again: [llength $touched]"
@@ -266,35 +304,16 @@ foreach net $touched {
 set channel [open $reports/eco_nets.txt w]
 puts $channel [join $names \n]
 close $channel
-write_db $::env(PNR_OUT)/5_1_eco.odb
-
-# the touched nets lose their wires and are routed again
+# the touched nets lose their wires; the scratch session routes them
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $reports/drc_eco.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -or_seed $::env(DETAILED_ROUTE_SEED) -verbose 1
-
-set violations 0
-if {[file exists $reports/drc_eco.rpt]} {
-  set channel [open $reports/drc_eco.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
-set antennas [check_antennas -report_file $reports/antenna_eco.rpt]
 set summary [open $reports/summary_eco.txt w]
-puts $summary "cells rewired: [llength $used_spares] spares, [llength $eco_sinks] register pins"
+puts $summary "cells rewired: [llength $used_spares] spares, [llength $eco_sinks] register pins, [llength $hold_pins] pins behind hold buffers"
 puts $summary "nets routed again: [llength $touched]"
-puts $summary "router violations: $violations"
-puts $summary "antenna violations: $antennas"
 close $summary
-puts [exec cat $reports/summary_eco.txt]
-if {$violations > 0} {
-  error "eco: the router left $violations violations"
-}
-write_db $::env(PNR_OUT)/5_2_route.odb
+write_db $::env(PNR_OUT)/5_1_eco.odb
+write_def $::env(PNR_OUT)/5_1_eco.def

@@ -1,0 +1,87 @@
+# the touched nets of a metal-only change, routed in a scratch session from the patched DEF in
+# which every other net is special and its shapes special wires, so that the router takes them as
+# fixed metal and moves none of them
+source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
+set_thread_count $::env(NUM_CORES)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PNR_OUT)/5_1_eco.def
+set block [ord::get_db_block]
+set reports $::env(PNR_OUT)/reports
+
+set channel [open $reports/eco_nets.txt]
+set touched [split [string trim [read $channel]] \n]
+close $channel
+
+# held nets
+set held 0
+set held_wires {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [lsearch -exact $touched [$net getName]] >= 0} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    $net setSpecial
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  lappend held_wires $special
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "nets held as special wires: $held"
+
+# route the touched nets alone, with the base flow's settings below the change's top layer
+foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -congestion_report_file $reports/congestion_eco.rpt
+detailed_route -output_drc $reports/drc_eco.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(ECO_TOP_LAYER) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -or_seed $::env(DETAILED_ROUTE_SEED) -verbose 1
+
+set violations 0
+if {[file exists $reports/drc_eco.rpt]} {
+  set channel [open $reports/drc_eco.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+set antennas [check_antennas -report_file $reports/antenna_eco.rpt]
+set summary [open $reports/summary_eco.txt a]
+puts $summary "router violations: $violations"
+puts $summary "antenna violations: $antennas"
+close $summary
+puts [exec cat $reports/summary_eco.txt]
+if {$violations > 0 || $antennas > 0} {
+  error "eco: the router left $violations violations and $antennas antenna violations"
+}
+# only the touched nets' wiring is taken from here; the held shapes, some of them patches of odd
+# size that special wiring cannot write, go before the DEF is written
+foreach special $held_wires {
+  odb::dbSWire_destroy $special
+}
+write_def $::env(PNR_OUT)/5_2_scratch.def
