@@ -184,10 +184,14 @@ puts $figures [join [list setup_worst [format %.4f [worst_slack -max]]] \t]
 # hold between registers alone: a path from an input port has its launch clock in the port's
 # delay (-reference_pin), where the timer gives no credit for the clock path that launch and
 # capture share, so there the bound takes one trunk net both early and late at once
+# one path comes for each clock group, so the worst is the least of them
 set worst ""
 foreach path_end [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
     -path_delay min -group_path_count 1 -endpoint_path_count 1] {
-  set worst [get_property $path_end slack]
+  set slack [get_property $path_end slack]
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+  }
 }
 if {$worst eq ""} {
   stop "no hold path between registers"
