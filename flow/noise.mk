@@ -164,3 +164,94 @@ noise-correlation:
 	  --per-class $(NOISE_CORRELATION_NETS) --simulated-corners slow_flow,fast_flow,typical --work $(NOISE_BUILD)/correlation \
 	  --jobs $(THREADS) \
 	  --out runs/noise_correlation.rst
+
+# flat hold into the partitions under the coupling bound above, each level's extraction scaled on
+# its own traced nets and the nets across the partition pins joined again from the scaled halves
+FLAT_NOISE_BUILD ?= $(BUILD)/flat_noise
+FLAT_NOISE_CORNERS ?= fast slow
+FLAT_NOISE_JOBS ?= 4
+FLAT_NOISE_HOLD_LIMIT ?= 0.0
+flat_noise_traced_fast := fast_flow
+flat_noise_traced_slow := slow_flow
+FLAT_NOISE_TRACED := $(sort $(foreach corner,$(FLAT_NOISE_CORNERS),$(flat_noise_traced_$(corner))))
+
+FLAT_NOISE_INPUTS := $(FLAT_NOISE_BUILD)/inputs
+FLAT_NOISE_SOURCES := hub_top.v=$(PNR_BUILD)/hub_top/6_final.v hub_port.v=$(PNR_BUILD)/hub_port/6_final.v
+
+$(FLAT_NOISE_INPUTS)/%.v: FORCE
+	@mkdir -p $(FLAT_NOISE_INPUTS)
+	@source=$(patsubst $*.v=%,%,$(filter $*.v=%,$(FLAT_NOISE_SOURCES))); \
+	  test -s "$$source" || { echo "flat noise hold: $$source is missing"; exit 1; }; \
+	  cmp -s "$$source" $@ || { cp "$$source" $@; echo "copied $$source"; }
+
+# one set of parasitics: $(1) folder, $(2) factor on the traced nets' coupling, none for the flow's
+# own extraction, $(3) traced session
+define flat_noise_set
+$(1)/hub_top.spef $(1)/hub_port.spef: $(1)/%.spef: $(NOISE_INPUTS)/%.spef \
+    $(if $(2),$(NOISE_BUILD)/%/$(3)/trace.done scripts/noise_report.py)
+	@mkdir -p $(1)
+	$(if $(2),python3 scripts/noise_report.py --scale-coupling $(2) $$< $$@ $(NOISE_BUILD)/$$*/$(3)/nets.tsv,cp $$< $$@)
+
+$(1)/boundary.spef: $(1)/hub_top.spef $(1)/hub_port.spef scripts/flat_boundary_spef.py
+	python3 scripts/flat_boundary_spef.py --top $(1)/hub_top.spef --block $(1)/hub_port.spef \
+	  $(addprefix --instance ,$(FLAT_INSTANCES)) --out $$@
+endef
+$(eval $(call flat_noise_set,$(FLAT_NOISE_BUILD)/plain))
+$(foreach traced,$(FLAT_NOISE_TRACED),$(eval $(call flat_noise_set,$(FLAT_NOISE_BUILD)/$(traced)/late,2,$(traced))))
+$(foreach traced,$(FLAT_NOISE_TRACED),$(eval $(call flat_noise_set,$(FLAT_NOISE_BUILD)/$(traced)/early,0,$(traced))))
+
+# early and late folders of each kind: the plain sessions time the flow's extraction for comparison
+flat_noise_folders_plain = $(FLAT_NOISE_BUILD)/plain $(FLAT_NOISE_BUILD)/plain
+flat_noise_folders_bounded = $(FLAT_NOISE_BUILD)/$(flat_noise_traced_$(1))/early $(FLAT_NOISE_BUILD)/$(flat_noise_traced_$(1))/late
+
+# one session: $(1) corner, $(2) output folder, $(3) early and late parasitics folders
+flat_noise_session = FLAT_NOISE_CORNER=$(1) FLAT_NOISE_OUT=$(2) FLAT_NOISE_EARLY=$(word 1,$(3)) \
+  FLAT_NOISE_LATE=$(word 2,$(3)) FLAT_NOISE_TOP_NETLIST=$(FLAT_NOISE_INPUTS)/hub_top.v \
+  FLAT_NOISE_BLOCK_NETLIST=$(FLAT_NOISE_INPUTS)/hub_port.v FLAT_NOISE_BLOCK_MASTER=hub_port \
+  FLAT_NOISE_SDC="constraints/hub_top.func.sdc constraints/hub_top.flat.sdc" FLAT_NOISE_LIBS="$(FLAT_LIBS_$(1))" \
+  $(FLAT_STA) scripts/flat_noise_hold.tcl
+
+# the exit code is kept beside the figures, so that every session reports before the target fails
+define flat_noise_run
+$(FLAT_NOISE_BUILD)/$(1)_$(2)/status: $(addprefix $(FLAT_NOISE_INPUTS)/,hub_top.v hub_port.v) \
+    $(foreach folder,$(call flat_noise_folders_$(1),$(2)),$(addprefix $(folder)/,hub_top.spef hub_port.spef boundary.spef)) \
+    scripts/flat_noise_hold.tcl constraints/hub_top.func.sdc constraints/hub_top.sdc constraints/hub_top.flat.sdc \
+    $(SIGNOFF_SDC_DIR)/sdc.tcl
+	@rm -rf $(FLAT_NOISE_BUILD)/$(1)_$(2)
+	@mkdir -p $(FLAT_NOISE_BUILD)/$(1)_$(2)
+	@echo "flat noise hold $(1) $(2)"
+	@$(call flat_noise_session,$(2),$(FLAT_NOISE_BUILD)/$(1)_$(2),$(call flat_noise_folders_$(1),$(2))) \
+	  > $(FLAT_NOISE_BUILD)/$(1)_$(2)/session.log 2>&1; echo $$$$? > $$@
+endef
+$(foreach kind,plain bounded,$(foreach corner,$(FLAT_NOISE_CORNERS),$(eval $(call flat_noise_run,$(kind),$(corner)))))
+
+FLAT_NOISE_STATUS := $(foreach kind,plain bounded,$(foreach corner,$(FLAT_NOISE_CORNERS),$(FLAT_NOISE_BUILD)/$(kind)_$(corner)/status))
+FLAT_NOISE_ARGS = --build $(FLAT_NOISE_BUILD) $(addprefix --corner ,$(FLAT_NOISE_CORNERS))
+
+.PHONY: flat-noise-hold flat-noise-sessions flat-noise-hold-selftest
+flat-noise-sessions: $(FLAT_NOISE_STATUS)
+
+flat-noise-hold:
+	$(MAKE) --no-print-directory -j $(FLAT_NOISE_JOBS) flat-noise-sessions
+	python3 scripts/flat_noise_hold.py $(FLAT_NOISE_ARGS) --limit $(FLAT_NOISE_HOLD_LIMIT) \
+	  --out $(FLAT_NOISE_BUILD)/flat_noise_hold.txt
+
+# the check must fail on a limit of 1 ns, stop on a session without its parasitics, and stop when the
+# bounded session's parasitics carry no bound
+FLAT_NOISE_SELFTEST := $(FLAT_NOISE_BUILD)/selftest
+flat-noise-hold-selftest:
+	$(MAKE) --no-print-directory -j $(FLAT_NOISE_JOBS) flat-noise-sessions
+	rm -rf $(FLAT_NOISE_SELFTEST)
+	mkdir -p $(FLAT_NOISE_SELFTEST)/unbounded
+	python3 scripts/flat_noise_hold.py $(FLAT_NOISE_ARGS) --limit 1.0 --out $(FLAT_NOISE_SELFTEST)/tight.txt \
+	  > $(FLAT_NOISE_SELFTEST)/tight.log 2>&1; test $$? = 1
+	grep 'FLAT NOISE HOLD FAIL: .*crossing_worst_ns' $(FLAT_NOISE_SELFTEST)/tight.txt
+	$(call flat_noise_session,fast,$(FLAT_NOISE_SELFTEST)/missing,$(FLAT_NOISE_SELFTEST)/none $(FLAT_NOISE_SELFTEST)/none) \
+	  > $(FLAT_NOISE_SELFTEST)/missing.log 2>&1; test $$? = 2
+	grep 'FLAT NOISE HOLD ERROR: input .*/none/hub_top.spef is missing' $(FLAT_NOISE_SELFTEST)/missing.log
+	cp -r $(FLAT_NOISE_BUILD)/plain_fast $(FLAT_NOISE_SELFTEST)/unbounded/plain_fast
+	cp -r $(FLAT_NOISE_BUILD)/plain_fast $(FLAT_NOISE_SELFTEST)/unbounded/bounded_fast
+	python3 scripts/flat_noise_hold.py --build $(FLAT_NOISE_SELFTEST)/unbounded --corner fast \
+	  --out $(FLAT_NOISE_SELFTEST)/unbounded.txt > $(FLAT_NOISE_SELFTEST)/unbounded.log 2>&1; test $$? = 2
+	grep 'ERROR: .*bound_ratio_.* carry no bound' $(FLAT_NOISE_SELFTEST)/unbounded.txt
+	@echo "flat noise hold fails on a 1 ns limit and stops on missing parasitics and on parasitics without the bound"
