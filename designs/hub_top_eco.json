@@ -99,6 +99,9 @@
    "+test=out_traffic",
    "+test=review",
    "+test=random +seed=1"
+  ],
+  "defines": [
+   "ECO_SOURCE_CASES"
   ]
  },
  "spec": "doc/spec.rst",

@@ -85,95 +85,16 @@
  );
  
  // ring bases, loaded at the end of a session like the link's
+--- a/tb/hub_tb.f
++++ b/tb/hub_tb.f
+@@ -31,3 +31,4 @@
+ tb/hub_tb_link.sv
+ tb/hub_tb.sv
+ tb/hub_cdc_check.sv
++tb/hub_tb_probe.sv
 --- a/tb/hub_tb.sv
 +++ b/tb/hub_tb.sv
-@@ -56,6 +56,37 @@
-   int phy_epoch [5];
-   int phy_reset_epoch [5];
- 
-+  // port reset repeaters and settle count of each link, seen by its far end
-+  logic [1:0] repeat_in [5];
-+  logic [1:0] repeat_out [5];
-+  logic [4:0] settle_count [5];
-+
-+  assign repeat_in[HOST] = {dut.u_us_link.u_port_reset.g_repeat[1].u_repeat.rst_in_n,
-+                            dut.u_us_link.u_port_reset.g_repeat[0].u_repeat.rst_in_n};
-+  assign repeat_out[HOST] = {dut.u_us_link.u_port_reset.g_repeat[1].u_repeat.rst_out_n,
-+                             dut.u_us_link.u_port_reset.g_repeat[0].u_repeat.rst_out_n};
-+  assign settle_count[HOST] = dut.u_us_link.u_port_reset.settle_count;
-+  assign repeat_in[0] = {dut.u_port0.u_port_reset.g_repeat[1].u_repeat.rst_in_n,
-+                         dut.u_port0.u_port_reset.g_repeat[0].u_repeat.rst_in_n};
-+  assign repeat_out[0] = {dut.u_port0.u_port_reset.g_repeat[1].u_repeat.rst_out_n,
-+                          dut.u_port0.u_port_reset.g_repeat[0].u_repeat.rst_out_n};
-+  assign settle_count[0] = dut.u_port0.u_port_reset.settle_count;
-+  assign repeat_in[1] = {dut.u_port1.u_port_reset.g_repeat[1].u_repeat.rst_in_n,
-+                         dut.u_port1.u_port_reset.g_repeat[0].u_repeat.rst_in_n};
-+  assign repeat_out[1] = {dut.u_port1.u_port_reset.g_repeat[1].u_repeat.rst_out_n,
-+                          dut.u_port1.u_port_reset.g_repeat[0].u_repeat.rst_out_n};
-+  assign settle_count[1] = dut.u_port1.u_port_reset.settle_count;
-+  assign repeat_in[2] = {dut.u_port2.u_port_reset.g_repeat[1].u_repeat.rst_in_n,
-+                         dut.u_port2.u_port_reset.g_repeat[0].u_repeat.rst_in_n};
-+  assign repeat_out[2] = {dut.u_port2.u_port_reset.g_repeat[1].u_repeat.rst_out_n,
-+                          dut.u_port2.u_port_reset.g_repeat[0].u_repeat.rst_out_n};
-+  assign settle_count[2] = dut.u_port2.u_port_reset.settle_count;
-+  assign repeat_in[3] = {dut.u_port3.u_port_reset.g_repeat[1].u_repeat.rst_in_n,
-+                         dut.u_port3.u_port_reset.g_repeat[0].u_repeat.rst_in_n};
-+  assign repeat_out[3] = {dut.u_port3.u_port_reset.g_repeat[1].u_repeat.rst_out_n,
-+                          dut.u_port3.u_port_reset.g_repeat[0].u_repeat.rst_out_n};
-+  assign settle_count[3] = dut.u_port3.u_port_reset.settle_count;
-+
-   // test and scan
-   logic test_mode = 1'b0;
-   logic scan_en = 1'b0;
-@@ -171,7 +202,10 @@
-     .reset_epoch(phy_reset_epoch[HOST])
-   );
- 
--  hub_tb_link #(.SIDE(HOST)) u_host (
-+  hub_tb_link #(
-+    .SIDE(HOST),
-+    .RESET_VIEW(1'b1)
-+  ) u_host (
-     .pclk(pclk_us),
-     .up(phy_up[HOST]),
-     .in_u0(phy_u0[HOST]),
-@@ -182,7 +216,10 @@
-     .rx_valid(pipe_us_rx_valid),
-     .rx_status(pipe_us_rx_status),
-     .tx_data(pipe_us_tx_data),
--    .tx_datak(pipe_us_tx_datak)
-+    .tx_datak(pipe_us_tx_datak),
-+    .repeat_in(repeat_in[HOST]),
-+    .repeat_out(repeat_out[HOST]),
-+    .settle_count(settle_count[HOST])
-   );
- 
-   // downstream: PHY and device per port
-@@ -199,7 +236,10 @@
-       .reset_epoch(phy_reset_epoch[k])
-     );
- 
--    hub_tb_link #(.SIDE(k)) u_device (
-+    hub_tb_link #(
-+      .SIDE(k),
-+      .RESET_VIEW(1'b1)
-+    ) u_device (
-       .pclk(pclk_dn[k]),
-       .up(phy_up[k]),
-       .in_u0(phy_u0[k]),
-@@ -210,7 +250,10 @@
-       .rx_valid(dn_rx_valid[k]),
-       .rx_status(dn_rx_status[k]),
-       .tx_data(dn_tx_data[k]),
--      .tx_datak(dn_tx_datak[k])
-+      .tx_datak(dn_tx_datak[k]),
-+      .repeat_in(repeat_in[k]),
-+      .repeat_out(repeat_out[k]),
-+      .settle_count(settle_count[k])
-     );
-   end
- 
-@@ -220,9 +263,11 @@
+@@ -220,9 +220,11 @@
  
    initial begin
      void'($value$plusargs("period_ns=%f", period_ns));
@@ -185,7 +106,7 @@
        aclk = ~aclk;
        core_cycles++;
        #(period_ns / 2.0);
-@@ -1518,9 +1563,219 @@
+@@ -1518,9 +1520,219 @@
      end
    endtask
  
@@ -405,16 +326,19 @@
      if (lost_count != 0) begin
        $display("%0d packets lost to chip resets", lost_count);
      end
-@@ -1596,6 +1851,14 @@
+@@ -1596,6 +1808,17 @@
      reset_done = 1;
      rst_n = 1'b1;
  
-+    // the deferral run starts with the directed restarts, once every link is in U0
-+    if (test == "deferral") begin
++    // The deferral run starts with the directed restarts, once every link is in U0. They are aimed
++    // at the port resets' releases, so a build without the probes leaves them out.
++    if (test == "deferral" && reset_view_all()) begin
 +      for (int s = 0; s < SIDES; s++) begin
 +        wait (phy_u0[s] === 1'b1);
 +      end
 +      directed_restarts();
++    end else if (test == "deferral") begin
++      $display("directed restarts left out: no probe is bound into the port resets");
 +    end
 +
      forever begin
@@ -422,25 +346,8 @@
        if (word(1) != 0) begin
 --- a/tb/hub_tb_link.sv
 +++ b/tb/hub_tb_link.sv
-@@ -4,7 +4,8 @@
- module hub_tb_link
-   import hub_tb_pkg::*;
- #(
--  parameter int SIDE = 0
-+  parameter int SIDE = 0,
-+  parameter bit RESET_VIEW = 1'b0
- ) (
-   input  logic        pclk,
-   input  logic        up,
-@@ -16,12 +17,22 @@
-   output logic        rx_valid,
-   output logic [2:0]  rx_status,
-   input  logic [31:0] tx_data,
--  input  logic [3:0]  tx_datak
-+  input  logic [3:0]  tx_datak,
-+  input  logic [1:0]  repeat_in,
-+  input  logic [1:0]  repeat_out,
-+  input  logic [4:0]  settle_count
+@@ -19,9 +19,25 @@
+   input  logic [3:0]  tx_datak
  );
  
 -  // PCLK cycles after PhyStatus or a return to U0 by which the hub's LGOOD has come
@@ -456,10 +363,19 @@
 +
 +  // shortest time out of U0, from the move out of U0 or from the PhyStatus capture
 +  localparam int TRAIN_CYCLES = 100;
++
++  // the hub's port reset, where a probe is bound into the design
++  logic [1:0] repeat_in;
++  logic [1:0] repeat_out;
++  logic [4:0] settle_count;
++
++  assign repeat_in = reset_repeat_in[SIDE];
++  assign repeat_out = reset_repeat_out[SIDE];
++  assign settle_count = reset_settle_count[SIDE];
  
    localparam int KIND_NONE = 0;
    localparam int KIND_PACKET = 1;
-@@ -110,10 +121,8 @@
+@@ -110,10 +126,8 @@
    int my_epoch = 0;
    bit advertised = 0;
    bit far_advert_seen = 0;
@@ -470,7 +386,7 @@
    int cycle = 0;
    int since_left = 1000;
    bit up_last = 0;
-@@ -129,6 +138,22 @@
+@@ -129,6 +143,22 @@
    bit restart_quiet = 0;
    int advert_deadline = -1;
  
@@ -493,7 +409,7 @@
    // campaign views, with resend kinds 1 after LBAD and 2 after a restart
    int resend_kind = 0;
    int copy_kind = 0;
-@@ -354,6 +379,21 @@
+@@ -354,6 +384,21 @@
      advertised = 0;
      far_advert_seen = 0;
      counting_advert = 0;
@@ -515,7 +431,7 @@
      restart_quiet = !full && sent_unresolved() == 0 && $realtime - last_resolved[SIDE] > 800.0;
      advert_deadline = -1;
      repeat_seq = -1;
-@@ -771,7 +811,6 @@
+@@ -771,7 +816,6 @@
    always @(negedge pclk) begin
      logic [31:0] data;
      logic [3:0] k;
@@ -523,7 +439,7 @@
      bit idle;
      rx_data = next_data;
      rx_datak = next_datak;
-@@ -780,6 +819,7 @@
+@@ -780,6 +824,7 @@
      data = tx_data;
      k = tx_datak;
      idle = lc_free(data, k);
@@ -531,7 +447,7 @@
      if (my_epoch == epoch && reset_done) begin
        if (k !== 4'h0 && k !== 4'hF) begin
          fail($sformatf("side %0d: hub transmitted a word with K flags %b", SIDE, k));
-@@ -787,43 +827,169 @@
+@@ -787,43 +832,169 @@
          fail($sformatf("side %0d: hub transmitted an unknown word", SIDE));
        end
        if (!idle && (!up || since_phy <= 16) && since_down > 2) begin
@@ -540,7 +456,7 @@
 +        fail($sformatf("side %0d: hub transmitted %h before PhyStatus or within 16 cycles of it (%0d)", SIDE, data,
 +                       since_phy));
 +      end
-+      if (!idle && RESET_VIEW && repeat_out[1] !== 1'b1) begin
++      if (!idle && reset_view[SIDE] && repeat_out[1] !== 1'b1) begin
 +        fail($sformatf("side %0d: hub transmitted %h within its port reset", SIDE, data));
        end
        if (!idle && !in_u0 && since_left > 12) begin
@@ -583,7 +499,7 @@
 +  // the port reset repeaters as the hub's receiver sees them; a release two edges ahead is known
 +  // from the settle count, so that a directed advertisement can be aimed before it
 +  function automatic void watch_release();
-+    if (!RESET_VIEW) begin
++    if (!reset_view[SIDE]) begin
 +      return;
 +    end
 +    for (int g = 0; g < 2; g++) begin
@@ -646,7 +562,7 @@
 +  function automatic int advert_reference();
 +    int reference;
 +    reference = u0_cycle;
-+    if (RESET_VIEW) begin
++    if (reset_view[SIDE]) begin
 +      for (int g = 0; g < 2; g++) begin
 +        if (released[g] < 0) begin
 +          return -1;
@@ -679,7 +595,7 @@
 +                     restart_stopped ? cycle - status_cycle : cycle - leave_cycle,
 +                     restart_stopped ? "the PhyStatus capture" : "the move out of U0", TRAIN_CYCLES));
 +    end
-+    if (!RESET_VIEW) begin
++    if (!reset_view[SIDE]) begin
 +      return;
 +    end
 +    last = -1;
@@ -710,7 +626,7 @@
 +    end
 +    if (advert_target < 0) begin
 +      limit = u0_cycle;
-+      if (RESET_VIEW) begin
++      if (reset_view[SIDE]) begin
 +        if (released[0] < 0 || released[1] < 0) begin
 +          return $urandom_range(cfg_advert_wait[SIDE] + 1) == 0;
 +        end
@@ -725,7 +641,7 @@
  
    function automatic void receive_word(input logic [31:0] data, input logic [3:0] k, input bit idle);
      logic [31:0] expected;
-@@ -1014,11 +1180,15 @@
+@@ -1014,11 +1185,15 @@
      if (up && !up_last) begin
        // the PHY raises up at the edge where the hub captures PhyStatus
        since_phy = 0;
@@ -744,7 +660,7 @@
      if (in_u0) begin
        since_left = 0;
      end else if (since_left < 1000) begin
-@@ -1031,8 +1201,10 @@
+@@ -1031,8 +1206,10 @@
      confirm();
      drop_settled();
      timers();
@@ -757,7 +673,7 @@
                       ADVERT_LIMIT));
      end
      if (advert_deadline >= 0 && cycle >= advert_deadline) begin
-@@ -1053,12 +1225,11 @@
+@@ -1053,12 +1230,11 @@
      k = 4'h0;
      status = 3'd0;
      valid = 0;
@@ -773,7 +689,7 @@
        end
        if (cfg_invalid_rate[SIDE] > 0 && $urandom_range(999) < cfg_invalid_rate[SIDE]) begin
          valid = 0;
-@@ -1066,6 +1237,10 @@
+@@ -1066,6 +1242,10 @@
          k = 4'($urandom);
        end else begin
          next_word(data, k, status);
@@ -999,7 +915,7 @@
    int settle_min;
    int settle_max;
    int phy_pulse_max;
-@@ -349,6 +348,32 @@
+@@ -349,6 +348,61 @@
    bit measure_starts;
    bit reset_done = 0;
  
@@ -1029,10 +945,39 @@
 +  int leave_release_min;
 +  int leave_release_max;
 +
++  // port reset of each link, published by the probe bound into it; reset_view stays clear in a
++  // build without the probes (the sign-off bench, netlists), and the far ends then go by the link
++  // alone
++  bit reset_view [SIDES] = '{default: 0};
++  logic [1:0] reset_repeat_in [SIDES];
++  logic [1:0] reset_repeat_out [SIDES];
++  logic [4:0] reset_settle_count [SIDES];
++
++  function automatic bit reset_view_all();
++    foreach (reset_view[s]) begin
++      if (!reset_view[s]) begin
++        return 0;
++      end
++    end
++    return 1;
++  endfunction
++
++  // side of a bound probe, from its instance path: the partition u_port0 to u_port3, else the host
++  function automatic int probe_side(input string path);
++    byte digit;
++    for (int k = 0; k + 6 < path.len(); k++) begin
++      digit = path.getc(k + 6);
++      if (path.substr(k, k + 5) == "u_port" && digit >= "0" && digit <= "3") begin
++        return digit - "0";
++      end
++    end
++    return HOST;
++  endfunction
++
    // stop and restart campaign, phases where a stop lands
    localparam int PH_HEADER = 0;
    localparam int PH_PAYLOAD = 1;
-@@ -437,7 +462,18 @@
+@@ -437,7 +491,18 @@
        auto_exit[s] = 1;
        exit_delay[s] = 40;
        phy_held[s] = 0;
@@ -1052,7 +997,7 @@
        completions[s] = 0;
        receptions[s] = 0;
        last_resolved[s] = 0;
-@@ -466,6 +502,9 @@
+@@ -466,6 +531,9 @@
      host_data_starts.delete();
      host_send_starts.delete();
      measure_starts = 0;
@@ -1062,6 +1007,47 @@
      phy_period[HOST] = 8.0 / 1.0002;
      phy_freeze = 0;
      settle_min = 12;
+--- a/tb/hub_tb_probe.sv
++++ b/tb/hub_tb_probe.sv
+@@ -0,0 +1,38 @@
++`timescale 1ns/1ps
++
++// Probes publish the design's own signals to hub_tb_pkg. They are bound in like the crossing
++// checks, so that the sign-off bench and netlist runs, which leave this file out, build the
++// bench without them.
++
++// port reset of one link
++module hub_tb_reset_probe
++  import hub_tb_pkg::*;
++(
++  input logic       release_n,
++  input logic [1:0] port_rst_n,
++  input logic [4:0] settle_count
++);
++
++  int side = -1;
++
++  initial begin
++    side = probe_side($sformatf("%m"));
++    reset_view[side] = 1;
++  end
++
++  // each repeater takes release_n as its input
++  always @* begin
++    if (side >= 0) begin
++      reset_repeat_in[side] = {release_n, release_n};
++      reset_repeat_out[side] = port_rst_n;
++      reset_settle_count[side] = settle_count;
++    end
++  end
++
++endmodule
++
++bind hub_port_reset hub_tb_reset_probe u_reset_probe (
++  .release_n(release_n),
++  .port_rst_n(port_rst_n),
++  .settle_count(settle_count)
++);
 --- a/tests/cases/deferral.hex
 +++ b/tests/cases/deferral.hex
 @@ -15,15 +15,15 @@

@@ -21,6 +21,8 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["data"] = [moved(path) for path in design["bench"].get("data", [])]
+# the bench then reads its case files from the copy, since it runs from the project's root
+design["bench"]["defines"] = design["bench"].get("defines", []) + ["ECO_SOURCE_CASES"]
 with open(out, "w") as channel:
     json.dump(design, channel, indent=1)
     channel.write("\n")
