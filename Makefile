@@ -193,5 +193,14 @@ signoff-noise: hub_port-signoff-files hub_top-signoff-files
 	$(MAKE) --no-print-directory noise-report-selftest
 	$(MAKE) --no-print-directory noise-spef-check
 
-signoff: signoff-hub_top hub_port-check-floorplan hub_top-check-floorplan hub_port-reports hub_top-reports scan-sim xcheck \
-  signoff-noise signoff-eco
+# the base levels, release 1.1, and the ECO on them each run to their end, and either failing fails
+.PHONY: signoff-base
+signoff-base: signoff-hub_top hub_port-check-floorplan hub_top-check-floorplan hub_port-reports hub_top-reports scan-sim \
+  xcheck signoff-noise
+
+signoff:
+	@status=0; \
+	for target in signoff-base signoff-eco; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status

@@ -340,8 +340,9 @@ constraints, reports and pictures), found the cases below.
        the clock tree's spacing rule on every level above the leaves.
      - ``make noise-report`` in ``make signoff`` (``runs/noise.rst``,
        ``runs/noise_correlation.rst``)
-     - closed: no sink over 80% of its limit at any judged corner, hold between registers
-       +0.039 ns or more with coupling bounded (run 60, and run 61 for release 1.1)
+     - closed: no sink over 80% of its limit at any judged corner (run 60, and run 61 for
+       release 1.1); hold between registers with coupling bounded was misread as +0.039 ns and
+       is -0.021 ns on release 1.1's top (row E8)
    * - N4
      - Seven mutant survivors were argued unobservable, none proved.
      - low
@@ -433,3 +434,29 @@ runs found.
      - A constant pin goes on the tie whose net stays shortest with it.
      - ``make noise-report`` on the ECO's layouts
      - closed: worst tied reset pin 0.34 V against 0.62 V
+   * - E8
+     - The noise report took hold between registers from the last clock group the timer
+       returned; read over all groups, release 1.1's top is at -0.021 ns at the fast corner with
+       coupling bounded, on four scan links of the scheduler.
+     - high
+     - The report takes the least slack; the ECO feeds the four scan inputs through spare
+       buffers.
+     - ``make noise-report`` and ``make flat-noise-hold`` (seen to fail at a limit of 1 ns) on
+       the ECO's layouts
+     - closed on the ECO's layouts: +0.006 ns; release 1.1 keeps the miss
+   * - E9
+     - The ECO's scenes: a voided entry that the host accepted with its LGOOD lost is reused by
+       another partition's packet; bad copies that the decode has not taken overrun the header
+       store.
+     - high
+     - Not fixed: a fix with 16 new registers at the top was tried and made three seeds of a
+       200-seed campaign fail.
+     - runs ``errors`` and ``review`` of the ECO's bench, listed in ``runs/eco_bench_misses.tsv``
+     - open
+   * - E10
+     - Seed 87 of the ECO's campaign: after a run of upstream restarts the hub gives one credit
+       before its next header packet where all four are expected.
+     - medium
+     - Not traced.
+     - ``make eco-campaign``
+     - open

@@ -395,3 +395,34 @@ the partition's maximum-rule extraction of run 48, whose lines name the aggresso
 the cases, found none of 655,602 misattached, so the weakness that an earlier version of this
 record listed for the reader does not occur. ``make signoff`` runs the report, the self-test and
 the parasitics check.
+
+Correction: hold between registers
+----------------------------------
+
+The figure ``hold_registers_worst`` above was the slack of the last clock group that the timer
+returned, not the least over all groups (``scripts/noise_nets.tcl``, fixed in ``a4b0876``). Read
+again, the release 1.1 layouts give the following with coupling bounded; flat timing under the
+same bound gives the same top figure (``runs/flat_noise_hold.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - recorded
+     - corrected
+   * - top, fast_flow
+     - +0.039
+     - -0.021 (four scan links in ``u_sched``)
+   * - partition, fast_flow
+     - +0.087
+     - +0.033
+   * - top, slow_flow
+     - +0.164
+     - +0.040
+   * - partition, slow_flow
+     - +0.184
+     - +0.102
+
+So the noise report fails on release 1.1's top. The ECO of release 1.2 feeds the four scan
+inputs through spare buffers, and on its layouts the report passes with +0.006 ns at the top's
+fast corner (``runs/eco_layout.rst``).

@@ -1,0 +1,125 @@
+Run 68: the ECO's bench, scenes and campaign
+=============================================
+
+The ECO's test patches (``eco/tb*.patch``, ``eco/model.patch``) change the system testbench in a
+copy of ``tb/``, which stays as released:
+
+- The far end of each link, the host as well as each device, sends its advertisement once
+  after every return to U0, in a cycle drawn for each restart from its own first U0 cycle to
+  four cycles past the later of that cycle and the hub's release. It no longer waits for the
+  hub's advertisement.
+- Link training reports U0 only in U0 and returns to U0 no sooner than 100 PCLK cycles after
+  leaving it, or after PhyStatus following a stop (specification, "Far end and link
+  training"). A stop takes the link out of U0 before PhyStatus. A self-check fails the run if
+  link training returns sooner; it was seen to fail with 90 cycles.
+- Run ``deferral`` starts with 36 directed restarts: after a U1 exit, a U2 exit and a PCLK
+  stop, for the host and for a device, aimed one cycle before, at and after the release of each
+  of the two repeaters. Where the release comes before the far end's first U0 cycle, the
+  advertisement goes to that cycle and the bench asserts that the release came first. Each case
+  has a ``COVER`` line that fails the run at zero, and each checks that a header held by the
+  hub is delivered, which shows that the advertisement was taken.
+- The checks of release 1.1's restart timing are replaced by the new rules, and
+  ``hub_cdc_hold_check`` replaces the hold's crossing check.
+- Runs ``errors`` and ``review`` end with the two scenes below.
+
+The far ends read the repeaters and the scenes read the link's state through probes bound into
+the design from ``tb/hub_tb_probe.sv``. The sign-off command refuses a bench that reaches into
+the design, so that file is built only by ``tb/run_bench.sh`` (``make eco-bench``, in CI), and
+the sign-off bench runs without the 36 directed restarts and with the scenes unaimed.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - release 1.1's RTL (``make eco-faults``)
+     - the ECO's RTL
+   * - twelve runs with probes
+     - all twelve fail at about 1 us: "repeater 0 still in its port reset as the link returns
+       to U0" (``runs/eco_faults_1_1.tsv``)
+     - ten pass; ``errors`` and ``review`` fail in their scenes
+   * - directed restarts (``deferral``)
+     - the 12 advertisements one cycle before the release are lost, the 24 at and after it are
+       taken
+     - 36 of 36 covers reached, every release before the far end's first U0 cycle
+   * - sign-off bench (no probes)
+     - not run
+     - eleven pass, ``review`` fails in scene (b)
+   * - unit benches
+     - ``hub_port_reset_tb`` and ``hub_link_tb`` fail, as they should
+     - 12 of 12 pass
+   * - stop and restart campaign, 100 seeds (``make eco-campaign``)
+     - not run
+     - 99 pass, seed 87 fails (below)
+
+Figures of the ECO's RTL: the release comes 24 to 25 PCLK cycles after the link leaves U0
+(limit 28) and 76 cycles before the far end's first U0 cycle after an exit, 83 after a stop;
+the hub's first word comes 4 cycles after the later of its release and the return to U0
+(limit 8).
+
+Scene (a): a voided entry whose first copy the host accepted
+------------------------------------------------------------
+
+Run ``errors``, both RTLs. The host accepts header 3 (packet 157, port 1) and its LGOOD is lost;
+an LBAD follows, and the replay voids the held entries because the transmit ring no longer
+holds 157 whole. The arbiter's round robin offers partition 0's packet 158 first, under
+number 3, which the host already holds for 157; the host drops it as a repeat, its LGOOD frees
+it, and 157 goes again under number 4:
+
+.. code-block:: text
+
+   421220 ns  host accepts header 3 = packet 157 (port 1), LGOOD lost
+   421532 ns  replay_go void=1, us_rewind=0011, up_arb rr_last=1
+   421684 ns  arbiter takes src=0 serial=158, then src=1 serial=157
+   421704 ns  header out seq=3 serial=158 replay=1 -> host: repeated header 3, LGOOD 3
+   425875 ns  ERROR packet 157 delivered twice; 158 never delivered
+
+Nothing after a void makes the first voided entry's packet come back first. Cover
+``void_accepted_two_partitions`` reaches the state once.
+
+Scene (b): bad copies held while the decode waits
+-------------------------------------------------
+
+Run ``review``, both RTLs. Seven copies of packet 130 end with a bad payload while the decode
+waits for an NRDY slot, and the host sends three more packets on its remaining credits:
+
+.. code-block:: text
+
+   353612 ns  copy 5 at the route head, nrdy_count=4: the decode waits
+   353860-354412 ns  copies 6 and 7 accepted and left untaken, their payloads end bad
+   354660 ns  good copy 8: rx_wr - rx_rel = 8, which the 3-bit count reads as 0
+   355044 ns  packets 132 and 133 land in slots 3 and 0, over untaken copies
+   363168 ns  ERROR NRDY for address 19 endpoint 9 matches no packet in flight
+
+A bad copy that the decode has not taken keeps a header slot that no credit covers, because
+the copy sent again comes without a credit; the 3-bit count's wrap is a second fault. Widening
+the counts alone does not cure it, since the store has four slots. Cover
+``seven_bad_copies_decode_waits`` counts the bench's own model of the store.
+
+Neither fault is fixed by this ECO. A fix was written and run outside it: the oldest voided
+entry's partition is refilled first while the others are held in rewind, an untaken bad copy
+leaves the store and its payload is read and discarded, and the counts are widened at the top.
+It passes all twelve runs and the unit benches, but it adds 16 registers and about 125 gates at
+the top, leaves two cases of (a) open (two LGOODs lost in a row, and one of the hub's own
+entries behind the first voided one), brings two paths of -0.37 and -0.30 ns into synthesis's
+ten worst, and made seeds 20, 26 and 92 of a 200-seed campaign fail. It is not taken. Both
+faults stay open (README).
+
+Campaign seed 87
+----------------
+
+.. code-block:: text
+
+   203045.0 ns: side 4: the hub advertises LGOOD 5
+   203105.0 ns: side 4 sends packet 274 as header 6 (injection 0)
+   203245.0 ns: side 4 accepts header 0 of packet -1      (an ERDY, which ends the count)
+   ERROR 203361.0 ns: side 4: the hub advertised 1 credits after a restart while holding nothing, 4 expected
+
+After a run of upstream restarts, the hub gives one LCRD before its next header packet, where
+the bench expects all four. The early far end sends a new packet on the first credit, which
+the hub then counts both as given and as stored. The hub also still held entries for NRDYs
+queued behind a full upstream header buffer. Whether the hub or the bench's reading of "holding
+nothing" is at fault has not been traced. Release 1.1's bench, whose far end waited, passed all
+100 seeds. Seeds 87 and 148 of 200 fail the same way.
