@@ -423,6 +423,7 @@ same bound gives the same top figure (``runs/flat_noise_hold.rst``):
      - +0.184
      - +0.102
 
-So the noise report fails on release 1.1's top. The ECO of release 1.2 feeds the four scan
+At the typical corner the top reads -0.003 ns. So the noise report fails on release 1.1's top
+(``NOISE REPORT FAIL: 2 timing figures below their targets``). The ECO of release 1.2 feeds the four scan
 inputs through spare buffers, and on its layouts the report passes with +0.006 ns at the top's
 fast corner (``runs/eco_layout.rst``).

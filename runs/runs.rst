@@ -725,3 +725,42 @@ Sign-off and CI runs
        periods earlier, which no stated check can see; that far end stops three runs for the RTL
        too
      - ``bench.rst``
+   * - 64
+     - ``63f4394``, bench and RTL copies in a build folder
+     - release 1.1's RTL with a far end that advertises at its own cycle 18, and a monitor on
+       each link's port reset and transmitter
+     - ``deferral``, ``random`` and ``review`` stop with "no quiet point": each port released
+       22 PCLK cycles after the return to U0, after the far end's LGOOD; the transmitter waits
+       in ``T_ADVERT``
+     - ``eco_trace.rst``, ``eco/trace_run64.txt``
+   * - 65
+     - ``b816866`` and ``3e28a8c``, copies
+     - the fixed restart under the same far end
+     - a false ``tx_on`` from the synchronizer's reset value, caught by ``state_sync`` of
+       ``tx_on``; with the synchronizer out of the port reset only release 1.1's timing checks
+       fail
+     - ``eco_trace.rst``
+   * - 66
+     - ``f0572eb`` to ``c97688d``, on release 1.1's build (run 61)
+     - the ECO at both levels with incremental routing on the database
+     - the partition's nets on Metal4 and Metal5; with the router held below Metal4, 5,433
+       violations; a 200 um tie net fails the noise report (0.721 V against 0.619 V)
+     - ``eco_layout.rst``
+   * - 67
+     - ``6e70a8b``, on release 1.1's build
+     - the ECO at both levels routed in a scratch session, with four hold buffers at the top;
+       noise report, flat hold under its bound, flat timing, IR drop, boundary report and
+       correlation on the ECO's layouts
+     - only the touched nets rerouted, on Metal1 to Metal3; flow setup +0.482 / +0.513 ns, hold
+       +0.095 / +0.101 ns; noise report passes, hold between registers +0.006 ns with coupling
+       bounded; flat +0.513 / +0.100 ns; IR 0.897% / 1.002%; 0 of 2,816 pin checks missed, 0 of
+       24 rows flagged
+     - ``eco_layout.rst``, ``flat_noise_hold.rst``
+   * - 68
+     - ``3cd84b9``, on run 67's layouts
+     - full sign-off of both ECO levels; the ECO's bench, scenes and campaign
+     - partition 27 checks pass (setup +0.445 ns, hold +0.098 ns, frozen with nothing
+       excepted), bench fails in ``review`` on the header store fault, so coverage, mutants and
+       gate-level runs are not measured; bench ten of twelve; campaign 99 of 100 (seed 87, a
+       weakness of the bench's credit check)
+     - ``eco_bench.rst``, ``eco/signoff_hub_port_eco.txt``
