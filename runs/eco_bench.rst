@@ -50,6 +50,10 @@ Results
    * - unit benches
      - ``hub_port_reset_tb`` and ``hub_link_tb`` fail, as they should
      - 12 of 12 pass
+   * - 100 random starts (``make eco-random-starts``, ``runs/random_start_eco.csv``)
+     - not run
+     - the ten other runs pass from every start seed; ``errors`` and ``review`` fail from every
+       one, as listed
    * - stop and restart campaign, 100 seeds (``make eco-campaign``)
      - not run
      - 99 pass, seed 87 fails (below)
