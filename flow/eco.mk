@@ -308,5 +308,5 @@ eco-random-starts: eco-src
 	tail -1 $(ECO_BUILD)/random_starts.log
 	python3 scripts/random_start_table.py $(ECO_BUILD)/random_starts/results.tsv --runs $$(grep -c . tb/runs.txt) \
 	  --seeds "$(RANDOM_START_SEEDS)" --commit "$$(git describe --always --dirty --abbrev=7) with the ECO's patches" \
-	  --out runs/random_start_eco.csv
+	  --target eco-random-starts --out runs/random_start_eco.csv
 	test "$$(cat $(ECO_BUILD)/random_starts.rc)" = 0
