@@ -455,8 +455,10 @@ runs found.
      - open
    * - E10
      - Seed 87 of the ECO's campaign: after a run of upstream restarts the hub gives one credit
-       before its next header packet where all four are expected.
+       where the bench expects all four, since the bench reads the hub as holding nothing.
      - medium
-     - Not traced.
-     - ``make eco-campaign``
-     - open
+     - The hub is right: it holds credits for NRDYs of cut copies. The bench's check owes
+       the shortfall to those NRDYs, which must come first.
+     - ``make eco-campaign`` (the check seen to fail with one NRDY too many)
+     - closed: 100 of 100 seeds; the check cannot tell an NRDY that left the decode before
+       the restart

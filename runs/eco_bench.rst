@@ -56,7 +56,7 @@ Results
        one, as listed
    * - stop and restart campaign, 100 seeds (``make eco-campaign``)
      - not run
-     - 99 pass, seed 87 fails (below)
+     - 100 pass, after the bench's credit check was corrected (below)
 
 Figures of the ECO's RTL: the release comes 24 to 25 PCLK cycles after the link leaves U0
 (limit 28) and 76 cycles before the far end's first U0 cycle after an exit, 83 after a stop;
@@ -114,16 +114,28 @@ faults stay open (README).
 Campaign seed 87
 ----------------
 
+With the ECO's far end, seeds 87 and 148 of the campaign first failed "the hub advertised 1
+credits after a restart while holding nothing, 4 expected". The hub was right. The upstream
+receiver hands a header to the decode before its payload, so a host copy can be answered with
+NRDY and then cut by a stop; the host sends the packet again and a later copy is delivered,
+while the NRDY for the cut copy waits in the scheduler behind a full upstream header buffer and
+keeps its receive entry, and so its credit (specification, "Flow control and throughput"). In
+seed 87 three such NRDYs were held at the restart and reached the host 11 us later:
+
 .. code-block:: text
 
-   203045.0 ns: side 4: the hub advertises LGOOD 5
-   203105.0 ns: side 4 sends packet 274 as header 6 (injection 0)
-   203245.0 ns: side 4 accepts header 0 of packet -1      (an ERDY, which ends the count)
-   ERROR 203361.0 ns: side 4: the hub advertised 1 credits after a restart while holding nothing, 4 expected
+   MON4 201124.0 ns: upstream fold: grant 2 acked 1 rx_wr 1 rx_rel 6 stored 3 outstanding 1
+        rx_taken 3 dn_hdr_held 3 (route 0 nrdy 3) nrdy_count 3 txbuf used 4
+   203045.0 ns: side 4: the hub advertises LGOOD 5          (one LCRD, give_credit then 0)
+   213125-213205 ns: the three held NRDYs reach the host
 
-After a run of upstream restarts, the hub gives one LCRD before its next header packet, where
-the bench expects all four. The early far end sends a new packet on the first credit, which
-the hub then counts both as given and as stored. The hub also still held entries for NRDYs
-queued behind a full upstream header buffer. Whether the hub or the bench's reading of "holding
-nothing" is at fault has not been traced. Release 1.1's bench, whose far end waited, passed all
-100 seeds. Seeds 87 and 148 of 200 fail the same way.
+The bench read "the hub holds nothing" as "no host packet open". Its check now owes the shortfall
+to the NRDYs of copies sent before the restart, which must reach the host before any NRDY of a
+later copy and before the run ends (``eco/tb_credits.patch``). It failed as it should on a copy
+of the bench that owed one NRDY too many (seed 87, "NRDY ... ahead of 1 held at the restart at
+201994 ns"). With it, all 100 seeds pass (``runs/stop_restart_eco.rst``) and seed 148 passes.
+
+The check is weaker than an exact count in one case: an NRDY that had already left the decode
+for the upstream header buffer before the restart is counted among the owed ones, so a hub that
+advertised one credit too few or too many while holding NRDYs would not be caught. An exact
+count needs the hub's held headers, which the sign-off bench cannot read.
