@@ -764,3 +764,13 @@ Sign-off and CI runs
        gate-level runs are not measured; bench ten of twelve; campaign 99 of 100 (seed 87, a
        weakness of the bench's credit check)
      - ``eco_bench.rst``, ``eco/signoff_hub_port_eco.txt``
+   * - 69
+     - ``c6a3ada``, on run 67's layouts
+     - the top ECO level's full sign-off; random starts, campaign and routed-netlist seeds of the
+       ECO's bench
+     - top 27 checks pass (setup +0.460 ns, hold +0.096 ns, DRC in 53 minutes), bench fails in
+       ``review``, level check without a passing partition run; random starts pass all but the
+       two listed runs; campaign 100 of 100 after the bench's credit check was corrected;
+       netlist seeds 1 and 2 pass
+     - ``eco_bench.rst``, ``eco/signoff_hub_top_eco.txt``, ``stop_restart_eco.rst``,
+       ``stop_restart_eco_netlists.rst``
