@@ -310,3 +310,13 @@ eco-random-starts: eco-src
 	  --seeds "$(RANDOM_START_SEEDS)" --commit "$$(git describe --always --dirty --abbrev=7) with the ECO's patches" \
 	  --target eco-random-starts --out runs/random_start_eco.csv
 	test "$$(cat $(ECO_BUILD)/random_starts.rc)" = 0
+
+# pictures of the wiring that the ECO changed, over each level's outline and macros
+.PHONY: eco-pictures
+eco-pictures: eco-layouts
+	for level in hub_port hub_top; do \
+	  $(PYTHON_EXE) scripts/eco_picture.py --def $(ECO_BUILD)/$$level/6_final.def \
+	    --nets $(ECO_BUILD)/$$level/reports/eco_nets.txt --out runs/eco/$${level}_eco.png --width 1400 \
+	    $(addprefix --lef ,$(filter %.lef,$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	      $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef $(ECO_BUILD)/hub_port/hub_port.lef)) || exit 1; \
+	done
