@@ -228,8 +228,11 @@ eco-check-floorplan: eco-layouts
 	  --settings flow/hub_top/settings.tcl $(addprefix --lef ,$(hub_top_ECO_LEFS)) \
 	  --report $(ECO_BUILD)/hub_top/reports/check_floorplan.txt
 
-# clock arrivals and the reset distribution of the routed levels
+# clock arrivals and the reset distribution of the routed levels, always made again, since the
+# sub-make takes the layouts as old
 eco-reports: eco-layouts
+	rm -f $(foreach level,hub_port hub_top,$(ECO_BUILD)/$(level)/reports/clock_6_final.txt \
+	  $(ECO_BUILD)/$(level)/reports/reset_6_final.txt)
 	$(ECO_CHECK_MAKE) $(foreach level,hub_port hub_top,$(ECO_BUILD)/$(level)/reports/clock_6_final.txt \
 	  $(ECO_BUILD)/$(level)/reports/reset_6_final.txt)
 
