@@ -324,11 +324,15 @@ Open items
   entry while its credit stays given for the replay. Each such copy that the decode still
   holds can take one NRDY slot beyond the host's credits. The decode can wait again, for as
   long as the upstream header buffer is full, only when such a copy and four more packets all
-  need an NRDY before the first of them leaves. The header store is overrun only with seven
-  such copies held at once. The campaign does not reach either case.
+  need an NRDY before the first of them leaves. The campaign does not reach either case. The
+  ECO's scene (b) reaches it and overruns the store: bad copies that the decode has not taken
+  hold slots that no credit covers, and with eight held headers the 3-bit count reads empty,
+  so the bound of seven stated here was wrong (``runs/eco_bench.rst``).
 - A voided entry whose first copy the far end accepted, with its LGOOD lost, is reused by a
   packet offered again under the same number, which the far end drops as a repeat. This
   comes from the replay decision, not from the repair, and the campaign does not reach it.
+  The ECO's scene (a) reaches it: packet 157 is delivered twice and 158 is lost
+  (``runs/eco_bench.rst``).
 - The top was not synthesized or laid out again. The NRDY header now comes through a
   four-way multiplexer of 15 bits, in front of the arbiter's header multiplexer.
 

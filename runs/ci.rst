@@ -89,3 +89,9 @@ with their crossing checks bound in.
 At ``fbeae6a``, the last commit with anything but CI records, ``.ci/run`` passed again from a
 fresh ``git clone`` with an empty ``HOME`` (exit 0) in 16 minutes 7 seconds, with the same
 checks passing.
+
+At ``ce5d21f``, with the ECO of release 1.2, ``.ci/run`` passed from a fresh ``git clone`` with an
+empty ``HOME`` (exit 0) in 17 minutes 33 seconds. It adds the top ECO level's lock, design and
+bench checks, whose one failing run (``review``, an open fault) is listed in ``signoff/pending``
+(``SIGNOFF PARTIAL ... open: bench``), the patched case files against the patched model, and
+the ECO's whole bench, whose two failing runs match ``runs/eco_bench_misses.tsv``.
