@@ -108,7 +108,9 @@ leaves the store and its payload is read and discarded, and the counts are widen
 It passes all twelve runs and the unit benches, but it adds 16 registers and about 125 gates at
 the top, leaves two cases of (a) open (two LGOODs lost in a row, and one of the hub's own
 entries behind the first voided one), brings two paths of -0.37 and -0.30 ns into synthesis's
-ten worst, and made seeds 20, 26 and 92 of a 200-seed campaign fail. It is not taken. Both
+ten worst, and made seeds 20, 26 and 92 of a 200-seed campaign fail (with the bench's credit
+check of that time; seeds 20 and 26 pass with its part for (b) alone). It is not taken and is
+kept as ``runs/eco/upstream_fix_tried.patch``, which ``make eco-src`` does not apply. Both
 faults stay open (README).
 
 Campaign seed 87
