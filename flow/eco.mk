@@ -128,13 +128,13 @@ eco_run_$(1) = mkdir -p $$($(1)_ECO_OUT)/logs $$($(1)_ECO_OUT)/reports && \
 
 # the cones and hold buffers on the spares, with the touched nets' wires taken off
 $$($(1)_ECO_STAMPS)/eco_patch.sha: $(ECO_BASE)/$(1)/6_final.odb $$($(1)_ECO_CONES)/eco.json $$($(1)_ECO_CONES)/eco_plan.tcl \
-    $$($(1)_COMMON) flow/common/eco_patch.tcl $(wildcard flow/$(1)/eco.tcl) $(3) FORCE
+    $$($(1)_COMMON) flow/common/eco_open.tcl flow/common/eco_patch.tcl $(wildcard flow/$(1)/eco.tcl) $(3) FORCE
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),echo $$($(1)_ECO_ENV); $(PNR) -version)
 $$($(1)_ECO_OUT)/5_1_eco.def: $$($(1)_ECO_STAMPS)/eco_patch.sha
 	$$(call eco_run_$(1),eco_patch.tcl,eco_patch)
 
 # the touched nets routed in a scratch session that holds every other wire, spliced back
-$$($(1)_ECO_STAMPS)/eco_route.sha: $$($(1)_ECO_OUT)/5_1_eco.def flow/common/eco_route.tcl flow/common/eco_load.tcl \
+$$($(1)_ECO_STAMPS)/eco_route.sha: $$($(1)_ECO_OUT)/5_1_eco.def flow/common/eco_open.tcl flow/common/eco_route.tcl flow/common/eco_load.tcl \
     scripts/eco_splice.py $$($(1)_COMMON) FORCE
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),echo $$($(1)_ECO_ENV); $(PNR) -version)
 $$($(1)_ECO_OUT)/5_2_route.odb: $$($(1)_ECO_STAMPS)/eco_route.sha

@@ -1,14 +1,6 @@
 # metal-only change on the base level's routed database: the mapped cones and hold buffers on
 # spare cells, with the touched nets' wires taken off for the scratch session to route
-source $::env(FLOW_DIR)/common/platform.tcl
-source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
-set_thread_count $::env(NUM_CORES)
-
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
+source $::env(FLOW_DIR)/common/eco_open.tcl
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
   set name [string toupper $corner]_LIB_FILES

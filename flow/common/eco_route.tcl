@@ -1,15 +1,7 @@
 # the touched nets of a metal-only change, routed in a scratch session from the patched DEF in
 # which every other net is special and its shapes special wires, so that the router takes them as
 # fixed metal and moves none of them
-source $::env(FLOW_DIR)/common/platform.tcl
-source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
-set_thread_count $::env(NUM_CORES)
-
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
+source $::env(FLOW_DIR)/common/eco_open.tcl
 read_def $::env(PNR_OUT)/5_1_eco.def
 set block [ord::get_db_block]
 set reports $::env(PNR_OUT)/reports
