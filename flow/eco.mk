@@ -87,11 +87,11 @@ $$($(1)_ECO_SYNTH)/$(1).v: $$($(1)_ECO_SYNTH)/inputs.sha
 # their new fan-in cones mapped onto the kinds of the spare cells
 $(1)_ECO_CONES := $(ECO_BUILD)/$(1)/cones
 
-$$($(1)_ECO_CONES)/inputs.sha: $$($(1)_ECO_SYNTH)/$(1).v $(ECO_BASE)/$(1)/synth/$(1).v $(3) FORCE
+$$($(1)_ECO_CONES)/inputs.sha: $$($(1)_ECO_SYNTH)/$(1).v $(ECO_BASE)/$(1)/synth/$(1).v $(ECO_BASE)/$(1)/6_final.v $(3) FORCE
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) scripts/eco_cones.py flow/$(1)/settings.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
 $$($(1)_ECO_CONES)/eco.json: $$($(1)_ECO_CONES)/inputs.sha
-	python3 scripts/eco_cones.py --old $(ECO_BASE)/$(1)/synth/$(1).v --new $$($(1)_ECO_SYNTH)/$(1).v \
+	python3 scripts/eco_cones.py --old $(ECO_BASE)/$(1)/synth/$(1).v --new $$($(1)_ECO_SYNTH)/$(1).v --placed $(ECO_BASE)/$(1)/6_final.v \
 	  $$(addprefix --lib ,$(SLOW_LIBS) $(3)) --top $(1) --out $$($(1)_ECO_CONES) > $$($(1)_ECO_CONES)/cones.log 2>&1 \
 	  || { cat $$($(1)_ECO_CONES)/cones.log; exit 1; }
 	cat $$($(1)_ECO_CONES)/cones.log

@@ -1,18 +1,28 @@
 #!/usr/bin/env python3
 """Registers whose next state, reset or clock differs between two synthesized netlists of one
-level, and the new fan-in cones of those pins as a small module for mapping onto spare cells.
+level, and the new logic that gives them their new function, as a small module for mapping onto
+spare cells.
 
-usage: eco_cones.py --old OLD.v --new NEW.v --lib SLOW.lib [--lib ...] --top TOP --out DIR
+The new logic drives register pins, the pins of new registers (which go on spare flops), and old
+nets whose driver it replaces where one such net gives many registers their new function at
+once (an enable or a select). It reads register outputs, ports, and old nets that are proven equal
+to what it needs. Where the old netlist's gates are read or cut off, --placed names the start
+database's netlist, whose gates alone qualify.
+
+usage: eco_cones.py --old OLD.v --new NEW.v --placed FINAL.v --lib SLOW.lib [--lib ...] --top TOP --out DIR
        eco_cones.py --plan DIR      after the cone in DIR has been mapped to DIR/mapped.v
 """
 import argparse
 import json
+import os
 import random
 import re
 import sys
 
 EXHAUSTIVE = 14
 RANDOM_PATTERNS = 2048
+SIGNATURE_PATTERNS = 256
+REUSE_EXHAUSTIVE = 18
 
 
 def strip_comments(text):
@@ -151,6 +161,11 @@ class Level:
             if cell["sequential"] and "D" in inst["pins"]:
                 self.registers[register_key(name)] = name
 
+    def resolve(self, net):
+        while net in self.netlist.assigns:
+            net = self.netlist.assigns[net]
+        return net
+
     def source(self, net):
         """The cut point or gate that drives a net."""
         while net in self.netlist.assigns:
@@ -219,15 +234,36 @@ def evaluate(level, net, values, cache, width):
     if key in cache:
         return cache[key]
     inst = level.netlist.insts[origin[1]]
-    function = level.cells[inst["cell"]]["pins"][origin[2]]["function"]
-    expression = function.replace("!", " ~ ").replace("*", " & ").replace("+", " | ")
-    expression = re.sub(r"(?<=[A-Za-z0-9_)])\s+(?=[A-Za-z(~])", " & ", expression)
-    local = {}
-    for pin in set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", expression)):
-        local[pin] = evaluate(level, inst["pins"][pin], values, cache, width)
-    result = eval(expression, {"__builtins__": {}}, local) & mask
+    code, pins = compiled_function(level.cells[inst["cell"]]["pins"][origin[2]]["function"])
+    local = {pin: evaluate(level, inst["pins"][pin], values, cache, width) for pin in pins}
+    result = eval(code, {"__builtins__": {}}, local) & mask
     cache[key] = result
     return result
+
+
+COMPILED = {}
+
+
+def compiled_function(function):
+    if function not in COMPILED:
+        expression = function.replace("!", " ~ ").replace("*", " & ").replace("+", " | ")
+        expression = re.sub(r"(?<=[A-Za-z0-9_)])\s+(?=[A-Za-z(~])", " & ", expression)
+        pins = sorted(set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", expression)))
+        COMPILED[function] = (compile(expression.strip(), function, "eval"), pins)
+    return COMPILED[function]
+
+
+class RandomValues(dict):
+    """Random patterns for every cut point, drawn when first read."""
+
+    def __init__(self, width):
+        super().__init__()
+        self.width = width
+
+    def __missing__(self, key):
+        value = random.getrandbits(self.width)
+        self[key] = value
+        return value
 
 
 def patterns(support, width, exhaustive):
@@ -292,7 +328,58 @@ def plan(folder):
     counts = {}
     for gate in gates:
         counts[gate["master"]] = counts.get(gate["master"], 0) + 1
-    result = {"gates": gates, "inputs": cones["references"], "sinks": sinks, "counts": counts}
+    flops = cones.get("new_flops", [])
+    if flops:
+        counts["sg13g2_dfrbpq_1 (new registers)"] = len(flops)
+
+    # cells joined by the cone's own nets form a group, placed around its own pins in the start
+    # database, so that separate changes are not pulled to one middle
+    parent = {}
+
+    def find(item):
+        parent.setdefault(item, item)
+        while parent[item] != item:
+            parent[item] = parent[parent[item]]
+            item = parent[item]
+        return item
+
+    def join(first, second):
+        parent[find(first)] = find(second)
+
+    flop_cut = {name: reference["register"] for name, reference in cones["references"].items()
+                if reference["kind"] == "flop"}
+    for gate in gates:
+        for net in gate["pins"].values():
+            if net not in ("1'b0", "1'b1"):
+                join("gate:" + gate["name"], "net:" + net)
+    for sink in sinks:
+        if sink["net"] not in ("1'b0", "1'b1"):
+            join("sink:" + sink["instance"], "net:" + sink["net"])
+        if sink["instance"].startswith("new:"):
+            join("sink:" + sink["instance"], "flop:" + sink["register"])
+    for name, register in flop_cut.items():
+        join("net:" + name, "flop:" + register)
+    groups = {}
+    for gate in gates:
+        gate["group"] = find("gate:" + gate["name"])
+    for flop in flops:
+        flop["group"] = find("flop:" + flop["register"])
+    for name in cones["references"]:
+        if name not in flop_cut:
+            groups.setdefault(find("net:" + name), {"inputs": [], "sinks": []})["inputs"].append(name)
+    for sink in sinks:
+        if not sink["instance"].startswith("new:") and sink["net"] not in ("1'b0", "1'b1"):
+            groups.setdefault(find("sink:" + sink["instance"]), {"inputs": [], "sinks": []})["sinks"].append(sink["instance"])
+    numbers = {}
+    for item in [gate["group"] for gate in gates] + [flop["group"] for flop in flops]:
+        numbers.setdefault(item, len(numbers))
+    for gate in gates:
+        gate["group"] = numbers[gate["group"]]
+    for flop in flops:
+        flop["group"] = numbers[flop["group"]]
+    group_points = {numbers[key]: value for key, value in groups.items() if key in numbers}
+    result = {"gates": gates, "inputs": cones["references"], "sinks": sinks, "counts": counts, "flops": flops,
+              "groups": group_points}
     json.dump(result, open(f"{folder}/eco.json", "w"), indent=1)
 
     # the same plan as Tcl lists for the layout step
@@ -311,6 +398,17 @@ def plan(folder):
         for name, reference in sorted(result["inputs"].items()):
             fields = " ".join(f"{key} {braced(value)}" for key, value in sorted(reference.items()))
             channel.write(f"  {braced(name)} {{{fields}}}\n")
+        channel.write("}\nset eco_flops {\n")
+        for flop in flops:
+            channel.write(f"  {{{braced(flop['register'])} {braced(flop['clock_like'])} {flop['group']}}}\n")
+        channel.write("}\nset eco_gate_groups {\n")
+        for gate in gates:
+            channel.write(f"  {braced(gate['name'])} {gate['group']}\n")
+        channel.write("}\nset eco_groups {\n")
+        for number, points in sorted(group_points.items()):
+            inputs = " ".join(braced(name) for name in points["inputs"])
+            sinks_of = " ".join(braced(name) for name in sorted(set(points["sinks"])))
+            channel.write(f"  {number} {{{{{inputs}}} {{{sinks_of}}}}}\n")
         channel.write("}\nset eco_sinks {\n")
         for sink in sinks:
             channel.write(f"  {{{braced(sink['instance'])} {braced(sink['pin'])} {braced(sink['net'])}}}\n")
@@ -318,6 +416,219 @@ def plan(folder):
     print("mapped cells: " + (", ".join(f"{count} {master}" for master, count in sorted(counts.items())) or "none"))
     for sink in sinks:
         print(f"sink: {sink['instance']}/{sink['pin']} from {sink['net']}")
+
+
+def function_of(level, origin):
+    inst = level.netlist.insts[origin[1]]
+    return inst, level.cells[inst["cell"]]["pins"][origin[2]]["function"]
+
+
+def find_substitutions(old, new, placed, changed, width):
+    """Nets of the start netlist whose driver the new logic replaces, found by walking the old and
+    new cones of each changed register side by side down to where they first differ in form, and
+    kept only where every register reading them then takes its new next state on random patterns."""
+    values = RandomValues(width)
+    old_cache, new_cache = {}, {}
+
+    def present(origin):
+        if placed is None:
+            return True
+        twin = placed.insts.get(origin[1])
+        _, function = function_of(old, origin)
+        return twin is not None and old.cells.get(twin["cell"], {}).get("pins", {}).get(origin[2], {}).get("function") == function
+
+    def cone_nets(level, net, nets):
+        if net in nets:
+            return
+        nets.add(net)
+        origin = level.source(net)
+        if origin[0] == "gate":
+            inst, function = function_of(level, origin)
+            for pin in compiled_function(function)[1]:
+                cone_nets(level, inst["pins"][pin], nets)
+
+    # for each changed pin, the old gates whose output, driven by one net of the new cone (or its
+    # complement), gives the pin its new function on every pattern where that output matters
+    mask = (1 << width) - 1
+    fixes = {}
+    for item in changed:
+        if item["pin"] not in ("D", "RESET_B") or complement(item["old_instance"]) != complement(item["new_instance"]):
+            continue
+        new_net = new.netlist.insts[item["new_instance"]]["pins"][item["pin"]]
+        old_net = old.netlist.insts[item["old_instance"]]["pins"][item["pin"]]
+        target = evaluate(new, new_net, values, new_cache, width)
+        gates, cuts = {}, set()
+        old.cone(old_net, gates, cuts)
+        if len(gates) > 300:
+            continue
+        candidates = set()
+        cone_nets(new, new_net, candidates)
+        signatures = {}
+        for net in sorted(candidates):
+            signatures.setdefault(evaluate(new, net, values, new_cache, width), net)
+        base = {}
+        evaluate(old, old_net, values, base, width)
+        readers = {}
+        for key, (inst, function) in gates.items():
+            for pin in compiled_function(function)[1]:
+                origin = old.source(inst["pins"][pin])
+                if origin[0] == "gate":
+                    readers.setdefault((origin[1], origin[2]), set()).add(key)
+        for gate in gates:
+            if not present(("gate",) + gate):
+                continue
+            above = set()
+            stack = [gate]
+            while stack:
+                for reader in readers.get(stack.pop(), ()):
+                    if reader not in above:
+                        above.add(reader)
+                        stack.append(reader)
+            partial = {key: value for key, value in base.items() if key not in above}
+            partial[gate] = 0
+            low = evaluate(old, old_net, values, dict(partial), width)
+            partial[gate] = mask
+            high = evaluate(old, old_net, values, partial, width)
+            care = low ^ high
+            if (low ^ target) & ~care & mask:
+                continue
+            wanted = ~(target ^ high) & care & mask
+            found = 0
+            for signature, net in signatures.items():
+                if (signature ^ wanted) & care == 0:
+                    fixes.setdefault((gate, net, False), set()).add((item["register"], item["pin"]))
+                    found += 1
+                elif (signature ^ ~wanted) & care == 0:
+                    fixes.setdefault((gate, net, True), set()).add((item["register"], item["pin"]))
+                    found += 1
+                if found == 4:
+                    break
+
+    # register pins and gates that read each net of the start netlist
+    gate_readers, pin_readers = {}, {}
+    for name, inst in old.netlist.insts.items():
+        cell = old.cells[inst["cell"]]
+        if cell["sequential"]:
+            key = register_key(name)
+            if old.registers.get(key) == name:
+                for pin in ("D", "RESET_B"):
+                    if pin in inst["pins"]:
+                        pin_readers.setdefault(old.resolve(inst["pins"][pin]), []).append((key, pin))
+            continue
+        for pin, info in cell["pins"].items():
+            if info["direction"] == "output" and info["function"] is not None and pin in inst["pins"]:
+                for input_pin in compiled_function(info["function"])[1]:
+                    gate_readers.setdefault(old.resolve(inst["pins"][input_pin]), []).append((name, pin))
+
+    def reached(gate):
+        pins, seen = set(), {gate}
+        stack = [gate]
+        while stack:
+            name, pin = stack.pop()
+            net = old.resolve(old.netlist.insts[name]["pins"][pin])
+            pins.update(pin_readers.get(net, ()))
+            for reader in gate_readers.get(net, ()):
+                if reader not in seen:
+                    seen.add(reader)
+                    stack.append(reader)
+        return pins
+
+    changed_pins = {(item["register"], item["pin"]) for item in changed}
+    common = set(old.registers) & set(new.registers)
+
+    def trial(gate, net, inverted):
+        """The changed pins that a substitution gives their new function, or None when it changes
+        a pin that must keep its function."""
+        value = evaluate(new, net, values, new_cache, width)
+        cache = {gate: value ^ mask if inverted else value}
+        fixed = set()
+        for key, pin in reached(gate):
+            if key not in common:
+                continue
+            before = logical_d(old, key, pin, values, cache, width)
+            after = logical_d(new, key, pin, values, new_cache, width)
+            if before == after:
+                if (key, pin) in changed_pins:
+                    fixed.add((key, pin))
+            elif (key, pin) not in changed_pins:
+                return None
+        return fixed
+
+    # the fewest substitutions that cover the most pins, largest first, each tried on every pin it reaches
+    substitutions = {}
+    covered = set()
+    print(f"substitution candidates: {len(fixes)}", file=sys.stderr, flush=True)
+    ranked = sorted(((-len(pins), gate, net, inverted) for (gate, net, inverted), pins in fixes.items()
+                     if len(pins) > 1 or len(fixes) < 20000))
+    for _, gate, net, inverted in ranked:
+        pins = fixes[(gate, net, inverted)]
+        if gate in substitutions or not pins - covered:
+            continue
+        fixed = trial(gate, net, inverted)
+        if fixed is None or not fixed - covered:
+            continue
+        substitutions[gate] = (net, inverted)
+        covered |= fixed
+
+    # every register that reads a substituted net must take its new next state
+    while True:
+        tainted = tainted_gates(old, substitutions)
+        keys = []
+        for key in sorted(set(old.registers) & set(new.registers)):
+            for pin in ("D", "RESET_B"):
+                net = old.netlist.insts[old.registers[key]]["pins"].get(pin)
+                origin = old.source(net) if net is not None else ("const", 0)
+                if origin[0] == "gate" and (origin[1], origin[2]) in tainted:
+                    keys.append((key, pin))
+        check_values = RandomValues(RANDOM_PATTERNS)
+        new_check = {}
+        old_check = {}
+        for key, (net, inverted) in substitutions.items():
+            value = evaluate(new, net, check_values, new_check, RANDOM_PATTERNS)
+            old_check[key] = value ^ ((1 << RANDOM_PATTERNS) - 1) if inverted else value
+        broken = []
+        explained = set()
+        for key, pin in keys:
+            before = logical_d(old, key, pin, check_values, old_check, RANDOM_PATTERNS)
+            after = logical_d(new, key, pin, check_values, new_check, RANDOM_PATTERNS)
+            if before == after:
+                if (key, pin) in changed_pins:
+                    explained.add((key, pin))
+            elif (key, pin) not in changed_pins:
+                broken.append((key, pin))
+        print(f"substitutions: {len(substitutions)}, register pins reading them {len(keys)}, "
+              f"explained {len(explained)}, unchanged ones broken {len(broken)}", file=sys.stderr, flush=True)
+        if not broken:
+            return substitutions, explained
+        # a substitution that an unchanged register reads is dropped
+        for key, pin in broken:
+            gates, cuts = {}, set()
+            old.cone(old.netlist.insts[old.registers[key]]["pins"][pin], gates, cuts)
+            for gate in gates:
+                substitutions.pop(gate, None)
+
+
+def tainted_gates(old, substitutions):
+    """Gates of the start netlist whose output a substitution changes."""
+    memo = {}
+
+    def visit(key):
+        if key in memo:
+            return memo[key]
+        memo[key] = key in substitutions
+        inst, function = function_of(old, ("gate", key[0], key[1]))
+        for pin in set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", function)):
+            origin = old.source(inst["pins"][pin])
+            if origin[0] == "gate" and visit((origin[1], origin[2])):
+                memo[key] = True
+        return memo[key]
+
+    for name, inst in old.netlist.insts.items():
+        cell = old.cells[inst["cell"]]
+        for pin, info in cell["pins"].items():
+            if info["direction"] == "output" and info["function"] is not None and not cell["sequential"]:
+                visit((name, pin))
+    return {key for key, value in memo.items() if value}
 
 
 def main():
@@ -331,6 +642,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--placed", help="the start database's netlist: only its gates are read again")
     args = parser.parse_args()
     random.seed(args.seed)
 
@@ -365,6 +677,57 @@ def main():
             changed.append({"register": key, "pin": "CLK", "old_instance": old.registers[key],
                             "new_instance": new.registers[key], "support": [old_clock, new_clock]})
 
+    placed = Netlist(args.placed, args.top) if args.placed else None
+    substitutions, explained = find_substitutions(old, new, placed, changed, SIGNATURE_PATTERNS)
+    tainted = tainted_gates(old, substitutions)
+
+    # nets of the start netlist that the new cones can read instead of new gates: equal on random
+    # patterns first, then on every pattern of their joint inputs, and present in the layout
+    signature_values = RandomValues(SIGNATURE_PATTERNS)
+    old_cache, new_cache = {}, {}
+    by_signature = {}
+    for name, inst in old.netlist.insts.items():
+        cell = cells[inst["cell"]]
+        if cell["sequential"] or inst["cell"].startswith(("sg13g2_tie", "sg13g2_buf", "sg13g2_dlygate")):
+            continue
+        for pin, info in cell["pins"].items():
+            if info["direction"] != "output" or info["function"] is None or pin not in inst["pins"]:
+                continue
+            if (name, pin) in tainted:
+                continue
+            if placed is not None:
+                twin = placed.insts.get(name)
+                if twin is None or cells.get(twin["cell"], {}).get("pins", {}).get(pin, {}).get("function") != info["function"]:
+                    continue
+            signature = evaluate(old, inst["pins"][pin], signature_values, old_cache, SIGNATURE_PATTERNS)
+            by_signature.setdefault(signature, []).append((name, pin))
+    mask = (1 << SIGNATURE_PATTERNS) - 1
+    reuse_count = {"proven": 0, "unproven": 0}
+
+    def proven_equal(new_net, old_net, inverted):
+        gates_old, cuts_old, gates_new, cuts_new = {}, set(), {}, set()
+        old.cone(old_net, gates_old, cuts_old)
+        new.cone(new_net, gates_new, cuts_new)
+        support = {cut for cut in cuts_old | cuts_new if not cut.startswith("const:")}
+        if len(support) > REUSE_EXHAUSTIVE:
+            return False
+        width = 1 << len(support)
+        values = patterns(support, width, True)
+        before = evaluate(old, old_net, values, {}, width)
+        after = evaluate(new, new_net, values, {}, width)
+        return after == (before ^ ((1 << width) - 1) if inverted else before)
+
+    def reusable(net):
+        signature = evaluate(new, net, signature_values, new_cache, SIGNATURE_PATTERNS)
+        for inverted, key in ((False, signature), (True, signature ^ mask)):
+            for name, pin in by_signature.get(key, [])[:8]:
+                if proven_equal(net, old.netlist.insts[name]["pins"][pin], inverted):
+                    reuse_count["proven"] += 1
+                    return name, pin, inverted
+        if signature in by_signature or signature ^ mask in by_signature:
+            reuse_count["unproven"] += 1
+        return None
+
     # the new cones as one module, each gate by its Liberty function
     lines = []
     inputs = set()
@@ -378,6 +741,8 @@ def main():
             net_names[net] = f"n{len(net_names)}"
         return net_names[net]
 
+    reused = {}
+
     def emit(net):
         origin = new.source(net)
         if origin[0] == "const":
@@ -386,12 +751,23 @@ def main():
             cut = cut_id(origin)
             name = "cut_" + re.sub(r"[^A-Za-z0-9_]", "_", cut)
             inputs.add((name, cut))
-            # the start database's flop may keep the other polarity than the new netlist's
+            # the start database's flop may keep the other polarity than the new netlist's; a new
+            # register's spare flop copies the new netlist's flop
             if origin[0] == "reg" and origin[2] == "Q" and origin[1] in old.registers:
                 if complement(old.registers[origin[1]]) != origin[3]:
                     return f"(~{name})"
             return name
         key = (origin[1], origin[2])
+        if key in reused:
+            return reused[key]
+        match = reusable(net)
+        if match is not None:
+            name, pin, inverted = match
+            cut = f"cell:{name}:{pin}"
+            name = "old_" + re.sub(r"[^A-Za-z0-9_]", "_", f"{name}_{pin}")
+            inputs.add((name, cut))
+            reused[key] = f"(~{name})" if inverted else name
+            return reused[key]
         wire = local_name(net)
         if key not in emitted:
             emitted.add(key)
@@ -405,7 +781,18 @@ def main():
         return wire
 
     sinks = []
-    for index, item in enumerate(change for change in changed if change["pin"] in ("D", "RESET_B")):
+    for (instance_name, pin), (net, inverted) in sorted(substitutions.items()):
+        expression = emit(net)
+        if inverted:
+            expression = f"(~{expression})"
+        if expression in ("1'b0", "1'b1"):
+            sys.exit(f"eco_cones: the new driver of {instance_name}/{pin} is a constant")
+        output = f"sink_{len(sinks)}"
+        outputs.append(output)
+        body.append(f"  assign {output} = {expression};")
+        sinks.append({"output": output, "register": "", "instance": "drive:" + instance_name, "pin": pin})
+    for index, item in enumerate(change for change in changed
+                                 if change["pin"] in ("D", "RESET_B") and (change["register"], change["pin"]) not in explained):
         instance = new.netlist.insts[item["new_instance"]]
         expression = emit(instance["pins"][item["pin"]])
         # the flop of the start database keeps its own polarity
@@ -416,11 +803,38 @@ def main():
             sinks.append({"output": expression, "register": item["register"], "instance": item["old_instance"],
                           "pin": item["pin"]})
             continue
-        output = f"sink_{index}"
+        output = f"sink_{len(sinks)}"
         outputs.append(output)
         body.append(f"  assign {output} = {expression};")
         sinks.append({"output": output, "register": item["register"], "instance": item["old_instance"],
                       "pin": item["pin"]})
+
+    # each new register on a spare flop, its D and reset from the new cones, its clock from the
+    # register of the start netlist nearest to it by name that shares its clock
+    new_flops = []
+    clocks = {key: clock_root(new, new.netlist.insts[new.registers[key]]["pins"]["CLK"]) for key in new.registers}
+    for key in added:
+        instance = new.netlist.insts[new.registers[key]]
+        if instance["cell"] != "sg13g2_dfrbpq_1":
+            sys.exit(f"eco_cones: new register {key} is a {instance['cell']}, which no spare flop copies")
+        peers = [other for other in old.registers if other in new.registers and clocks[other] == clocks[key]]
+        if not peers:
+            sys.exit(f"eco_cones: no register of the start netlist shares the clock {clocks[key]} of {key}")
+        def shared(other):
+            return len(os.path.commonprefix([key, other]))
+        peer = max(sorted(peers), key=shared)
+        new_flops.append({"register": key, "clock": clocks[key], "clock_like": old.registers[peer]})
+        for pin in ("D", "RESET_B"):
+            expression = emit(instance["pins"][pin])
+            if pin == "RESET_B" and expression == "1'b1":
+                continue
+            if expression in ("1'b0", "1'b1"):
+                sinks.append({"output": expression, "register": key, "instance": "new:" + key, "pin": pin})
+                continue
+            output = f"sink_{len(sinks)}"
+            outputs.append(output)
+            body.append(f"  assign {output} = {expression};")
+            sinks.append({"output": output, "register": key, "instance": "new:" + key, "pin": pin})
 
     ports = sorted(name for name, _ in inputs) + outputs
     lines.append(f"module eco_cone({', '.join(ports)});")
@@ -440,6 +854,11 @@ def main():
         kind, _, rest = cut.partition(":")
         if kind == "reg":
             key, pin = rest.rsplit(":", 1)
+            if key in added:
+                if pin != "Q":
+                    sys.exit(f"eco_cones: new register {key} is read at its pin {pin}")
+                references[name] = {"kind": "flop", "register": key}
+                continue
             if key not in old.registers:
                 sys.exit(f"eco_cones: register {key} of the new cone is not in the start netlist")
             references[name] = {"kind": "pin", "instance": old.registers[key], "pin": pin}
@@ -453,7 +872,7 @@ def main():
 
     result = {
         "old": args.old, "new": args.new, "compared": compared, "references": references,
-        "added_registers": added, "removed_registers": removed,
+        "added_registers": added, "removed_registers": removed, "new_flops": new_flops,
         "changed": changed, "inputs": {name: cut for name, cut in sorted(inputs)}, "sinks": sinks,
     }
     json.dump(result, open(f"{args.out}/cones.json", "w"), indent=1)
@@ -462,9 +881,16 @@ def main():
     print(f"registers added: {len(added)}, removed: {len(removed)}")
     for item in changed:
         print(f"changed: {item['register']} {item['pin']} ({len(item['support'])} inputs)")
+    for flop in new_flops:
+        print(f"new register: {flop['register']} on a spare flop, clock {flop['clock']} as {flop['clock_like']}")
+    # a removed register keeps its flop, whose loads the new cones no longer read
+    for key in removed:
+        print(f"removed register: {key}, left in place without loads")
+    print(f"nets of the start netlist driven by new logic: {len(substitutions)}, which give "
+          f"{len(explained)} of {len([item for item in changed if item['pin'] != 'CLK'])} changed register pins their new function")
+    print(f"nets of the start netlist read again: {reuse_count['proven']} "
+          f"(equal on random patterns but not proven: {reuse_count['unproven']})")
     print(f"cone: {len(inputs)} inputs, {len(body) - len(outputs)} gates before mapping, {len(outputs)} sinks")
-    if added or removed:
-        sys.exit("eco_cones: registers were added or removed, which a metal-only change cannot follow")
 
 
 if __name__ == "__main__":

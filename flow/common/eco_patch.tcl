@@ -43,6 +43,9 @@ proc must_find_inst {block name} {
 set nets [dict create]
 set places [dict create]
 dict for {name reference} $eco_inputs {
+  if {[dict get $reference kind] eq "flop"} {
+    continue
+  }
   if {[dict get $reference kind] eq "port"} {
     set bterm [$block findBTerm [dict get $reference name]]
     if {$bterm eq "NULL"} {
@@ -62,9 +65,14 @@ dict for {name reference} $eco_inputs {
   }
 }
 set sink_places {}
+# a sink is a register pin, a new register's pin, or an old gate whose net the new logic drives
+proc sink_name {name} {
+  regsub {^drive:} $name {} name
+  return $name
+}
 foreach sink $eco_sinks {
-  if {[lindex $sink 2] ni {1'b0 1'b1}} {
-    lappend sink_places [center [must_find_inst $block [lindex $sink 0]]]
+  if {[lindex $sink 2] ni {1'b0 1'b1} && ![string match new:* [lindex $sink 0]]} {
+    lappend sink_places [center [must_find_inst $block [sink_name [lindex $sink 0]]]]
   }
 }
 
@@ -117,10 +125,155 @@ foreach point $anchor_points {
 }
 set count [llength $anchor_points]
 set anchor [list [expr {$count ? $anchor_x / $count : 0}] [expr {$count ? $anchor_y / $count : 0}]]
+
+# each group of cells that the cone's own nets join is placed around its own pins
+proc mean {points fallback} {
+  if {![llength $points]} {
+    return $fallback
+  }
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+set group_anchor [dict create]
+dict for {group points} $eco_groups {
+  lassign $points group_inputs group_sinks
+  set group_places {}
+  foreach name $group_inputs {
+    lappend group_places [dict get $places $name]
+  }
+  foreach name $group_sinks {
+    lappend group_places [center [must_find_inst $block [sink_name $name]]]
+  }
+  dict set group_anchor $group [mean $group_places $anchor]
+}
+proc anchor_of {group} {
+  if {[dict exists $::group_anchor $group]} {
+    return [dict get $::group_anchor $group]
+  }
+  return $::anchor
+}
 set reach [expr {round($::env(ECO_SPARE_REACH) * $dbu)}]
 set touched {}
 set used_spares {}
 set short {}
+set created {}
+
+# the root of a clock or reset net through its buffers, inverters and clock gates
+proc net_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return "undriven [$net getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {_(buf|inv|dlygate)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {lgcp} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return "[$inst getName]/[$driver getMTerm]"
+    }
+  }
+  return "deep"
+}
+
+# the net of the same root as a given net that a flop nearest to a point has on a pin
+proc nearest_leaf {block root pin point} {
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [regexp {^spare_\d+_} [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set gap [distance [center $inst] $point]
+    if {$best ne "" && $gap >= $best_distance} {
+      continue
+    }
+    if {[net_root [$iterm getNet]] eq $root} {
+      set best [$iterm getNet]
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
+# each new register on the nearest free spare flop, clocked as its named peer, through the leaf
+# of that clock nearest to it when the spare stands on another clock
+set flop_spares [dict create]
+foreach flop $eco_flops {
+  lassign $flop register peer group
+  set want [net_root [[[must_find_inst $block $peer] findITerm CLK] getNet]]
+  set best ""
+  set best_distance 0
+  foreach inst $free {
+    if {[[$inst getMaster] getName] ni {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1} || [lsearch -exact $used_spares $inst] >= 0} {
+      continue
+    }
+    set gap [distance [center $inst] [anchor_of $group]]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $inst
+      set best_distance $gap
+    }
+  }
+  if {$best eq "" || $best_distance > $reach} {
+    lappend short [list "flop for $register" [expr {$best eq "" ? "none" : $best_distance / double($dbu)}]]
+    continue
+  }
+  lappend used_spares $best
+  dict set flop_spares $register $best
+  if {[$best findITerm SCE] ne "NULL"} {
+    set scan_enable [[$best findITerm SCE] getNet]
+    if {$scan_enable eq "NULL" || ![string match *tielo* [$scan_enable getName]]} {
+      error "eco: spare [$best getName] has its scan enable off its low tie"
+    }
+  }
+  set clock [[$best findITerm CLK] getNet]
+  set clock_note "on [$clock getName]"
+  if {[net_root $clock] ne $want} {
+    set leaf [nearest_leaf $block $want CLK [center $best]]
+    if {$leaf eq ""} {
+      error "eco: no leaf of clock $want for $register"
+    }
+    edit [$best findITerm CLK] {
+      lappend touched $clock
+      [$best findITerm CLK] disconnect
+      [$best findITerm CLK] connect $leaf
+    }
+    lappend touched $leaf
+    set clock_note "moved from [$clock getName] ([net_root $clock]) to [$leaf getName] ($want)"
+  }
+  set output [odb::dbNet_create $block eco_flop_[dict size $flop_spares]]
+  edit [$best findITerm Q] {
+    [$best findITerm Q] connect $output
+  }
+  lappend touched $output
+  dict for {name reference} $eco_inputs {
+    if {[dict get $reference kind] eq "flop" && [dict get $reference register] eq $register} {
+      dict set nets $name $output
+    }
+  }
+  puts $log [format "%-20s on %-28s %7.1f um from its group's middle, clock %s" $register [$best getName] \
+    [expr {$best_distance / double($dbu)}] $clock_note]
+}
+
 foreach gate $eco_gates {
   lassign $gate gate_name master gate_pins
   set best ""
@@ -129,7 +282,7 @@ foreach gate $eco_gates {
     if {[[$inst getMaster] getName] ne $master || [lsearch -exact $used_spares $inst] >= 0} {
       continue
     }
-    set gap [distance [center $inst] $anchor]
+    set gap [distance [center $inst] [anchor_of [dict get $eco_gate_groups $gate_name]]]
     if {$best eq "" || $gap < $best_distance} {
       set best $inst
       set best_distance $gap
@@ -140,7 +293,7 @@ foreach gate $eco_gates {
     continue
   }
   lappend used_spares $best
-  puts $log [format "%-20s on %-28s %7.1f um from the cone's middle" $gate_name [$best getName] \
+  puts $log [format "%-20s on %-28s %7.1f um from its group's middle" $gate_name [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 
   # spare inputs leave their ties by metal
@@ -152,6 +305,7 @@ foreach gate $eco_gates {
     } else {
       set net [odb::dbNet_create $block eco_${net_name}]
       dict set nets $net_name $net
+      lappend created $net
     }
     edit $iterm {
       if {$old ne "NULL"} {
@@ -210,7 +364,14 @@ proc shortest_tie {block value point} {
 
 foreach sink $eco_sinks {
   lassign $sink sink_instance sink_pin source
-  set inst [must_find_inst $block $sink_instance]
+  if {[string match drive:* $sink_instance]} {
+    continue
+  }
+  if {[string match new:* $sink_instance]} {
+    set inst [dict get $flop_spares [string range $sink_instance 4 end]]
+  } else {
+    set inst [must_find_inst $block $sink_instance]
+  }
   set iterm [$inst findITerm $sink_pin]
   if {$source in {1'b0 1'b1}} {
     lassign [shortest_tie $block [string index $source end] [center $inst]] net length
@@ -221,6 +382,14 @@ foreach sink $eco_sinks {
   } else {
     set net [dict get $nets $source]
     set from [$net getName]
+    # a new flop's reset comes from the leaf of the reset tree nearest to it
+    if {[string match new:* $sink_instance] && $sink_pin eq "RESET_B"} {
+      set leaf [nearest_leaf $block [net_root $net] RESET_B [center $inst]]
+      if {$leaf ne ""} {
+        set net $leaf
+        set from "[$net getName], the leaf of [net_root $net] nearest to it"
+      }
+    }
   }
   set old [$iterm getNet]
   edit $iterm {
@@ -234,7 +403,55 @@ foreach sink $eco_sinks {
     $net setDoNotTouch $held
   }
   lappend touched $net
-  puts $log "$sink_instance/$sink_pin from $from (was [expr {$old eq "NULL" ? "open" : [$old getName]}])"
+  puts $log "[$inst getName]/$sink_pin from $from (was [expr {$old eq "NULL" ? "open" : [$old getName]}])"
+}
+
+# an old gate whose net the new logic drives is cut off its net; the net keeps its name and wires
+# to its loads, and a new net of the cone merges into it
+foreach sink $eco_sinks {
+  lassign $sink sink_instance sink_pin source
+  if {![string match drive:* $sink_instance]} {
+    continue
+  }
+  set inst [must_find_inst $block [sink_name $sink_instance]]
+  set iterm [$inst findITerm $sink_pin]
+  set target [$iterm getNet]
+  if {$target eq "NULL" || [llength [$target getBTerms]]} {
+    error "eco: [$inst getName]/$sink_pin drives no net inside the level"
+  }
+  set driver [dict get $nets $source]
+  edit $iterm {
+    $iterm disconnect
+  }
+  lappend touched $target
+  if {[lsearch -exact $created $driver] >= 0} {
+    foreach load [$driver getITerms] {
+      edit $load {
+        $load disconnect
+        $load connect $target
+      }
+    }
+    dict for {name net} $nets {
+      if {$net eq $driver} {
+        dict set nets $name $target
+      }
+    }
+    set touched [lsearch -all -inline -not -exact $touched $driver]
+    set created [lsearch -all -inline -not -exact $created $driver]
+    lappend created $target
+    odb::dbNet_destroy $driver
+    set from "the new logic"
+  } else {
+    foreach load [$target getITerms] {
+      edit $load {
+        $load disconnect
+        $load connect $driver
+      }
+    }
+    lappend touched $driver
+    set from [$driver getName]
+  }
+  puts $log "[$inst getName]/$sink_pin cut off [$target getName], now driven by $from"
 }
 
 # hold repair on spare buffers: each listed pin is fed through the nearest free buffer
