@@ -112,6 +112,8 @@ $(eval $(call eco_synth_level,hub_top,hub_port,$(ECO_BASE)/hub_port/hub_port_slo
 # the ECO's layout of one level, each stage redone when its inputs' content changes:
 # $(1) level, $(2) constraints, $(3) extra inputs
 ECO_SPARE_REACH ?= 200
+# longest wire of the new logic before a buffer, in um, in a placement ECO
+ECO_MAX_WIRE ?= 250
 # the change is routed below Metal4, so that every layer from Via3 up stays as released
 ECO_TOP_LAYER ?= Metal3
 define eco_level
@@ -119,15 +121,21 @@ $(1)_ECO_OUT := $(ECO_BUILD)/$(1)
 $(1)_ECO_STAMPS := $(ECO_BUILD)/$(1)/stamps
 $(1)_ECO_ENV := LEVEL=$(1) PNR_OUT=$$($(1)_ECO_OUT) FLOW_DIR=$(CURDIR)/flow NETLIST=$$($(1)_ECO_SYNTH)/$(1).v \
   SDC_FILE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(PNR_THREADS) PNR_BUILD=$(ECO_BUILD) \
-  ECO_START=$(ECO_BASE)/$(1)/6_final.odb ECO_PLAN=$$($(1)_ECO_CONES)/eco_plan.tcl ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_TOP_LAYER=$(ECO_TOP_LAYER)
+  ECO_START=$(ECO_BASE)/$(1)/6_final.odb ECO_PLAN=$$($(1)_ECO_CONES)/eco_plan.tcl ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+  ECO_FREE_FILL=$$($(1)_ECO_OUT)/free_fill.tcl ECO_MAX_WIRE=$(ECO_MAX_WIRE)
 $(1)_ECO_LEFS := $$(subst $(PNR_BUILD)/,$(ECO_BUILD)/,$$($(1)_LEFS))
 $(1)_ECO_GDS := $$(subst $(PNR_BUILD)/,$(ECO_BUILD)/,$$($(1)_GDS))
 
 eco_run_$(1) = mkdir -p $$($(1)_ECO_OUT)/logs $$($(1)_ECO_OUT)/reports && \
   $$($(1)_ECO_ENV) $(PNR) flow/common/$$(1) > $$($(1)_ECO_OUT)/logs/$$(2).log 2>&1 || { tail -20 $$($(1)_ECO_OUT)/logs/$$(2).log; exit 1; }
 
+# fill cells that no signal wiring on Metal1 or Metal2 crosses, for new cells of a placement ECO
+$$($(1)_ECO_OUT)/free_fill.tcl: $(ECO_BASE)/$(1)/6_final.def scripts/eco_free_fill.py
+	mkdir -p $$(dir $$@)
+	python3 scripts/eco_free_fill.py --def $(ECO_BASE)/$(1)/6_final.def --out $$@
+
 # the cones and hold buffers on the spares, with the touched nets' wires taken off
-$$($(1)_ECO_STAMPS)/eco_patch.sha: $(ECO_BASE)/$(1)/6_final.odb $$($(1)_ECO_CONES)/eco.json $$($(1)_ECO_CONES)/eco_plan.tcl \
+$$($(1)_ECO_STAMPS)/eco_patch.sha: $(ECO_BASE)/$(1)/6_final.odb $$($(1)_ECO_CONES)/eco.json $$($(1)_ECO_CONES)/eco_plan.tcl $$($(1)_ECO_OUT)/free_fill.tcl \
     $$($(1)_COMMON) flow/common/eco_open.tcl flow/common/eco_patch.tcl $(wildcard flow/$(1)/eco.tcl) $(3) FORCE
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),echo $$($(1)_ECO_ENV); $(PNR) -version)
 $$($(1)_ECO_OUT)/5_1_eco.def: $$($(1)_ECO_STAMPS)/eco_patch.sha

@@ -424,9 +424,10 @@ def function_of(level, origin):
 
 
 def find_substitutions(old, new, placed, changed, width):
-    """Nets of the start netlist whose driver the new logic replaces, found by walking the old and
-    new cones of each changed register side by side down to where they first differ in form, and
-    kept only where every register reading them then takes its new next state on random patterns."""
+    """Nets of the start netlist whose driver the new logic replaces: for each changed pin, an old
+    gate whose output, driven instead by one net of the new cone, gives the pin its new function
+    wherever that output matters; taken largest first, and kept only where every register pin that
+    reads them then has its new function on random patterns (the equivalence check proves it)."""
     values = RandomValues(width)
     old_cache, new_cache = {}, {}
 

@@ -94,6 +94,14 @@ proc edit {iterm script} {
   }
 }
 
+# a connection onto a net that the tools hold, such as a tie's or a reset feed's
+proc attach {iterm net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+}
+
 # free spares: named as spares, with no net on their output, and not excluded by the level
 if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/eco.tcl]} {
   source $::env(FLOW_DIR)/$::env(LEVEL)/eco.tcl
@@ -215,116 +223,6 @@ proc nearest_leaf {block root pin point} {
   return $best
 }
 
-# each new register on the nearest free spare flop, clocked as its named peer, through the leaf
-# of that clock nearest to it when the spare stands on another clock
-set flop_spares [dict create]
-foreach flop $eco_flops {
-  lassign $flop register peer group
-  set want [net_root [[[must_find_inst $block $peer] findITerm CLK] getNet]]
-  set best ""
-  set best_distance 0
-  foreach inst $free {
-    if {[[$inst getMaster] getName] ni {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1} || [lsearch -exact $used_spares $inst] >= 0} {
-      continue
-    }
-    set gap [distance [center $inst] [anchor_of $group]]
-    if {$best eq "" || $gap < $best_distance} {
-      set best $inst
-      set best_distance $gap
-    }
-  }
-  if {$best eq "" || $best_distance > $reach} {
-    lappend short [list "flop for $register" [expr {$best eq "" ? "none" : $best_distance / double($dbu)}]]
-    continue
-  }
-  lappend used_spares $best
-  dict set flop_spares $register $best
-  if {[$best findITerm SCE] ne "NULL"} {
-    set scan_enable [[$best findITerm SCE] getNet]
-    if {$scan_enable eq "NULL" || ![string match *tielo* [$scan_enable getName]]} {
-      error "eco: spare [$best getName] has its scan enable off its low tie"
-    }
-  }
-  set clock [[$best findITerm CLK] getNet]
-  set clock_note "on [$clock getName]"
-  if {[net_root $clock] ne $want} {
-    set leaf [nearest_leaf $block $want CLK [center $best]]
-    if {$leaf eq ""} {
-      error "eco: no leaf of clock $want for $register"
-    }
-    edit [$best findITerm CLK] {
-      lappend touched $clock
-      [$best findITerm CLK] disconnect
-      [$best findITerm CLK] connect $leaf
-    }
-    lappend touched $leaf
-    set clock_note "moved from [$clock getName] ([net_root $clock]) to [$leaf getName] ($want)"
-  }
-  set output [odb::dbNet_create $block eco_flop_[dict size $flop_spares]]
-  edit [$best findITerm Q] {
-    [$best findITerm Q] connect $output
-  }
-  lappend touched $output
-  dict for {name reference} $eco_inputs {
-    if {[dict get $reference kind] eq "flop" && [dict get $reference register] eq $register} {
-      dict set nets $name $output
-    }
-  }
-  puts $log [format "%-20s on %-28s %7.1f um from its group's middle, clock %s" $register [$best getName] \
-    [expr {$best_distance / double($dbu)}] $clock_note]
-}
-
-foreach gate $eco_gates {
-  lassign $gate gate_name master gate_pins
-  set best ""
-  set best_distance 0
-  foreach inst $free {
-    if {[[$inst getMaster] getName] ne $master || [lsearch -exact $used_spares $inst] >= 0} {
-      continue
-    }
-    set gap [distance [center $inst] [anchor_of [dict get $eco_gate_groups $gate_name]]]
-    if {$best eq "" || $gap < $best_distance} {
-      set best $inst
-      set best_distance $gap
-    }
-  }
-  if {$best eq "" || $best_distance > $reach} {
-    lappend short [list $master [expr {$best eq "" ? "none" : $best_distance / double($dbu)}]]
-    continue
-  }
-  lappend used_spares $best
-  puts $log [format "%-20s on %-28s %7.1f um from its group's middle" $gate_name [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
-
-  # spare inputs leave their ties by metal
-  dict for {pin net_name} $gate_pins {
-    set iterm [$best findITerm $pin]
-    set old [$iterm getNet]
-    if {[dict exists $nets $net_name]} {
-      set net [dict get $nets $net_name]
-    } else {
-      set net [odb::dbNet_create $block eco_${net_name}]
-      dict set nets $net_name $net
-      lappend created $net
-    }
-    edit $iterm {
-      if {$old ne "NULL"} {
-        lappend touched $old
-        $iterm disconnect
-      }
-      $iterm connect $net
-    }
-    lappend touched $net
-  }
-}
-if {[llength $short]} {
-  foreach item $short {
-    puts $log "no free spare within $::env(ECO_SPARE_REACH) um: [lindex $item 0] (nearest: [lindex $item 1] um)"
-  }
-  close $log
-  error "eco: the spares within reach do not hold the cells that the change needs, see $reports/eco_patch.txt"
-}
-
 # a constant pin goes on the tie of its value whose net stays shortest with it, counted as the
 # half perimeter of its pins, so that the tied pin gets no long net that coupling could lift
 proc shortest_tie {block value point} {
@@ -360,6 +258,279 @@ proc shortest_tie {block value point} {
     }
   }
   return [list $best $best_length]
+}
+
+# a placement ECO: a cell that no spare within reach offers goes into the fill nearest to its
+# group, which it replaces, and the rest of the fill's span is filled again; no other cell moves
+set place_new [expr {[info exists ::env(ECO_PLACE_NEW)] && $::env(ECO_PLACE_NEW)}]
+set placed_new {}
+set fill_masters {}
+foreach name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
+  lappend fill_masters [[ord::get_db] findMaster $name]
+}
+if {$place_new} {
+  source $::env(ECO_FREE_FILL)
+  set free_fill [dict create]
+  foreach name $eco_free_fill {
+    dict set free_fill $name 1
+  }
+}
+proc place_new {block master_name point {existing ""}} {
+  set master [[ord::get_db] findMaster $master_name]
+  set width [$master getWidth]
+  set window [expr {150 * [$block getDbUnitsPerMicron]}]
+  lassign $point px py
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]] || ![dict exists $::free_fill [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $px) > $window || abs($y - $py) > $window} {
+      continue
+    }
+    dict lappend rows $y [list $x [[$inst getMaster] getWidth] $inst]
+  }
+  set best ""
+  set best_distance 0
+  dict for {y fills} $rows {
+    set fills [lsort -integer -index 0 $fills]
+    for {set first 0} {$first < [llength $fills]} {incr first} {
+      set start [lindex $fills $first 0]
+      set end $start
+      set span {}
+      for {set next $first} {$next < [llength $fills] && [lindex $fills $next 0] == $end && $end - $start < $width} {incr next} {
+        lappend span [lindex $fills $next 2]
+        set end [expr {$end + [lindex $fills $next 1]}]
+      }
+      if {$end - $start < $width} {
+        continue
+      }
+      set gap [expr {abs($start + $width / 2 - $px) + abs($y - $py)}]
+      if {$best eq "" || $gap < $best_distance} {
+        set best [list $start $y $end $span]
+        set best_distance $gap
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no fill free of signal wiring within 150 um of the group's middle holds a $master_name"
+  }
+  lassign $best start y end span
+  set orient [[lindex $span 0] getOrient]
+  foreach fill $span {
+    dict unset ::free_fill [$fill getName]
+    odb::dbInst_destroy $fill
+  }
+  if {$existing ne ""} {
+    set inst $existing
+  } else {
+    set inst [odb::dbInst_create $block $master eco_cell_[llength $::placed_new]]
+  }
+  $inst setOrient $orient
+  $inst setLocation $start $y
+  $inst setPlacementStatus PLACED
+  lappend ::placed_new $inst
+  set x [expr {$start + $width}]
+  foreach fill_master $::fill_masters {
+    while {$end - $x >= [$fill_master getWidth]} {
+      set fill [odb::dbInst_create $block $fill_master eco_fill_[incr ::fill_index]]
+      $fill setOrient $orient
+      $fill setLocation $x $y
+      $fill setPlacementStatus PLACED
+      set x [expr {$x + [$fill_master getWidth]}]
+    }
+  }
+  return [list $inst [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [llength $span]]
+}
+set fill_index 0
+set fills_taken 0
+
+# each cell's place: the mean of the pins it joins, the start database's fixed and the other
+# cells' moving, from its group's middle, so that a cone spread over the level keeps short wires
+set net_cells [dict create]
+set net_points [dict create]
+foreach gate $eco_gates {
+  lassign $gate gate_name master gate_pins
+  dict for {pin net_name} $gate_pins {
+    dict lappend net_cells $net_name gate:$gate_name
+  }
+}
+dict for {name reference} $eco_inputs {
+  if {[dict get $reference kind] eq "flop"} {
+    dict lappend net_cells $name flop:[dict get $reference register]
+  } else {
+    dict lappend net_points $name [dict get $places $name]
+  }
+}
+foreach sink $eco_sinks {
+  lassign $sink sink_instance sink_pin source
+  if {$source in {1'b0 1'b1}} {
+    continue
+  }
+  if {[string match new:* $sink_instance]} {
+    dict lappend net_cells $source flop:[string range $sink_instance 4 end]
+  } else {
+    dict lappend net_points $source [center [must_find_inst $block [sink_name $sink_instance]]]
+  }
+}
+set ideal [dict create]
+set cell_nets [dict create]
+dict for {net_name cells} $net_cells {
+  foreach cell $cells {
+    dict lappend cell_nets $cell $net_name
+  }
+}
+foreach gate $eco_gates {
+  dict set ideal gate:[lindex $gate 0] [anchor_of [dict get $eco_gate_groups [lindex $gate 0]]]
+}
+foreach flop $eco_flops {
+  dict set ideal flop:[lindex $flop 0] [anchor_of [lindex $flop 2]]
+}
+for {set round 0} {$round < 30} {incr round} {
+  dict for {cell nets_of} $cell_nets {
+    set points {}
+    foreach net_name $nets_of {
+      if {[dict exists $net_points $net_name]} {
+        lappend points {*}[dict get $net_points $net_name]
+      }
+      foreach other [dict get $net_cells $net_name] {
+        if {$other ne $cell} {
+          lappend points [dict get $ideal $other]
+        }
+      }
+    }
+    dict set ideal $cell [mean $points [dict get $ideal $cell]]
+  }
+}
+proc ideal_of {cell} {
+  return [dict get $::ideal $cell]
+}
+# with new cells allowed, a spare serves only near a cell's own place
+set near [expr {$place_new ? round((([info exists ::env(ECO_SPARE_NEAR)] ? $::env(ECO_SPARE_NEAR) : 40)) * $dbu) : $reach}]
+
+# each new register on the nearest free spare flop, clocked as its named peer, through the leaf
+# of that clock nearest to it when the spare stands on another clock
+set flop_spares [dict create]
+foreach flop $eco_flops {
+  lassign $flop register peer group
+  set want [net_root [[[must_find_inst $block $peer] findITerm CLK] getNet]]
+  set best ""
+  set best_distance 0
+  foreach inst $free {
+    if {[[$inst getMaster] getName] ni {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1} || [lsearch -exact $used_spares $inst] >= 0} {
+      continue
+    }
+    set gap [distance [center $inst] [ideal_of flop:$register]]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $inst
+      set best_distance $gap
+    }
+  }
+  if {($best eq "" || $best_distance > $near) && $place_new} {
+    lassign [place_new $block sg13g2_dfrbpq_1 [ideal_of flop:$register]] best distance taken
+    incr fills_taken $taken
+    set best_distance [expr {round($distance * $dbu)}]
+    set clock [[$best findITerm CLK] getNet]
+    lassign [shortest_tie $block 1 [center $best]] tie length
+    attach [$best findITerm RESET_B] $tie
+    lappend touched $tie
+  } elseif {$best eq "" || $best_distance > $reach} {
+    lappend short [list "flop for $register" [expr {$best eq "" ? "none" : $best_distance / double($dbu)}]]
+    continue
+  }
+  lappend used_spares $best
+  dict set flop_spares $register $best
+  if {[$best findITerm SCE] ne "NULL"} {
+    set scan_enable [[$best findITerm SCE] getNet]
+    if {$scan_enable eq "NULL" || ![string match *tielo* [$scan_enable getName]]} {
+      error "eco: spare [$best getName] has its scan enable off its low tie"
+    }
+  }
+  set clock [[$best findITerm CLK] getNet]
+  set clock_note [expr {$clock eq "NULL" ? "new" : "on [$clock getName]"}]
+  if {$clock eq "NULL" || [net_root $clock] ne $want} {
+    set leaf [nearest_leaf $block $want CLK [center $best]]
+    if {$leaf eq ""} {
+      error "eco: no leaf of clock $want for $register"
+    }
+    edit [$best findITerm CLK] {
+      if {$clock ne "NULL"} {
+        lappend touched $clock
+        [$best findITerm CLK] disconnect
+      }
+      attach [$best findITerm CLK] $leaf
+    }
+    lappend touched $leaf
+    set clock_note "[expr {$clock eq "NULL" ? "new" : "moved from [$clock getName] ([net_root $clock])"}], on [$leaf getName] ($want)"
+  }
+  set output [odb::dbNet_create $block eco_flop_[dict size $flop_spares]]
+  edit [$best findITerm Q] {
+    attach [$best findITerm Q] $output
+  }
+  lappend touched $output
+  dict for {name reference} $eco_inputs {
+    if {[dict get $reference kind] eq "flop" && [dict get $reference register] eq $register} {
+      dict set nets $name $output
+    }
+  }
+  puts $log [format "%-20s on %-28s %7.1f um from its own place, clock %s" $register [$best getName] \
+    [expr {$best_distance / double($dbu)}] $clock_note]
+}
+
+foreach gate $eco_gates {
+  lassign $gate gate_name master gate_pins
+  set best ""
+  set best_distance 0
+  foreach inst $free {
+    if {[[$inst getMaster] getName] ne $master || [lsearch -exact $used_spares $inst] >= 0} {
+      continue
+    }
+    set gap [distance [center $inst] [ideal_of gate:$gate_name]]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $inst
+      set best_distance $gap
+    }
+  }
+  if {($best eq "" || $best_distance > $near) && $place_new} {
+    lassign [place_new $block $master [ideal_of gate:$gate_name]] best distance taken
+    incr fills_taken $taken
+    set best_distance [expr {round($distance * $dbu)}]
+  } elseif {$best eq "" || $best_distance > $reach} {
+    lappend short [list $master [expr {$best eq "" ? "none" : $best_distance / double($dbu)}]]
+    continue
+  }
+  lappend used_spares $best
+  puts $log [format "%-20s on %-28s %7.1f um from its own place" $gate_name [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+
+  # spare inputs leave their ties by metal
+  dict for {pin net_name} $gate_pins {
+    set iterm [$best findITerm $pin]
+    set old [$iterm getNet]
+    if {[dict exists $nets $net_name]} {
+      set net [dict get $nets $net_name]
+    } else {
+      set net [odb::dbNet_create $block eco_${net_name}]
+      dict set nets $net_name $net
+      lappend created $net
+    }
+    edit $iterm {
+      if {$old ne "NULL"} {
+        lappend touched $old
+        $iterm disconnect
+      }
+      attach $iterm $net
+    }
+    lappend touched $net
+  }
+}
+if {[llength $short]} {
+  foreach item $short {
+    puts $log "no free spare within $::env(ECO_SPARE_REACH) um: [lindex $item 0] (nearest: [lindex $item 1] um)"
+  }
+  close $log
+  error "eco: the spares within reach do not hold the cells that the change needs, see $reports/eco_patch.txt"
 }
 
 foreach sink $eco_sinks {
@@ -399,7 +570,7 @@ foreach sink $eco_sinks {
     }
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
-    $iterm connect $net
+    attach $iterm $net
     $net setDoNotTouch $held
   }
   lappend touched $net
@@ -428,7 +599,7 @@ foreach sink $eco_sinks {
     foreach load [$driver getITerms] {
       edit $load {
         $load disconnect
-        $load connect $target
+        attach $load $target
       }
     }
     dict for {name net} $nets {
@@ -445,7 +616,7 @@ foreach sink $eco_sinks {
     foreach load [$target getITerms] {
       edit $load {
         $load disconnect
-        $load connect $driver
+        attach $load $driver
       }
     }
     lappend touched $driver
@@ -483,20 +654,83 @@ foreach hold_pin $hold_pins {
   edit [$best findITerm A] {
     lappend touched [[$best findITerm A] getNet]
     [$best findITerm A] disconnect
-    [$best findITerm A] connect $net
+    attach [$best findITerm A] $net
   }
   edit [$best findITerm X] {
-    [$best findITerm X] connect $delayed
+    attach [$best findITerm X] $delayed
   }
   edit $iterm {
     $iterm disconnect
-    $iterm connect $delayed
+    attach $iterm $delayed
   }
   lappend touched $net $delayed
   puts $log [format "%s through %s, %.1f um away (hold)" $hold_pin [$best getName] [expr {$best_distance / double($dbu)}]]
   incr hold_index
 }
 
+# the new logic's long and heavily loaded nets get buffers, with every other cell and net held,
+# and the buffers go into free fill as the new cells did
+if {$place_new && [llength $placed_new]} {
+  set held_insts {}
+  set held_nets {}
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+    }
+  }
+  set open_nets [dict create]
+  foreach net [lsort -unique $touched] {
+    dict set open_nets [$net getName] 1
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  estimate_parasitics -placement
+  repair_design -max_wire_length $::env(ECO_MAX_WIRE)
+  foreach inst $held_insts {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    lassign [place_new $block [[$inst getMaster] getName] [center $inst] $inst] moved distance taken
+    incr fills_taken $taken
+    lappend placed_new $inst
+    incr buffers
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+  puts $log "buffers of the new logic's nets: $buffers"
+}
+
+if {[llength $placed_new]} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  foreach inst $placed_new {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} {
+        error "eco: pin [$inst getName]/[[$iterm getMTerm] getName] of a new cell is open"
+      }
+    }
+  }
+}
 # every net whose pins changed is routed again; the others keep their wires
 set touched [lsort -unique $touched]
 puts $log "nets routed again: [llength $touched]"
@@ -521,7 +755,14 @@ foreach net $touched {
   }
 }
 set summary [open $reports/summary_eco.txt w]
-puts $summary "cells rewired: [llength $used_spares] spares, [llength $eco_sinks] register pins, [llength $hold_pins] pins behind hold buffers"
+puts $summary "cells added in the fill: [llength $placed_new], fill cells taken out: $fills_taken, put back: $fill_index"
+set spares_used 0
+foreach inst $used_spares {
+  if {[regexp {^spare_\d+_} [$inst getName]]} {
+    incr spares_used
+  }
+}
+puts $summary "cells rewired: $spares_used spares, [llength $eco_sinks] register pins, [llength $hold_pins] pins behind hold buffers"
 puts $summary "nets routed again: [llength $touched]"
 close $summary
 write_db $::env(PNR_OUT)/5_1_eco.odb
