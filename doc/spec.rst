@@ -290,6 +290,11 @@ transmitter sends the packet again after the advertisement. Bad payloads are cou
 A payload whose number of data words differs from ``ceil(length / 4)`` of its header,
 or exceeds 256, is a framing error.
 
+The upstream receiver offers each header to the decode before its payload has arrived. A
+copy whose payload ends bad or is cut before the decode has taken its header leaves the
+header store, and its words are stepped over in the receive ring, unread, before the next
+data header is taken. A copy already taken is forwarded with an abort mark.
+
 A receiver sends LCRD for an entry once the entry is free again. An entry freed by a
 bad packet is not free in this sense: its credit stays given for the replay, which
 takes no new credit. The number of credits that it has given and not yet had used up
@@ -993,12 +998,22 @@ Flow control and throughput
   four NRDY slots: every payload is forwarded as it arrives to a buffer that the scheduler
   has already granted, and a header taken by the decode keeps its entry, and so its credit,
   until the count of host headers that the decode still holds (in the route queue or as an
-  NRDY) falls below the headers taken. Credits given, headers not yet taken and headers
-  held by the decode thus never exceed four, and a decision never waits for an NRDY slot.
-  A copy with a bad payload that the decode still holds keeps its entry while its credit
-  stays given for the replay, so each such copy can take one NRDY slot beyond the credits;
-  the decode could then wait again, which needs such a copy and four more packets that all
-  want an NRDY at once. No run reaches it.
+  NRDY) falls below the headers taken. A data header keeps its entry as well until its
+  payload has been forwarded. Credits given, headers not yet taken and headers held by the
+  decode thus never exceed four, and a decision never waits for an NRDY slot while every
+  copy arrives good.
+- A copy with a bad payload that the decode has taken keeps its entry while its credit
+  stays given for the replay, so each such copy can take one NRDY slot beyond the credits,
+  and the decode then waits (run ``review``). A copy that ends bad before it is taken leaves
+  the header store (receiver rules), so the store never holds more than its four headers
+  not yet taken. With the six headers that the decode can hold, two in the route queue and
+  four as NRDYs, the upstream receiver counts up to ten entries, in four bits.
+- The upstream forwarder keeps the ends of the payloads in the receive ring in eight
+  records, and copies dropped in a row share one. While a payload is forwarded, its entry
+  leaves room for three more packets, which with a record each and one for the dropped
+  copies ahead of each fill seven records. With nothing forwarded, four packets fill eight.
+  A header answered with NRDY counts twice until its payload has been discarded, which only
+  delays a credit.
 - A downstream data packet is granted a buffer or answered with NRDY while its header
   is decoded.
 - A transmit buffer is freed only when its header has been acknowledged and its last
@@ -1228,6 +1243,10 @@ Upstream link
    * - ``dn_pay_valid``, ``dn_pay_ready``, ``dn_pay_data``, ``dn_pay_kind``
      - out, in, out, out
      - payload words of the last data header as they arrive, then its end word
+   * - ``dn_hdr_held``, ``dn_hdr_decided``
+     - in, 3 bits and 1 bit
+     - host headers that the decode holds in the route queue or as NRDYs, and whether it has
+       decided every header taken
    * - ``us_hdr_valid``, ``us_hdr_ready``, ``us_hdr``
      - in, out, in
      - header to send to the host, taken into the header FIFO in the cycle of the
