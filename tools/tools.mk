@@ -43,6 +43,6 @@ equiv_placed_command = (cd "$$(realpath $(2))" && $(EQCHECK) --config $(CURDIR)/
 placed_netlist_command = PLACED_DB=$(1) PLACED_NETLIST=$(2) $(PNR) tools/placed_netlist.tcl > $(2).log 2>&1
 
 # an ECO's cones mapped with only the cells that the spares offer: $(1) cone, $(2) netlist, $(3) cells
-eco_map_command = $(GATESYN) --top eco_cone --lib $(word 1,$(SLOW_LIBS)) --same-polarity \
+eco_map_command = $(GATESYN) --top eco_cone --lib $(word 1,$(SLOW_LIBS)) --same-polarity --goal speed \
   $$(sed -n 's/^ *cell *( *"\{0,1\}\(sg13g2_[a-z0-9_]*\).*/\1/p' $(word 1,$(SLOW_LIBS)) | grep -v -x $(addprefix -e ,$(3)) \
   | sed 's/^/--dont-use /') -o $(2) $(1) > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
