@@ -88,15 +88,16 @@ $$($(1)_ECO_SYNTH)/$(1).v: $$($(1)_ECO_SYNTH)/inputs.sha
 $(1)_ECO_CONES := $(ECO_BUILD)/$(1)/cones
 
 $$($(1)_ECO_CONES)/inputs.sha: $$($(1)_ECO_SYNTH)/$(1).v $(ECO_BASE)/$(1)/synth/$(1).v $(ECO_BASE)/$(1)/6_final.v $(3) FORCE
-	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) scripts/eco_cones.py flow/$(1)/settings.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) scripts/eco_cones.py flow/$(1)/settings.tcl $$(wildcard flow/$(1)/eco.tcl) tools/tools.mk,$(TOOL_VERSIONS))
 
 $$($(1)_ECO_CONES)/eco.json: $$($(1)_ECO_CONES)/inputs.sha
 	python3 scripts/eco_cones.py --old $(ECO_BASE)/$(1)/synth/$(1).v --new $$($(1)_ECO_SYNTH)/$(1).v --placed $(ECO_BASE)/$(1)/6_final.v \
 	  $$(addprefix --lib ,$(SLOW_LIBS) $(3)) --top $(1) --out $$($(1)_ECO_CONES) > $$($(1)_ECO_CONES)/cones.log 2>&1 \
 	  || { cat $$($(1)_ECO_CONES)/cones.log; exit 1; }
 	cat $$($(1)_ECO_CONES)/cones.log
-	$$(call eco_map_command,$$($(1)_ECO_CONES)/cone.v,$$($(1)_ECO_CONES)/mapped.v,$$(shell sed -n '/SPARE_CLUSTER/,/}/p' \
-	  flow/$(1)/settings.tcl | grep -o 'sg13g2_[a-z0-9_]*' | grep -v dfrbp) sg13g2_tiehi sg13g2_tielo)
+	$$(call eco_map_command,$$($(1)_ECO_CONES)/cone.v,$$($(1)_ECO_CONES)/mapped.v,$$(or $$(shell test -f flow/$(1)/eco.tcl \
+	  && sed -n '/ECO_CELLS/,/}/p' flow/$(1)/eco.tcl | grep -o 'sg13g2_[a-z0-9_]*'),$$(shell sed -n '/SPARE_CLUSTER/,/}/p' \
+	  flow/$(1)/settings.tcl | grep -o 'sg13g2_[a-z0-9_]*' | grep -v dfrbp)) sg13g2_tiehi sg13g2_tielo)
 	python3 scripts/eco_cones.py --plan $$($(1)_ECO_CONES) > $$($(1)_ECO_CONES)/plan.log 2>&1 \
 	  || { cat $$($(1)_ECO_CONES)/plan.log; exit 1; }
 	cat $$($(1)_ECO_CONES)/plan.log
@@ -114,6 +115,9 @@ $(eval $(call eco_synth_level,hub_top,hub_port,$(ECO_BASE)/hub_port/hub_port_slo
 ECO_SPARE_REACH ?= 200
 # longest wire of the new logic before a buffer, in um, in a placement ECO
 ECO_MAX_WIRE ?= 250
+# setup margin of the new logic's sizing and buffering, in ns, where the estimate of the placed
+# wires stands in for extraction
+ECO_SETUP_MARGIN ?= 0.3
 # the change is routed below Metal4, so that every layer from Via3 up stays as released
 ECO_TOP_LAYER ?= Metal3
 define eco_level
@@ -122,7 +126,7 @@ $(1)_ECO_STAMPS := $(ECO_BUILD)/$(1)/stamps
 $(1)_ECO_ENV := LEVEL=$(1) PNR_OUT=$$($(1)_ECO_OUT) FLOW_DIR=$(CURDIR)/flow NETLIST=$$($(1)_ECO_SYNTH)/$(1).v \
   SDC_FILE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(PNR_THREADS) PNR_BUILD=$(ECO_BUILD) \
   ECO_START=$(ECO_BASE)/$(1)/6_final.odb ECO_PLAN=$$($(1)_ECO_CONES)/eco_plan.tcl ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
-  ECO_FREE_FILL=$$($(1)_ECO_OUT)/free_fill.tcl ECO_MAX_WIRE=$(ECO_MAX_WIRE)
+  ECO_FREE_FILL=$$($(1)_ECO_OUT)/free_fill.tcl ECO_MAX_WIRE=$(ECO_MAX_WIRE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 $(1)_ECO_LEFS := $$(subst $(PNR_BUILD)/,$(ECO_BUILD)/,$$($(1)_LEFS))
 $(1)_ECO_GDS := $$(subst $(PNR_BUILD)/,$(ECO_BUILD)/,$$($(1)_GDS))
 
@@ -179,8 +183,9 @@ $$($(1)_ECO_OUT)/$(1).pins.txt: $$($(1)_ECO_OUT)/6_final.def scripts/pin_order.p
 # no net outside the change was rerouted, and no cell or supply wire moved
 $$($(1)_ECO_OUT)/reports/eco_route_check.txt: $$($(1)_ECO_OUT)/6_final.def $(ECO_BASE)/$(1)/6_final.def \
     scripts/eco_route_check.py
+	cells=$$$$(test -s $$($(1)_ECO_OUT)/reports/eco_cells.txt && echo --cells $$($(1)_ECO_OUT)/reports/eco_cells.txt); \
 	python3 scripts/eco_route_check.py --start $(ECO_BASE)/$(1)/6_final.def --final $$($(1)_ECO_OUT)/6_final.def \
-	  --touched $$($(1)_ECO_OUT)/reports/eco_nets.txt --report $$@ || { rm -f $$@; exit 1; }
+	  --touched $$($(1)_ECO_OUT)/reports/eco_nets.txt $$$$cells --report $$@ || { rm -f $$@; exit 1; }
 
 # the base level's start database as DEF, for the frozen check
 $$($(1)_ECO_OUT)/start.def: $(ECO_BASE)/$(1)/6_final.def

@@ -23,6 +23,9 @@ EXHAUSTIVE = 14
 RANDOM_PATTERNS = 2048
 SIGNATURE_PATTERNS = 256
 REUSE_EXHAUSTIVE = 18
+SUBSTITUTION_DEPTH = 8
+SUBSTITUTION_ROUNDS = 12
+SUBSTITUTION_PATTERNS = 1024
 
 
 def strip_comments(text):
@@ -448,36 +451,37 @@ def find_substitutions(old, new, placed, changed, width):
             for pin in compiled_function(function)[1]:
                 cone_nets(level, inst["pins"][pin], nets)
 
-    # for each changed pin, the old gates whose output, driven by one net of the new cone (or its
-    # complement), gives the pin its new function on every pattern where that output matters
+    # each changed pin's old and new cones, with the old gates near the register, where enables
+    # and selects join the data, as the places where one net of the new cone may take over
     mask = (1 << width) - 1
-    fixes = {}
+    pins_data = []
     for item in changed:
         if item["pin"] not in ("D", "RESET_B") or complement(item["old_instance"]) != complement(item["new_instance"]):
             continue
         new_net = new.netlist.insts[item["new_instance"]]["pins"][item["pin"]]
         old_net = old.netlist.insts[item["old_instance"]]["pins"][item["pin"]]
-        target = evaluate(new, new_net, values, new_cache, width)
         gates, cuts = {}, set()
         old.cone(old_net, gates, cuts)
-        if len(gates) > 300:
-            continue
-        candidates = set()
-        cone_nets(new, new_net, candidates)
-        signatures = {}
-        for net in sorted(candidates):
-            signatures.setdefault(evaluate(new, net, values, new_cache, width), net)
-        base = {}
-        evaluate(old, old_net, values, base, width)
+        near_gates = []
+        frontier = [old_net]
+        for _ in range(SUBSTITUTION_DEPTH):
+            following = []
+            for net in frontier:
+                origin = old.source(net)
+                if origin[0] == "gate" and (origin[1], origin[2]) not in near_gates and len(near_gates) < 96:
+                    near_gates.append((origin[1], origin[2]))
+                    inst, function = function_of(old, origin)
+                    following.extend(inst["pins"][pin] for pin in compiled_function(function)[1])
+            frontier = following
+        near_gates = [gate for gate in near_gates if present(("gate",) + gate)]
         readers = {}
         for key, (inst, function) in gates.items():
             for pin in compiled_function(function)[1]:
                 origin = old.source(inst["pins"][pin])
                 if origin[0] == "gate":
                     readers.setdefault((origin[1], origin[2]), set()).add(key)
-        for gate in gates:
-            if not present(("gate",) + gate):
-                continue
+        above_of = {}
+        for gate in near_gates:
             above = set()
             stack = [gate]
             while stack:
@@ -485,27 +489,32 @@ def find_substitutions(old, new, placed, changed, width):
                     if reader not in above:
                         above.add(reader)
                         stack.append(reader)
-            partial = {key: value for key, value in base.items() if key not in above}
-            partial[gate] = 0
-            low = evaluate(old, old_net, values, dict(partial), width)
-            partial[gate] = mask
-            high = evaluate(old, old_net, values, partial, width)
-            care = low ^ high
-            if (low ^ target) & ~care & mask:
-                continue
-            wanted = ~(target ^ high) & care & mask
-            found = 0
-            for signature, net in signatures.items():
-                if (signature ^ wanted) & care == 0:
-                    fixes.setdefault((gate, net, False), set()).add((item["register"], item["pin"]))
-                    found += 1
-                elif (signature ^ ~wanted) & care == 0:
-                    fixes.setdefault((gate, net, True), set()).add((item["register"], item["pin"]))
-                    found += 1
-                if found == 4:
-                    break
+            above_of[gate] = above
+        candidates = set()
+        cone_nets(new, new_net, candidates)
+        signatures = {}
+        for net in sorted(candidates):
+            signatures.setdefault(evaluate(new, net, values, new_cache, width), net)
+        pins_data.append({"pin": (item["register"], item["pin"]), "old_net": old_net,
+                          "target": evaluate(new, new_net, values, new_cache, width),
+                          "near": near_gates, "above": above_of, "signatures": signatures})
 
-    # register pins and gates that read each net of the start netlist
+    def partial_value(net, base, above, local):
+        origin = old.source(net)
+        if origin[0] != "gate":
+            return evaluate(old, net, values, base, width)
+        key = (origin[1], origin[2])
+        if key in local:
+            return local[key]
+        if key not in above and key in base:
+            return base[key]
+        inst, function = function_of(old, origin)
+        code, pins = compiled_function(function)
+        inputs = {pin: partial_value(inst["pins"][pin], base, above, local) for pin in pins}
+        local[key] = eval(code, {"__builtins__": {}}, inputs) & mask
+        return local[key]
+
+    # register pins and gates that read each net of the start netlist    # register pins and gates that read each net of the start netlist
     gate_readers, pin_readers = {}, {}
     for name, inst in old.netlist.insts.items():
         cell = old.cells[inst["cell"]]
@@ -537,11 +546,11 @@ def find_substitutions(old, new, placed, changed, width):
     changed_pins = {(item["register"], item["pin"]) for item in changed}
     common = set(old.registers) & set(new.registers)
 
-    def trial(gate, net, inverted):
+    def trial(gate, value, overrides):
         """The changed pins that a substitution gives their new function, or None when it changes
         a pin that must keep its function."""
-        value = evaluate(new, net, values, new_cache, width)
-        cache = {gate: value ^ mask if inverted else value}
+        cache = dict(overrides)
+        cache[gate] = value
         fixed = set()
         for key, pin in reached(gate):
             if key not in common:
@@ -555,21 +564,61 @@ def find_substitutions(old, new, placed, changed, width):
                 return None
         return fixed
 
-    # the fewest substitutions that cover the most pins, largest first, each tried on every pin it reaches
+    # rounds of substitutions, each round scoring every old gate near a pin still wrong by the
+    # patterns that one net of the new cone would put right there without putting any wrong
+    # where that gate matters, so that an enable and a select that both changed are found in turn
     substitutions = {}
-    covered = set()
-    print(f"substitution candidates: {len(fixes)}", file=sys.stderr, flush=True)
-    ranked = sorted(((-len(pins), gate, net, inverted) for (gate, net, inverted), pins in fixes.items()
-                     if len(pins) > 1 or len(fixes) < 20000))
-    for _, gate, net, inverted in ranked:
-        pins = fixes[(gate, net, inverted)]
-        if gate in substitutions or not pins - covered:
-            continue
-        fixed = trial(gate, net, inverted)
-        if fixed is None or not fixed - covered:
-            continue
-        substitutions[gate] = (net, inverted)
-        covered |= fixed
+    overrides = {}
+    for _ in range(SUBSTITUTION_ROUNDS):
+        scores = {}
+        wrong = 0
+        for data in pins_data:
+            base = dict(overrides)
+            current = evaluate(old, data["old_net"], values, base, width)
+            mismatch = current ^ data["target"]
+            if not mismatch:
+                continue
+            wrong += 1
+            for gate in data["near"]:
+                if gate in substitutions:
+                    continue
+                above = data["above"][gate]
+                low = partial_value(data["old_net"], base, above, {gate: 0})
+                high = partial_value(data["old_net"], base, above, {gate: mask})
+                care = low ^ high
+                gain = bin(mismatch & care).count("1")
+                if not gain:
+                    continue
+                wanted = ~(data["target"] ^ high) & care & mask
+                found = 0
+                for signature, net in data["signatures"].items():
+                    if (signature ^ wanted) & care == 0:
+                        key = (gate, net, False)
+                    elif (signature ^ ~wanted) & care == 0:
+                        key = (gate, net, True)
+                    else:
+                        continue
+                    scores[key] = scores.get(key, 0) + gain
+                    found += 1
+                    if found == 4:
+                        break
+        print(f"substitution round: {wrong} changed pins still wrong, {len(scores)} candidates",
+              file=sys.stderr, flush=True)
+        taken = 0
+        used_gates = set()
+        for score, gate, net, inverted in sorted((-score, gate, net, inverted) for (gate, net, inverted), score in scores.items()):
+            if gate in used_gates or taken == 16:
+                continue
+            value = evaluate(new, net, values, new_cache, width)
+            value = value ^ mask if inverted else value
+            if trial(gate, value, overrides) is None:
+                continue
+            substitutions[gate] = (net, inverted)
+            overrides[gate] = value
+            used_gates.add(gate)
+            taken += 1
+        if not taken:
+            break
 
     # every register that reads a substituted net must take its new next state
     while True:
@@ -679,7 +728,7 @@ def main():
                             "new_instance": new.registers[key], "support": [old_clock, new_clock]})
 
     placed = Netlist(args.placed, args.top) if args.placed else None
-    substitutions, explained = find_substitutions(old, new, placed, changed, SIGNATURE_PATTERNS)
+    substitutions, explained = find_substitutions(old, new, placed, changed, SUBSTITUTION_PATTERNS)
     tainted = tainted_gates(old, substitutions)
 
     # nets of the start netlist that the new cones can read instead of new gates: equal on random

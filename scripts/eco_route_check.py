@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Holds a metal-only change to its own nets: the routed DEF after the change has the start DEF's
-components, grid and every other net's wiring unchanged, and names the layers that changed.
+"""Holds an ECO to its own nets and cells: the routed DEF after the change has the start DEF's
+components, grid and every other net's wiring unchanged, and names the layers that changed. In a
+placement ECO (--cells, the new cells' names) fill cells may give way to the new cells, and no
+other component may change.
 
-usage: eco_route_check.py --start START.def --final FINAL.def --touched NETS.txt [--report FILE]
+usage: eco_route_check.py --start START.def --final FINAL.def --touched NETS.txt [--cells CELLS.txt] [--report FILE]
        eco_route_check.py --selftest START.def FINAL.def NETS.txt
 """
 import argparse
@@ -30,10 +32,25 @@ def layers(entry):
     return found
 
 
-def check(start_text, final_text, touched):
+def check(start_text, final_text, touched, cells=None):
     problems = []
     start_parts = {name: section(start_text, name) for name in ("COMPONENTS", "SPECIALNETS", "NETS")}
     final_parts = {name: section(final_text, name) for name in ("COMPONENTS", "SPECIALNETS", "NETS")}
+    if cells is not None:
+        start_cells, final_cells = start_parts["COMPONENTS"], final_parts["COMPONENTS"]
+        gone = [key for key in start_cells if key not in final_cells]
+        gone_other = [key for key in gone if not re.match(r"- \S+ sg13g2_fill_\d ", start_cells[key])]
+        if gone_other:
+            problems.append(f"COMPONENTS: {len(gone_other)} cells other than fill removed, first {sorted(gone_other)[:3]}")
+        new = [key for key in final_cells if key not in start_cells]
+        stray = [key for key in new if key not in cells]
+        if stray:
+            problems.append(f"COMPONENTS: {len(stray)} cells added outside the change, first {sorted(stray)[:3]}")
+        moved = [key for key in start_cells if key in final_cells and start_cells[key] != final_cells[key]]
+        if moved:
+            problems.append(f"COMPONENTS: {len(moved)} cells moved or changed, first {sorted(moved)[:3]}")
+        fills = len(gone)
+        start_parts["COMPONENTS"] = final_parts["COMPONENTS"] = {}
     for name in ("COMPONENTS", "SPECIALNETS"):
         if start_parts[name] != final_parts[name]:
             differ = [key for key in set(start_parts[name]) | set(final_parts[name])
@@ -54,7 +71,10 @@ def check(start_text, final_text, touched):
     used = set()
     for net in changed + added:
         used |= layers(start_nets.get(net, "")) | layers(final_nets[net])
-    return problems, changed, added, used
+    routed = set()
+    for net in changed + added:
+        routed |= layers(final_nets[net])
+    return problems, changed, added, used, routed
 
 
 def main():
@@ -81,12 +101,15 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("--touched", required=True)
+    parser.add_argument("--cells")
     parser.add_argument("--report")
     args = parser.parse_args()
     touched = set(open(args.touched).read().split())
-    problems, changed, added, used = check(open(args.start).read(), open(args.final).read(), touched)
+    cells = set(open(args.cells).read().split()) if args.cells else None
+    problems, changed, added, used, routed = check(open(args.start).read(), open(args.final).read(), touched, cells)
     lines = [f"nets rerouted: {len(changed)}, nets added: {len(added)}",
-             "layers of the rerouted and added nets: " + " ".join(sorted(used)),
+             "layers of the rerouted and added nets, before and after: " + " ".join(sorted(used)),
+             "layers of their new wiring: " + " ".join(sorted(routed)),
              "components and supply nets: unchanged" if not any(
                  problem.startswith(("COMPONENTS", "SPECIALNETS")) for problem in problems) else "components or supply nets changed"]
     lines += [f"FAIL {problem}" for problem in problems]

@@ -276,9 +276,18 @@ if {$place_new} {
   }
 }
 proc place_new {block master_name point {existing ""}} {
+  foreach reach {150 300} {
+    set found [find_span $block $master_name $point $reach]
+    if {$found ne ""} {
+      return [put_cell $block $master_name $found $existing]
+    }
+  }
+  error "eco: no fill free of signal wiring within 300 um of the group's middle holds a $master_name"
+}
+proc find_span {block master_name point reach} {
   set master [[ord::get_db] findMaster $master_name]
   set width [$master getWidth]
-  set window [expr {150 * [$block getDbUnitsPerMicron]}]
+  set window [expr {$reach * [$block getDbUnitsPerMicron]}]
   lassign $point px py
   set rows [dict create]
   foreach inst [$block getInsts] {
@@ -314,9 +323,14 @@ proc place_new {block master_name point {existing ""}} {
     }
   }
   if {$best eq ""} {
-    error "eco: no fill free of signal wiring within 150 um of the group's middle holds a $master_name"
+    return ""
   }
-  lassign $best start y end span
+  return [list {*}$best $best_distance]
+}
+proc put_cell {block master_name found existing} {
+  set master [[ord::get_db] findMaster $master_name]
+  set width [$master getWidth]
+  lassign $found start y end span best_distance
   set orient [[lindex $span 0] getOrient]
   foreach fill $span {
     dict unset ::free_fill [$fill getName]
@@ -325,16 +339,17 @@ proc place_new {block master_name point {existing ""}} {
   if {$existing ne ""} {
     set inst $existing
   } else {
-    set inst [odb::dbInst_create $block $master eco_cell_[llength $::placed_new]]
+    set inst [odb::dbInst_create $block $master eco_cell_[incr ::cell_index]]
+    lappend ::placed_new $inst
   }
   $inst setOrient $orient
   $inst setLocation $start $y
   $inst setPlacementStatus PLACED
-  lappend ::placed_new $inst
   set x [expr {$start + $width}]
   foreach fill_master $::fill_masters {
     while {$end - $x >= [$fill_master getWidth]} {
       set fill [odb::dbInst_create $block $fill_master eco_fill_[incr ::fill_index]]
+      dict set ::free_fill [$fill getName] 1
       $fill setOrient $orient
       $fill setLocation $x $y
       $fill setPlacementStatus PLACED
@@ -344,6 +359,7 @@ proc place_new {block master_name point {existing ""}} {
   return [list $inst [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [llength $span]]
 }
 set fill_index 0
+set cell_index -1
 set fills_taken 0
 
 # each cell's place: the mean of the pins it joins, the start database's fixed and the other
@@ -668,21 +684,50 @@ foreach hold_pin $hold_pins {
   incr hold_index
 }
 
+set spares_used 0
+foreach inst $used_spares {
+  if {[regexp {^spare_\d+_} [$inst getName]]} {
+    incr spares_used
+  }
+}
+
 # the new logic's long and heavily loaded nets get buffers, with every other cell and net held,
 # and the buffers go into free fill as the new cells did
 if {$place_new && [llength $placed_new]} {
   set held_insts {}
   set held_nets {}
+  set placed_names {}
+  foreach inst $placed_new {
+    lappend placed_names [$inst getName]
+  }
+  set added_insts {}
+  # new flops keep their size, since a wider one may find no free span near it
+  set own [dict create]
+  foreach inst $placed_new {
+    if {![[$inst getMaster] isSequential]} {
+      dict set own [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  # the repair legalizes what it sizes, so every other cell is locked in place as well
+  set locked {}
   foreach inst [$block getInsts] {
+    if {[dict exists $own [$inst getName]]} {
+      continue
+    }
     if {![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held_insts $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   set open_nets [dict create]
   foreach net [lsort -unique $touched] {
     dict set open_nets [$net getName] 1
   }
+  set touched_names [dict keys $open_nets]
   foreach net [$block getNets] {
     if {![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
       $net setDoNotTouch 1
@@ -695,8 +740,15 @@ if {$place_new && [llength $placed_new]} {
   }
   estimate_parasitics -placement
   repair_design -max_wire_length $::env(ECO_MAX_WIRE)
+  # the new cells may be sized and the new nets buffered for setup; nothing else can change
+  if {$::env(ECO_SETUP_MARGIN) ne "off"} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+  }
   foreach inst $held_insts {
     $inst setDoNotTouch 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   foreach net $held_nets {
     $net setDoNotTouch 0
@@ -708,7 +760,7 @@ if {$place_new && [llength $placed_new]} {
     }
     lassign [place_new $block [[$inst getMaster] getName] [center $inst] $inst] moved distance taken
     incr fills_taken $taken
-    lappend placed_new $inst
+    lappend added_insts $inst
     incr buffers
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
@@ -716,7 +768,48 @@ if {$place_new && [llength $placed_new]} {
       }
     }
   }
-  puts $log "buffers of the new logic's nets: $buffers"
+  # cells that the repair took out of the new logic leave the list
+  set resized 0
+  set kept {}
+  dict for {name master} $own {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lappend kept $inst
+    # the repair may size a cell or move it off the rows, and either takes it to free fill again
+    if {[list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $master} {
+      lassign [place_new $block [[$inst getMaster] getName] [center $inst] $inst] moved distance taken
+      incr fills_taken $taken
+      incr resized
+    }
+  }
+  set placed_new $added_insts
+  foreach name $placed_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend placed_new $inst
+    }
+  }
+  # nets that the repair took out leave the list, and every net of a new cell joins it
+  set touched {}
+  foreach name $touched_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend touched $net
+    }
+  }
+  foreach inst $placed_new {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+
+  # the spans that sized cells left are filled again
+  filler_placement -prefix eco_fill_gap_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  puts $log "buffers of the new logic's nets: $buffers, new cells sized: $resized"
 }
 
 if {[llength $placed_new]} {
@@ -744,6 +837,13 @@ set names {}
 foreach net $touched {
   lappend names [$net getName]
 }
+set channel [open $reports/eco_cells.txt w]
+foreach inst [$block getInsts] {
+  if {[regexp {^eco_(cell|fill)_} [$inst getName]] || [lsearch -exact $placed_new $inst] >= 0} {
+    puts $channel [$inst getName]
+  }
+}
+close $channel
 set channel [open $reports/eco_nets.txt w]
 puts $channel [join $names \n]
 close $channel
@@ -756,12 +856,6 @@ foreach net $touched {
 }
 set summary [open $reports/summary_eco.txt w]
 puts $summary "cells added in the fill: [llength $placed_new], fill cells taken out: $fills_taken, put back: $fill_index"
-set spares_used 0
-foreach inst $used_spares {
-  if {[regexp {^spare_\d+_} [$inst getName]]} {
-    incr spares_used
-  }
-}
 puts $summary "cells rewired: $spares_used spares, [llength $eco_sinks] register pins, [llength $hold_pins] pins behind hold buffers"
 puts $summary "nets routed again: [llength $touched]"
 close $summary
