@@ -131,16 +131,18 @@ gated_by = ["u_us_link.u_port_reset.g_repeat[0].u_repeat.repeat_n", "u_us_link.u
   "u_us_link.u_link.u_pclk.loaded", "u_us_link.ring_loaded", "u_us_link.write_loaded"]
 reason = "loaded by clk_core only at the end of a session, while the pclk_us side is held in its port reset, and static until the release has been synchronized back. The pclk_us side takes them in its first cycle after the release"
 
-# metal-only change on release 1.1's routed top, with the partition's ECO level as its block
+# placement ECO on release 1.1's routed top, with the partition's ECO level as its block
 [frozen]
 start = "$out/start.def"
-keep = ["pins", "pin_order", "outline", "base_layers"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the fix of the restart with a far end that advertises first is wired on the top's spare cells, with four hold buffers on scan links of the scheduler, and its nets are routed on Metal1 to Metal3 in a session that holds every other wire, so every cell, pin, the grid and every layer from Via3 up stay as released"
+keep = ["pins", "pin_order", "outline", "placement"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the restart fix is wired on the top's spare cells with four hold buffers on scan links of the scheduler, and the header store fix needs about 250 cells beside the upstream receiver, more than the spares there hold, so those go into free fill (a placement ECO) and no start cell moves. Every net of the change is routed on Metal1 to Metal3 in a session that holds every other wire, but 15 old nets that the new logic reads or drives lose their Metal4 and Metal5 wiring in that route, so only the top straps, TopVia1 up, stay as released"
 
+# the header store fix and its buffers as new cells in free fill, within the 300 or so cells that
+# a late fix may take, and no start cell removed or moved
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 300
 
 [[goal]]
 figure = "cells_removed"

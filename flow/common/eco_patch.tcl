@@ -425,8 +425,8 @@ proc ideal_of {cell} {
 # with new cells allowed, a spare serves only near a cell's own place
 set near [expr {$place_new ? round((([info exists ::env(ECO_SPARE_NEAR)] ? $::env(ECO_SPARE_NEAR) : 40)) * $dbu) : $reach}]
 
-# each new register on the nearest free spare flop, clocked as its named peer, through the leaf
-# of that clock nearest to it when the spare stands on another clock
+# each new register on the nearest free spare scan flop, clocked as its named peer, through the
+# leaf of that clock nearest to it when the spare stands on another clock
 set flop_spares [dict create]
 foreach flop $eco_flops {
   lassign $flop register peer group
@@ -434,7 +434,7 @@ foreach flop $eco_flops {
   set best ""
   set best_distance 0
   foreach inst $free {
-    if {[[$inst getMaster] getName] ni {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1} || [lsearch -exact $used_spares $inst] >= 0} {
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1" || [lsearch -exact $used_spares $inst] >= 0} {
       continue
     }
     set gap [distance [center $inst] [ideal_of flop:$register]]
@@ -444,7 +444,7 @@ foreach flop $eco_flops {
     }
   }
   if {($best eq "" || $best_distance > $near) && $place_new} {
-    lassign [place_new $block sg13g2_dfrbpq_1 [ideal_of flop:$register]] best distance taken
+    lassign [place_new $block sg13g2_sdfrbpq_1 [ideal_of flop:$register]] best distance taken
     incr fills_taken $taken
     set best_distance [expr {round($distance * $dbu)}]
     set clock [[$best findITerm CLK] getNet]
@@ -457,7 +457,7 @@ foreach flop $eco_flops {
   }
   lappend used_spares $best
   dict set flop_spares $register $best
-  if {[$best findITerm SCE] ne "NULL"} {
+  if {[regexp {^spare_} [$best getName]]} {
     set scan_enable [[$best findITerm SCE] getNet]
     if {$scan_enable eq "NULL" || ![string match *tielo* [$scan_enable getName]]} {
       error "eco: spare [$best getName] has its scan enable off its low tie"
@@ -591,6 +591,97 @@ foreach sink $eco_sinks {
   }
   lappend touched $net
   puts $log "[$inst getName]/$sink_pin from $from (was [expr {$old eq "NULL" ? "open" : [$old getName]}])"
+}
+
+# each new register joins the scan chain of the nearest scan flop on its own clock, just ahead of
+# that flop, on the same scan enable, and no two join one chain, so that the chains of a clock
+# stay within one flop of each other
+proc chain_of {inst} {
+  if {[dict exists $::chain_memo [$inst getName]]} {
+    return [dict get $::chain_memo [$inst getName]]
+  }
+  set net [[$inst findITerm SCD] getNet]
+  set chain ""
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      set chain [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[$driver findITerm SCD] ne "NULL"} {
+      set chain [chain_of $driver]
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm D]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  dict set ::chain_memo [$inst getName] $chain
+  return $chain
+}
+set chain_memo [dict create]
+set chains_joined [dict create]
+set stitched {}
+dict for {register inst} $flop_spares {
+  set root [net_root [[$inst findITerm CLK] getNet]]
+  set best ""
+  set best_distance 0
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} || [regexp {^(spare_\d+_|eco_)} [$other getName]]} {
+      continue
+    }
+    set enable [[$other findITerm SCE] getNet]
+    if {$enable eq "NULL" || [string match *tie* [$enable getName]] || [dict exists $stitched [$other getName]]} {
+      continue
+    }
+    set gap [distance [center $other] [center $inst]]
+    if {($best eq "" || $gap < $best_distance) && [net_root [[$other findITerm CLK] getNet]] eq $root} {
+      set chain [chain_of $other]
+      if {$chain ne "" && ![dict exists $chains_joined $chain]} {
+        set best $other
+        set best_distance $gap
+        set best_chain $chain
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no scan chain on the clock of $register is left to join"
+  }
+  dict set stitched [$best getName] 1
+  dict set chains_joined $best_chain 1
+  set before [[$best findITerm SCD] getNet]
+  set enable [[$best findITerm SCE] getNet]
+  set output [[$inst findITerm Q] getNet]
+  foreach {pin net} [list SCD $before SCE $enable] {
+    set iterm [$inst findITerm $pin]
+    edit $iterm {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend touched [$iterm getNet]
+        $iterm disconnect
+      }
+      attach $iterm $net
+    }
+  }
+  edit [$best findITerm SCD] {
+    [$best findITerm SCD] disconnect
+    attach [$best findITerm SCD] $output
+  }
+  lappend touched $before $enable $output
+  puts $log [format "%s joins the scan chain from %s ahead of %s, %.1f um away" $register $best_chain \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # an old gate whose net the new logic drives is cut off its net; the net keeps its name and wires
