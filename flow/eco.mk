@@ -249,14 +249,15 @@ eco-reports: eco-layouts
 	$(ECO_CHECK_MAKE) $(foreach level,hub_port hub_top,$(ECO_BUILD)/$(level)/reports/clock_6_final.txt \
 	  $(ECO_BUILD)/$(level)/reports/reset_6_final.txt)
 
-# every chain shifted through the routed netlists; the chains are the base levels', which the change left alone
+# every chain shifted through the routed netlists, with the chains that the new registers joined
+# one longer
 eco-scan-sim: eco-layouts
 	mkdir -p $(ECO_BUILD)/scan/hub_port $(ECO_BUILD)/scan/hub_top
 	$(SCAN_SHIFT) --level hub_port --netlist $(ECO_BUILD)/hub_port/6_final.v \
-	  --chains $(ECO_BASE)/hub_port/reports/scan_chains.txt --out $(ECO_BUILD)/scan/hub_port/shift
+	  --chains $(ECO_BUILD)/hub_port/reports/scan_chains.txt --out $(ECO_BUILD)/scan/hub_port/shift
 	$(SCAN_SHIFT) --level hub_top --netlist $(ECO_BUILD)/hub_top/6_final.v \
-	  --chains $(ECO_BASE)/hub_top/reports/scan_chains.txt \
-	  --partition hub_port:$(ECO_BUILD)/hub_port/6_final.v:$(ECO_BASE)/hub_port/reports/scan_chains.txt \
+	  --chains $(ECO_BUILD)/hub_top/reports/scan_chains.txt \
+	  --partition hub_port:$(ECO_BUILD)/hub_port/6_final.v:$(ECO_BUILD)/hub_port/reports/scan_chains.txt \
 	  --out $(ECO_BUILD)/scan/hub_top/shift
 
 # the noise report on reset and clock nets, its self-tests, and hold in flat timing under the

@@ -661,7 +661,7 @@ dict for {register inst} $flop_spares {
     error "eco: no scan chain on the clock of $register is left to join"
   }
   dict set stitched [$best getName] 1
-  dict set chains_joined $best_chain 1
+  dict set chains_joined $best_chain [list [$best getName] [$inst getName]]
   set before [[$best findITerm SCD] getNet]
   set enable [[$best findITerm SCE] getNet]
   set output [[$inst findITerm Q] getNet]
@@ -683,6 +683,24 @@ dict for {register inst} $flop_spares {
   puts $log [format "%s joins the scan chain from %s ahead of %s, %.1f um away" $register $best_chain \
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# the chains as the start database's report gives them, each joined one longer
+set chains_in [open [file dirname $::env(ECO_START)]/reports/scan_chains.txt]
+set chains_out [open $reports/scan_chains.txt w]
+while {[gets $chains_in line] >= 0} {
+  if {[regexp {^(chain\s+(\d+)\s+\S+\s+)(\d+)( flops\s+)(\S+)(.*)$} $line -> lead number length gap first rest]
+      && [dict exists $chains_joined "scan_in\[$number\]"]} {
+    # a register that joins ahead of the chain's first flop becomes its first
+    lassign [dict get $chains_joined "scan_in\[$number\]"] ahead joined
+    if {$first eq $ahead} {
+      set first $joined
+    }
+    set line "$lead[expr {$length + 1}]$gap$first$rest"
+  }
+  puts $chains_out $line
+}
+close $chains_in
+close $chains_out
 
 # an old gate whose net the new logic drives is cut off its net; the net keeps its name and wires
 # to its loads, and a new net of the cone merges into it
