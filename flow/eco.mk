@@ -114,10 +114,10 @@ $(eval $(call eco_synth_level,hub_top,hub_port,$(ECO_BASE)/hub_port/hub_port_slo
 # $(1) level, $(2) constraints, $(3) extra inputs
 ECO_SPARE_REACH ?= 200
 # longest wire of the new logic before a buffer, in um, in a placement ECO
-ECO_MAX_WIRE ?= 250
+ECO_MAX_WIRE ?= 400
 # setup margin of the new logic's sizing and buffering, in ns, where the estimate of the placed
 # wires stands in for extraction
-ECO_SETUP_MARGIN ?= 0.3
+ECO_SETUP_MARGIN ?= 0.1
 # the change is routed below Metal4, so that every layer from Via3 up stays as released
 ECO_TOP_LAYER ?= Metal3
 define eco_level

@@ -193,7 +193,7 @@ proc net_root {net} {
     } elseif {[regexp {lgcp} $master]} {
       set net [[$inst findITerm CLK] getNet]
     } else {
-      return "[$inst getName]/[$driver getMTerm]"
+      return "[$inst getName]/[[$driver getMTerm] getName]"
     }
   }
   return "deep"
@@ -425,6 +425,88 @@ proc ideal_of {cell} {
 # with new cells allowed, a spare serves only near a cell's own place
 set near [expr {$place_new ? round((([info exists ::env(ECO_SPARE_NEAR)] ? $::env(ECO_SPARE_NEAR) : 40)) * $dbu) : $reach}]
 
+# repeaters of one reset share their input and clock; each drives a tree of buffers whose
+# leaves take at most eight pins
+proc reset_pins {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        incr count [reset_pins [[$inst findITerm X] getNet]]
+      } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+proc reset_leaf {block root point} {
+  # the tree's root is the repeater flop's output or the test bypass mux behind it
+  set head [$block findInst [lindex [split $root /] 0]]
+  set flop $head
+  if {$head ne "NULL" && [$head findITerm D] eq "NULL"} {
+    set flop NULL
+    foreach iterm [$head getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal] && [[$driver getInst] findITerm D] ne "NULL"} {
+            set flop [$driver getInst]
+          }
+        }
+      }
+    }
+  }
+  set roots [list $root]
+  if {$flop ne "NULL"} {
+    set clock [net_root [[$flop findITerm CLK] getNet]]
+    foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $flop || [[$iterm getMTerm] getName] ne "D" || [net_root [[$other findITerm CLK] getNet]] ne $clock} {
+        continue
+      }
+      set output [[$other findITerm Q] getNet]
+      set sibling "[$other getName]/Q"
+      if {$head ne $flop} {
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq [[$head getMaster] getName]} {
+            set sibling [net_root [[[$load getInst] findITerm X] getNet]]
+          }
+        }
+      }
+      lappend roots $sibling
+    }
+  }
+  set best_root ""
+  set fewest 0
+  foreach candidate $roots {
+    set inst [$block findInst [lindex [split $candidate /] 0]]
+    set output [expr {[$inst findITerm X] ne "NULL" ? [[$inst findITerm X] getNet] : [[$inst findITerm Q] getNet]}]
+    set pins [reset_pins $output]
+    if {$best_root eq "" || $pins < $fewest} {
+      set best_root $candidate
+      set fewest $pins
+    }
+  }
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [regexp {^(spare_\d+_|eco_)} [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] > 8} {
+      continue
+    }
+    set gap [distance [center $inst] $point]
+    if {($best eq "" || $gap < $best_distance) && [net_root [$iterm getNet]] eq $best_root} {
+      set best [$iterm getNet]
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
 # each new register on the nearest free spare scan flop, clocked as its named peer, through the
 # leaf of that clock nearest to it when the spare stands on another clock
 set flop_spares [dict create]
@@ -569,12 +651,13 @@ foreach sink $eco_sinks {
   } else {
     set net [dict get $nets $source]
     set from [$net getName]
-    # a new flop's reset comes from the leaf of the reset tree nearest to it
+    # a new flop's reset comes from a leaf with room of the reset tree, among the repeaters of
+    # its reset, that drives the fewest pins
     if {[string match new:* $sink_instance] && $sink_pin eq "RESET_B"} {
-      set leaf [nearest_leaf $block [net_root $net] RESET_B [center $inst]]
+      set leaf [reset_leaf $block [net_root $net] [center $inst]]
       if {$leaf ne ""} {
         set net $leaf
-        set from "[$net getName], the leaf of [net_root $net] nearest to it"
+        set from "[$net getName], a leaf of [net_root $net]"
       }
     }
   }
@@ -851,7 +934,7 @@ if {$place_new && [llength $placed_new]} {
   repair_design -max_wire_length $::env(ECO_MAX_WIRE)
   # the new cells may be sized and the new nets buffered for setup; nothing else can change
   if {$::env(ECO_SETUP_MARGIN) ne "off"} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }
   foreach inst $held_insts {
     $inst setDoNotTouch 0
