@@ -256,30 +256,64 @@ def compiled_function(function):
     return COMPILED[function]
 
 
+# Uniform patterns seldom make two words equal, so comparisons such as a read pointer against a
+# stored end would look the same in the old and new logic. Half the patterns therefore give each
+# word (the bits of one name) one of four shared values, aligned on several word widths.
+POOLED_WIDTHS = (3, 4, 8, 9, 12, 16, 24, 32)
+POOLS = 4
+
+
+def word_of(cut):
+    match = re.fullmatch(r"(reg|port):(.*)\[(\d+)\](?::Q)?", cut)
+    if not match:
+        return cut, 0
+    return match.group(2), int(match.group(3))
+
+
 class RandomValues(dict):
-    """Random patterns for every cut point, drawn when first read."""
+    """Random patterns for every cut point, drawn when first read, half of them pooled by word."""
 
     def __init__(self, width):
         super().__init__()
         self.width = width
+        self.uniform = width // 2
+        self.block = (width - self.uniform) // len(POOLED_WIDTHS)
+        self.pools = [[[random.getrandbits(self.block) for _ in range(size)] for _ in range(POOLS)]
+                      for size in POOLED_WIDTHS]
+        self.choices = {}
+
+    def choice(self, word, index):
+        if (word, index) not in self.choices:
+            masks = [0] * POOLS
+            for column in range(self.block):
+                masks[random.randrange(POOLS)] |= 1 << column
+            self.choices[(word, index)] = masks
+        return self.choices[(word, index)]
 
     def __missing__(self, key):
-        value = random.getrandbits(self.width)
+        value = random.getrandbits(self.uniform)
+        word, bit = word_of(key)
+        for index, size in enumerate(POOLED_WIDTHS):
+            masks = self.choice(word, index)
+            part = 0
+            for pool in range(POOLS):
+                part |= masks[pool] & self.pools[index][pool][bit % size]
+            value |= part << (self.uniform + index * self.block)
         self[key] = value
         return value
 
 
 def patterns(support, width, exhaustive):
+    if not exhaustive:
+        drawn = RandomValues(width)
+        return {name: drawn[name] for name in sorted(support)}
     values = {}
     for index, name in enumerate(sorted(support)):
-        if exhaustive:
-            block = 1 << index
-            pattern = 0
-            for start in range(0, width, 2 * block):
-                pattern |= ((1 << block) - 1) << (start + block)
-            values[name] = pattern
-        else:
-            values[name] = random.getrandbits(width)
+        block = 1 << index
+        pattern = 0
+        for start in range(0, width, 2 * block):
+            pattern |= ((1 << block) - 1) << (start + block)
+        values[name] = pattern
     return values
 
 
@@ -421,6 +455,18 @@ def plan(folder):
         print(f"sink: {sink['instance']}/{sink['pin']} from {sink['net']}")
 
 
+def macro_inputs(old, new):
+    """Input pins of the instances that are no standard cell, in both netlists."""
+    points = []
+    for name, inst in sorted(old.netlist.insts.items()):
+        if inst["cell"].startswith("sg13g2_") or name not in new.netlist.insts:
+            continue
+        for pin, info in sorted(old.cells[inst["cell"]]["pins"].items()):
+            if info["direction"] == "input" and pin in inst["pins"] and pin in new.netlist.insts[name]["pins"]:
+                points.append((name, pin))
+    return points
+
+
 def function_of(level, origin):
     inst = level.netlist.insts[origin[1]]
     return inst, level.cells[inst["cell"]]["pins"][origin[2]]["function"]
@@ -434,9 +480,30 @@ def find_substitutions(old, new, placed, changed, width):
     values = RandomValues(width)
     old_cache, new_cache = {}, {}
 
+    # gates of the layout that share their inputs and function with another: a clone carries part
+    # of the old net's loads, which a substitution of the one would miss
+    cloned = set()
+    if placed is not None:
+        seen = {}
+        for name, inst in placed.insts.items():
+            cell = old.cells.get(inst["cell"])
+            if cell is None or cell["sequential"]:
+                continue
+            for pin, info in cell["pins"].items():
+                if info["direction"] == "output" and info["function"]:
+                    inputs = tuple(inst["pins"].get(item) for item in compiled_function(info["function"])[1])
+                    signature = (info["function"], inputs)
+                    if signature in seen:
+                        cloned.add(seen[signature])
+                        cloned.add(name)
+                    else:
+                        seen[signature] = name
+
     def present(origin):
         if placed is None:
             return True
+        if origin[1] in cloned:
+            return False
         twin = placed.insts.get(origin[1])
         _, function = function_of(old, origin)
         return twin is not None and old.cells.get(twin["cell"], {}).get("pins", {}).get(origin[2], {}).get("function") == function
@@ -516,6 +583,9 @@ def find_substitutions(old, new, placed, changed, width):
 
     # register pins and gates that read each net of the start netlist    # register pins and gates that read each net of the start netlist
     gate_readers, pin_readers = {}, {}
+    macro_pins = macro_inputs(old, new)
+    for name, point in macro_pins:
+        pin_readers.setdefault(old.resolve(old.netlist.insts[name]["pins"][point]), []).append(("macro", name, point))
     for name, inst in old.netlist.insts.items():
         cell = old.cells[inst["cell"]]
         if cell["sequential"]:
@@ -552,7 +622,15 @@ def find_substitutions(old, new, placed, changed, width):
         cache = dict(overrides)
         cache[gate] = value
         fixed = set()
-        for key, pin in reached(gate):
+        for point in reached(gate):
+            if point[0] == "macro":
+                _, name, pin = point
+                before = evaluate(old, old.netlist.insts[name]["pins"][pin], values, cache, width)
+                after = evaluate(new, new.netlist.insts[name]["pins"][pin], values, new_cache, width)
+                if before != after and (f"{name}/{pin}", pin) not in changed_pins:
+                    return None
+                continue
+            key, pin = point
             if key not in common:
                 continue
             before = logical_d(old, key, pin, values, cache, width)
@@ -646,14 +724,26 @@ def find_substitutions(old, new, placed, changed, width):
                     explained.add((key, pin))
             elif (key, pin) not in changed_pins:
                 broken.append((key, pin))
+        for name, point in macro_pins:
+            net = old.netlist.insts[name]["pins"][point]
+            origin = old.source(net)
+            if origin[0] == "gate" and (origin[1], origin[2]) in tainted:
+                before = evaluate(old, net, check_values, old_check, RANDOM_PATTERNS)
+                after = evaluate(new, new.netlist.insts[name]["pins"][point], check_values, new_check, RANDOM_PATTERNS)
+                if before != after:
+                    if (f"{name}/{point}", point) not in changed_pins:
+                        broken.append(("macro", name, point))
         print(f"substitutions: {len(substitutions)}, register pins reading them {len(keys)}, "
               f"explained {len(explained)}, unchanged ones broken {len(broken)}", file=sys.stderr, flush=True)
         if not broken:
             return substitutions, explained
-        # a substitution that an unchanged register reads is dropped
-        for key, pin in broken:
+        # a substitution that an unchanged register or macro pin reads is dropped
+        for point in broken:
             gates, cuts = {}, set()
-            old.cone(old.netlist.insts[old.registers[key]]["pins"][pin], gates, cuts)
+            if point[0] == "macro":
+                old.cone(old.netlist.insts[point[1]]["pins"][point[2]], gates, cuts)
+            else:
+                old.cone(old.netlist.insts[old.registers[point[0]]]["pins"][point[1]], gates, cuts)
             for gate in gates:
                 substitutions.pop(gate, None)
 
@@ -727,6 +817,15 @@ def main():
             changed.append({"register": key, "pin": "CLK", "old_instance": old.registers[key],
                             "new_instance": new.registers[key], "support": [old_clock, new_clock]})
 
+    # the inputs of macros (memories and partitions) are compared as register pins are
+    macro_values, old_macro, new_macro = RandomValues(RANDOM_PATTERNS), {}, {}
+    for name, point in macro_inputs(old, new):
+        old_net = old.netlist.insts[name]["pins"][point]
+        new_net = new.netlist.insts[name]["pins"][point]
+        if evaluate(old, old_net, macro_values, old_macro, RANDOM_PATTERNS) != \
+                evaluate(new, new_net, macro_values, new_macro, RANDOM_PATTERNS):
+            changed.append({"register": f"{name}/{point}", "pin": point, "old_instance": name,
+                            "new_instance": name, "support": [], "macro": True})
     placed = Netlist(args.placed, args.top) if args.placed else None
     substitutions, explained = find_substitutions(old, new, placed, changed, SUBSTITUTION_PATTERNS)
     tainted = tainted_gates(old, substitutions)
@@ -842,7 +941,8 @@ def main():
         body.append(f"  assign {output} = {expression};")
         sinks.append({"output": output, "register": "", "instance": "drive:" + instance_name, "pin": pin})
     for index, item in enumerate(change for change in changed
-                                 if change["pin"] in ("D", "RESET_B") and (change["register"], change["pin"]) not in explained):
+                                 if (change["pin"] in ("D", "RESET_B") or change.get("macro"))
+                                 and (change["register"], change["pin"]) not in explained):
         instance = new.netlist.insts[item["new_instance"]]
         expression = emit(instance["pins"][item["pin"]])
         # the flop of the start database keeps its own polarity
