@@ -462,3 +462,40 @@ runs found.
      - ``make eco-campaign`` (the check seen to fail with one NRDY too many)
      - closed: 100 of 100 seeds; the check cannot tell an NRDY that left the decode before
        the restart
+   * - E11
+     - A clean checkout's ``make signoff`` signs off neither base level: the partition's views
+       are copied before its abstract is made once the base levels run in a sub-make.
+     - high
+     - The rule that orders the views after the abstract also names the sub-make's goal.
+     - ``make signoff`` from a clean checkout (run 70)
+     - fixed in ``e7d7e2a``; no clean run since
+   * - E12
+     - Bad copies that the decode has not taken overrun the upstream header store (scene b).
+     - high
+     - Such a copy leaves the store and its payload is stepped over in the ring
+       (``eco/rtl_store.patch``).
+     - run ``review`` of both benches, the unit benches and the campaign (run 76)
+     - closed at the RTL; the top's ECO of it is not closed (E14)
+   * - E13
+     - The cone stage compared register pins alone and judged functions on uniform random
+       patterns, so a changed memory enable and changes behind a word comparison went unseen.
+     - high
+     - Macro inputs are compared too, half the patterns give words shared values, and
+       cloned gates are left out of substitutions.
+     - the sign-off's equivalence check on the top's ECO (runs 74 and 75)
+     - open: two registers still differ (E14)
+   * - E14
+     - The top's ECO of the header store fix is not equivalent to its RTL, misses setup by
+       0.98 ns, takes 366 cells and gives one reset repeater 404 pins.
+     - high
+     - Not fixed. The cone stage should read the routed netlist, whose logic the timing repair
+       rebuilt, and the new logic should keep synthesis's structure.
+     - the top's sign-off checks of run 75
+     - open (``signoff/pending``)
+   * - E15
+     - The fix of a voided entry whose first copy the host accepted (scene a) fails campaign
+       seed 23 and needs about 2,000 gates as an ECO of the top.
+     - medium
+     - Not taken; kept unapplied with its scenes and checks.
+     - the ECO's bench and campaign on its copy (run 76)
+     - open: fault (a) stays in ``runs/eco_bench_misses.tsv``

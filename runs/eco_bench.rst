@@ -39,21 +39,22 @@ Results
    * - twelve runs with probes
      - all twelve fail at about 1 us: "repeater 0 still in its port reset as the link returns
        to U0" (``runs/eco_faults_1_1.tsv``)
-     - ten pass; ``errors`` and ``review`` fail in their scenes
+     - eleven pass; ``errors`` fails in scene (a) (``review`` failed in scene (b) until the header
+       store fix)
    * - directed restarts (``deferral``)
      - the 12 advertisements one cycle before the release are lost, the 24 at and after it are
        taken
      - 36 of 36 covers reached, every release before the far end's first U0 cycle
    * - sign-off bench (no probes)
      - not run
-     - eleven pass, ``review`` fails in scene (b)
+     - twelve pass since the header store fix (``review`` failed in scene (b) before it)
    * - unit benches
      - ``hub_port_reset_tb`` and ``hub_link_tb`` fail, as they should
      - 12 of 12 pass
    * - 100 random starts (``make eco-random-starts``, ``runs/random_start_eco.csv``)
      - not run
-     - the ten other runs pass from every start seed; ``errors`` and ``review`` fail from every
-       one, as listed
+     - before the header store fix: the ten other runs pass from every start seed, ``errors`` and
+       ``review`` fail from every one, as listed; not run since
    * - stop and restart campaign, 100 seeds (``make eco-campaign``)
      - not run
      - 100 pass, after the bench's credit check was corrected (below)
@@ -102,16 +103,17 @@ the copy sent again comes without a credit; the 3-bit count's wrap is a second f
 the counts alone does not cure it, since the store has four slots. Cover
 ``seven_bad_copies_decode_waits`` counts the bench's own model of the store.
 
-Neither fault is fixed by this ECO. A fix was written and run outside it: the oldest voided
-entry's partition is refilled first while the others are held in rewind, an untaken bad copy
-leaves the store and its payload is read and discarded, and the counts are widened at the top.
-It passes all twelve runs and the unit benches, but it adds 16 registers and about 125 gates at
-the top, leaves two cases of (a) open (two LGOODs lost in a row, and one of the hub's own
-entries behind the first voided one), brings two paths of -0.37 and -0.30 ns into synthesis's
-ten worst, and made seeds 20, 26 and 92 of a 200-seed campaign fail (with the bench's credit
-check of that time; seeds 20 and 26 pass with its part for (b) alone). It is not taken and is
-kept as ``runs/eco/upstream_fix_tried.patch``, which ``make eco-src`` does not apply. Both
-faults stay open (README).
+Fault (b) is fixed in the ECO's RTL (``eco/rtl_store.patch``, ``runs/eco_store_fix.rst``): a copy
+that ends bad before the decode takes it leaves the store, and its payload is stepped over in the
+receive ring. Run ``review`` then passes in the ECO's bench and in the sign-off bench, the unit
+benches pass 12 of 12, and the campaign passes seeds 1 to 200. Its layout at the top is not
+closed (``runs/eco_store_layout.rst``).
+
+Fault (a) stays open. A first fix of both faults, which ordered only the first refill after a
+void, is kept as ``runs/eco/upstream_fix_tried.patch``. A second fix of (a), which refills a
+voided entry in place (``runs/eco/void_fix_rtl.patch`` and ``runs/eco/void_fix_tb.patch``,
+``runs/eco_void_fix.rst``), passes its scenes but fails campaign seed 23 and needs about 2,000
+gates as an ECO of the top. Neither is applied by ``make eco-src``.
 
 Campaign seed 87
 ----------------

@@ -774,3 +774,48 @@ Sign-off and CI runs
        netlist seeds 1 and 2 pass
      - ``eco_bench.rst``, ``eco/signoff_hub_top_eco.txt``, ``stop_restart_eco.rst``,
        ``stop_restart_eco_netlists.rst``
+   * - 70
+     - ``07ccbed``, clean checkout, empty ``build/`` and ``HOME``
+     - ``make signoff``, 84 minutes
+     - exit 2: neither base level signed off, since the partition's views were copied before its
+       abstract was made in the sub-make (fixed in ``e7d7e2a``); the ECO was built from the
+       rebuilt base and checked to its end: both ECO levels open only on their listed rows, noise
+       report, flat hold under its bound and IR drop pass
+     - this table
+   * - 71
+     - copies at ``07ccbed`` with the fix of both upstream faults tried earlier
+     - the cone stage of that time
+     - 1,082 changed register pins and about 4,600 cells, every bit of the header buffer behind
+       a changed select
+     - ``eco_store_layout.rst``
+   * - 72
+     - copies with a first header store fix, on release 1.1's build
+     - the first placement ECO: substitutions and reused nets, cells at their group's middle
+     - 185 new cells routed with no violation; setup -4.47 ns on 1 mm nets from weak gates
+     - ``eco_store_layout.rst``
+   * - 73
+     - ``e289cc2`` to ``f9f90f7``, on release 1.1's build
+     - the header store fix as placement ECO: cells at the mean of their pins, buffers, mapping
+       onto the spares' kinds and onto common cells
+     - flow setup -1.26 ns and -0.86 ns
+     - ``eco_store_layout.rst``
+   * - 74
+     - ``eee49e6`` to ``d45c9c2``, on release 1.1's build
+     - sizing and buffering of the new logic with every other cell locked, scan stitching; the
+       partition's full sign-off; the top's sign-off, stopped after its equivalence check
+     - partition 31 checks pass, only its record open (setup +0.445 ns, hold +0.098 ns, mutants
+       90.0% / 95.0%); top not equivalent (``end_head``, the ring's read enables), setup -0.44 ns
+     - ``eco_store_layout.rst``, ``eco/signoff_hub_port_eco.txt``
+   * - 75
+     - the commit of ``eco_store_layout.rst``, on release 1.1's build
+     - pooled random patterns, macro inputs compared; the top's equivalence, frozen, placement,
+       goals and slack; the ECO's campaign and random starts
+     - 46 changed pins, 366 new cells; still not equivalent (``end_head``, ``rx_taken[2]``),
+       setup -0.980 ns; frozen and placement pass; campaign 100 of 100
+     - ``eco_store_layout.rst``, ``eco/signoff_hub_top_eco.txt``, ``stop_restart_eco.rst``
+   * - 76
+     - copies with ``eco/rtl_store.patch`` and, apart, the voided entry fix
+     - the ECO's bench, unit benches and campaign seeds 1 to 200 of each fix
+     - header store fix: 11 of 12 runs (``errors`` on fault a), units 12 of 12, 200 of 200 seeds;
+       voided entry fix: 11 of 12 (``review`` on fault b), seed 23 fails
+     - ``eco_store_fix.rst``, ``eco_void_fix.rst``
