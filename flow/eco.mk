@@ -91,7 +91,8 @@ $$($(1)_ECO_CONES)/inputs.sha: $$($(1)_ECO_SYNTH)/$(1).v $(ECO_BASE)/$(1)/synth/
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) scripts/eco_cones.py flow/$(1)/settings.tcl $$(wildcard flow/$(1)/eco.tcl) tools/tools.mk,$(TOOL_VERSIONS))
 
 $$($(1)_ECO_CONES)/eco.json: $$($(1)_ECO_CONES)/inputs.sha
-	python3 scripts/eco_cones.py --old $(ECO_BASE)/$(1)/synth/$(1).v --new $$($(1)_ECO_SYNTH)/$(1).v --placed $(ECO_BASE)/$(1)/6_final.v \
+	python3 scripts/eco_cones.py --old $(ECO_BASE)/$(1)/6_final.v --new $$($(1)_ECO_SYNTH)/$(1).v --placed $(ECO_BASE)/$(1)/6_final.v \
+	  $$(addprefix --rebuild ,$$(shell test -f flow/$(1)/eco.tcl && sed -n '/ECO_REBUILD/,/}/p' flow/$(1)/eco.tcl | grep -o '[A-Za-z_][A-Za-z0-9_.*]*' | grep -v -x -e set -e ECO_REBUILD -e env)) \
 	  $$(addprefix --lib ,$(SLOW_LIBS) $(3)) --top $(1) --out $$($(1)_ECO_CONES) > $$($(1)_ECO_CONES)/cones.log 2>&1 \
 	  || { cat $$($(1)_ECO_CONES)/cones.log; exit 1; }
 	cat $$($(1)_ECO_CONES)/cones.log
@@ -117,7 +118,7 @@ ECO_SPARE_REACH ?= 200
 ECO_MAX_WIRE ?= 400
 # setup margin of the new logic's sizing and buffering, in ns, where the estimate of the placed
 # wires stands in for extraction
-ECO_SETUP_MARGIN ?= 0.1
+ECO_SETUP_MARGIN ?= 0.6
 # the change is routed below Metal4, so that every layer from Via3 up stays as released
 ECO_TOP_LAYER ?= Metal3
 define eco_level

@@ -13,6 +13,7 @@ usage: eco_cones.py --old OLD.v --new NEW.v --placed FINAL.v --lib SLOW.lib [--l
        eco_cones.py --plan DIR      after the cone in DIR has been mapped to DIR/mapped.v
 """
 import argparse
+import fnmatch
 import json
 import os
 import random
@@ -75,6 +76,29 @@ def parse_liberty(paths):
                     "direction": direction.group(1) if direction else "input",
                     "function": function.group(1) if function else None,
                 }
+            # bus pins by bit, each with its bus's direction where it gives none of its own
+            for bus in re.finditer(r"\bbus\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
+                depth = 1
+                end = bus.end()
+                while depth and end < len(body):
+                    if body[end] == "{":
+                        depth += 1
+                    elif body[end] == "}":
+                        depth -= 1
+                    end += 1
+                bus_body = body[bus.end():end]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", bus_body)
+                bits = set(int(bit) for bit in re.findall(
+                    r"\bpin\s*\(\s*\"?" + re.escape(bus.group(1)) + r"\[(\d+)\]\"?\s*\)", bus_body))
+                kind = re.search(r"bus_type\s*:\s*\"?(\w+)", bus_body)
+                if kind:
+                    width = re.search(r"\btype\s*\(\s*\"?" + re.escape(kind.group(1)) + r"\"?\s*\)\s*\{[^}]*?bit_from\s*:\s*(\d+)\s*;[^}]*?bit_to\s*:\s*(\d+)", text)
+                    if width:
+                        low, high = sorted((int(width.group(1)), int(width.group(2))))
+                        bits |= set(range(low, high + 1))
+                for bit in bits:
+                    pins.setdefault(f"{bus.group(1)}[{bit}]", {
+                        "direction": direction.group(1) if direction else "input", "function": None})
             sequential = re.search(r"\b(ff|latch|statetable)\s*\(", body) is not None
             cells[name] = {"pins": pins, "sequential": sequential}
     return cells
@@ -122,8 +146,17 @@ class Netlist:
             name = plain(parts[1])
             connections = {}
             for pin in re.finditer(r"\. (\S+) \( (.*?) \)", statement):
-                connections[pin.group(1)] = self.net(pin.group(2))
-            self.insts[name] = {"cell": cell, "pins": connections}
+                expression = pin.group(2).strip()
+                # a bus written as a concatenation, most significant bit first
+                if expression.startswith("{") and expression.endswith("}"):
+                    items = [item for item in expression[1:-1].split(" , ")]
+                    for index, item in enumerate(reversed(items)):
+                        connections[f"{pin.group(1)}[{index}]"] = self.net(item)
+                    continue
+                connections[pin.group(1)] = self.net(expression)
+            # fill and other cells without pins join nothing
+            if connections:
+                self.insts[name] = {"cell": cell, "pins": connections}
 
     @staticmethod
     def net(expression):
@@ -256,9 +289,9 @@ def compiled_function(function):
     return COMPILED[function]
 
 
-# Uniform patterns seldom make two words equal, so comparisons such as a read pointer against a
-# stored end would look the same in the old and new logic. Half the patterns therefore give each
-# word (the bits of one name) one of four shared values, aligned on several word widths.
+# Uniform patterns seldom make two words equal or one apart, so comparisons such as a read pointer
+# against a stored end would look the same in the old and new logic. Half the patterns therefore
+# give each word (the bits of one name) one of four shared values, aligned on several word widths.
 POOLED_WIDTHS = (3, 4, 8, 9, 12, 16, 24, 32)
 POOLS = 4
 
@@ -278,8 +311,24 @@ class RandomValues(dict):
         self.width = width
         self.uniform = width // 2
         self.block = (width - self.uniform) // len(POOLED_WIDTHS)
-        self.pools = [[[random.getrandbits(self.block) for _ in range(size)] for _ in range(POOLS)]
-                      for size in POOLED_WIDTHS]
+        # the shared values of a column are a base, one more, one less and another, so that
+        # both equal words and words one apart occur, as a pointer and the next end do
+        self.pools = []
+        for size in POOLED_WIDTHS:
+            top = (1 << size) - 1
+            bases = [random.getrandbits(size) for _ in range(self.block)]
+            columns = [bases, [(base + 1) & top for base in bases], [(base - 1) & top for base in bases],
+                       [random.getrandbits(size) for _ in range(self.block)]]
+            pools = []
+            for values in columns:
+                bits = []
+                for bit in range(size):
+                    vector = 0
+                    for column, value in enumerate(values):
+                        vector |= ((value >> bit) & 1) << column
+                    bits.append(vector)
+                pools.append(bits)
+            self.pools.append(pools)
         self.choices = {}
 
     def choice(self, word, index):
@@ -783,6 +832,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--placed", help="the start database's netlist: only its gates are read again")
+    parser.add_argument("--rebuild", action="append", default=[],
+                        help="registers (glob) whose next state is built anew from the new netlist")
     args = parser.parse_args()
     random.seed(args.seed)
 
@@ -817,6 +868,15 @@ def main():
             changed.append({"register": key, "pin": "CLK", "old_instance": old.registers[key],
                             "new_instance": new.registers[key], "support": [old_clock, new_clock]})
 
+    # registers named by the level are built anew, changed or not as the patterns saw it
+    rebuilt = {key for key in set(old.registers) & set(new.registers)
+               if any(fnmatch.fnmatchcase(key, pattern) for pattern in args.rebuild)}
+    listed = {(item["register"], item["pin"]) for item in changed}
+    for key in sorted(rebuilt):
+        if (key, "D") not in listed:
+            changed.append({"register": key, "pin": "D", "old_instance": old.registers[key],
+                            "new_instance": new.registers[key], "support": []})
+
     # the inputs of macros (memories and partitions) are compared as register pins are
     macro_values, old_macro, new_macro = RandomValues(RANDOM_PATTERNS), {}, {}
     for name, point in macro_inputs(old, new):
@@ -828,6 +888,7 @@ def main():
                             "new_instance": name, "support": [], "macro": True})
     placed = Netlist(args.placed, args.top) if args.placed else None
     substitutions, explained = find_substitutions(old, new, placed, changed, SUBSTITUTION_PATTERNS)
+    explained = {point for point in explained if point[0] not in rebuilt}
     tainted = tainted_gates(old, substitutions)
 
     # nets of the start netlist that the new cones can read instead of new gates: equal on random

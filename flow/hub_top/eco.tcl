@@ -30,3 +30,10 @@ set ::env(ECO_CELLS) {
   sg13g2_a21oi_1 sg13g2_a21oi_2 sg13g2_a21o_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_a221oi_1
   sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_xnor2_1
 }
+
+# registers whose next state the cone stage builds anew from the new netlist rather than through
+# substitutions: with release 1.1's synthesized netlist as its model, substitutions that its
+# random patterns passed made them differ in the sign-off's equivalence check
+set ::env(ECO_REBUILD) {
+  u_us_link.end_head* u_us_link.rx_taken*
+}
