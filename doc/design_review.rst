@@ -477,20 +477,21 @@ runs found.
      - run ``review`` of both benches, the unit benches and the campaign (run 76)
      - closed at the RTL; the top's ECO of it is not closed (E14)
    * - E13
-     - The cone stage compared register pins alone and judged functions on uniform random
-       patterns, so a changed memory enable and changes behind a word comparison went unseen.
+     - The cone stage compared register pins alone, judged functions on uniform random patterns
+       and modelled release 1.1 by its synthesized netlist, so a changed memory enable, changes
+       behind a word comparison and loads of logic that the layout's repair rebuilt went unseen.
      - high
-     - Macro inputs are compared too, half the patterns give words shared values, and
-       cloned gates are left out of substitutions.
-     - the sign-off's equivalence check on the top's ECO (runs 74 and 75)
-     - open: two registers still differ (E14)
+     - Macro inputs are compared too, half the patterns give words shared values or values one
+       apart, and the routed netlist is the model, read bus by bit.
+     - the sign-off's equivalence check on the top's ECO (runs 74, 75 and 77)
+     - closed: the top's ECO is equivalent to the patched RTL (run 77)
    * - E14
-     - The top's ECO of the header store fix is not equivalent to its RTL, misses setup by
-       0.98 ns, takes 366 cells and gives one reset repeater 404 pins.
+     - The top's ECO of the header store fix misses setup by 0.42 ns on four endpoints of
+       ``end_count`` and gives one reset repeater 404 pins.
      - high
-     - Not fixed. The cone stage should read the routed netlist, whose logic the timing repair
-       rebuilt, and the new logic should keep synthesis's structure.
-     - the top's sign-off checks of run 75
+     - Not fixed. The new logic should keep nearer synthesis's structure, or the start database's
+       6.8 ns before it be shortened; the repeater needs a second one or pins moved.
+     - the top's sign-off of run 77, the reset report
      - open (``signoff/pending``)
    * - E15
      - The fix of a voided entry whose first copy the host accepted (scene a) fails campaign

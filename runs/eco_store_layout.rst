@@ -1,4 +1,4 @@
-Runs 71 to 75: the header store fix as an ECO of the top
+Runs 71 to 77: the header store fix as an ECO of the top
 ========================================================
 
 The header store fix (``eco/rtl_store.patch``, ``runs/eco_store_fix.rst``) changes
@@ -6,7 +6,7 @@ The header store fix (``eco/rtl_store.patch``, ``runs/eco_store_fix.rst``) chang
 synthesizes as before and keeps its three-cell metal-only change, and only the top takes the
 fix. This record covers what the ECO flow needed for it and where the top's ECO stands. All
 layouts were built by hand on release 1.1's build (run 61) with the ECO flow as it stood at each
-run; run 75 is the flow as committed with this record.
+run; run 77 is the flow at ``2c0ef03``.
 
 What the fix needs at the top
 -----------------------------
@@ -16,37 +16,40 @@ What the fix needs at the top
 
    * - figure
      - restart fix alone (run 67)
-     - with the header store fix (run 75)
-   * - register pins with a new next state
+     - with the header store fix (run 77)
+   * - register and macro pins with a new next state or input
      - 5
-     - 46, and two read enables of the receive ring (``B_MEN``, ``B_REN``)
+     - 48, the receive ring's read enables (``B_MEN``, ``B_REN``) among them
    * - new registers
      - 0
      - 5 (``rx_wr[3]``, ``rx_rel[3]``, ``rx_end_drop``, ``drop_open``, ``discard``)
    * - old nets driven by new logic, old nets read again
      - 0, 0
-     - 82, 61
+     - 47, 69
    * - gates before mapping
      - 3
-     - 200
-   * - cells: spares, new cells in fill (buffers among them)
+     - 152
+   * - cells: spares, new cells in fill
      - 3 and 4 hold buffers, 0
-     - 1 and 4 hold buffers, 366 (74 to 156 buffers between runs)
+     - 1 and 4 hold buffers, 273 (buffers and sized cells of the repair among them)
    * - nets routed again, on Metal1 to Metal3
      - 29
-     - 518, 15 old nets among them losing their Metal4 and Metal5 wiring
-   * - setup / hold, flow; sign-off
-     - +0.513 / +0.101 ns; +0.460 / +0.096 ns
-     - -0.558 / +0.101 ns; -0.980 / +0.096 ns (``runs/eco/signoff_hub_top_eco.txt``)
+     - 415, some old nets among them losing their Metal4 and Metal5 wiring
+   * - setup / hold, flow
+     - +0.513 / +0.101 ns
+     - -0.091 / +0.101 ns
+   * - setup, sign-off
+     - +0.460 ns
+     - -0.416 ns (``runs/eco/signoff_hub_top_eco.txt``)
    * - equivalence with the patched RTL
      - passes
-     - fails: ``end_head[0..2]`` and ``rx_taken[2]``
+     - passes
 
 The spares near the upstream receiver hold 100 gates of fixed kinds, so the top's ECO is a
 placement ECO (``flow/hub_top/eco.tcl``): cells that no spare near their own place offers go
-into free fill. The fix is not closed as an ECO. It needs more than the 300 or so cells that a
-late fix may take, misses setup by 0.98 ns at sign-off, is not equivalent to its RTL, and puts
-the upstream link's reset repeater at 404 pins against its limit of 400.
+into free fill. The fix is not closed as an ECO: it misses setup by 0.42 ns at sign-off on four
+endpoints of ``end_count``, and puts the upstream link's reset repeater at 404 pins against its
+limit of 400.
 
 What the flow gained
 --------------------
@@ -68,6 +71,9 @@ What the flow gained
   again. The route check admits fill giving way to the listed new cells.
 - **Macro inputs** are compared as register pins are. The receive ring's read enables had
   stayed unchanged in the layout of run 74, and the sign-off's equivalence check found it.
+- **The routed netlist as the model.** The cone stage compares the new synthesis with release
+  1.1's routed netlist, whose buses to the memories and partitions it reads bit by bit from
+  their Liberty buses, so that every old net it reads or drives is one of the layout.
 
 What failed on the way
 ----------------------
@@ -97,15 +103,40 @@ What failed on the way
    * - 75
      - patterns that give words shared values, macro inputs compared, clones left out
      - 46 changed pins in place of 42 and both read enables found; still not equivalent
-       (``end_head``, ``rx_taken[2]``), -0.56 ns, 366 new cells
+       (``end_head``, ``rx_taken[2]``), -0.98 ns at sign-off, 366 new cells
+   * - 77
+     - the routed netlist as the model of release 1.1, buses read by bit, words one apart
+       drawn as well, sizing for a 0.6 ns margin
+     - equivalent; 273 new cells; setup -0.416 ns at sign-off
 
 Uniform random patterns seldom make two words equal, so the old and new logic of a comparison
 such as ``rd == end_pos[end_head]`` looked the same on them; that is how run 74's layout passed
-the cone stage's own check and failed the sign-off's. The likely cause of the differences that
-remain is that the cone stage models release 1.1 by its synthesized netlist, while the layout's
-timing repair cloned and rebuilt some of its logic, so a substitution that the model accepts can
-miss loads of the layout. The cone stage does not yet read the routed netlist (its buses to the
-partitions are written as concatenations), and this has not been shown.
+the cone stage's own check and failed the sign-off's. Pooled patterns and macro inputs closed
+part of it, but ``end_head`` still differed until the cone stage modelled release 1.1 by its
+routed netlist (run 77): the layout's timing repair had cloned and rebuilt some of the
+synthesized netlist's logic, so a substitution that the synthesized netlist accepted missed
+loads of the layout. With the routed netlist read bus by bit, the top's ECO is equivalent to the
+patched RTL, and ``end_head`` and ``rx_taken`` are still built anew (``ECO_REBUILD``), as they
+were when the difference was found.
+
+The setup miss is the fix's own depth: the failing path spends 6.8 ns in the start database's
+logic from the port reset's hold flop before it reaches the new cells, which then take ten
+levels and the repair's buffers to ``end_count``. Sizing with larger margins (0.1 to 0.6 ns)
+moved it by 0.03 ns. A mapping that also knew its inputs' arrival times (input delays taken from
+the start database) came out the same and was not kept.
+
+Sign-off of the top's ECO level
+-------------------------------
+
+The full sign-off of run 77's top (``runs/eco/signoff_hub_top_eco.txt``) passes 28 checks,
+equivalence, frozen, placement, crossings, the bench with coverage and mutants, the gate-level
+runs, DRC (41 minutes) and LVS among them, with hold +0.096 ns. Setup is -0.416 ns at four
+endpoints of ``end_count``, the level check reads the partition's run as open on its record,
+and two pending rows under which nothing failed (the gate-level runs and the cell count) were
+removed after the run. The project's checks on the same layouts: the floorplan checks (67 of 67
+rules at the top), the scan shift of every chain, with the five stitched registers, and the
+four-state check pass; the reset report fails on the upstream link's repeater, which drives 404
+reset pins against 400.
 
 Partition
 ---------

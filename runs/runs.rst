@@ -807,7 +807,7 @@ Sign-off and CI runs
        90.0% / 95.0%); top not equivalent (``end_head``, the ring's read enables), setup -0.44 ns
      - ``eco_store_layout.rst``, ``eco/signoff_hub_port_eco.txt``
    * - 75
-     - the commit of ``eco_store_layout.rst``, on release 1.1's build
+     - ``ff7fcef``, on release 1.1's build
      - pooled random patterns, macro inputs compared; the top's equivalence, frozen, placement,
        goals and slack; the ECO's campaign and random starts
      - 46 changed pins, 366 new cells; still not equivalent (``end_head``, ``rx_taken[2]``),
@@ -819,3 +819,11 @@ Sign-off and CI runs
      - header store fix: 11 of 12 runs (``errors`` on fault a), units 12 of 12, 200 of 200 seeds;
        voided entry fix: 11 of 12 (``review`` on fault b), seed 23 fails
      - ``eco_store_fix.rst``, ``eco_void_fix.rst``
+   * - 77
+     - ``2c0ef03``, on release 1.1's build
+     - the routed netlist as the cone stage's model of release 1.1; the top ECO level's full
+       sign-off; the project's checks on its layouts; 100 random starts
+     - equivalent to the patched RTL; 273 new cells; setup -0.416 ns at four endpoints of
+       ``end_count``; reset report fails (404 pins on one repeater); random starts pass 11 of 12
+       runs from every start, ``errors`` failing on fault (a)
+     - ``eco_store_layout.rst``, ``eco/signoff_hub_top_eco.txt``, ``random_start_eco.csv``
