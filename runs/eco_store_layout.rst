@@ -136,7 +136,12 @@ and two pending rows under which nothing failed (the gate-level runs and the cel
 removed after the run. The project's checks on the same layouts: the floorplan checks (67 of 67
 rules at the top), the scan shift of every chain, with the five stitched registers, and the
 four-state check pass; the reset report fails on the upstream link's repeater, which drives 404
-reset pins against 400.
+reset pins against 400. The noise report fails on 808 sinks of that repeater's tree: the mapping
+drove the five new registers' resets through buffers from the tree's root (``_02062_``), the
+patch moved those resets to leaves of the tree but left the buffers placed and fed, and their
+wires raise the root's coupled capacitance from 0.9 fF to 68 fF (0.64 V on the root at the fast
+corner, carried to every sink). Flat timing misses setup by 0.091 ns (functional mode, slow
+corner; hold +0.100 ns), and IR drop, the boundary report and the correlation were not run.
 
 Partition
 ---------
