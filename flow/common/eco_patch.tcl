@@ -77,9 +77,26 @@ foreach sink $eco_sinks {
 }
 
 # spares and their ties are held against the tools, so each edit lifts that for its own cell and nets
+# the pins of each net before the change first touches it, so that a net whose pins come back
+# as they were keeps its wiring
+set ::first_pins [dict create]
+proc pins_of {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+proc remember {net} {
+  if {$net ne "NULL" && ![dict exists $::first_pins [$net getName]]} {
+    dict set ::first_pins [$net getName] [pins_of $net]
+  }
+}
+
 proc edit {iterm script} {
   set inst [$iterm getInst]
   set net [$iterm getNet]
+  remember $net
   set inst_held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set net_held 0
@@ -96,6 +113,7 @@ proc edit {iterm script} {
 
 # a connection onto a net that the tools hold, such as a tie's or a reset feed's
 proc attach {iterm net} {
+  remember $net
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
   $iterm connect $net
@@ -883,6 +901,51 @@ foreach inst $used_spares {
   }
 }
 
+# a new cell whose output nothing reads, such as a buffer whose load the patch moved to a leaf of
+# a tree, is taken out again
+set swept 0
+for {set again 1} {$again} {} {
+  set again 0
+  set kept {}
+  foreach inst $placed_new {
+    set read 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+          && ([llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]])} {
+        set read 1
+      }
+    }
+    if {$read || [[$inst getMaster] isSequential]} {
+      lappend kept $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      edit $iterm {
+        $iterm disconnect
+      }
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        set touched [lsearch -all -inline -not -exact $touched $net]
+        set created [lsearch -all -inline -not -exact $created $net]
+        foreach name [dict keys $nets] {
+          if {[dict get $nets $name] eq $net} {
+            dict unset nets $name
+          }
+        }
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr swept
+    set again 1
+  }
+  set placed_new $kept
+}
+puts $log "new cells that nothing read, taken out: $swept"
+
 # the new logic's long and heavily loaded nets get buffers, with every other cell and net held,
 # and the buffers go into free fill as the new cells did
 if {$place_new && [llength $placed_new]} {
@@ -1017,6 +1080,17 @@ if {[llength $placed_new]} {
   }
 }
 # every net whose pins changed is routed again; the others keep their wires
+set back {}
+foreach net [lsort -unique $touched] {
+  if {[dict exists $::first_pins [$net getName]] && [pins_of $net] eq [dict get $::first_pins [$net getName]]} {
+    lappend back $net
+  }
+}
+set touched [lsearch -all -inline -not -exact [lsort -unique $touched] {}]
+foreach net $back {
+  set touched [lsearch -all -inline -not -exact $touched $net]
+}
+puts $log "nets whose pins came back as they were, left as routed: [llength $back]"
 set touched [lsort -unique $touched]
 puts $log "nets routed again: [llength $touched]"
 foreach net $touched {
