@@ -486,12 +486,12 @@ runs found.
      - the sign-off's equivalence check on the top's ECO (runs 74, 75 and 77)
      - closed: the top's ECO is equivalent to the patched RTL (run 77)
    * - E14
-     - The top's ECO of the header store fix misses setup by 0.42 ns on four endpoints of
+     - The top's ECO of the header store fix misses setup by 0.29 ns on three endpoints of
        ``end_count`` and gives one reset repeater 404 pins.
      - high
      - Not fixed. The new logic should keep nearer synthesis's structure, or the start database's
        6.8 ns before it be shortened; the repeater needs a second one or pins moved.
-     - the top's sign-off of run 77, the reset report
+     - the top's sign-off checks of runs 77 and 78, the reset report
      - open (``signoff/pending``)
    * - E15
      - The fix of a voided entry whose first copy the host accepted (scene a) fails campaign

@@ -1,4 +1,4 @@
-Runs 71 to 77: the header store fix as an ECO of the top
+Runs 71 to 78: the header store fix as an ECO of the top
 ========================================================
 
 The header store fix (``eco/rtl_store.patch``, ``runs/eco_store_fix.rst``) changes
@@ -6,7 +6,7 @@ The header store fix (``eco/rtl_store.patch``, ``runs/eco_store_fix.rst``) chang
 synthesizes as before and keeps its three-cell metal-only change, and only the top takes the
 fix. This record covers what the ECO flow needed for it and where the top's ECO stands. All
 layouts were built by hand on release 1.1's build (run 61) with the ECO flow as it stood at each
-run; run 77 is the flow at ``2c0ef03``.
+run; run 77 is the flow at ``2c0ef03`` and run 78 the flow as committed with this record.
 
 What the fix needs at the top
 -----------------------------
@@ -16,7 +16,7 @@ What the fix needs at the top
 
    * - figure
      - restart fix alone (run 67)
-     - with the header store fix (run 77)
+     - with the header store fix (run 78)
    * - register and macro pins with a new next state or input
      - 5
      - 48, the receive ring's read enables (``B_MEN``, ``B_REN``) among them
@@ -31,23 +31,23 @@ What the fix needs at the top
      - 152
    * - cells: spares, new cells in fill
      - 3 and 4 hold buffers, 0
-     - 1 and 4 hold buffers, 273 (buffers and sized cells of the repair among them)
+     - 1 and 4 hold buffers, 268 (buffers and sized cells of the repair among them)
    * - nets routed again, on Metal1 to Metal3
      - 29
-     - 415, some old nets among them losing their Metal4 and Metal5 wiring
+     - 404, some old nets among them losing their Metal4 and Metal5 wiring
    * - setup / hold, flow
      - +0.513 / +0.101 ns
-     - -0.091 / +0.101 ns
+     - +0.026 / +0.101 ns
    * - setup, sign-off
      - +0.460 ns
-     - -0.416 ns (``runs/eco/signoff_hub_top_eco.txt``)
+     - -0.292 ns (run 77: -0.416 ns, ``runs/eco/signoff_hub_top_eco.txt``)
    * - equivalence with the patched RTL
      - passes
      - passes
 
 The spares near the upstream receiver hold 100 gates of fixed kinds, so the top's ECO is a
 placement ECO (``flow/hub_top/eco.tcl``): cells that no spare near their own place offers go
-into free fill. The fix is not closed as an ECO: it misses setup by 0.42 ns at sign-off on four
+into free fill. The fix is not closed as an ECO: it misses setup by 0.29 ns at sign-off on three
 endpoints of ``end_count``, and puts the upstream link's reset repeater at 404 pins against its
 limit of 400.
 
@@ -107,7 +107,11 @@ What failed on the way
    * - 77
      - the routed netlist as the model of release 1.1, buses read by bit, words one apart
        drawn as well, sizing for a 0.6 ns margin
-     - equivalent; 273 new cells; setup -0.416 ns at sign-off
+     - equivalent; 273 new cells; setup -0.416 ns at sign-off; noise report fails (below)
+   * - 78
+     - new cells that nothing reads taken out again, and nets whose pins come back as they
+       were left as routed
+     - equivalent; 268 new cells; setup -0.292 ns at sign-off; noise report passes
 
 Uniform random patterns seldom make two words equal, so the old and new logic of a comparison
 such as ``rd == end_pos[end_head]`` looked the same on them; that is how run 74's layout passed
@@ -142,6 +146,14 @@ patch moved those resets to leaves of the tree but left the buffers placed and f
 wires raise the root's coupled capacitance from 0.9 fF to 68 fF (0.64 V on the root at the fast
 corner, carried to every sink). Flat timing misses setup by 0.091 ns (functional mode, slow
 corner; hold +0.100 ns), and IR drop, the boundary report and the correlation were not run.
+
+Run 78 takes a new cell that nothing reads out again, and leaves a net whose pins come back as
+they were with its wiring. The five buffers and the reset root's extra wiring go, 268 new cells
+remain, and six nets keep their routes. Its checks: equivalence, frozen, placement and routing
+pass, sign-off setup is -0.292 ns at three endpoints of ``end_count``, and the noise report and
+flat hold under its bound pass. Its full sign-off and the reset report were not run on it; the
+results of DRC, LVS, the bench and the gate-level runs above are run 77's, and its reset
+repeater takes the same five new registers.
 
 Partition
 ---------

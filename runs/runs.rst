@@ -827,3 +827,11 @@ Sign-off and CI runs
        ``end_count``; reset report fails (404 pins on one repeater); random starts pass 11 of 12
        runs from every start, ``errors`` failing on fault (a)
      - ``eco_store_layout.rst``, ``eco/signoff_hub_top_eco.txt``, ``random_start_eco.csv``
+   * - 78
+     - the commit that records it, on release 1.1's build
+     - new cells that nothing reads taken out again, nets whose pins come back left as routed;
+       the top's equivalence, frozen, placement, routing, goals and slack; the noise report and
+       flat hold under its bound
+     - five buffers on the reset tree's root gone; 268 new cells; equivalent; setup -0.292 ns at
+       three endpoints of ``end_count``; noise report passes
+     - ``eco_store_layout.rst``
