@@ -95,3 +95,10 @@ empty ``HOME`` (exit 0) in 17 minutes 33 seconds. It adds the top ECO level's lo
 bench checks, whose one failing run (``review``, an open fault) is listed in ``signoff/pending``
 (``SIGNOFF PARTIAL ... open: bench``), the patched case files against the patched model, and
 the ECO's whole bench, whose two failing runs match ``runs/eco_bench_misses.tsv``.
+
+At ``ff7fcef``, with the header store fix in the ECO's RTL, ``.ci/run`` passed from a fresh
+``git clone`` with an empty ``HOME`` (exit 0) in 14 minutes 2 seconds: the top ECO level's lock,
+design and bench checks pass with all twelve runs (``SIGNOFF PARTIAL ... 3 passed``), and the
+ECO's bench fails only in ``errors``, as ``runs/eco_bench_misses.tsv`` lists. At ``978f956``
+it passed again in 17 minutes 32 seconds, and at ``dc733bf``, the last commit with anything but
+CI records, in 17 minutes 2 seconds.
