@@ -150,8 +150,9 @@ corner; hold +0.100 ns), and IR drop, the boundary report and the correlation we
 Run 78 takes a new cell that nothing reads out again, and leaves a net whose pins come back as
 they were with its wiring. The five buffers and the reset root's extra wiring go, 268 new cells
 remain, and six nets keep their routes. Its checks: equivalence, frozen, placement and routing
-pass, sign-off setup is -0.292 ns at three endpoints of ``end_count``, and the noise report and
-flat hold under its bound pass. Its full sign-off and the reset report were not run on it; the
+pass, sign-off setup is -0.292 ns at three endpoints of ``end_count``, and the noise report,
+flat hold under its bound, IR drop (VDD 0.897%, VSS 1.002% summed), the boundary report (0 of
+2,816 pin checks missed) and the flat correlation (0 of 24 rows flagged) pass. Its full sign-off and the reset report were not run on it; the
 results of DRC, LVS, the bench and the gate-level runs above are run 77's, and its reset
 repeater takes the same five new registers.
 

@@ -831,7 +831,8 @@ Sign-off and CI runs
      - the commit that records it, on release 1.1's build
      - new cells that nothing reads taken out again, nets whose pins come back left as routed;
        the top's equivalence, frozen, placement, routing, goals and slack; the noise report and
-       flat hold under its bound
+       flat hold under its bound, IR drop, the boundary report and the correlation
      - five buffers on the reset tree's root gone; 268 new cells; equivalent; setup -0.292 ns at
-       three endpoints of ``end_count``; noise report passes
+       three endpoints of ``end_count``; noise report, flat hold, IR drop (0.897% / 1.002%),
+       boundary report (0 of 2,816) and correlation (0 of 24) pass
      - ``eco_store_layout.rst``
