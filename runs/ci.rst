@@ -101,4 +101,5 @@ At ``ff7fcef``, with the header store fix in the ECO's RTL, ``.ci/run`` passed f
 design and bench checks pass with all twelve runs (``SIGNOFF PARTIAL ... 3 passed``), and the
 ECO's bench fails only in ``errors``, as ``runs/eco_bench_misses.tsv`` lists. At ``978f956``
 it passed again in 17 minutes 32 seconds, and at ``dc733bf``, the last commit with anything but
-CI records, in 17 minutes 2 seconds.
+CI records, in 17 minutes 2 seconds. At ``7226cbb``, which adds the checks of run 78 to the
+records, it passed in 18 minutes 3 seconds.
