@@ -44,32 +44,29 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def group_body(text, start):
+    """The text of a Liberty group whose opening brace ends just before start."""
+    depth = 1
+    position = start
+    while depth and position < len(text):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+        position += 1
+    return text[start:position]
+
+
 def parse_liberty(paths):
     cells = {}
     for path in paths:
         text = strip_comments(open(path).read())
         for match in re.finditer(r"\bcell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", text):
             name = match.group(1)
-            depth = 1
-            position = match.end()
-            while depth and position < len(text):
-                if text[position] == "{":
-                    depth += 1
-                elif text[position] == "}":
-                    depth -= 1
-                position += 1
-            body = text[match.end():position]
+            body = group_body(text, match.end())
             pins = {}
             for pin in re.finditer(r"\bpin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
-                depth = 1
-                end = pin.end()
-                while depth and end < len(body):
-                    if body[end] == "{":
-                        depth += 1
-                    elif body[end] == "}":
-                        depth -= 1
-                    end += 1
-                pin_body = body[pin.end():end]
+                pin_body = group_body(body, pin.end())
                 direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
                 function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
                 pins[pin.group(1)] = {
@@ -78,15 +75,7 @@ def parse_liberty(paths):
                 }
             # bus pins by bit, each with its bus's direction where it gives none of its own
             for bus in re.finditer(r"\bbus\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
-                depth = 1
-                end = bus.end()
-                while depth and end < len(body):
-                    if body[end] == "{":
-                        depth += 1
-                    elif body[end] == "}":
-                        depth -= 1
-                    end += 1
-                bus_body = body[bus.end():end]
+                bus_body = group_body(body, bus.end())
                 direction = re.search(r"direction\s*:\s*\"?(\w+)", bus_body)
                 bits = set(int(bit) for bit in re.findall(
                     r"\bpin\s*\(\s*\"?" + re.escape(bus.group(1)) + r"\[(\d+)\]\"?\s*\)", bus_body))

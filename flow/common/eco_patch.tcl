@@ -189,18 +189,24 @@ set used_spares {}
 set short {}
 set created {}
 
+# the output pin that drives a net, or "" for none
+proc driver_of {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  return $driver
+}
+
 # the root of a clock or reset net through its buffers, inverters and clock gates
 proc net_root {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]]} {
       return [[lindex [$net getBTerms] 0] getName]
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [driver_of $net]
     if {$driver eq ""} {
       return "undriven [$net getName]"
     }
@@ -708,15 +714,11 @@ proc chain_of {inst} {
       set chain [[lindex [$net getBTerms] 0] getName]
       break
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [driver_of $net]
     if {$driver eq ""} {
       break
     }
+    set driver [$driver getInst]
     if {[$driver findITerm SCD] ne "NULL"} {
       set chain [chain_of $driver]
       break
