@@ -152,7 +152,10 @@ they were with its wiring. The five buffers and the reset root's extra wiring go
 remain, and six nets keep their routes. Its checks: equivalence, frozen, placement and routing
 pass, sign-off setup is -0.292 ns at three endpoints of ``end_count``, and the noise report,
 flat hold under its bound, IR drop (VDD 0.897%, VSS 1.002% summed), the boundary report (0 of
-2,816 pin checks missed) and the flat correlation (0 of 24 rows flagged) pass. Its full sign-off and the reset report were not run on it; the
+2,816 pin checks missed) and the flat correlation (0 of 24 rows flagged) pass. The sign-off run of
+those checks (``runs/eco/signoff_hub_top_eco_run78.txt``) also ran the goals, which pass on the
+cell counts (268 added against at most 300, none removed or moved) and stop on the three bench
+figures that a run of some checks alone does not measure. Its full sign-off and the reset report were not run on it; the
 results of DRC, LVS, the bench and the gate-level runs above are run 77's, and its reset
 repeater takes the same five new registers.
 

@@ -828,7 +828,7 @@ Sign-off and CI runs
        runs from every start, ``errors`` failing on fault (a)
      - ``eco_store_layout.rst``, ``eco/signoff_hub_top_eco.txt``, ``random_start_eco.csv``
    * - 78
-     - the commit that records it, on release 1.1's build
+     - ``43495f1``, on release 1.1's build
      - new cells that nothing reads taken out again, nets whose pins come back left as routed;
        the top's equivalence, frozen, placement, routing, goals and slack; the noise report and
        flat hold under its bound, IR drop, the boundary report and the correlation
