@@ -197,10 +197,22 @@ if {$worst eq ""} {
   stop "no hold path between registers"
 }
 puts $figures [join [list hold_registers_worst [format %.4f $worst]] \t]
-foreach {check delay} {removal min recovery max} {
+# a reset synchronizer's first stage takes the release at any time and keeps only its bound, so
+# its recovery is a figure of its own
+set first_stages {}
+set other_sinks {}
+foreach pin $reset_sinks {
+  if {[regexp {_sync\.stage1[^_a-z0-9]} [get_full_name $pin]]} {
+    lappend first_stages $pin
+  } else {
+    lappend other_sinks $pin
+  }
+}
+foreach {check delay sinks} [list removal min $reset_sinks recovery max $other_sinks \
+    recovery_first_stage max $first_stages] {
   set worst ""
   set worst_end ""
-  foreach path_end [find_timing_paths -to $reset_sinks -path_delay $delay -group_path_count 1000000 \
+  foreach path_end [find_timing_paths -to $sinks -path_delay $delay -group_path_count 1000000 \
       -endpoint_path_count 1] {
     set slack [get_property $path_end slack]
     if {$worst eq "" || $slack < $worst} {

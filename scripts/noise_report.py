@@ -669,7 +669,8 @@ def read_timing(folder, step):
     for line in path.read_text().splitlines():
         fields = line.split("\t")
         figures[fields[0]] = (float(fields[1]), fields[2] if len(fields) > 2 else "")
-    for key in ("hold_worst", "hold_registers_worst", "removal_worst", "recovery_worst"):
+    for key in ("hold_worst", "hold_registers_worst", "removal_worst", "recovery_worst",
+                "recovery_first_stage_worst"):
         if key not in figures:
             raise AnalysisError(f"{path}: no {key}")
     return figures
@@ -844,7 +845,8 @@ def main():
 # judged with coupling: hold between registers, and removal and recovery at the targets of
 # "Reset distribution". Hold from input ports is reported only: its launch clock is in the
 # port's delay, where the timer credits none of the clock path that launch and capture share
-TIMING_TARGETS = {"hold_registers_worst": 0.0, "removal_worst": 0.1, "recovery_worst": 1.0}
+TIMING_TARGETS = {"hold_registers_worst": 0.0, "removal_worst": 0.1, "recovery_worst": 1.0,
+                  "recovery_first_stage_worst": 0.0}
 
 
 def corner_report(corner, cells, partition, top, alone, rows, fed, failures):
@@ -892,7 +894,8 @@ def corner_report(corner, cells, partition, top, alone, rows, fed, failures):
             lines.append(f"  {row['class']:24} {row['pins']:6d} {row['late']:7.3f} {row['early']:7.3f} "
                          f"{row['insertion']:9.3f} {row['insertion_coupled']:8.3f} {row['spread']:7.3f} "
                          f"{row['spread_coupled']:8.3f}")
-        for key in ("hold_worst", "hold_registers_worst", "removal_worst", "recovery_worst", "setup_worst"):
+        for key in ("hold_worst", "hold_registers_worst", "removal_worst", "recovery_worst",
+                    "recovery_first_stage_worst", "setup_worst"):
             if key in before and key in after:
                 target = TIMING_TARGETS.get(key)
                 mark = "" if target is None else f"  (target {target:.3f})"
