@@ -674,17 +674,31 @@ and spread the tree's insertion over 0.58 ns at the slow corner (runs 33 and 35)
 Each synchronizer's net to its repeater flops (behind its test mux) is built once the
 repeaters have moved: pins are grouped as above while more than eight remain, a line of
 ``buf_8`` repeaters, one every 600 um, runs toward each group or pin farther away, and a
-``buf_16`` root stands beside the test mux, which stays beside its synchronizer. Left to
+``buf_16`` root stands beside the test mux. Left to
 repair, the top's core reset net to its five repeaters, 1.6 to 2.9 mm away, became a chain
 of about 40 ``buf_1`` and ``buf_2`` cells that took 7 ns of the 8 ns recovery window
 (0.46 ns of recovery slack at the slow corner, run 37); a single ``buf_16`` star over the
 6.5 mm of that net left its far ends slower than the top's 0.75 ns repair limit.
 
-The nets of every tree and feed are routed at twice each layer's spacing. They hold one
-value for long stretches beside switching wires, and the router's estimate of crosstalk
-named up to 19 of them at the top and 15 in the partition that a switching neighbour could
-pull by 0.73 to 0.81 of the supply. No sign-off check judges crosstalk; the figures with
-the wider spacing are in the run record.
+The chip reset's synchronizers do not stay beside their logic. At both levels ``rst_n`` enters
+on one edge (the partition's north edge, the top's west edge) and the synchronizers' logic lies
+1.2 to 2.2 mm away, so the release, which reaches the first stages within their 8 ns bound
+after ``rst_n``'s budget in the PHY clock, had 2.1 to 2.5 ns of wire where 2.5 to 2.7 ns were
+left at the top, and the partition's own wire reached the top through its timing view. After
+global placement the flow moves these synchronizers (both stages) and the gates that drive
+their reset pins part of the way toward ``rst_n``: in the partition the port reset's
+synchronizers, 85% of the way; at the top the upstream port reset's synchronizers 60% of the
+way and the core synchronizer 30%, which left its second stage a nanosecond of recovery with
+coupling bounded. The partition's synchronizers then take the chip reset from a buffer of
+their own beside the port's buffer, with a delay cell before the second stage on that buffer
+for removal, and at both levels every reset net that leaves the moved cells for their logic,
+or comes to their reset gates from it (the PCLK monitors' stop flags), is built as a feed as
+above with a repeater every 300 um, since these feeds run side by side. Their synchronized resets have a clock period to reach
+the logic; driven by the cells themselves or by repair's small buffers, those long nets took
+coupled glitches of the full supply.
+
+The nets of the trees and feeds keep the default routing rule. The noise report (below)
+judges their crosstalk; no sign-off check does.
 
 Targets, at both corners:
 
@@ -740,11 +754,24 @@ carry the scan clock in shift mode).
   correlation.
 - Delay. With the coupling of the clock and reset nets taken twice on late and not at all on
   early paths, hold between registers keeps at least 0, and removal and recovery at least the
-  0.1 ns and 1.0 ns of "Reset distribution", at each corner.
+  0.1 ns and 1.0 ns of "Reset distribution", at each corner; recovery at the synchronizers'
+  first stages, which take the release at any time within their bound, keeps at least 0.
 
 The layout meets these by building the chip reset and test mode nets into the partitions as reset
-feeds (a ``buf_16`` root and a ``buf_8`` every 600 um, held by ``dont_touch``), a tie cell beside
-each tied load, and the clock tree's double-spacing rule on every level above the leaf nets.
+feeds (a ``buf_16`` root and a ``buf_8`` every 600 um, held by ``dont_touch``), the chip reset's
+synchronizers moved toward ``rst_n`` with feeds on every net to and from them (see "Reset
+distribution"), a tie cell beside each tied load, the clock tree's double-spacing rule on every
+level above the leaf nets and on the SRAM clock pins' hangs, and hold repair with more in hand
+where coupling can move the clock: the flow repairs the top's hold with the clock paths derated by
+a further 15% each way (bounded coupling took up to 0.19 ns from hold between branches of the top's
+tree that launch and capture do not share), and both levels' with an uncertainty of 0.2 ns at the
+SRAM clock pins, whose hangs from tree nets up to 900 um away couple with data wires, and without
+the paths from ``rst_n``, whose shared trunk the repair had padded for removal at the second stages.
+All three hold for the repair alone; the constraints as signed off are unchanged.
+
+Global placement keeps the partition's cells out of its soft-blocked SRAM channels, where the flops
+of the payload buffers' read data sit beside the SRAM pins, so every tie cell more than 20 um from
+its one load is moved beside it before detailed placement.
 
 Minimum reset lengths
 ---------------------

@@ -204,6 +204,23 @@ foreach {pin_name clock target net_arrival net_name} $hung {
 close $lead
 puts [exec cat $reports/sram_clock.txt]
 
+# the hangs run up to SRAM_CLOCK_REACH beside data wires, so they take the tree's spacing rule
+set hang_rule ""
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    set hang_rule [[$net getNonDefaultRule] getName]
+    break
+  }
+}
+if {$hang_rule eq ""} {
+  error "the clock tree set no rule to give the SRAM clock hangs"
+}
+foreach net [$block getNets] {
+  if {[string match sram_clock_* [$net getName]]} {
+    assign_ndr -ndr $hang_rule -net [$net getName]
+  }
+}
+
 # a clock that is timed with another (aclk with clk_core) is delayed at its root to the other's mean
 # arrival at the registers, by buffers of the kind that the tree uses
 proc mean_register_arrival {clock corner} {
@@ -282,7 +299,7 @@ if {[info exists ::env(PARTITION_PIN_BUFFER)]} {
   drive_partition_pins
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 

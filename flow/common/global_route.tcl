@@ -117,7 +117,7 @@ proc repair_on_routes {} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_hold
   detailed_placement
   route -end_incremental
 }

@@ -347,7 +347,7 @@ proc build_reset_feed {driver} {
   set starts {}
   set index 0
   foreach node $nodes {
-    lassign $node pin nx ny
+    lassign $node load_pin nx ny
     set length [expr {abs($nx - $dx) + abs($ny - $dy)}]
     set count [expr {int(ceil($length / $step)) - 1}]
     for {set k $count} {$k >= 1} {incr k -1} {
@@ -363,12 +363,12 @@ proc build_reset_feed {driver} {
       }
       lassign [reset_tree_free_spot $px $py] px py
       set name reset_feed_${tag}_line_${index}_$k
-      set buffer [insert_buffer -buffer_cell $::env(RESET_FEED_REPEATER) -load_pins [list $pin] \
+      set buffer [insert_buffer -buffer_cell $::env(RESET_FEED_REPEATER) -load_pins [list $load_pin] \
         -location [list $px $py] -buffer_name $name -net_name $name]
       lappend buffers $buffer
-      set pin [get_pins [get_full_name $buffer]/A]
+      set load_pin [get_pins [get_full_name $buffer]/A]
     }
-    lappend starts $pin
+    lappend starts $load_pin
     incr index
   }
   incr level

@@ -43,8 +43,6 @@ foreach anchor $anchors {
   set clock [[$anchor findITerm CLK] getNet]
   set low_nets {}
   set low_loads 8
-  set high [lindex [spare_tie $block $db ${prefix}_tiehi sg13g2_tiehi] 1]
-  incr tied
   set members 0
   foreach {master count} $::env(SPARE_CLUSTER) {
     for {set copy 0} {$copy < $count} {incr copy} {
@@ -62,7 +60,11 @@ foreach anchor $anchors {
         if {$pin eq "CLK"} {
           $iterm connect $clock
         } elseif {$pin eq "RESET_B"} {
+          # each reset pin a tie of its own: a tie shared by a cluster's flops took a coupled
+          # glitch past the reset pins' limit on its wire between them (noise report, run 93)
+          set high [lindex [spare_tie $block $db ${prefix}_tiehi_$members sg13g2_tiehi] 1]
           $iterm connect $high
+          incr tied
         } else {
           if {$low_loads == 8} {
             set low [lindex [spare_tie $block $db ${prefix}_tielo_[llength $low_nets] sg13g2_tielo] 1]

@@ -111,6 +111,9 @@ set ::env(SRAM_CLOCK_LEAD) 0.3
 set ::env(SRAM_CLOCK_REACH) 700
 set ::env(SRAM_CLOCK_BUFFER) sg13g2_buf_8
 set ::env(HOLD_SLACK_MARGIN) 0.1
+# with the coupling on the clock nets bounded, hold into the SRAMs read -0.025 ns (run 93)
+set ::env(SRAM_MASTER_PATTERN) RM_IHPSG13_*
+set ::env(SRAM_HOLD_UNCERTAINTY) 0.2
 # at the slow corner: clock, insertion and skew limits, then the plan, in ns
 set ::env(CLOCK_TARGETS) {
   pclk_dn 2.0 0.5 1.5 0.3
@@ -180,3 +183,19 @@ set ::env(DECAP_PATTERN) sg13g2_decap_*
 # reports
 set ::env(TIMING_REPORT_PATHS) 20
 set ::env(PICTURE_WIDTH) 700
+
+# the port reset's synchronizers sit by the PIPE pins on the south edge, 1.4 mm from rst_n on the
+# north edge, and the wire between reaches the top through this level's timing view, where it
+# joins the top's own wire to the farthest partition within the first stages' 8 ns bound
+# (+0.002 ns at u_port3 in run 93): they go 85% of the way toward the pin, into the cells east
+# of the SRAM stack, and their synchronized resets take a clock period to reach their logic. The
+# core synchronizer stays: moved with them, its second stage kept 0.085 ns of removal with
+# coupling bounded, against 0.1 ns
+set ::env(RESET_SYNC_TOWARD_PIN) {rst_n {^u_port_reset\.u_(control|start|hold)_sync\.stage[12]\$} 0.15}
+# the feeds to and from the moved synchronizers run side by side for over a millimetre: with a
+# repeater every 600 um the partition's took coupled glitches of 0.79 V from each other (run 93)
+set ::env(RESET_SYNC_FEED_REPEAT) 300
+# the second stage on the synchronizers' own feed takes the release through this cell, for removal
+set ::env(RESET_SYNC_SECOND_DELAY) sg13g2_dlygate4sd2_1
+# hold repair leaves the chip reset's paths alone (see repair_hold)
+set ::env(HOLD_REPAIR_FREE_PORTS) rst_n

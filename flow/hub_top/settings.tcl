@@ -142,12 +142,22 @@ set ::env(SRAM_CLOCK_LEAD) 0.3
 # net to the receive ring's write clock lay 749 um away (run 87)
 set ::env(SRAM_CLOCK_REACH) 900
 set ::env(SRAM_CLOCK_BUFFER) sg13g2_buf_8
+# hold repair at the SRAMs' inputs takes this clock uncertainty at their clock pins, in place of
+# the constraints' 0.05 ns: with the coupling on the hangs bounded, hold from u_ep_state.clearing
+# into the endpoint state SRAM read -0.091 ns at the slow corner (noise report, run 91)
+set ::env(SRAM_MASTER_PATTERN) RM_IHPSG13_*
+set ::env(SRAM_HOLD_UNCERTAINTY) 0.2
 # clocks timed together: each first one is delayed to the second's mean arrival
 set ::env(CLOCK_BALANCE) {aclk clk_core}
 set ::env(CLOCK_BALANCE_BUFFER) sg13g2_buf_4
 set ::env(CLOCK_BALANCE_TOLERANCE) 0.08
 set ::env(CLOCK_BALANCE_MAX_CELLS) 30
 set ::env(HOLD_SLACK_MARGIN) 0.1
+# with the coupling on the clock nets bounded, hold between registers on different branches of
+# the tree lost up to 0.19 ns (typical) and 0.12 ns (fast) against the flow's figure, and scan
+# connections that the flow left with 0.10 to 0.15 ns read -0.014 to -0.081 ns so bounded; a
+# margin of 0.25 ns on every path would cost thousands of hold buffers (noise report, run 93)
+set ::env(HOLD_CLOCK_DERATE) 0.15
 # at the slow corner, through the partitions to their registers: clock, insertion and skew limits,
 # then the plan, in ns
 set ::env(CLOCK_TARGETS) {
@@ -234,3 +244,20 @@ set ::env(DECAP_PATTERN) sg13g2_decap_*
 # reports
 set ::env(TIMING_REPORT_PATHS) 20
 set ::env(PICTURE_WIDTH) 1200
+
+# the upstream port reset's synchronizers sit by the upstream PHY pins, 2.2 mm from rst_n, where
+# the release had 2.1 to 2.5 ns of wire against 2.5 to 2.7 ns left of the first stages' 8 ns
+# bound after rst_n's budget in pclk_us: they go 60% of the way toward the pin. The core
+# synchronizer, 1.6 mm from the pin, kept 0.88 ns of recovery at its second stage with coupling
+# bounded, against the noise report's 1.0 ns: it goes 30% of the way. Moved 60% with the others,
+# its feeds and the aclk synchronizer's ran beside theirs for 1.5 mm and took coupled glitches of
+# the full supply (run 93)
+set ::env(RESET_SYNC_TOWARD_PIN) {
+  rst_n {^u_us_link\.u_port_reset\.u_(control|start|hold)_sync\.stage[12]\$} 0.4
+  rst_n {^u_core_reset_sync\.stage[12]\$} 0.7
+}
+# the feeds to and from the moved synchronizers run side by side for over a millimetre: with a
+# repeater every 600 um the partition's took coupled glitches of 0.79 V from each other (run 93)
+set ::env(RESET_SYNC_FEED_REPEAT) 300
+# hold repair leaves the chip reset's paths alone (see repair_hold)
+set ::env(HOLD_REPAIR_FREE_PORTS) rst_n
