@@ -2,32 +2,32 @@ name,figure,value
 hub_port,bench_erdy_cycles,8.43
 hub_port,bench_out_payload_cycles,263.95
 hub_port,bench_payload_cycles,267.99
-hub_port,cell_area_um2,412783
+hub_port,cell_area_um2,414032
 hub_port,core_area_um2,1.46315e+06
 hub_port,die_area_um2,1.47923e+06
 hub_port,excepted_endpoints,2714
 hub_port,exceptions,13
-hub_port,hold_slack_ns,0.05121
+hub_port,hold_slack_ns,0.090506
 hub_port,max_delays_ns,8
 hub_port,period_ns,8
-hub_port,power_mw,27.2526
-hub_port,setup_slack_ns,0.373774
+hub_port,power_mw,27.3714
+hub_port,setup_slack_ns,0.241321
 hub_port,synth_cells,16192
 hub_port,timed_endpoints,15876
-hub_port,wire_length_um,1.50981e+06
+hub_port,wire_length_um,1.49681e+06
 hub_top,bench_erdy_cycles,8.43
 hub_top,bench_out_payload_cycles,263.95
 hub_top,bench_payload_cycles,267.99
-hub_top,cell_area_um2,990495
+hub_top,cell_area_um2,1.00172e+06
 hub_top,core_area_um2,8.0027e+06
 hub_top,die_area_um2,8.04448e+06
 hub_top,excepted_endpoints,2988
 hub_top,exceptions,17
-hub_top,hold_slack_ns,0.076119
+hub_top,hold_slack_ns,0.129036
 hub_top,max_delays_ns,8
 hub_top,period_ns,8
-hub_top,power_mw,177.388
-hub_top,setup_slack_ns,0.323329
+hub_top,power_mw,179.322
+hub_top,setup_slack_ns,0.570704
 hub_top,synth_cells,42057
 hub_top,timed_endpoints,37376
-hub_top,wire_length_um,3.39473e+06
+hub_top,wire_length_um,3.43391e+06
