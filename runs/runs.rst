@@ -922,9 +922,35 @@ Sign-off and CI runs
        rest pass
      - ``release_1_2.rst``
    * - 92
-     - ``91420b0`` with ``runs/noise_fix/flow.patch``, by hand
+     - ``91420b0`` with its changes by hand (since in ``0e11c4c`` and ``60e363f``)
      - a trial of the noise fixes: ties beside their loads, the tree's rule on the SRAM clock hangs
      - partition +0.444 / +0.059 ns with 1,073 ties moved; top setup -0.006 ns on the ``rst_n``
        bound to the upstream hold synchronizer's first stage; the noise report stopped on a
        ``nor2_2`` without tables; not taken
+     - ``release_1_2.rst``
+   * - 93
+     - ``1aa3b99`` with the flow changes of ``60e363f`` as they grew, by hand, scratch builds
+     - the noise fixes, each change judged by the noise report on both levels laid out anew: ties
+       beside their loads, the chip reset's synchronizers moved toward ``rst_n`` with feeds to and
+       from them, a tie for each spare reset pin, hold repair that allows for coupling on the clock
+     - the settings of ``60e363f``: partition +0.453 / +0.108 ns, top +0.571 / +0.132 ns (the
+       flow's figures), no gcell over; the noise report passes every sink and every timing figure
+       but the partition's removal at its control synchronizer's second stage, 0.098 ns against
+       0.1 ns at the fast corner
+     - ``release_1_2.rst``
+   * - 94
+     - ``f4bca13``
+     - clean checkout, ``make signoff SIGNOFF_FLAGS=--record`` (the release build)
+     - SIGNOFF PASS for ``hub_port`` (29 checks, +0.241 / +0.091 ns) and ``hub_top`` (30 checks,
+       +0.571 / +0.129 ns)
+     - ``release_1_2.rst``
+   * - 95
+     - ``f4bca13`` to ``5d2ce8f``, on run 94's build
+     - the project checks: floorplan, clock and reset reports, scan shift, four-state check, noise
+       report with its self-test and parasitics check, ``--release`` sign-off, flat timing, IR
+       drop, boundary report, flat correlation, hand-off
+     - SIGNOFF PASS with ``--release`` for both levels (31 and 32 checks); flat +0.006 / +0.140 ns;
+       IR 0.511% / 0.834%; the noise report passes every sink and misses one figure by 0.002 ns;
+       boundary report 8 of 2,816 missed and flat correlation 3 of 24 flagged
+       (``signoff/pending``); the rest pass
      - ``release_1_2.rst``
