@@ -27,19 +27,19 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -max_skew $::env(CTS_MAX_SKEW) \
   -apply_ndr $::env(CTS_APPLY_NDR)
-# the tree's rule on every clock net that has none, the leaf nets among them
-if {$::env(CTS_LEAF_NDR)} {
-  set rule ""
-  set ruled 0
-  foreach net [$block getNets] {
+# the spacing rule that the tree builder gave its upper levels, for nets of the clock it left without
+proc tree_rule {purpose} {
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-      set rule [[$net getNonDefaultRule] getName]
-      break
+      return [[$net getNonDefaultRule] getName]
     }
   }
-  if {$rule eq ""} {
-    error "the clock tree set no rule to give its leaf nets"
-  }
+  error "the clock tree set no rule to give $purpose"
+}
+# the tree's rule on every clock net that has none, the leaf nets among them
+if {$::env(CTS_LEAF_NDR)} {
+  set rule [tree_rule "its leaf nets"]
+  set ruled 0
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL" && ![$net isSpecial]} {
       assign_ndr -ndr $rule -net [$net getName]
@@ -205,16 +205,7 @@ close $lead
 puts [exec cat $reports/sram_clock.txt]
 
 # the hangs run up to SRAM_CLOCK_REACH beside data wires, so they take the tree's spacing rule
-set hang_rule ""
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-    set hang_rule [[$net getNonDefaultRule] getName]
-    break
-  }
-}
-if {$hang_rule eq ""} {
-  error "the clock tree set no rule to give the SRAM clock hangs"
-}
+set hang_rule [tree_rule "the SRAM clock hangs"]
 foreach net [$block getNets] {
   if {[string match sram_clock_* [$net getName]]} {
     assign_ndr -ndr $hang_rule -net [$net getName]
