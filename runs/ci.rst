@@ -114,7 +114,9 @@ checks from zero and from three random starts (48 of 48), and the case files aga
 
 At ``91420b0``, with the release build's records, ``.ci/run`` passed from a fresh ``git clone``
 with an empty ``HOME`` (exit 0) in 14 minutes 25 seconds.
+
 At ``217faed`` and ``bf09520``, with the records of the first build and run 92, ``.ci/run`` passed
 in 14 minutes 50 seconds and 17 minutes 12 seconds. At ``f4bca13``, the release build's commit,
 with the noise fixes in the layout flow (the partition's placement in CI runs them), it passed from
-a fresh ``git clone`` with an empty ``HOME`` (exit 0) in 17 minutes 4 seconds.
+a fresh ``git clone`` with an empty ``HOME`` (exit 0) in 17 minutes 4 seconds. At ``3360693``, with the
+records of runs 93 to 95, it passed again in 17 minutes 48 seconds (exit 0).
