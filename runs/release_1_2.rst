@@ -192,7 +192,8 @@ all twelve runs (``runs/random_start.csv``). CI passed at ``299cbd4`` (``runs/ci
 Mutants
 =======
 
-The surviving mutants of the release build (``build/signoff/*/mutants/mutants.csv``):
+The surviving mutants, the same in the first build (run 90) and the release build (run 94)
+(``build/signoff/*/mutants/mutants.csv``):
 
 .. list-table::
    :header-rows: 1
