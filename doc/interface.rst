@@ -167,11 +167,13 @@ Partition ports
    * - ``up_credit``
      - in
      - 1
-     - a one-cycle pulse for each packet that the top has delivered
+     - a one-cycle pulse for each packet that the top has delivered; with ``up_rewind``, a
+       restart
    * - ``up_rewind``
      - in
      - 1
-     - a one-cycle pulse: offer every unreleased packet again from the oldest
+     - a one-cycle pulse: offer every unreleased packet again from the oldest; with
+       ``up_credit``, offer again from the packet in progress
    * - ``cfg_enable``
      - in
      - 1
@@ -215,7 +217,10 @@ Only good packets are offered on ``up_``, in order of arrival at the partition. 
 partition holds at most four unreleased packets. ``up_credit`` releases the oldest.
 After ``up_rewind`` the partition drops the packet that it is offering at the next
 word, and its next word is the first header word of its oldest unreleased packet.
-``up_credit`` and ``up_rewind`` never come in the same cycle.
+``up_credit`` and ``up_rewind`` together are a restart: the partition drops the packet in
+the same way, and its next word is the first header word of that packet, which must be a
+data packet whose payload it is still offering; the packets before it stay offered.
+A restart releases nothing.
 
 Registers
 =========

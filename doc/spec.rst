@@ -515,17 +515,12 @@ once if it has fewer payload words than that payload has still to stream. The li
 it in place of the streaming payload while it has a free entry, no replay is in progress
 and no entry waits for a refill. An offer that the link refuses is made again only after
 a packet is done or the payload has streamed. The new payload is written from the first
-ring position of the dropped one, and the dropped packet's partition is rewound and
-offers the packet again.
-
-A rewind repeats every unreleased packet of the partition, including those that already
-hold entries of the header buffer. The link takes such repeated headers and drops them,
-as many as the partition held entries when it was rewound, less those whose credits
-reached the partition ahead of the rewind. While the partition holds an entry with a
-payload, it is rewound in every cycle instead, so that it offers nothing, until the last
-such entry is freed. A payload whose partition holds an entry with a payload is not
-dropped once it has 24 words or fewer left to stream, since the acknowledgement of that
-entry can take far longer. Packets of one port keep their order throughout.
+ring position of the dropped one, and the dropped packet's partition is restarted: it
+offers the dropped packet again and the packets behind it, while the packets before it
+keep their entries of the header buffer. A partition reads at most ten words ahead of
+the ring, so the link drops no payload with 16 words or fewer left to write, and the
+dropped packet is then always the one that its partition is still reading. Packets of
+one port keep their order throughout.
 
 A payload may be dropped each time it restarts, so it can be delayed without bound while
 shorter packets keep reaching the top. The transmitter sends each of those packets
@@ -1411,6 +1406,9 @@ Partition link
    * - ``rx_rewind``
      - in
      - one-cycle pulse: offer every unreleased packet again from the oldest
+   * - ``rx_restart``
+     - in
+     - one-cycle pulse: offer the last packet taken again, and those after it
 
 Upstream link
 -------------
@@ -1450,7 +1448,12 @@ Upstream link
    * - ``us_rewind``
      - out, 4 bits
      - for each partition whose unreleased packets must be offered again, a one-cycle
-       pulse, or a level while the partition must offer nothing
+       pulse
+   * - ``us_restart``
+     - out, 4 bits
+     - for each partition whose dropped payload's packet must be offered again, a
+       one-cycle pulse; the arbiter sends it to the partition as ``up_credit`` and
+       ``up_rewind`` together
    * - ``us_refill``
      - out
      - an entry waits for its packet offered again
@@ -1472,8 +1475,10 @@ Port reset
 ``hub_port_reset`` takes ``rst_n``, ``test_mode``, the PCLK and its PhyStatus, and the
 stop flag of ``hub_pclk_monitor``. It drives the divided toggle in the PCLK control
 domain, the port reset of the PCLK domain, and ``port_up`` in ``clk_core``. The port
-reset leaves through two repeaters released at the same edge: one for the receive
-framing, and one for the transmit framing and the link's PCLK side.
+reset leaves through repeaters released at the same edge. A partition has two: one for
+the receive framing, and one for the transmit framing and the link's PCLK side. The
+upstream link has three, one each for the receive framing, the transmit framing and the
+link's PCLK side.
 ``hub_pclk_monitor`` takes the toggle and drives the stop flag.
 
 Protocol models
