@@ -141,3 +141,7 @@ was full: the link unit benches could not be built ("No space left on device"). 
 them passed: the top's sign-off function checks, the partition's flow, floorplan check and both
 equivalence checks, the early checks and the partition and top unit benches. The run was not
 repeated after space was freed.
+
+At ``5475278``, the same tree with the CI records, ``.ci/run`` passed from a fresh ``git clone``
+with an empty ``HOME`` (exit 0) in 18 minutes 26 seconds, with the 88 system bench runs and the
+3 listed misses still failing.
