@@ -329,7 +329,15 @@ proc build_reset_feed {driver} {
     lassign [reset_tree_limits $level] reach radius
     set next {}
     set index 0
-    foreach group [reset_tree_groups $nodes $::env(RESET_TREE_FANOUT) $reach $radius] {
+    set groups [reset_tree_groups $nodes $::env(RESET_TREE_FANOUT) $reach $radius]
+    set shared [llength [lsearch -all -not [lmap group $groups {llength $group}] 1]]
+    foreach group $groups {
+      # a node alone in its group goes up a level as it is, since a buffer there adds only its
+      # own delay: two such buf_2 levels took 0.24 ns from the farthest partition's rst_n
+      if {[llength $group] == 1 && $shared} {
+        lappend next [lindex $group 0]
+        continue
+      }
       lassign [reset_tree_star $group] cx cy wire
       lassign [reset_tree_free_spot $cx $cy] bx by
       set name reset_feed_${tag}_${level}_$index

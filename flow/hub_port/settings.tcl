@@ -189,9 +189,14 @@ set ::env(PICTURE_WIDTH) 700
 # joins the top's own wire to the farthest partition within the first stages' 8 ns bound
 # (+0.002 ns at u_port3 in run 93): they go 85% of the way toward the pin, into the cells east
 # of the SRAM stack, and their synchronized resets take a clock period to reach their logic. The
-# core synchronizer stays: moved with them, its second stage kept 0.085 ns of removal with
-# coupling bounded, against 0.1 ns
-set ::env(RESET_SYNC_TOWARD_PIN) {rst_n {^u_port_reset\.u_(control|start|hold)_sync\.stage[12]\$} 0.15}
+# core synchronizer goes 65% of the way: moved with them, its second stage kept 0.085 ns of
+# removal with coupling bounded, against 0.1 ns, and left where placement put it, 1.42 mm from
+# the pin behind 12 slew buffers, its first stage missed the bound by 0.488 ns in flat timing
+# (release 1.3)
+set ::env(RESET_SYNC_TOWARD_PIN) {
+  rst_n {^u_port_reset\.u_(control|start|hold)_sync\.stage[12]\$} 0.15
+  rst_n {^u_core_reset_sync\.stage[12]\$} 0.35
+}
 # the feeds to and from the moved synchronizers run side by side for over a millimetre: with a
 # repeater every 600 um the partition's took coupled glitches of 0.79 V from each other (run 93)
 set ::env(RESET_SYNC_FEED_REPEAT) 300
