@@ -67,6 +67,7 @@ module hub_up_arb_run
   logic             us_done_valid;
   logic [2:0]       us_done_src;
   logic [3:0]       us_rewind;
+  logic [3:0]       us_restart;
   logic             us_refill = 1'b0;
   logic             us_refill_full = 1'b0;
   logic             us_refill_open = 1'b0;
@@ -100,10 +101,14 @@ module hub_up_arb_run
   int      to_make [4];
   int      released [4];
   int      expect_next [4];
-  int      repeat_until [4];
   int      length_max = 64;
   int      short_percent = 0;
   bit      full_size = 1'b0;
+
+  // dropped payloads, by the source that must offer them again
+  int      restart_packet [4];
+  int      drops_open [4];
+  int      restarts = 0;
 
   function automatic packet_t make_packet(input int port);
     packet_t packet;
@@ -162,11 +167,7 @@ module hub_up_arb_run
         offer_word[p] = 0;
         offered[p] = 0;
       end else begin
-        if (up_credit[p]) begin
-          if (up_rewind[p]) begin
-            $display("ERROR (%s): credit and rewind to partition %0d in one cycle", SETTING, p);
-            errors++;
-          end
+        if (up_credit[p] && !up_rewind[p]) begin
           released[p]++;
           if (released[p] > offered[p]) begin
             $display("ERROR (%s): partition %0d released a packet it had not offered", SETTING, p);
@@ -185,14 +186,25 @@ module hub_up_arb_run
             offered[p] = offer_packet[p] > offered[p] ? offer_packet[p] : offered[p];
           end
         end
-        if (up_rewind[p]) begin
+        // restart: the dropped packet again, whose payload the partition must still be offering
+        if (up_credit[p] && up_rewind[p]) begin
+          if (drops_open[p] == 0) begin
+            $display("ERROR (%s): restart of partition %0d without a dropped payload", SETTING, p);
+            errors++;
+          end else begin
+            drops_open[p]--;
+          end
+          if (offer_packet[p] != restart_packet[p] || offer_word[p] < 3) begin
+            $display("ERROR (%s): restart of partition %0d at word %0d of packet %0d, want the payload of packet %0d",
+                     SETTING, p, offer_word[p], offer_packet[p], restart_packet[p]);
+            errors++;
+          end
+          offer_packet[p] = restart_packet[p];
+          offer_word[p] = 0;
+          restarts++;
+        end else if (up_rewind[p]) begin
           offer_packet[p] = released[p];
           offer_word[p] = 0;
-          // after a drop the link expects the oldest unreleased packet, which depends on the
-          // credits that went ahead of the rewind
-          if (repeat_until[p] != 0) begin
-            expect_next[p] = released[p];
-          end
         end
         if ((!part_valid[p] || up_ready[p] || up_rewind[p]) && offer_packet[p] < made[p].size()) begin
           logic [33:0] word;
@@ -252,6 +264,7 @@ module hub_up_arb_run
   int          dones_issued [4];
   bit          pay_open = 1'b0;
   int          pay_source;
+  int          pay_number;
   packet_t     pay_packet;
   int          pay_index;
   longint      done_due [4][$];
@@ -260,17 +273,26 @@ module hub_up_arb_run
   longint      payload_header_cycle [$];
   int          rewinds = 0;
   int          preemptions = 0;
-  int          park_cycles = 0;
-  int          repeats = 0;
-  bit          parked [4];
-  bit          due_payload [4][$];
+  int          offered_again = 0;
+  int          done_percent = 0;
+  int          rewind_percent = 0;
+  bit          again_open [4];
+  bit          rewind_next [4];
+  bit          credit_met = 1'b0;
   bit          dropped_now;
+  int          dropped_source;
   packet_t     dropped_packet;
   int          dropped_word;
+
+  // a payload with 16 words or fewer left to write is kept
+  localparam int DROP_FLOOR = 16;
 
   always @(negedge clk) begin
     us_hdr_ready = int'($urandom % 100) < hdr_ready_percent;
     us_pay_ready = int'($urandom % 100) < pay_ready_percent;
+    if (pay_open && us_hdr_valid && us_hdr_payload && pay_packet.words.size() - pay_index <= DROP_FLOOR) begin
+      us_hdr_ready = 1'b0;
+    end
   end
 
   // a data header in place of the open payload
@@ -286,20 +308,40 @@ module hub_up_arb_run
                source, packet.words.size(), pay_source, left);
       errors++;
     end
+    if (left <= DROP_FLOOR) begin
+      $display("ERROR (%s): source %0d payload dropped with %0d words left", SETTING, pay_source, left);
+      errors++;
+    end
     dropped_now = 1'b1;
+    dropped_source = pay_source;
     dropped_packet = pay_packet;
     dropped_word = pay_index;
-    parked[pay_source] = 1'b1;
 
-    // one past the dropped packet, whose held predecessors come again and are dropped
-    repeat_until[pay_source] = expect_next[pay_source];
+    // the dropped packet comes next from its source, and the packets before it do not come again
+    us_restart[pay_source] <= 1'b1;
+    restart_packet[pay_source] = pay_number;
+    drops_open[pay_source]++;
+    again_open[pay_source] = 1'b1;
+    expect_next[pay_source] = pay_number;
     preemptions++;
   endtask
 
-  task automatic packet_sent(input int source, input bit payload);
+  task automatic packet_sent(input int source);
     done_due[source].push_back(cycle + 1 + longint'($urandom % done_delay_max));
-    due_payload[source].push_back(payload);
     taken[source]++;
+  endtask
+
+  // a full rewind of the source: every packet not yet acknowledged is offered again
+  task automatic rewind_source(input int source);
+    us_rewind[source] <= 1'b1;
+    rewinds++;
+    done_due[source].delete();
+    again_open[source] = 1'b0;
+    rewind_next[source] = 1'b0;
+    expect_next[source] = dones_issued[source];
+    if (pay_open && pay_source == source) begin
+      pay_open = 1'b0;
+    end
   endtask
 
   always @(posedge clk or negedge rst_n) begin
@@ -307,8 +349,10 @@ module hub_up_arb_run
       us_done_valid <= 1'b0;
       us_done_src <= 3'd0;
       us_rewind <= 4'd0;
+      us_restart <= 4'd0;
     end else begin
       us_rewind <= 4'd0;
+      us_restart <= 4'd0;
       dropped_now = 1'b0;
 
       // headers: partition packets in order, payload flag from type and length
@@ -327,10 +371,9 @@ module hub_up_arb_run
             $display("ERROR (%s): source %0d payload flag %0d", SETTING, source, us_hdr_payload);
             errors++;
           end
-          if (us_hdr_payload && expect_next[source] + 1 < repeat_until[source]) begin
-            $display("ERROR (%s): source %0d packet %0d offered again with a payload while the dropped one waits",
-                     SETTING, source, expect_next[source]);
-            errors++;
+          if (again_open[source] && expect_next[source] == restart_packet[source]) begin
+            again_open[source] = 1'b0;
+            offered_again++;
           end
           if (us_hdr_payload) begin
             if (pay_open && PREEMPT) begin
@@ -341,19 +384,15 @@ module hub_up_arb_run
             end
             pay_open = 1'b1;
             pay_source = source;
+            pay_number = expect_next[source];
             pay_packet = packet;
             pay_index = 0;
             payload_headers++;
             payload_header_cycle.push_back(cycle);
-          end else if (expect_next[source] + 1 < repeat_until[source]) begin
-            repeats++;
           end else begin
-            packet_sent(source, 1'b0);
+            packet_sent(source);
           end
           expect_next[source]++;
-          if (expect_next[source] >= repeat_until[source]) begin
-            repeat_until[source] = 0;
-          end
         end else if (us_hdr_src == 3'd4) begin
           if (nrdy_ready) begin
             if (!nrdy_valid || us_hdr != nrdy_made[nrdy_seen]) begin
@@ -412,59 +451,103 @@ module hub_up_arb_run
           pay_index++;
           if (us_pay_last) begin
             pay_open = 1'b0;
-            packet_sent(pay_source, 1'b1);
+            packet_sent(pay_source);
           end
         end
       end
 
-      // acknowledgements in order per source, one a cycle
+      // Acknowledgements in order per source, one a cycle. With done_percent, a drop takes the
+      // cycle's done for its own source even before it is due, so that a credit meets the restart.
       us_done_valid <= 1'b0;
       begin
         bit issued;
+        bit early;
+        int first;
         issued = 1'b0;
+        first = int'(cycle % 4);
+        early = dropped_now && done_due[dropped_source].size() != 0 && int'($urandom % 100) < done_percent;
+        if (early) begin
+          first = dropped_source;
+        end
         for (int k = 0; k < 4; k++) begin
           int source;
-          source = (int'(cycle) + k) % 4;
-          if (!issued && done_due[source].size() != 0 && done_due[source][0] <= cycle) begin
+          source = (first + k) % 4;
+          if (!issued && done_due[source].size() != 0 && (done_due[source][0] <= cycle || early && k == 0)) begin
             void'(done_due[source].pop_front());
-            void'(due_payload[source].pop_front());
             us_done_valid <= 1'b1;
             us_done_src <= 3'(source);
             dones_issued[source]++;
             issued = 1'b1;
+            credit_met = dropped_now && source == dropped_source;
           end
         end
       end
 
-      // rewind: every packet of the source not yet acknowledged is dropped and offered again
-      if (int'($urandom % 1000) < rewind_per_mille) begin
-        int source;
-        source = int'($urandom % 4);
-        us_rewind[source] <= 1'b1;
-        rewinds++;
-        done_due[source].delete();
-        due_payload[source].delete();
-        parked[source] = 1'b0;
-        repeat_until[source] = 0;
-        expect_next[source] = dones_issued[source];
-        if (pay_open && pay_source == source) begin
-          pay_open = 1'b0;
-        end
-      end
-
-      // A partition whose payload was dropped is rewound in every cycle while a packet of its own
-      // with a payload waits for its acknowledgement, so that it offers nothing, and then once more.
+      // full rewinds at random, and with rewind_percent one for a dropped payload's source, in the
+      // cycle of its restart or in the next while a credit holds the restart back
       for (int k = 0; k < 4; k++) begin
-        if (parked[k]) begin
-          bit held;
-          held = 1'b0;
-          foreach (due_payload[k][i]) begin
-            held = held || due_payload[k][i];
-          end
-          us_rewind[k] <= 1'b1;
-          parked[k] = held;
-          park_cycles += int'(held);
+        if (rewind_next[k]) begin
+          rewind_source(k);
         end
+      end
+      if (int'($urandom % 1000) < rewind_per_mille) begin
+        rewind_source(int'($urandom % 4));
+      end
+      if (dropped_now && credit_met && rewind_percent != 0 && $urandom % 2 == 0) begin
+        rewind_next[dropped_source] = 1'b1;
+      end else if (dropped_now && int'($urandom % 100) < rewind_percent) begin
+        rewind_source(dropped_source);
+      end
+      credit_met = 1'b0;
+    end
+  end
+
+  // The codes that each partition must see on up_credit and up_rewind, from the link's outputs
+  // as the arbiter samples them. A done goes first and holds back a rewind or restart of its
+  // source by a cycle, and a full rewind takes the place of a restart that meets it.
+  bit [3:0] want_credit;
+  bit [3:0] want_rewind;
+  bit [3:0] rewind_owed;
+  bit [3:0] restart_owed;
+  int       restarts_after_credit = 0;
+  int       restarts_replaced = 0;
+  int       waiting_replaced = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      want_credit = 4'd0;
+      want_rewind = 4'd0;
+      rewind_owed = 4'd0;
+      restart_owed = 4'd0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        bit done;
+        bit rewind;
+        bit restart;
+        if (up_credit[k] != want_credit[k] || up_rewind[k] != want_rewind[k]) begin
+          $display("ERROR (%s): partition %0d sees credit %0d rewind %0d, want %0d %0d", SETTING, k, up_credit[k],
+                   up_rewind[k], want_credit[k], want_rewind[k]);
+          errors++;
+        end
+        done = us_done_valid && us_done_src == 3'(k);
+        rewind = us_rewind[k] || rewind_owed[k];
+        restart = us_restart[k] || restart_owed[k];
+        if (restart && rewind) begin
+          if (restart_owed[k]) begin
+            waiting_replaced++;
+          end else begin
+            restarts_replaced++;
+          end
+          drops_open[k]--;
+        end
+        restart = restart && !rewind;
+        if (restart && done && !restart_owed[k]) begin
+          restarts_after_credit++;
+        end
+        want_credit[k] = done || restart;
+        want_rewind[k] = (rewind || restart) && !done;
+        rewind_owed[k] = rewind && done;
+        restart_owed[k] = restart && done;
       end
     end
   end
@@ -529,8 +612,10 @@ module hub_up_arb_run
       dones_issued[p] = 0;
       erdy_seen[p] = 0;
       taken[p] = 0;
-      parked[p] = 1'b0;
-      repeat_until[p] = 0;
+      restart_packet[p] = 0;
+      drops_open[p] = 0;
+      again_open[p] = 1'b0;
+      rewind_next[p] = 1'b0;
     end
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
@@ -586,20 +671,47 @@ module hub_up_arb_run
     rewind_per_mille = 0;
     run_until_done(2000);
 
+    // drops that meet a done of their own source, a full rewind, or both
+    $display("%0t: %s, restarts against credits and rewinds", $time, SETTING);
+    done_percent = 100;
+    rewind_percent = 30;
+    done_delay_max = 600;
+    for (int p = 0; p < 4; p++) begin
+      to_make[p] = 300;
+    end
+    run_until_done(200000);
+    done_percent = 0;
+    rewind_percent = 0;
+    done_delay_max = 60;
+    run_until_done(2000);
+
     if (nrdy_seen != nrdy_made.size() || rewinds == 0) begin
       $display("ERROR (%s): %0d of %0d NRDYs, %0d rewinds", SETTING, nrdy_seen, nrdy_made.size(), rewinds);
       errors++;
     end
-    if (PREEMPT && (preemptions == 0 || park_cycles == 0 || repeats == 0)) begin
-      $display("ERROR (%s): %0d payloads dropped, %0d cycles parked, %0d repeated packets", SETTING, preemptions,
-               park_cycles, repeats);
+    for (int p = 0; p < 4; p++) begin
+      if (drops_open[p] != 0) begin
+        $display("ERROR (%s): %0d dropped payloads of partition %0d never restarted", SETTING, drops_open[p], p);
+        errors++;
+      end
+    end
+    if (PREEMPT && (preemptions == 0 || restarts == 0 || offered_again == 0 || restarts_after_credit == 0
+                    || restarts_replaced == 0 || waiting_replaced == 0)) begin
+      $display("ERROR (%s): %0d payloads dropped, %0d restarts, %0d dropped packets offered again, %0d restarts after a credit, %0d replaced by a rewind",
+               SETTING, preemptions, restarts, offered_again, restarts_after_credit, restarts_replaced + waiting_replaced);
+      errors++;
+    end
+    if (!PREEMPT && preemptions + restarts != 0) begin
+      $display("ERROR (%s): %0d payloads dropped, %0d restarts", SETTING, preemptions, restarts);
       errors++;
     end
     $display("hub_up_arb_tb, %s: packets %0d %0d %0d %0d, %0d NRDY, %0d rewinds, %0d ERDY latency checks", SETTING,
              released[0], released[1], released[2], released[3], nrdy_seen, rewinds, erdy_latency_checks);
     if (PREEMPT) begin
-      $display("hub_up_arb_tb, %s: %0d payloads dropped, %0d cycles parked, %0d repeated packets", SETTING,
-               preemptions, park_cycles, repeats);
+      $display("hub_up_arb_tb, %s: %0d payloads dropped, %0d restarts, %0d dropped packets offered again, %0d restarts after a credit",
+               SETTING, preemptions, restarts, offered_again, restarts_after_credit);
+      $display("hub_up_arb_tb, %s: %0d restarts replaced by a rewind in their own cycle and %0d while held by a credit",
+               SETTING, restarts_replaced, waiting_replaced);
     end
     finished = 1'b1;
   end
