@@ -60,6 +60,7 @@ module hub_port_if_tb;
   logic [31:0] rxbuf_read = '0;
   logic        rx_release;
   logic        rx_rewind;
+  logic        rx_restart;
   logic        tx_desc_valid;
   logic        tx_desc_ready = 1'b0;
   logic [95:0] tx_desc_header;
@@ -109,6 +110,7 @@ module hub_port_if_tb;
   int  up_ready_percent = 70;
   int  rx_new_percent = 10;
   int  rewind_percent = 0;
+  int  restart_permille = 0;
   bit  only_short = 1'b0;
   bit  send_enable_down = 1'b1;
   int  packet_budget = -1;
@@ -121,6 +123,9 @@ module hub_port_if_tb;
   int  up_words = 0;
   int  up_packets = 0;
   int  rewinds = 0;
+  int  restarts = 0;
+  int  rx_restarts = 0;
+  int  restarts_after_credit = 0;
   int  skid_max = 0;
   bit  full_rate = 1'b0;
   int  bubbles = 0;
@@ -217,6 +222,8 @@ module hub_port_if_tb;
   int up_delivered = 0;
   int up_credited = 0;
   int credit_time [$];
+  bit restart_first = 1'b0;
+  bit [2:0] code_last = 3'b000;
 
   function automatic logic [33:0] up_expected(input int packet, input int word);
     int words;
@@ -237,12 +244,20 @@ module hub_port_if_tb;
   always @(posedge clk_core) begin
     cycle++;
     if (!rst_n) begin
+      code_last = 3'b000;
       reset_cycle = cycle;
       // the first edge clears a random start, so the reset values hold from the next one
       if (cycle > 1 && (down_ready || up_valid)) begin
         fail("down_ready or up_valid in reset");
       end
     end else begin
+      // release, rewind and restart pulses follow the top's codes by one cycle
+      if ({rx_release, rx_rewind, rx_restart} != code_last) begin
+        fail($sformatf("link pulses release %0d rewind %0d restart %0d, want %0d %0d %0d", rx_release, rx_rewind,
+                       rx_restart, code_last[2], code_last[1], code_last[0]));
+      end
+      code_last = {up_credit && !up_rewind, up_rewind && !up_credit, up_credit && up_rewind};
+
       // ---- top sends on down_ with credits
       if (down_valid && down_ready) begin
         void'(down_words.pop_front());
@@ -356,6 +371,16 @@ module hub_port_if_tb;
       if (rx_rewind) begin
         rx_offered = 0;
       end
+      // a restart takes the offer back to the last packet taken, which the top was reading
+      if (rx_restart) begin
+        rx_restarts++;
+        if (rx_offered == 0 || rx_offered - 1 != up_packet) begin
+          fail($sformatf("restart with %0d packets offered while the top reads packet %0d", rx_offered, up_packet));
+        end
+        if (rx_offered > 0) begin
+          rx_offered--;
+        end
+      end
       if (rx_pkt_valid && rx_pkt_ready) begin
         rx_offered++;
       end
@@ -410,6 +435,11 @@ module hub_port_if_tb;
           fail("word offered with no packet unreleased");
         end else begin
           expected = up_expected(up_packet, up_word);
+          if (restart_first && (up_word != 0 || {up_kind, up_data} != expected)) begin
+            fail($sformatf("first word after the restart of packet %0d: kind %0d data %h, want its first header word",
+                           up_packet, up_kind, up_data));
+          end
+          restart_first = 1'b0;
           if ({up_kind, up_data} != expected) begin
             fail($sformatf("up word %0d of packet %0d: kind %0d data %h, expected kind %0d data %h",
                            up_word, up_packet, up_kind, up_data, expected[33:32], expected[31:0]));
@@ -427,11 +457,17 @@ module hub_port_if_tb;
       end
       up_credit <= 1'b0;
       up_rewind <= 1'b0;
-      if (up_rewind) begin
+      if (up_credit && up_rewind) begin
+        // restart: the packet in progress again from its first header word, and nothing released
+        up_word = 0;
+        restart_first = 1'b1;
+        restarts++;
+      end else if (up_rewind) begin
         // packets not credited are offered again from the oldest
         up_packet = up_credited;
         up_delivered = up_credited;
         up_word = 0;
+        restart_first = 1'b0;
         credit_time.delete();
         rewinds++;
       end else if (credit_time.size() != 0 && credit_time[0] <= cycle && !up_credit) begin
@@ -440,6 +476,14 @@ module hub_port_if_tb;
         up_credited++;
       end else if (!up_credit && up_packet > up_credited && ($urandom % 1000) < rewind_percent) begin
         up_rewind <= 1'b1;
+      end else if (up_packet < rx_headers.size() && rx_payloads[up_packet] && up_word >= 3
+                   && up_length(up_packet) - up_word > 10 && restart_permille != 0
+                   && ($urandom % 1000) < (up_credit ? 200 : restart_permille)) begin
+        // only inside a payload with more words left than the partition reads ahead, and often
+        // in the cycle after a credit, as the top sends a restart that meets one
+        up_credit <= 1'b1;
+        up_rewind <= 1'b1;
+        restarts_after_credit += int'(up_credit);
       end
       if (full_rate && up_ready && up_word != 0 && !up_valid) begin
         bubbles++;
@@ -491,6 +535,16 @@ module hub_port_if_tb;
     wait_cycles(5);
     rst_n = 1'b1;
     wait_cycles(5);
+
+    // With +restart_idle, a restart while no packet is in progress, which the partition's own
+    // assertion must stop. The run is expected to end there.
+    if ($test$plusargs("restart_idle")) begin
+      up_credit = 1'b1;
+      up_rewind = 1'b1;
+      wait_cycles(20);
+      $display("FAIL hub_port_if_tb: a restart with no data packet in progress passed the partition's check");
+      $finish;
+    end
 
     // queue full: the link stalls and the top spends every header credit
     link_stall = 1'b1;
@@ -650,10 +704,12 @@ module hub_port_if_tb;
     rx_new_percent = 5;
     up_ready_percent = 70;
     rewind_percent = 2;
+    restart_permille = 10;
     send_enable_down = 1'b1;
     wait_cycles(30000);
     up_ready_percent = 100;
     rewind_percent = 0;
+    restart_permille = 0;
     wait_cycles(100);
     full_rate = 1'b1;
     wait_cycles(10000);
@@ -667,8 +723,10 @@ module hub_port_if_tb;
     wait_cycles(20000);
     up_ready_percent = 90;
     rewind_percent = 3;
+    restart_permille = 20;
     only_short = 1'b0;
     wait_cycles(20000);
+    restart_permille = 0;
 
     // drain, every credit back
     send_enable_down = 1'b0;
@@ -685,7 +743,13 @@ module hub_port_if_tb;
 
     $display("down: %0d good, %0d aborted, %0d descriptors taken; up: %0d packets, %0d words, %0d rewinds, skid %0d",
              down_good, down_aborted, link_taken, up_packets, up_words, rewinds, skid_max);
-    if (down_good < 100 || up_packets < 100 || rewinds < 10 || down_aborted < 10) begin
+    $display("restarts: %0d sent, %0d of them after a credit, %0d seen by the link", restarts, restarts_after_credit,
+             rx_restarts);
+    if (rx_restarts != restarts) begin
+      fail($sformatf("%0d restarts sent and %0d seen by the link", restarts, rx_restarts));
+    end
+    if (down_good < 100 || up_packets < 100 || rewinds < 10 || down_aborted < 10 || restarts < 10
+        || restarts_after_credit == 0) begin
       fail("too little traffic");
     end
     if (errors == 0) begin

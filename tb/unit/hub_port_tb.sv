@@ -128,6 +128,7 @@ module hub_port_tb;
   int long_percent = 30;
   int up_ready_percent = 80;
   int rewind_permille = 0;
+  int restart_permille = 0;
   int device_percent = 0;
 
   // statistics
@@ -136,6 +137,7 @@ module hub_port_tb;
   int up_received = 0;
   int up_repeated = 0;
   int rewinds = 0;
+  int restarts = 0;
   int port_downs = 0;
   int exit_cycles = 0;
   int exits_taken = 0;
@@ -222,6 +224,7 @@ module hub_port_tb;
   int          next_index = 0;
   int          word_index = 0;
   int          current = -1;
+  int          restarted = -1;
   longint      cycle = 0;
   logic [33:0] head_words [2];
   int          up_next = 0;
@@ -272,6 +275,14 @@ module hub_port_tb;
     end
   endfunction
 
+  // A packet is restarted early in its payload once, while a packet before it waits for its
+  // credit, so that a partition offering that one again in its place shows.
+  bit restarted_once [int];
+
+  function automatic bit restart_early(input int serial);
+    return restart_permille != 0 && unreleased.size() != 0 && word_index < 8 && !restarted_once.exists(serial);
+  endfunction
+
   function automatic int up_length(input int serial);
     return is_data(pkt_dw0[serial]) ? 4 + payload_words(pkt_length[serial]) : 3;
   endfunction
@@ -319,6 +330,10 @@ module hub_port_tb;
         end else begin
           if (word_index == 2) begin
             current = pick_up_packet(up_data);
+            if (restarted > 0 && serial_of(up_data) != restarted) begin
+              fail($sformatf("up_ offers packet %0d after the restart of packet %0d", serial_of(up_data), restarted));
+            end
+            restarted = -1;
             if (current > 0) begin
               for (int i = 0; i < 2; i++) begin
                 check_up_word(current, i, head_words[i]);
@@ -357,9 +372,16 @@ module hub_port_tb;
       end
       up_credit <= 1'b0;
       up_rewind <= 1'b0;
-      if (up_rewind) begin
+      if (up_credit && up_rewind) begin
+        // restart: the packet in progress again, and the packets before it not
+        restarted = current;
+        current = -1;
+        word_index = 0;
+        restarts++;
+      end else if (up_rewind) begin
         next_index = 0;
         word_index = 0;
+        restarted = -1;
         credit_time.delete();
         rewinds++;
       end else if (credit_time.size() != 0 && credit_time[0] <= cycle && !up_credit) begin
@@ -369,6 +391,13 @@ module hub_port_tb;
         up_credit <= 1'b1;
       end else if (!up_credit && next_index > 0 && $urandom_range(999) < rewind_permille) begin
         up_rewind <= 1'b1;
+      end else if (current > 0 && is_data(pkt_dw0[current]) && word_index >= 3
+                   && up_length(current) - word_index > 10
+                   && $urandom_range(999) < (restart_early(current) ? 200 : restart_permille)) begin
+        // only inside a payload with more words left than the partition reads ahead
+        up_credit <= 1'b1;
+        up_rewind <= 1'b1;
+        restarted_once[current] = 1'b1;
       end
       up_ready <= $urandom_range(99) < up_ready_percent;
 
@@ -527,6 +556,7 @@ module hub_port_tb;
     down_enable = 1'b1;
     device_percent = 20;
     rewind_permille = 3;
+    restart_permille = 1;
     core_wait(20000);
     down_enable = 1'b0;
     device_percent = 0;
@@ -582,6 +612,7 @@ module hub_port_tb;
     down_enable = 1'b1;
     device_percent = 30;
     rewind_permille = 10;
+    restart_permille = 1;
     up_ready_percent = 40;
     core_wait(30000);
     stop_request[DEVICE] = 500.0;
@@ -589,6 +620,7 @@ module hub_port_tb;
     down_enable = 1'b0;
     device_percent = 0;
     rewind_permille = 0;
+    restart_permille = 0;
     up_ready_percent = 100;
     wait_quiet(60000, "end");
     check_delivered("end");
@@ -617,10 +649,11 @@ module hub_port_tb;
     #1;
     check_test_resets("test mode, rst_n high again");
 
-    $display("down: %0d packets, %0d aborted; up: %0d packets, %0d sent again after %0d rewinds, %0d cut by a stop (%0d payload errors); %0d port downs, %0d exit cycles",
-             down_sent, down_aborted, up_received, up_repeated, rewinds, lost_at_stop, payload_errors, port_downs,
-             exit_cycles);
-    if (down_sent < 200 || up_received < 200 || down_aborted < 10 || rewinds < 10 || up_repeated < 10) begin
+    $display("down: %0d packets, %0d aborted; up: %0d packets, %0d sent again after %0d rewinds, %0d restarts, %0d cut by a stop (%0d payload errors); %0d port downs, %0d exit cycles",
+             down_sent, down_aborted, up_received, up_repeated, rewinds, restarts, lost_at_stop, payload_errors,
+             port_downs, exit_cycles);
+    if (down_sent < 200 || up_received < 200 || down_aborted < 10 || rewinds < 10 || up_repeated < 10
+        || restarts < 10) begin
       fail("too little traffic");
     end
     if (errors == 0) begin
