@@ -134,5 +134,5 @@ from = ["u_us_link.u_link.u_core.base", "u_us_link.u_link.u_core.load_rx_seq", "
   "u_us_link.u_link.u_core.load_seq_done", "u_us_link.u_link.u_core.load_seq_next", "u_us_link.u_link.u_core.load_ack_limit",
   "u_us_link.read_base", "u_us_link.write_base"]
 gated_by = ["u_us_link.u_port_reset.g_repeat[0].u_repeat.repeat_n", "u_us_link.u_port_reset.g_repeat[1].u_repeat.repeat_n",
-  "u_us_link.u_link.u_pclk.loaded", "u_us_link.ring_loaded", "u_us_link.write_loaded"]
+  "u_us_link.u_port_reset.g_repeat[2].u_repeat.repeat_n", "u_us_link.u_link.u_pclk.loaded", "u_us_link.ring_loaded", "u_us_link.write_loaded"]
 reason = "loaded by clk_core only at the end of a session, while the pclk_us side is held in its port reset, and static until the release has been synchronized back. The pclk_us side takes them in its first cycle after the release"
