@@ -54,7 +54,7 @@ set_output_delay {*}$outside -max 5.6 [get_ports link_exit_req]
 set_output_delay {*}$outside -min 0.0 [get_ports link_exit_req]
 
 # scan chains
-# the layout flow stitches chains 0 to 2 on clk_core and chain 3 on pclk_dn. Each port is
+# the layout flow stitches chains 0 to 2 on clk_core and chains 3 and 4 on pclk_dn. Each port is
 # timed against its own chain's clock alone, at the pin, with the budgets that the top
 # delivers there. The top times its scan ports 4.0 ns from its registers' mean clock arrival,
 # which lies about 1.2 ns after the partition's clk_core pin and at the partition's pclk_dn pin
@@ -64,12 +64,12 @@ set_output_delay {*}$outside -min 0.0 [get_ports link_exit_req]
 # 1.0 ns for its wire, and may arrive 0.2 ns before the clock reaches the pin
 set_input_delay -clock clk_core -max 5.6 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay -clock pclk_dn -max 5.0 [get_ports {scan_in[3]}]
-set_input_delay -clock pclk_dn -min -0.2 [get_ports {scan_in[3]}]
+set_input_delay -clock pclk_dn -max 5.0 [get_ports {scan_in[3] scan_in[4]}]
+set_input_delay -clock pclk_dn -min -0.2 [get_ports {scan_in[3] scan_in[4]}]
 set_output_delay -clock clk_core -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay -clock clk_core -min -0.5 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay -clock pclk_dn -max 5.0 [get_ports {scan_out[3]}]
-set_output_delay -clock pclk_dn -min 0.0 [get_ports {scan_out[3]}]
+set_output_delay -clock pclk_dn -max 5.0 [get_ports {scan_out[3] scan_out[4]}]
+set_output_delay -clock pclk_dn -min 0.0 [get_ports {scan_out[3] scan_out[4]}]
 
 # asynchronous inputs
 # the delay only ties each port to a clock, and the bounds below replace its timing

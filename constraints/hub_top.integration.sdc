@@ -77,8 +77,8 @@ set_output_delay -clock clk_core_outside -max 4.0 $exit_outputs
 set_output_delay -clock clk_core_outside -min 0.0 $exit_outputs
 
 # scan chains, each port against its own chain's clock: 0 to 7 on clk_core, 8 on aclk,
-# 9 and 10 on pclk_us, then per partition k chains 4k+11 to 4k+13 on clk_core and 4k+14 on
-# pclk_dnk
+# 9 and 10 on pclk_us, then per partition k chains 5k+11 to 5k+13 on clk_core and 5k+14 and
+# 5k+15 on pclk_dnk
 proc scan_ports {bits clock} {
   set inputs [get_ports [lmap bit $bits { string cat scan_in\[ $bit \] }]]
   set outputs [get_ports [lmap bit $bits { string cat scan_out\[ $bit \] }]]
@@ -91,9 +91,9 @@ scan_ports {0 1 2 3 4 5 6 7} clk_core_outside
 scan_ports {8} aclk_outside
 scan_ports {9 10} pclk_us_outside
 foreach port {0 1 2 3} {
-  set first [expr {11 + 4 * $port}]
+  set first [expr {11 + 5 * $port}]
   scan_ports [list $first [expr {$first + 1}] [expr {$first + 2}]] clk_core_outside
-  scan_ports [list [expr {$first + 3}]] pclk_dn${port}_outside
+  scan_ports [list [expr {$first + 3}] [expr {$first + 4}]] pclk_dn${port}_outside
 }
 
 # asynchronous inputs

@@ -66,7 +66,7 @@ set_output_delay {*}$outside -min 0.0 $exit_outputs
 
 # scan chains
 # the layout flow stitches chains 0 to 7 on clk_core, 8 on aclk and 9 and 10 on pclk_us, and
-# partition k's chains 4k+11 to 4k+13 on clk_core and 4k+14 on pclk_dnk. Each port is timed
+# partition k's chains 5k+11 to 5k+13 on clk_core and 5k+14 and 5k+15 on pclk_dnk. Each port is timed
 # against its own chain's clock alone, so no shift path falls under a crossing bound
 proc scan_ports {bits clock} {
   set inputs [get_ports [lmap bit $bits { string cat scan_in\[ $bit \] }]]
@@ -81,9 +81,9 @@ scan_ports {0 1 2 3 4 5 6 7} clk_core
 scan_ports {8} aclk
 scan_ports {9 10} pclk_us
 foreach port {0 1 2 3} {
-  set first [expr {11 + 4 * $port}]
+  set first [expr {11 + 5 * $port}]
   scan_ports [list $first [expr {$first + 1}] [expr {$first + 2}]] clk_core
-  scan_ports [list [expr {$first + 3}]] pclk_dn$port
+  scan_ports [list [expr {$first + 3}] [expr {$first + 4}]] pclk_dn$port
 }
 
 # asynchronous inputs

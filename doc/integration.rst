@@ -172,10 +172,10 @@ Test mode and scan
 
 ``test_mode`` and ``scan_en`` are held low in functional use. In shift, every clock port is
 driven from the scan clock pad at 25 MHz (40 ns), ``rst_n`` is held high by the tester, and
-``test_mode`` bypasses every reset synchronizer and repeater. The top has 27 scan chains:
+``test_mode`` bypasses every reset synchronizer and repeater. The top has 31 scan chains:
 ``scan_in[0]`` to ``scan_in[7]`` on ``clk_core``, ``[8]`` on ``aclk``, ``[9]`` and ``[10]`` on
-``pclk_us``, and per partition ``k`` chains ``4k+11`` to ``4k+13`` on ``clk_core`` and
-``4k+14`` on ``pclk_dnk``; the longest holds 924 flops. Each scan output is gated by
+``pclk_us``, and per partition ``k`` chains ``5k+11`` to ``5k+13`` on ``clk_core`` and
+``5k+14`` and ``5k+15`` on ``pclk_dnk``; the longest holds LONGEST flops. Each scan output is gated by
 ``scan_en`` and is constant in functional use. The scan shift simulation of the release build
 shifted a pattern through every chain of both levels (``make scan-sim``).
 

@@ -50,11 +50,11 @@ Top ports
      - test controls, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 27
+     - 31
      - shift clock
      - scan chains: 0 to 7 the top's own on ``clk_core``, 8 on ``aclk``, 9 and 10 on
-       ``pclk_us``; 11 + 4k to 13 + 4k those of partition k on ``clk_core`` and 14 + 4k on
-       ``pclk_dnk``. Each chain holds at most about 1,000 flops
+       ``pclk_us``; 11 + 5k to 13 + 5k those of partition k on ``clk_core`` and 14 + 5k and
+       15 + 5k on ``pclk_dnk``. Each chain holds at most 950 flops
    * - ``pipe_us_tx_data``, ``pipe_us_tx_datak``
      - out
      - 32, 4
@@ -121,7 +121,7 @@ Partition ports
 ===============
 
 ``hub_port`` has ``clk_core``, ``pclk_dn``, ``rst_n``, ``test_mode``, ``scan_en``,
-``scan_in[3:0]``, ``scan_out[3:0]``, the PIPE ports ``pipe_*`` and ``link_state``,
+``scan_in[4:0]``, ``scan_out[4:0]``, the PIPE ports ``pipe_*`` and ``link_state``,
 ``link_exit_req`` as at the top for one port, and these ports to the top, all on
 ``clk_core``:
 

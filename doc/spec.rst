@@ -1255,8 +1255,8 @@ pin (the top's trees are balanced to the partition's registers) and at the parti
 ``pclk_dn`` pin itself (the top has no ``pclk_dn`` register of its own). So a ``clk_core``
 scan input may arrive up to 5.4 ns after the pin's edge (budget 5.6 ns) and never before
 it (minimum 0.0 ns), and the top holds a ``clk_core`` scan output up to 0.4 ns after that
-edge (minimum -0.5 ns). The ``pclk_dn`` chain keeps 5.0 ns, the top's 4.0 ns plus 1.0 ns
-for its wire, with inputs up to 0.2 ns early. With the earlier 5.0 ns and 0.0 ns on the
+edge (minimum -0.5 ns). The two ``pclk_dn`` chains keep 5.0 ns, the top's 4.0 ns plus
+1.0 ns for the wire, with inputs up to 0.2 ns early. With the earlier 5.0 ns and 0.0 ns on the
 ``clk_core`` chains, the boundary report found the top's scan budgets 0.37 to 0.39 ns past
 the partition's on every one of those pins.
 

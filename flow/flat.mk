@@ -201,13 +201,13 @@ $(BOUNDARY_SELFTEST)/tight/status: $(call boundary_status,port)
 	  > $(BOUNDARY_SELFTEST)/tight/port_func_slow/session.log 2>&1; echo $$? > $(BOUNDARY_SELFTEST)/tight/port_func_slow/status
 	echo 0 > $@
 
-# each partition's pclk_dn scan chain put on clk_core in a copy of the top's constraints
+# each partition's pclk_dn scan chains put on clk_core in a copy of the top's constraints
 $(BOUNDARY_SELFTEST)/wrong_clock/status: $(FLAT_FILES) $(BOUNDARY_INPUTS)/hub_port_slow.lib $(BOUNDARY_BUILD)/classes.tsv \
     scripts/boundary_report.tcl
 	rm -rf $(BOUNDARY_SELFTEST)/wrong_clock
 	mkdir -p $(BOUNDARY_SELFTEST)/wrong_clock/root $(BOUNDARY_SELFTEST)/wrong_clock/top_func_slow
 	cp -r $(BOUNDARY_ROOT)/constraints $(BOUNDARY_SELFTEST)/wrong_clock/root/
-	sed -i 's/^\( *scan_ports \[list \[expr {$$first + 3}\]\]\) pclk_dn$$port$$/\1 clk_core/' \
+	sed -i 's/^\( *scan_ports \[list \[expr {$$first + 3}\] \[expr {$$first + 4}\]\]\) pclk_dn$$port$$/\1 clk_core/' \
 	  $(BOUNDARY_SELFTEST)/wrong_clock/root/constraints/hub_top.sdc
 	! cmp -s $(BOUNDARY_ROOT)/constraints/hub_top.sdc $(BOUNDARY_SELFTEST)/wrong_clock/root/constraints/hub_top.sdc
 	($(call boundary_session,top,func,slow,$(BOUNDARY_SELFTEST)/wrong_clock/top_func_slow,,$(abspath $(BOUNDARY_SELFTEST))/wrong_clock/root)) \

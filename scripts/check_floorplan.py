@@ -12,7 +12,7 @@ UTILIZATION_BAND = 4.0
 TOP_ROUTING_LAYER = {"hub_port": "Metal5", "hub_top": "TopMetal2"}
 SCAN_DOMAINS = {"hub_port": {"clk_core", "pclk_dn"}, "hub_top": {"clk_core", "aclk", "pclk_us"}}
 # chains of the level's own flops; none longer than the partition's longest plan
-SCAN_CHAINS = {"hub_port": 4, "hub_top": 11}
+SCAN_CHAINS = {"hub_port": 5, "hub_top": 11}
 SCAN_CHAIN_MAX = 950
 # die width over height
 ASPECT_RATIO = {"hub_top": (1.9, 2.1)}
@@ -42,7 +42,7 @@ PORT_SIDES = {
     "hub_top": [
         ("west", ["s_axi_*", "rst_n", "test_mode", "scan_en"] + [f"scan_{d}[{i}]" for d in ("in", "out") for i in range(11)]),
         ("north", ["pipe_us_*", "link_us_*", "pclk_us", "clk_core"]),
-        ("south", ["pipe_dn*", "link_dn*", "pclk_dn*"] + [f"scan_{d}[{i}]" for d in ("in", "out") for i in range(11, 27)]),
+        ("south", ["pipe_dn*", "link_dn*", "pclk_dn*"] + [f"scan_{d}[{i}]" for d in ("in", "out") for i in range(11, 31)]),
     ],
 }
 

@@ -59,8 +59,8 @@ module hub_tb;
   // test and scan
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [26:0] scan_in = '0;
-  logic [26:0] scan_out;
+  logic [30:0] scan_in = '0;
+  logic [30:0] scan_out;
 
   // AXI4-Lite
   logic [11:0] awaddr = '0;

@@ -68,7 +68,7 @@ set ::env(SCAN_ENABLE_PORT) scan_en
 set ::env(SCAN_IN_PORT) scan_in
 set ::env(SCAN_OUT_PORT) scan_out
 # chains of each clock domain, in the order of the scan ports
-set ::env(SCAN_DOMAIN_CHAINS) {clk_core 3 pclk_dn 1}
+set ::env(SCAN_DOMAIN_CHAINS) {clk_core 3 pclk_dn 2}
 # first stages of the synchronizer wrappers, by register name
 set ::env(SCAN_SYNC_FIRST_STAGE) {\.stage1[^_a-z0-9]}
 

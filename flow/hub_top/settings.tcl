@@ -53,7 +53,7 @@ set ::env(IO_PLACER_V) Metal4
 set ::env(IO_WEST_PINS) {s_axi_* aclk rst_n test_mode scan_en}
 # scan ports: the top's own chains on the west edge, each partition's under its own scan pins
 set ::env(TOP_SCAN_CHAINS) 11
-set ::env(PARTITION_SCAN_CHAINS) 4
+set ::env(PARTITION_SCAN_CHAINS) 5
 set ::env(IO_SOUTH_SCAN_SPAN) {0.90 0.995}
 set ::env(IO_NORTH_PINS) {pipe_us_* link_us_* pclk_us clk_core}
 # the upstream PIPE span of the north edge as shares of its width

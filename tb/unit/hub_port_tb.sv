@@ -17,8 +17,8 @@ module hub_port_tb;
   logic        pclk_dn;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [3:0]  scan_in = '0;
-  logic [3:0]  scan_out;
+  logic [4:0]  scan_in = '0;
+  logic [4:0]  scan_out;
   logic [31:0] pipe_tx_data;
   logic [3:0]  pipe_tx_datak;
   logic [31:0] pipe_rx_data;
@@ -432,7 +432,7 @@ module hub_port_tb;
       payload_errors++;
     end
     port_up_last <= sts_port_up;
-    if (rst_n && !test_mode && scan_out !== 4'd0) begin
+    if (rst_n && !test_mode && scan_out !== 5'd0) begin
       fail("scan_out not low");
     end
   end
