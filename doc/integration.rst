@@ -175,7 +175,7 @@ driven from the scan clock pad at 25 MHz (40 ns), ``rst_n`` is held high by the 
 ``test_mode`` bypasses every reset synchronizer and repeater. The top has 31 scan chains:
 ``scan_in[0]`` to ``scan_in[7]`` on ``clk_core``, ``[8]`` on ``aclk``, ``[9]`` and ``[10]`` on
 ``pclk_us``, and per partition ``k`` chains ``5k+11`` to ``5k+13`` on ``clk_core`` and
-``5k+14`` and ``5k+15`` on ``pclk_dnk``; the longest holds LONGEST flops. Each scan output is gated by
+``5k+14`` and ``5k+15`` on ``pclk_dnk``; the longest holds 938 flops. Each scan output is gated by
 ``scan_en`` and is constant in functional use. The scan shift simulation of the release build
 shifted a pattern through every chain of both levels (``make scan-sim``).
 
