@@ -220,8 +220,19 @@ if {[info exists sync_moved]} {
         lappend second_pins $pin
       }
     }
+    # the setting pairs a pattern of the pin's name with a cell, and the first match decides
     foreach pin $second_pins {
-      set delay [insert_buffer -buffer_cell $::env(RESET_SYNC_SECOND_DELAY) -load_pins [list $pin] \
+      set cell ""
+      foreach {pattern choice} $::env(RESET_SYNC_SECOND_DELAY) {
+        if {[regexp -- $pattern [get_full_name $pin]]} {
+          set cell $choice
+          break
+        }
+      }
+      if {$cell eq ""} {
+        error "RESET_SYNC_SECOND_DELAY: no cell for [get_full_name $pin]"
+      }
+      set delay [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
         -buffer_name sync_second_delay -net_name sync_second_delay]
       set_dont_touch $delay
     }
