@@ -88,6 +88,20 @@ if {[info exists ::env(RESET_SYNC_TOWARD_PIN)]} {
 }
 
 # the moved cells that are still there: later steps take buffers out
+# the delay cell for a second stage's reset pin: the setting pairs a pattern of the pin's name
+# with a cell, the first match decides, and a pin that none matches takes none
+proc sync_second_delay_cell {pin_name} {
+  if {![info exists ::env(RESET_SYNC_SECOND_DELAY)]} {
+    return ""
+  }
+  foreach {pattern cell} $::env(RESET_SYNC_SECOND_DELAY) {
+    if {[regexp -- $pattern $pin_name]} {
+      return $cell
+    }
+  }
+  return ""
+}
+
 proc sync_moved_cells {names} {
   set block [ord::get_db_block]
   set cells {}
@@ -220,27 +234,46 @@ if {[info exists sync_moved]} {
         lappend second_pins $pin
       }
     }
-    # the setting pairs a pattern of the pin's name with a cell, and the first match decides
+    set delayed 0
     foreach pin $second_pins {
-      set cell ""
-      foreach {pattern choice} $::env(RESET_SYNC_SECOND_DELAY) {
-        if {[regexp -- $pattern [get_full_name $pin]]} {
-          set cell $choice
-          break
-        }
+      set cell [sync_second_delay_cell [get_full_name $pin]]
+      if {$cell ne ""} {
+        set delay [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+          -buffer_name sync_second_delay -net_name sync_second_delay]
+        set_dont_touch $delay
+        incr delayed
       }
-      if {$cell eq ""} {
-        error "RESET_SYNC_SECOND_DELAY: no cell for [get_full_name $pin]"
-      }
-      set delay [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-        -buffer_name sync_second_delay -net_name sync_second_delay]
-      set_dont_touch $delay
     }
-    puts "reset synchronizer second stages given a delay cell: [llength $second_pins]"
+    puts "reset synchronizer second stages given a delay cell on that feed: $delayed"
   }
   puts "reset synchronizer pins given a feed of their own at [$sync_pin getName]'s buffer: [llength $load_pins],\
     [llength $behind] buffers taken out behind it"
 
+  # a listed second stage that logic or the level's own feed drives takes its delay cell at the
+  # pin, and the feed built below then drives the cell
+  set delayed 0
+  foreach name $sync_moved {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm RESET_B]
+    if {![regexp {\.stage2} $name] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]/RESET_B]
+    set cell [sync_second_delay_cell [get_full_name $pin]]
+    set driven_by_delay 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_dlygate* [[[$other getInst] getMaster] getName]]} {
+        set driven_by_delay 1
+      }
+    }
+    if {$cell ne "" && !$driven_by_delay} {
+      set delay [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -buffer_name sync_second_delay -net_name sync_second_delay]
+      set_dont_touch $delay
+      incr delayed
+    }
+  }
+  puts "reset synchronizer second stages given a delay cell at the pin: $delayed"
 }
 
 # each reset repeater's net as a balanced tree over its placed sinks, which repair keeps

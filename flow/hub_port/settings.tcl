@@ -205,7 +205,7 @@ set ::env(RESET_SYNC_FEED_REPEAT) 300
 # coupling bounded, against 0.1 ns, and the core synchronizer's bound from rst_n has no room for
 # the longer cell at the farthest partition
 set ::env(RESET_SYNC_SECOND_DELAY) {
-  {^u_port_reset\.} sg13g2_dlygate4sd3_1
+  {^u_port_reset\.u_control_sync\.} sg13g2_dlygate4sd3_1
   {^u_core_reset_sync\.} sg13g2_dlygate4sd2_1
 }
 # hold repair leaves the chip reset's paths alone (see repair_hold)

@@ -259,9 +259,8 @@ set ::env(RESET_SYNC_TOWARD_PIN) {
 # the feeds to and from the moved synchronizers run side by side for over a millimetre: with a
 # repeater every 600 um the partition's took coupled glitches of 0.79 V from each other (run 93)
 set ::env(RESET_SYNC_FEED_REPEAT) 300
-# the second stages on the synchronizers' own feed take the release through a delay cell, for
-# removal: without it the core synchronizer's kept 0.024 ns at the fast corner with coupling
-# bounded, against 0.1 ns
-set ::env(RESET_SYNC_SECOND_DELAY) {. sg13g2_dlygate4sd2_1}
+# the core synchronizer's second stage takes the release through a delay cell, for removal:
+# without it the stage kept 0.024 ns at the fast corner with coupling bounded, against 0.1 ns
+set ::env(RESET_SYNC_SECOND_DELAY) {{^u_core_reset_sync\.} sg13g2_dlygate4sd2_1}
 # hold repair leaves the chip reset's paths alone (see repair_hold)
 set ::env(HOLD_REPAIR_FREE_PORTS) rst_n
