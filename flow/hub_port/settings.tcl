@@ -200,12 +200,13 @@ set ::env(RESET_SYNC_TOWARD_PIN) {
 # the feeds to and from the moved synchronizers run side by side for over a millimetre: with a
 # repeater every 600 um the partition's took coupled glitches of 0.79 V from each other (run 93)
 set ::env(RESET_SYNC_FEED_REPEAT) 300
-# the second stages on the synchronizers' own feed take the release through these cells, for
-# removal: with sd2 alone the control synchronizer's kept 0.062 ns at the fast corner with
-# coupling bounded, against 0.1 ns, and the core synchronizer's bound from rst_n has no room for
-# the longer cell at the farthest partition
+# the synchronizers' second stages take the release through these cells, for removal: with sd2
+# the control synchronizer's kept 0.062 ns at the fast corner with coupling bounded, against
+# 0.1 ns, and without a cell the start synchronizer's kept 0.085 ns; the core synchronizer's
+# bound from rst_n has no room for the longer cell at the farthest partition
 set ::env(RESET_SYNC_SECOND_DELAY) {
   {^u_port_reset\.u_control_sync\.} sg13g2_dlygate4sd3_1
+  {^u_port_reset\.u_(start|hold)_sync\.} sg13g2_dlygate4sd2_1
   {^u_core_reset_sync\.} sg13g2_dlygate4sd2_1
 }
 # hold repair leaves the chip reset's paths alone (see repair_hold)
