@@ -202,11 +202,13 @@ set ::env(RESET_SYNC_TOWARD_PIN) {
 set ::env(RESET_SYNC_FEED_REPEAT) 300
 # the synchronizers' second stages take the release through these cells, for removal: with sd2
 # the control synchronizer's kept 0.062 ns at the fast corner with coupling bounded, against
-# 0.1 ns, and without a cell the start synchronizer's kept 0.085 ns; the core synchronizer's
-# bound from rst_n has no room for the longer cell at the farthest partition
+# 0.1 ns, and without a cell the start synchronizer's kept 0.085 ns (the hold synchronizer's
+# about 0.14 ns); the core synchronizer's bound from rst_n has no room for the longer cell at the
+# farthest partition. sd2 cells at both the start and the hold synchronizers put three gcell
+# edges over their adjusted capacity at global route
 set ::env(RESET_SYNC_SECOND_DELAY) {
   {^u_port_reset\.u_control_sync\.} sg13g2_dlygate4sd3_1
-  {^u_port_reset\.u_(start|hold)_sync\.} sg13g2_dlygate4sd2_1
+  {^u_port_reset\.u_start_sync\.} sg13g2_dlygate4sd1_1
   {^u_core_reset_sync\.} sg13g2_dlygate4sd2_1
 }
 # hold repair leaves the chip reset's paths alone (see repair_hold)
