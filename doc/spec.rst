@@ -740,7 +740,8 @@ it, one leaf of the partition's core reset tree took two synchronizer flops 400 
 and spread the tree's insertion over 0.58 ns at the slow corner (runs 33 and 35).
 
 Each synchronizer's net to its repeater flops (behind its test mux) is built once the
-repeaters have moved: pins are grouped as above while more than eight remain, a line of
+repeaters have moved: pins are grouped as above while more than eight remain, a pin left
+alone in its group joining the next level unbuffered, a line of
 ``buf_8`` repeaters, one every 600 um, runs toward each group or pin farther away, and a
 ``buf_16`` root stands beside the test mux. Left to
 repair, the top's core reset net to its five repeaters, 1.6 to 2.9 mm away, became a chain
@@ -755,11 +756,13 @@ after ``rst_n``'s budget in the PHY clock, had 2.1 to 2.5 ns of wire where 2.5 t
 left at the top, and the partition's own wire reached the top through its timing view. After
 global placement the flow moves these synchronizers (both stages) and the gates that drive
 their reset pins part of the way toward ``rst_n``: in the partition the port reset's
-synchronizers, 85% of the way; at the top the upstream port reset's synchronizers 60% of the
-way and the core synchronizer 30%, which left its second stage a nanosecond of recovery with
-coupling bounded. The partition's synchronizers then take the chip reset from a buffer of
-their own beside the port's buffer, with a delay cell before the second stage on that buffer
-for removal, and at both levels every reset net that leaves the moved cells for their logic,
+synchronizers 85% of the way and the core synchronizer 65%; at the top the upstream port
+reset's synchronizers 60% of the way and the core synchronizer 30%, which left its second
+stage a nanosecond of recovery with coupling bounded. The partition's synchronizers then take
+the chip reset from a buffer of their own beside the port's buffer. For removal, a delay cell
+stands before the second stage of the partition's control synchronizer (``dlygate4sd3``),
+start synchronizer (``dlygate4sd1``) and core synchronizer (``dlygate4sd2``), and of the top's
+core synchronizer (``dlygate4sd2``). At both levels every reset net that leaves the moved cells for their logic,
 or comes to their reset gates from it (the PCLK monitors' stop flags), is built as a feed as
 above with a repeater every 300 um, since these feeds run side by side. Their synchronized resets have a clock period to reach
 the logic; driven by the cells themselves or by repair's small buffers, those long nets took
