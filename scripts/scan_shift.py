@@ -17,7 +17,6 @@ SRAM_MODELS = [KIT / "sg13g2_sram" / "verilog" / name for name in (
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 )]
 CLOCK_PORTS = re.compile(r"^(clk_core|aclk|pclk_\w+)$")
-PARTITION_CHAINS = 4
 SCAN_PERIOD_NS = 40
 
 # the reader of Liberty leaves out cells described by a state table, which are the clock gates
@@ -193,7 +192,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    # expected chains: the level's own first, then each partition's four
+    # expected chains: the level's own first, then each partition's, as its report lists them
     expected = read_chains(args.chains)
     own = len(expected)
     netlists = []
@@ -205,7 +204,7 @@ def main():
         partition_chains = read_chains(partition_report)
         for k, instance in enumerate(sorted(instances)):
             for chain, (clock, length, head) in partition_chains.items():
-                expected[own + PARTITION_CHAINS * k + chain] = (f"{instance}.{clock}", length, head)
+                expected[own + len(partition_chains) * k + chain] = (f"{instance}.{clock}", length, head)
         netlists.append(Path(partition_netlist))
     if not Path(args.netlist).is_file():
         fail(f"no netlist at {args.netlist}")
