@@ -35,7 +35,8 @@ REPEATER_CLOCKS = {
         (r"u_us_link\.u_port_reset\.g_repeat\\\[0\\\]\.", "``pclk_us``",
          "port reset: receive framing, receive ring writer"),
         (r"u_us_link\.u_port_reset\.g_repeat\\\[1\\\]\.", "``pclk_us``",
-         "port reset: transmit framing, link's PCLK side, transmit ring reader"),
+         "port reset: link's PCLK side, transmit ring reader"),
+        (r"u_us_link\.u_port_reset\.g_repeat\\\[2\\\]\.", "``pclk_us``", "port reset: transmit framing"),
     ),
 }
 
