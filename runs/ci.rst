@@ -145,3 +145,13 @@ repeated after space was freed.
 At ``5475278``, the same tree with the CI records, ``.ci/run`` passed from a fresh ``git clone``
 with an empty ``HOME`` (exit 0) in 18 minutes 26 seconds, with the 88 system bench runs and the
 3 listed misses still failing.
+
+At ``59e3353``, with release 1.4's RTL, benches and layout fixes, ``.ci/run`` FAILED after 12
+minutes 52 seconds (exit 2): the top's mutant check caught 25 of 30 mutants against 26, with no
+row for it in ``signoff/pending``. With the row ``hub_top:mutants:all`` and the release build's
+records (``f8a3db8``), ``.ci/run`` passed from a fresh ``git clone`` with an empty ``HOME``
+(exit 0) in 16 minutes 54 seconds: the top's function checks with the mutants open, the
+partition through placement with every floorplan rule passing and both self-tests, both
+equivalence checks, the early constraint checks, the 13 unit benches, the 25 system bench runs
+from zero and from three random starts (100 of 100) with no listed miss, and the case files
+against the model.
