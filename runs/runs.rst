@@ -978,3 +978,32 @@ Sign-off and CI runs
        (-0.488 ns), both floorplan checks and reset reports, the noise report (two figures), the
        boundary report and the flat correlation fail (``signoff/pending``)
      - ``release_1_3.rst``
+   * - 99
+     - ``09fecb3`` to ``e56882f``, by hand, scratch builds L1 to L7
+     - both levels laid out from the RTL of release 1.4 with the layout fixes as they came, each
+       judged by flat timing, the reset reports, the floorplan checks and, from L3, the noise
+       report
+     - flat setup from -0.123 ns (L1) to +0.399 ns (L7); L6's partition held back at global route
+       with three gcell edges over; L7 routed at +0.318 / +0.105 ns (partition) and
+       +0.414 / +0.133 ns (top); the partition's views renewed from L3 and L7
+     - ``release_1_4.rst``
+   * - 100
+     - ``e56882f``, then ``00d90ac``
+     - clean checkout, both levels to GDS (the release build), then ``make signoff-hub_top
+       SIGNOFF_FLAGS=--record`` after the partition's views were renewed
+     - SIGNOFF PASS for ``hub_port`` (30 checks, +0.362 / +0.097 ns); ``hub_top`` failed on its
+       mutants alone (83.3% of 30 caught against 85%; 30 checks passed, +0.410 / +0.137 ns)
+     - ``release_1_4.rst``
+   * - 101
+     - ``00d90ac`` to ``343647f``, on run 100's build and scratch build L7
+     - the project checks: floorplan, clock and reset reports, scan shift and its self-test,
+       four-state check, flat timing, IR drop, noise report with its self-test and parasitics
+       check, boundary report, flat correlation, hand-off; ``--release`` for the partition; the
+       top again with its mutants listed
+     - flat timing (+0.399 / +0.136 ns), clock and reset reports, the partition's floorplan
+       check, scan shift, four-state check, IR drop (0.586% / 0.564%) and hand-off pass; the
+       top's floorplan check (utilization), the noise report (760 sinks, two figures), the
+       boundary report (8 of 2,848) and the flat correlation (1 of 24) fail; the top reads
+       SIGNOFF OPEN with its mutants listed; ``--release``: SIGNOFF PASS for ``hub_port`` (31
+       checks) and FAIL for ``hub_top`` on its mutants (``signoff/pending``)
+     - ``release_1_4.rst``
