@@ -155,3 +155,7 @@ partition through placement with every floorplan rule passing and both self-test
 equivalence checks, the early constraint checks, the 13 unit benches, the 25 system bench runs
 from zero and from three random starts (100 of 100) with no listed miss, and the case files
 against the model.
+
+At ``7fc0162``, with release 1.4's record and README, ``.ci/run`` passed from a fresh ``git
+clone`` with an empty ``HOME`` (exit 0) in 17 minutes 14 seconds, with the top's mutants open and
+100 of 100 system bench runs passing.
