@@ -40,7 +40,7 @@ checks.
    * - ``burst_seed14``, ``burst_seed15`` from random start 2
      - FAIL (idle check)
      - pass
-   * - the eleven burst cases from random starts 4 to 24
+   * - the ``burst`` run and the eleven seed cases, from zero and from random starts 4 to 24
      - not run
      - 264 of 264 pass
 
