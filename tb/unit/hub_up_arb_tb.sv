@@ -603,6 +603,14 @@ module hub_up_arb_run
     end
   endtask
 
+  // the same number of packets from every partition, run to the end
+  task automatic run_packets(input int count, input int limit);
+    for (int p = 0; p < 4; p++) begin
+      to_make[p] = count;
+    end
+    run_until_done(limit);
+  endtask
+
   // tests
   initial begin
     for (int p = 0; p < 4; p++) begin
@@ -655,19 +663,13 @@ module hub_up_arb_run
     hdr_ready_percent = 70;
     pay_ready_percent = 80;
     done_delay_max = 60;
-    for (int p = 0; p < 4; p++) begin
-      to_make[p] = 400;
-    end
-    run_until_done(200000);
+    run_packets(400, 200000);
     own_percent = 0;
 
     // rewinds at random while everything runs
     $display("%0t: %s, rewinds", $time, SETTING);
     rewind_per_mille = 5;
-    for (int p = 0; p < 4; p++) begin
-      to_make[p] = 300;
-    end
-    run_until_done(200000);
+    run_packets(300, 200000);
     rewind_per_mille = 0;
     run_until_done(2000);
 
@@ -676,10 +678,7 @@ module hub_up_arb_run
     done_percent = 100;
     rewind_percent = 30;
     done_delay_max = 600;
-    for (int p = 0; p < 4; p++) begin
-      to_make[p] = 300;
-    end
-    run_until_done(200000);
+    run_packets(300, 200000);
     done_percent = 0;
     rewind_percent = 0;
     done_delay_max = 60;
