@@ -159,3 +159,8 @@ against the model.
 At ``7fc0162``, with release 1.4's record and README, ``.ci/run`` passed from a fresh ``git
 clone`` with an empty ``HOME`` (exit 0) in 17 minutes 14 seconds, with the top's mutants open and
 100 of 100 system bench runs passing.
+
+At ``fc0bda5``, with the pending list narrowed to failing items, the arbiter bench's traffic
+phases behind one task and ``bash`` and ``findutils`` among CI's packages, ``.ci/run`` passed from
+a fresh ``git clone`` with an empty ``HOME`` (exit 0) in 18 minutes 54 seconds, with the top's
+mutants open and 100 of 100 system bench runs passing.
