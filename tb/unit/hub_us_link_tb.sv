@@ -243,6 +243,8 @@ module hub_us_link_tb;
         us_hdr = u_host.header_of(id);
         us_hdr_src = 3'(src);
         us_hdr_payload = data && length > 0;
+        // ready follows the offer combinationally, so it is sampled once it has settled
+        #1;
         while (!us_hdr_ready && !rewound[src] && !refill_closed(src)) begin
           @(negedge clk_core);
         end
