@@ -105,6 +105,10 @@ module hub_up_arb_run
   int      short_percent = 0;
   bit      full_size = 1'b0;
 
+  // one full payload among data packets of 64 to 600 bytes from the other partitions
+  int      long_port = -1;
+  localparam int LONG_BOUND = 18;
+
   // dropped payloads, by the source that must offer them again
   int      restart_packet [4];
   int      drops_open [4];
@@ -115,14 +119,17 @@ module hub_up_arb_run
     int      length;
     packet.header = {$urandom, $urandom, $urandom};
     packet.short_by = 0;
-    if ($urandom % 3 == 0 && !full_size) begin
+    if ($urandom % 3 == 0 && !full_size && long_port < 0) begin
       packet.header[4:0] = TYPE_TP;
       packet.header[63:48] = 16'($urandom);
     end else begin
       packet.header[4:0] = TYPE_DP;
       length = full_size ? 1024 : ($urandom % 8 == 0) ? 0 : 1 + int'($urandom % length_max);
+      if (long_port >= 0) begin
+        length = port == long_port ? 1024 : 64 + int'($urandom % 537);
+      end
       // a length past 1,024 bytes comes with one full payload at most
-      if (!full_size && $urandom % 50 == 0) begin
+      if (!full_size && long_port < 0 && $urandom % 50 == 0) begin
         length = 1025 + int'($urandom % 60000);
       end
       packet.header[63:48] = 16'(length);
@@ -278,6 +285,20 @@ module hub_up_arb_run
   int          rewind_percent = 0;
   bit          again_open [4];
   bit          rewind_next [4];
+
+  // payloads of the other partitions streamed whole after the full one's header reached the top
+  bit          long_waiting = 1'b0;
+  int          long_passed = 0;
+  int          long_passed_most = 0;
+  int          long_streamed = 0;
+
+  always @(negedge clk) begin
+    if (long_port >= 0 && !long_waiting && pay_source != long_port && dut.header_valid[long_port]
+        && dut.header_payload[long_port]) begin
+      long_waiting = 1'b1;
+      long_passed = 0;
+    end
+  end
   bit          credit_met = 1'b0;
   bit          dropped_now;
   int          dropped_source;
@@ -452,6 +473,19 @@ module hub_up_arb_run
           if (us_pay_last) begin
             pay_open = 1'b0;
             packet_sent(pay_source);
+            if (long_waiting && pay_source != long_port) begin
+              long_passed++;
+            end
+            if (long_waiting && pay_source == long_port) begin
+              long_waiting = 1'b0;
+              long_streamed++;
+              long_passed_most = long_passed > long_passed_most ? long_passed : long_passed_most;
+              if (long_passed > LONG_BOUND) begin
+                $display("ERROR (%s): full payload of partition %0d streamed after %0d payloads of the others, bound %0d",
+                         SETTING, long_port, long_passed, LONG_BOUND);
+                errors++;
+              end
+            end
           end
         end
       end
@@ -683,6 +717,26 @@ module hub_up_arb_run
     rewind_percent = 0;
     done_delay_max = 60;
     run_until_done(2000);
+
+    // one full payload of each partition in turn among short data packets of the other three,
+    // which keep coming while it waits
+    $display("%0t: %s, a full payload among shorter ones", $time, SETTING);
+    hdr_ready_percent = 100;
+    pay_ready_percent = 100;
+    done_delay_max = 4;
+    for (int k = 0; k < 4; k++) begin
+      long_port = k;
+      for (int p = 0; p < 4; p++) begin
+        to_make[p] = p == k ? 1 : 60;
+      end
+      run_until_done(200000);
+    end
+    long_port = -1;
+    if (long_streamed != 4) begin
+      $display("ERROR (%s): %0d of 4 full payloads streamed", SETTING, long_streamed);
+      errors++;
+    end
+    $display("  at most %0d payloads of the other partitions ahead of a full payload", long_passed_most);
 
     if (nrdy_seen != nrdy_made.size() || rewinds == 0) begin
       $display("ERROR (%s): %0d of %0d NRDYs, %0d rewinds", SETTING, nrdy_seen, nrdy_made.size(), rewinds);
