@@ -14,9 +14,9 @@ foreach {corner suffix} $::env(SRAM_LIB_SUFFIXES) {
 
 # floorplan
 set ::env(CORE_UTILIZATION) 54
-# the outline is frozen at the plan of the 2:1 layout (4,000.32 x 2,010.96 um die), with which the pin order
-# was frozen: a changed constraint moved the planned outline by a row (run 41)
-set ::env(FROZEN_CORE) {3994.56 2003.40}
+# the outline is frozen, so that the pin order holds: its height puts the top's placed cells and
+# SRAMs at 54% of the core outside the partitions, with an aspect ratio of 1.91:1
+set ::env(FROZEN_CORE) {3994.56 2082.78}
 # the pin order, frozen with the outline: the committed order of the routed level, which the
 # pin placer chose from the netlist and which a new synthesis would move
 set ::env(PIN_ORDER) [file normalize $::env(FLOW_DIR)/../doc/pins/hub_top.pins.txt]
