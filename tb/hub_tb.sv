@@ -1972,6 +1972,98 @@ module hub_tb;
     cfg_idle_check = 0;
   endtask
 
+  // Port 2's device sends a 920-byte packet, and port 0's device a packet that reaches the top
+  // while that payload streams or once it is whole. Three header packets of port 1 follow and
+  // reach the host just ahead of the 920-byte packet. The host starts a full packet of its own as
+  // the first of the four reaches it, so its LGOODs and LCRDs for them wait behind that packet
+  // while every entry of the header buffer is taken. Port 2's device sends a packet shorter than
+  // port 0's 440 cycles after the 920-byte packet, and each delay counts from that packet too.
+  task automatic scene_upstream_idle_entries(input int held_length, input int next_length, input int held_delay,
+                                             input int header_delay);
+    int first;
+    int held_packet;
+    int next_packet;
+    int host_packet;
+    int headers [3];
+    int waiting;
+    bit behind;
+    realtime arrival;
+    realtime host_start;
+    realtime host_end;
+    longint start;
+    quiet(40000);
+    cfg_idle_check = 1;
+
+    first = scene_packet(2, HOST, TYPE_DP, 920, 4, 0);
+    core_wait(held_delay);
+    held_packet = scene_packet(0, HOST, TYPE_DP, held_length, 3, 0);
+    core_wait(header_delay - held_delay);
+    for (int index = 0; index < 3; index++) begin
+      headers[index] = scene_packet(1, HOST, TYPE_TP, 0, 6 + index, 0);
+    end
+    arrival = u_host.last_start;
+    core_wait(440 - header_delay);
+    next_packet = scene_packet(2, HOST, TYPE_DP, next_length, 5, 0);
+    watched = '{first, held_packet, next_packet};
+
+    // the host's packet starts as the first of the hub's packets reaches it
+    start = core_cycles;
+    while (u_host.last_start == arrival && core_cycles - start < 2000) begin
+      @(posedge clk_core);
+    end
+    host_packet = scene_packet(HOST, 3, TYPE_DP, 1024, 5, 0);
+    while (!pkt_sent[host_packet] && core_cycles - start < 2100) begin
+      @(posedge clk_core);
+    end
+    host_start = $realtime;
+
+    // every entry waits for an LGOOD while the host's packet is on the wire
+    waiting = 0;
+    while (pkt_sent[host_packet] && u_host.current_serial == host_packet && u_host.current_kind != 0 &&
+           core_cycles - start < 3000) begin
+      if (us_core_used == 3'd4) begin
+        waiting++;
+      end
+      @(posedge clk_core);
+    end
+    host_end = $realtime;
+    if (waiting > 0) begin
+      cover_count["upstream_idle_entries_four_waiting"]++;
+    end
+    behind = pkt_started[first];
+    foreach (headers[i]) begin
+      behind = behind && pkt_started[headers[i]] && pkt_host_ack[headers[i]] == 0;
+    end
+    if (behind) begin
+      cover_count["upstream_idle_entries_behind_host"]++;
+    end
+
+    wait_started(held_packet, 8000);
+    wait_started(next_packet, 8000);
+    $display("upstream idle entries scene: host packet from %0t ns to %0t ns, every entry waiting for %0d cycles; packet %0d of port 0 (%0d bytes) complete at %0t ns, started at %0t ns; packet %0d of port 2 (%0d bytes) complete at %0t ns, started at %0t ns",
+             host_start, host_end, waiting, held_packet, held_length, pkt_complete[held_packet],
+             start_seen[held_packet], next_packet, next_length, pkt_complete[next_packet], start_seen[next_packet]);
+    quiet(40000);
+    cfg_idle_check = 0;
+  endtask
+
+  // Port 0's packet has 256, 101 or 52 payload words. The headers are sent 420 to 440 cycles
+  // after the 920-byte packet, so that they reach the host just ahead of it.
+  task automatic upstream_idle_entries();
+    int held_lengths [3] = '{1024, 404, 208};
+    int next_lengths [3] = '{600, 360, 192};
+    int held_delays [3] = '{0, 360, 400};
+    int header_delays [3] = '{420, 430, 440};
+    cover_count["upstream_idle_entries_four_waiting"] = 0;
+    cover_count["upstream_idle_entries_behind_host"] = 0;
+    foreach (header_delays[timing]) begin
+      foreach (held_lengths[variant]) begin
+        scene_upstream_idle_entries(held_lengths[variant], next_lengths[variant], held_delays[variant],
+                                    header_delays[timing]);
+      end
+    end
+  endtask
+
   // a second request while a response waits is not taken
   task automatic outstanding(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] value;
@@ -2335,7 +2427,7 @@ module hub_tb;
     void'($value$plusargs("verbose=%d", verbose));
 
     // the upstream idle runs are scenes of the bench alone, with no case file
-    scene_only = test == "upstream_idle_header" || test == "upstream_idle_stream";
+    scene_only = test == "upstream_idle_header" || test == "upstream_idle_stream" || test == "upstream_idle_entries";
     if (!scene_only) begin
       path = {"tests/cases/", test, ".hex"};
       $readmemh(path, case_words);
@@ -2422,6 +2514,8 @@ module hub_tb;
       end
       if (test == "upstream_idle_header") begin
         scene_upstream_idle_header();
+      end else if (test == "upstream_idle_entries") begin
+        upstream_idle_entries();
       end else begin
         scene_upstream_idle_stream();
       end
