@@ -2064,6 +2064,78 @@ module hub_tb;
     end
   endtask
 
+  // passes allowed to a long upstream packet, and the cycles it may wait once complete at its
+  // partition
+  localparam int MAX_PASSED = 18;
+  localparam int LONG_LIMIT = 20000;
+
+  // each other port's device keeps two data packets of 64 to 600 bytes queued
+  task automatic feed_upstream(input int skipped);
+    for (int port = 0; port < 4; port++) begin
+      while (port != skipped && list_size(tx_list(port)) < 2) begin
+        void'(scene_packet(port, HOST, TYPE_DP, 64 + $urandom_range(536), $urandom_range(15), 0));
+      end
+    end
+  endtask
+
+  // One port's device sends a 1,024-byte packet while the other three send shorter ones as fast as
+  // their links and partitions take them. The host frees each receive entry at once.
+  task automatic scene_upstream_long(input int port);
+    int first;
+    int long_packet;
+    int passed;
+    int release_min;
+    int release_max;
+    longint start;
+    quiet(40000);
+    release_min = cfg_release_min[HOST];
+    release_max = cfg_release_max[HOST];
+    cfg_release_min[HOST] = 0;
+    cfg_release_max[HOST] = 0;
+    first = next_serial;
+
+    // the others' traffic runs a while before the long packet and until it starts
+    start = core_cycles;
+    while (core_cycles - start < 1000) begin
+      feed_upstream(port);
+      @(posedge clk_core);
+    end
+    long_packet = scene_packet(port, HOST, TYPE_DP, 1024, 1, 0);
+    while (pkt_complete[long_packet] == 0 && core_cycles - start < 3000) begin
+      feed_upstream(port);
+      @(posedge clk_core);
+    end
+    start = core_cycles;
+    while (!pkt_started[long_packet] && core_cycles - start < LONG_LIMIT) begin
+      feed_upstream(port);
+      @(posedge clk_core);
+    end
+
+    // packets of the other ports, complete after it, that reached the host first
+    passed = 0;
+    for (int serial = first; serial < next_serial; serial++) begin
+      if (pkt_source[serial] < 4 && pkt_source[serial] != port && is_data(pkt_dw0[serial]) && pkt_started[serial] &&
+          pkt_complete[serial] > pkt_complete[long_packet]) begin
+        passed++;
+      end
+    end
+    $display("FIGURE upstream_long_passed %0d", passed);
+    $display("upstream long scene: packet %0d of port %0d complete at %0t ns, %0s after %0d cycles, passed by %0d data packets of other ports",
+             long_packet, port, pkt_complete[long_packet], pkt_started[long_packet] ? "started" : "not started",
+             core_cycles - start, passed);
+    if (!pkt_started[long_packet]) begin
+      fail($sformatf("packet %0d of port %0d (1024 bytes) did not reach the host within %0d cycles of being complete at its partition, while %0d data packets of other ports complete after it did",
+                     long_packet, port, LONG_LIMIT, passed));
+    end else if (passed > MAX_PASSED) begin
+      fail($sformatf("packet %0d of port %0d (1024 bytes) reached the host after %0d data packets of other ports that were complete after it, %0d allowed",
+                     long_packet, port, passed, MAX_PASSED));
+    end
+
+    quiet(40000);
+    cfg_release_min[HOST] = release_min;
+    cfg_release_max[HOST] = release_max;
+  endtask
+
   // a second request while a response waits is not taken
   task automatic outstanding(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] value;
@@ -2411,6 +2483,7 @@ module hub_tb;
     bit scene_only;
     int op;
     int seed;
+    int long_port;
     $timeformat(-9, 1, "", 0);
     reset_scoreboard();
     for (int i = 0; i < CASE_WORDS; i++) begin
@@ -2426,8 +2499,9 @@ module hub_tb;
     end
     void'($value$plusargs("verbose=%d", verbose));
 
-    // the upstream idle runs are scenes of the bench alone, with no case file
-    scene_only = test == "upstream_idle_header" || test == "upstream_idle_stream" || test == "upstream_idle_entries";
+    // the upstream runs are scenes of the bench alone, with no case file
+    scene_only = test == "upstream_idle_header" || test == "upstream_idle_stream" || test == "upstream_idle_entries" ||
+                 test == "upstream_long";
     if (!scene_only) begin
       path = {"tests/cases/", test, ".hex"};
       $readmemh(path, case_words);
@@ -2516,6 +2590,9 @@ module hub_tb;
         scene_upstream_idle_header();
       end else if (test == "upstream_idle_entries") begin
         upstream_idle_entries();
+      end else if (test == "upstream_long") begin
+        void'($value$plusargs("long_port=%d", long_port));
+        scene_upstream_long(long_port);
       end else begin
         scene_upstream_idle_stream();
       end
