@@ -355,8 +355,9 @@ The top-level testbench fills the points that the specification leaves open as f
 - A bad payload may add one or two to the error counter of its port, and a sequence error, an out-of-turn LCRD or a malformed link command at most one.
 - A line error is injected into one transmission only, and the packet sent again is clean.
 - The host keeps at most one data packet in flight for each endpoint, and sends a packet again as a new one after the ERDY that follows its NRDY.
-- The upstream transmitter holds a packet once its last word has been at its partition for its payload words plus 44 core cycles and the previous upstream packet started the held packet's payload words plus 20 core cycles before, and holds a credit 8 core cycles after the LCRD reached it.
-- A packet for the host is passed by each data packet of another port that became complete at its partition after it and started at the host before it.
+- A data packet of another port passes a packet for the host when it starts at the host after that packet was complete at its partition and before that packet starts.
+- The upstream transmitter holds a packet once its last word has been at its partition for its payload words plus 44 core cycles and the previous upstream packet started the held packet's payload words plus 20 core cycles before, and holds a credit 8 core cycles after the LCRD reached it. It holds none while a data packet that 15 data packets have passed has not yet started, since that packet's payload may then take the transmit ring (specification, 'Upstream').
+- The runs ``upstream_long`` count, for their long packet, the data packets that passed it and were themselves complete after it.
 - An AXI access waiting across the end of ``rst_n`` is taken at the first ``aclk`` edge that the slave allows.
 - The hub sends nothing on a PIPE from the 12th PCLK cycle after its link leaves U0 until the link is back in U0, and nothing within its port reset.
 - A read and a write presented in one cycle are both taken at one edge, and a write's data may be taken while an earlier write response waits, though its address may not.

@@ -498,22 +498,33 @@ order between ports is free.
 
 A data packet header is sent only once its payload is whole in the upstream transmit
 ring, and one payload at a time streams into the ring. The upstream link takes a data
-header while an entry of its header buffer is free, but holds it in its stage, outside
-the buffer, while the payload streams. The header takes an entry only when the payload
-is whole, ahead of any header that the link takes later. The four entries thus hold
+header into its stage, outside the header buffer, whenever the stage is empty and no
+replay is in progress, also while every entry of the buffer waits for its LGOOD, and holds
+it there while the payload streams. The header takes an entry only when the payload
+is whole and an entry is free, ahead of any header that the link takes later. The four entries thus hold
 only packets that the transmitter can send. A header without a payload is taken into a
 free entry while a payload streams, and is sent ahead of that payload's header.
 
 The top takes headers in the order in which they reach it, but of the data headers that
 wait for the ring only the one with the fewest payload words takes part, the oldest
-among equals. A data header passed over fifteen times takes part before the others.
+among equals. A partition's data packet counts the payloads of other partitions that
+stream whole into the ring while its header waits at the top, or while its partition
+offers it again after a drop. Each of them reaches the host ahead of it. Once the count
+reaches fifteen, the packet takes part before the others, oldest first among such
+packets, and its payload is not dropped again. The count holds through a restart and
+while the packet's own payload streams, and it clears when that payload has streamed or
+a rewind of every unreleased packet meets it. So a data packet's payload streams into
+the ring after at most 18 payloads of the other partitions that streamed after its
+header reached the top: fifteen, and one for each other partition whose packet reached
+the count first. While such a payload streams, no other payload can, so the transmitter
+may idle with other partitions' packets complete.
 After a payload has streamed, the next one waits up to six cycles for the next header
 of the same partition, which has waited behind it.
 
 While a payload streams, the data header that the top would pick next is offered at
-once if it has fewer payload words than that payload has still to stream. The link takes
-it in place of the streaming payload while it has a free entry, no replay is in progress
-and no entry waits for a refill. An offer that the link refuses is made again only after
+once if it has fewer payload words than that payload has still to stream and the
+streaming packet has not reached the count of fifteen. The link takes it in place of the
+streaming payload while no replay is in progress and no entry waits for a refill. An offer that the link refuses is made again only after
 a packet is done or the payload has streamed. The new payload is written from the first
 ring position of the dropped one, and the dropped packet's partition is restarted: it
 offers the dropped packet again and the packets behind it, while the packets before it
@@ -522,10 +533,8 @@ the ring, so the link drops no payload with 16 words or fewer left to write, and
 dropped packet is then always the one that its partition is still reading. Packets of
 one port keep their order throughout.
 
-A payload may be dropped each time it restarts, so it can be delayed without bound while
-shorter packets keep reaching the top. The transmitter sends each of those packets
-meanwhile. The words that a dropped payload wrote still count against the oldest held
-payload when a replay decides whether that payload is whole.
+The words that a dropped payload wrote still count against the oldest held payload when
+a replay decides whether that payload is whole.
 
 A partition keeps each packet, header and payload, until the top returns a credit for
 it (``up_credit``). The top returns it when the packet is acknowledged by the host

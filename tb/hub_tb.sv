@@ -1512,6 +1512,20 @@ module hub_tb;
     return (complete_limit > start_limit) ? complete_limit : start_limit;
   endfunction
 
+  // A data packet passed at the host by fifteen data packets of other ports may take the
+  // transmit ring for its whole payload, and no other payload streams meanwhile.
+  localparam int PASS_LIMIT = 15;
+
+  function automatic bit starved_waiting();
+    foreach (upstream_complete[i]) begin
+      if (!pkt_started[upstream_complete[i]] && is_data(pkt_dw0[upstream_complete[i]])
+          && pkt_passed[upstream_complete[i]] >= PASS_LIMIT) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   always @(negedge pclk_us) begin
     realtime now;
     int serial;
@@ -1520,7 +1534,7 @@ module hub_tb;
     now = $realtime;
     #1.0;
     if (cfg_idle_check && reset_done && phy_u0[HOST] === 1'b1 && u_host.rx_state == 0 && pipe_us_tx_data === '0 &&
-        pipe_us_tx_datak === '0) begin
+        pipe_us_tx_datak === '0 && !starved_waiting()) begin
       credits = host_credits_held(now);
       seen = '0;
       foreach (upstream_complete[i]) begin
@@ -2047,12 +2061,12 @@ module hub_tb;
     cfg_idle_check = 0;
   endtask
 
-  // Port 0's packet has 256, 101 or 52 payload words. The headers are sent 420 to 440 cycles
+  // Port 0's packet has 256, 101, 86 or 52 payload words. The headers are sent 420 to 440 cycles
   // after the 920-byte packet, so that they reach the host just ahead of it.
   task automatic upstream_idle_entries();
-    int held_lengths [3] = '{1024, 404, 208};
-    int next_lengths [3] = '{600, 360, 192};
-    int held_delays [3] = '{0, 360, 400};
+    int held_lengths [4] = '{1024, 404, 344, 208};
+    int next_lengths [4] = '{600, 360, 300, 192};
+    int held_delays [4] = '{0, 360, 380, 400};
     int header_delays [3] = '{420, 430, 440};
     cover_count["upstream_idle_entries_four_waiting"] = 0;
     cover_count["upstream_idle_entries_behind_host"] = 0;

@@ -601,6 +601,14 @@ module hub_tb_link
         rx_keep = 0;
       end
       if (SIDE == HOST) begin
+        if (!pkt_started[serial] && is_data(dw0)) begin
+          foreach (upstream_complete[i]) begin
+            if (!pkt_started[upstream_complete[i]] && pkt_source[upstream_complete[i]] != pkt_source[serial]
+                && is_data(pkt_dw0[upstream_complete[i]])) begin
+              pkt_passed[upstream_complete[i]]++;
+            end
+          end
+        end
         pkt_started[serial] = 1;
         if (is_data(dw0)) begin
           host_rx_data_packets++;

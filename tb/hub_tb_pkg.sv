@@ -249,6 +249,8 @@ package hub_tb_pkg;
   bit pkt_sent [MAX_PACKETS];
   realtime pkt_complete [MAX_PACKETS];
   bit pkt_started [MAX_PACKETS];
+  // data packets of other ports that started at the host after this one was complete
+  int pkt_passed [MAX_PACKETS];
   int next_serial = 1;
 
   // lists kept in fixed rings, since queues in package arrays are not reliable in every simulator:
@@ -727,6 +729,7 @@ package hub_tb_pkg;
     pkt_state[serial] = ST_QUEUED;
     pkt_sent[serial] = 0;
     pkt_started[serial] = 0;
+    pkt_passed[serial] = 0;
     pkt_complete[serial] = 0;
     pkt_resent[serial] = 0;
     pkt_nrdys[serial] = 0;
