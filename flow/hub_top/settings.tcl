@@ -212,7 +212,7 @@ set ::env(RESET_FEED_PARTITION_PINS) {rst_n test_mode}
 set ::env(RESET_TREE_TARGETS) {5 0.5 1.0 0.1}
 # reset pins behind no repeater, with the reason
 set ::env(RESET_UNREPEATED) {
-  {u_us_link\.u_port_reset\.(phy_status_q|need_status|status_early|control_started|settle_low\[\d\]|settle_top|toggle)\$} {the port reset's own control on the PCLK, reset by the start reset or the control reset, which it releases}
+  {u_us_link\.u_port_reset\.(need_status|status_since_stop|status_since_pause|control_started|settle_low\[\d\]|settle_top|toggle)\$} {the port reset's own control on the PCLK, reset by the start reset or the control reset, which it releases}
   {^spare_\d+_} {spare flops, whose reset pins are tied high until a metal change uses them}
 }
 

@@ -27,6 +27,7 @@ module hub_link_tb;
   logic core_rst_n;
   logic toggle;
   logic stopped;
+  logic pause_mark;
   logic [1:0] port_rst_n;
   logic port_up;
 
@@ -42,7 +43,8 @@ module hub_link_tb;
     .rst_n(core_rst_n),
     .test_mode(1'b0),
     .toggle(toggle),
-    .stopped(stopped)
+    .stopped(stopped),
+    .pause_mark(pause_mark)
   );
 
   hub_port_reset #(
@@ -56,6 +58,7 @@ module hub_link_tb;
     .phy_status(phy_status),
     .link_state(link_state),
     .stopped(stopped),
+    .pause_mark(pause_mark),
     .toggle(toggle),
     .port_rst_n(port_rst_n),
     .port_up(port_up)

@@ -11,6 +11,7 @@ module hub_port_reset_tb;
   logic [1:0] link_state = 2'd0;
   logic       toggle;
   logic       stopped;
+  logic       pause_mark;
   logic [1:0] port_rst_n;
   logic       port_up;
 
@@ -30,7 +31,8 @@ module hub_port_reset_tb;
     .rst_n(core_rst_n),
     .test_mode(test_mode),
     .toggle(toggle),
-    .stopped(stopped)
+    .stopped(stopped),
+    .pause_mark(pause_mark)
   );
 
   hub_port_reset #(
@@ -44,6 +46,7 @@ module hub_port_reset_tb;
     .phy_status(phy_status),
     .link_state(link_state),
     .stopped(stopped),
+    .pause_mark(pause_mark),
     .toggle(toggle),
     .port_rst_n(port_rst_n),
     .port_up(port_up)
@@ -51,16 +54,22 @@ module hub_port_reset_tb;
 
   always #4.0 clk_core = ~clk_core;
 
-  // pclk generator: run, stop, or jitter with short gaps
+  // pclk generator: run, stop, or jitter with short gaps. A low phase longer by low_extra, set in
+  // the high phase before it, places a pause or moves the phase
   typedef enum int {PCLK_STOP, PCLK_RUN, PCLK_UNSTABLE} pclk_mode_t;
   pclk_mode_t pclk_mode = PCLK_RUN;
   real        pclk_half = 4.0;
+  real        low_extra = 0.0;
 
   initial begin
     forever begin
       if (pclk_mode == PCLK_RUN) begin
         #(pclk_half) pclk = 1'b1;
         #(pclk_half) pclk = 1'b0;
+        if (low_extra > 0.0) begin
+          #(low_extra);
+          low_extra = 0.0;
+        end
       end else if (pclk_mode == PCLK_UNSTABLE) begin
         #(2.5 + ($urandom % 40) / 10.0) pclk = 1'b1;
         #(2.5 + ($urandom % 40) / 10.0) pclk = 1'b0;
@@ -327,6 +336,130 @@ module hub_port_reset_tb;
     end
   endtask
 
+  // pause trials
+  int stops_seen = 0;
+  int trial_resets = 0;
+  int hold_release_edge = -1;
+  int pause_trials = 0;
+  int pause_stops = 0;
+  int pause_misses = 0;
+
+  always @(posedge stopped) stops_seen++;
+  always @(negedge port_rst_n[0]) trial_resets++;
+  always @(posedge u_dut.hold_rst_n) hold_release_edge = pclk_edges;
+
+  // Puts the next rising pclk edge at a phase after a clk_core rising edge, then pauses the clock
+  // for a number of ns from that edge to the next; returns the edge count at the pause
+  task automatic pause_pclk(input real phase, input int gap, output int last_edge, output realtime last_time);
+    real offset;
+    @(posedge pclk);
+    offset = phase - ($realtime - 4.0);
+    offset = offset - 8.0 * $floor(offset / 8.0);
+    if (offset < 1.0) begin
+      offset += 8.0;
+    end
+    #0.5;
+    low_extra = offset;
+    @(posedge pclk);
+    last_time = $realtime;
+    #0.5;
+    last_edge = pclk_edges;
+    low_extra = real'(gap) - 2.0 * pclk_half;
+  endtask
+
+  // One pause with PhyStatus on an edge of the return, the link in U0 or moved out of U0 as the
+  // clock stops. Where a stop was taken the release comes 16 to 17 edges after the capture, or
+  // after the hold's end in the PCLK domain if that is later. Without a stop the port keeps
+  // running in U0 and is released 16 to 17 edges after the hold's end out of U0.
+  task automatic pause_trial(input bit moved, input real phase, input int gap, input int edge_number);
+    int      stops_before;
+    int      resets_before;
+    int      last_edge;
+    int      capture_edge;
+    int      reference;
+    int      flag_delay;
+    bit      stop_taken;
+    realtime last_time;
+    string   where;
+    where = $sformatf("pause of %0d ns at phase %0.1f ns, phystatus on edge %0d", gap, phase, edge_number);
+    if (moved) begin
+      where = {where, ", out of U0"};
+    end
+    stops_before = stops_seen;
+    resets_before = trial_resets;
+    hold_release_edge = -1;
+    pause_pclk(phase, gap, last_edge, last_time);
+    if (moved) begin
+      link_state = 2'd3;
+    end
+    pulse_on_edge(last_edge, edge_number, capture_edge);
+
+    // a stop flag rises within 21 core cycles of the last edge
+    while ($realtime < last_time + 168.0) begin
+      @(posedge clk_core);
+    end
+    stop_taken = stops_seen != stops_before;
+    pause_trials++;
+    pause_stops += stop_taken;
+    reference = stop_taken ? capture_edge : -1;
+    if (moved && hold_release_edge > reference) begin
+      reference = hold_release_edge;
+    end
+
+    if (reference < 0) begin
+      repeat (40) @(posedge pclk);
+      if (trial_resets != resets_before || port_rst_n != 2'b11 || !port_up || stops_seen != stops_before) begin
+        fail({where, ": port reset or a late stop flag after a pause taken as no stop"});
+      end
+    end else begin
+      while (port_rst_n != 2'b11 && pclk_edges - capture_edge < 40) begin
+        @(posedge pclk);
+      end
+      #0.1;
+      if (port_rst_n != 2'b11) begin
+        pause_misses++;
+        fail($sformatf("%s: port reset not released %0d pclk edges after the phystatus capture%s", where,
+                       pclk_edges - capture_edge, stop_taken ? " of a stop" : ""));
+      end else if (release_edge - reference < 16 || release_edge - reference > 17) begin
+        fail($sformatf("%s: released %0d pclk edges after the %s, 16 to 17 expected", where,
+                       release_edge - reference, reference == capture_edge ? "phystatus capture" : "hold"));
+      end
+    end
+
+    // a port left in reset starts again from a stop, so that the next trial is its own
+    if (port_rst_n != 2'b11) begin
+      stop_pclk(30, flag_delay);
+      pclk_mode = PCLK_RUN;
+      repeat (4) @(posedge pclk);
+      pulse_phy(1, capture_edge);
+      repeat (30) @(posedge pclk);
+    end
+    if (moved) begin
+      back_to_u0({where, ": return to U0"});
+    end else begin
+      repeat (8) @(posedge clk_core);
+    end
+  endtask
+
+  // chip reset with the clock stopped, the clock starting a number of ns after rst_n rises and a
+  // one-cycle phystatus on one of its first edges
+  task automatic start_after_reset(input int start_ns, input int edge_number);
+    int start_edge;
+    int capture_edge;
+    @(negedge pclk);
+    pclk_mode = PCLK_STOP;
+    #10;
+    rst_n = 1'b0;
+    #120;
+    rst_n = 1'b1;
+    #(start_ns);
+    start_edge = pclk_edges;
+    pclk_mode = PCLK_RUN;
+    pulse_on_edge(start_edge, edge_number, capture_edge);
+    expect_release(capture_edge, $sformatf("phystatus on edge %0d of a clock starting %0d ns after rst_n", edge_number,
+                                           start_ns));
+  endtask
+
   // stops pclk for a number of core cycles and reports when the flag rose
   task automatic stop_pclk(input int cycles, output int flag_delay);
     int last_edge_cycle;
@@ -456,6 +589,20 @@ module hub_port_reset_tb;
       end
     end
 
+    // pauses of 129 to 148 ns, at 1 ns steps and four phases, that the monitor may or may not
+    // take as a stop, with a one-cycle phystatus on the second to fifth edge of the return
+    for (int moved = 0; moved < 2; moved++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int gap = 129; gap <= 148; gap++) begin
+          for (int edge_number = 2; edge_number <= 5; edge_number++) begin
+            pause_trial(moved, 0.5 + 2.0 * phase, gap, edge_number);
+          end
+        end
+      end
+    end
+    $display("pauses of 129 to 148 ns: %0d trials, %0d taken as a stop, %0d left in reset", pause_trials, pause_stops,
+             pause_misses);
+
     // a restart cut short at or after phystatus on its second edge, then a stop of 200 to 400 ns
     // and phystatus 120 to 200 cycles into the next restart, at the corners and twice at random
     for (int last_edge = 2; last_edge <= 7; last_edge++) begin
@@ -584,18 +731,15 @@ module hub_port_reset_tb;
     // its first edges
     foreach (start_delay[i]) begin
       for (int edge_number = 2; edge_number <= 7; edge_number++) begin
-        @(negedge pclk);
-        pclk_mode = PCLK_STOP;
-        #10;
-        rst_n = 1'b0;
-        #120;
-        rst_n = 1'b1;
-        #(start_delay[i]);
-        restart_edge = pclk_edges;
-        pclk_mode = PCLK_RUN;
-        pulse_on_edge(restart_edge, edge_number, capture);
-        expect_release(capture, $sformatf("phystatus on edge %0d of a clock starting %0d ns after rst_n",
-                                          edge_number, start_delay[i]));
+        start_after_reset(start_delay[i], edge_number);
+      end
+    end
+
+    // a clock starting 80 to 200 ns after rst_n, where the stop flag from the quiet time after
+    // rst_n can rise on its first edges
+    for (int start_ns = 80; start_ns <= 200; start_ns += 2) begin
+      for (int edge_number = 2; edge_number <= 3; edge_number++) begin
+        start_after_reset(start_ns, edge_number);
       end
     end
 
@@ -652,7 +796,7 @@ module hub_port_reset_tb;
 
   // watchdog
   initial begin
-    #2ms;
+    #4ms;
     $display("FAIL hub_port_reset_tb: watchdog");
     $finish;
   end
