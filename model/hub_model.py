@@ -111,6 +111,7 @@ PH_RESET_AFTER_PACKET = 19
 PH_PORT_SETTLED = 20
 PH_HELD_RESET = 21
 PH_EARLIEST_STATUS_RESET = 24
+PH_PAUSES = 25
 
 # registers
 REG_ID = 0x000
@@ -339,6 +340,10 @@ class Case:
         """Chip reset with PhyStatus at the second edge of every PCLK after rst_n rises."""
         self.phase(PH_EARLIEST_STATUS_RESET, low_ps, delay=delay)
         self.hub = Hub()
+
+    def pauses(self, gap_min_ps, gap_max_ps, edge_min, edge_max, delay=0):
+        """Every PCLK paused for each gap at 1 ns steps, with PhyStatus on each edge of the return."""
+        self.phase(PH_PAUSES, gap_min_ps, gap_max_ps, edge_min, edge_max, delay=delay)
 
     def held_reset(self, low_ps, side=None, offset=0, reception=0, delay=0):
         """Chip reset in test mode with every clock held, after a packet completes at a side or at once."""
@@ -598,6 +603,23 @@ def resets():
     for index in range(4):
         case.host_data(index, 64, delay=5)
         case.device_data(index, 64)
+    case.quiet()
+    case.counters()
+    return case
+
+
+def pauses():
+    """Pauses of 129 to 148 ns, which the monitor may or may not take as a stop, with the link out of U0
+    and PhyStatus on the second to fifth edge of the return; traffic both ways before and after."""
+    case = Case("pauses", 5)
+    for index in range(8):
+        case.host_data(index % 4, 256, delay=10)
+        case.device_data(index % 4, 256)
+    case.quiet()
+    case.pauses(129_000, 148_000, 2, 5)
+    for index in range(8):
+        case.host_data(index % 4, 256, delay=10)
+        case.device_data(index % 4, 256)
     case.quiet()
     case.counters()
     return case
@@ -1281,6 +1303,7 @@ SCENARIOS = {
     "erdy": erdy,
     "stop_restart": stop_restart,
     "resets": resets,
+    "pauses": pauses,
     "deferral": deferral,
     "nrdy_erdy": nrdy_erdy,
     "errors": errors,

@@ -933,6 +933,114 @@ module hub_tb;
     end
   endtask
 
+  // Pauses of every PCLK at once, each gap from gap_min to gap_max ps at 1 ns steps with PhyStatus
+  // on each edge of the return from edge_min to edge_max. The monitor may or may not take a pause as
+  // a stop, and the link leaves U0 in it, so the port restarts either way. PORT_STATUS is read back
+  // to back meanwhile. A port must read up within 16 PCLK cycles and 40 core cycles of its PhyStatus
+  // capture: 24 core cycles as after a chip reset, and 11 more for a hold whose move out of U0 came
+  // at the end of the pause. Its far end must see the hub's advertisement within 130 PCLK cycles of
+  // the capture, as training takes 100 to 108 cycles back to U0.
+  bit pause_running = 0;
+  bit pause_port_up [SIDES];
+  realtime pause_up_time [SIDES];
+  real pause_up_worst = 0;
+  real pause_advert_worst = 0;
+  int pause_count = 0;
+
+  task automatic pause_poll();
+    int up_bit [SIDES] = '{0, 8, 16, 24, 28};
+    logic [31:0] value;
+    logic [1:0] response;
+    for (int s = 0; s < SIDES; s++) begin
+      pause_port_up[s] = 1;
+      pause_up_time[s] = 0;
+    end
+    while (pause_running) begin
+      axi_read(12'h008, value, response);
+      for (int s = 0; s < SIDES; s++) begin
+        if (response === 2'b00 && value[up_bit[s]] === 1'b1 && !pause_port_up[s]) begin
+          pause_up_time[s] = $realtime;
+        end
+        pause_port_up[s] = response === 2'b00 && value[up_bit[s]] === 1'b1;
+      end
+    end
+  endtask
+
+  task automatic pause_side(input int side, input int gap_min, input int gap_max, input int edge_min,
+                            input int edge_max);
+    realtime start;
+    realtime capture;
+    real up_cycles;
+    real advert_cycles;
+    string where;
+    for (int gap = gap_min; gap <= gap_max; gap += 1000) begin
+      for (int status_at = edge_min; status_at <= edge_max; status_at++) begin
+        where = $sformatf("side %0d, pause of %0d ns with PhyStatus on edge %0d of the return", side, gap / 1000,
+                          status_at);
+
+        // back in U0 and up, then a random wait, so that pauses meet clk_core at every phase
+        start = $realtime;
+        while (!(phy_u0[side] === 1'b1 && pause_port_up[side]) && $realtime - start < 5000.0) begin
+          @(posedge clk_core);
+        end
+        core_wait(8 + $urandom_range(24));
+
+        start = $realtime;
+        pause_status_edge[side] = status_at;
+        stop_request[side] = real'(gap) / 1000.0;
+        while (!(hub_advert_time[side] > start && pause_up_time[side] > start) && $realtime - start < 3000.0) begin
+          @(posedge clk_core);
+        end
+        pause_count++;
+
+        capture = status_capture[side];
+        up_cycles = (pause_up_time[side] - capture) / phy_period[side];
+        advert_cycles = (hub_advert_time[side] - capture) / phy_period[side];
+        if (capture <= start || status_edge[side] != status_at) begin
+          fail($sformatf("%s: PhyStatus taken at edge %0d", where, status_edge[side]));
+        end else if (pause_up_time[side] <= start) begin
+          fail($sformatf("%s: PORT_STATUS did not read the port down and up again within 3 us", where));
+        end else if (pause_up_time[side] > capture + 16.0 * phy_period[side] + 40.0 * period_ns) begin
+          fail($sformatf("%s: port read up %0.1f PCLK cycles after the PhyStatus capture", where, up_cycles));
+        end
+        if (hub_advert_time[side] <= start) begin
+          fail($sformatf("%s: no advertisement from the hub within 3 us", where));
+        end else if (advert_cycles > 130.0) begin
+          fail($sformatf("%s: the hub's advertisement %0.1f PCLK cycles after the PhyStatus capture", where,
+                         advert_cycles));
+        end
+        if (up_cycles > pause_up_worst) begin
+          pause_up_worst = up_cycles;
+        end
+        if (advert_cycles > pause_advert_worst) begin
+          pause_advert_worst = advert_cycles;
+        end
+        if (errors >= 40) begin
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic pause_trials(input int gap_min, input int gap_max, input int edge_min, input int edge_max);
+    pause_running = 1;
+    fork
+      pause_poll();
+      begin
+        fork
+          pause_side(0, gap_min, gap_max, edge_min, edge_max);
+          pause_side(1, gap_min, gap_max, edge_min, edge_max);
+          pause_side(2, gap_min, gap_max, edge_min, edge_max);
+          pause_side(3, gap_min, gap_max, edge_min, edge_max);
+          pause_side(HOST, gap_min, gap_max, edge_min, edge_max);
+        join
+        pause_running = 0;
+      end
+    join
+    $display("%0d pauses: port read up %0.1f and the hub's advertisement seen %0.1f PCLK cycles after the PhyStatus capture at most",
+             pause_count, pause_up_worst, pause_advert_worst);
+  endtask
+
   task automatic reset_access(input logic [31:0] data);
     bit address_done;
     bit data_done;
@@ -1457,6 +1565,10 @@ module hub_tb;
       // chip reset with PhyStatus at the earliest edge of every PCLK
       24: begin
         earliest_status_reset(real'(word(2)) / 1000.0);
+      end
+      // pauses of every PCLK around the stop time, with PhyStatus early in the return
+      25: begin
+        pause_trials(int'(word(2)), int'(word(3)), int'(word(4)), int'(word(5)));
       end
       default: fail($sformatf("case file: unknown phase %0d", id));
     endcase

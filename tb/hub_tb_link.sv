@@ -24,7 +24,8 @@ module hub_tb_link
 
   // release of the port reset: at most this many cycles after a move out of U0 with the PCLK
   // running, and after a stop or a chip reset at the edge after the 16 cycles counted from the
-  // PhyStatus capture, or from the hold reset's release where that comes later
+  // PhyStatus capture, or from the hold reset's release where that comes later. A pause that the
+  // hub does not take as a stop is released on the hold alone.
   localparam int LEAVE_TO_RELEASE = 33;
   localparam int STATUS_TO_RELEASE = 17;
 
@@ -764,6 +765,7 @@ module hub_tb_link
     if (kind == LC_LGOOD) begin
       if (counting_advert == 0 && !far_advert_seen) begin
         far_advert_seen = 1;
+        hub_advert_time[SIDE] = $realtime;
         note($sformatf("side %0d: the hub advertises LGOOD %0d", SIDE, argument));
         counting_advert = 1;
         advert_credits[SIDE] = 0;
@@ -940,7 +942,7 @@ module hub_tb_link
     int count;
     if (restart_stopped) begin
       count = cycle - ((hold_cycle > status_cycle) ? hold_cycle : status_cycle);
-      if (count != STATUS_TO_RELEASE) begin
+      if (count != STATUS_TO_RELEASE && !(restart_paused[SIDE] && cycle - hold_cycle == STATUS_TO_RELEASE)) begin
         status_release_count[SIDE]++;
         if (status_release_count[SIDE] == 1) begin
           fail($sformatf("side %0d: repeater %0d released %0d cycles after the PhyStatus capture, %0d expected", SIDE,

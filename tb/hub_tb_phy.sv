@@ -18,7 +18,8 @@ module hub_tb_phy
 );
 
   // a gap this long is a stop that the hub must see; the runs keep shorter ones to 124 ns, below
-  // the 16 quiet core cycles of a stop
+  // the 16 quiet core cycles of a stop, except the pauses of 129 to 148 ns that a run asks for
+  // with pause_status_edge, which the hub may or may not take as a stop
   localparam real STOP_GAP = 160.0;
 
   // shortest Recovery or Polling: 8 TS1, 16 TS2 and 16 Idle Symbols, four symbols a cycle
@@ -34,7 +35,8 @@ module hub_tb_phy
   bit hold = 0;
   bit up_next = 0;
 
-  // rising edges of this PCLK, and the first edge that may sample U0 on the way back
+  // rising edges of this PCLK, their count when rst_n rose or the last gap ended, and the first
+  // edge that may sample U0 on the way back
   int edges = 0;
   int edges_at_rise = 0;
   bit returning = 0;
@@ -72,6 +74,7 @@ module hub_tb_phy
   endfunction
 
   function automatic void go_down();
+    restart_paused[SIDE] = 0;
     up = 0;
     up_next = 0;
     epoch++;
@@ -153,6 +156,7 @@ module hub_tb_phy
   initial begin
     real gap;
     int unstable;
+    int status_at;
     pclk = 1'b0;
     phy_status = 1'b0;
     link_state = 2'd3;
@@ -171,14 +175,18 @@ module hub_tb_phy
         stop_request[SIDE] = 0;
         unstable = unstable_request[SIDE];
         unstable_request[SIDE] = 0;
-        stop_landed(SIDE, gap >= STOP_GAP);
-        if (gap >= STOP_GAP) begin
+        status_at = pause_status_edge[SIDE];
+        pause_status_edge[SIDE] = 0;
+        stop_landed(SIDE, gap >= STOP_GAP || status_at > 0);
+        if (gap >= STOP_GAP || status_at > 0) begin
           go_down();
-          settle = settle_min + $urandom_range(settle_max - settle_min);
+          restart_paused[SIDE] = gap < STOP_GAP;
+          settle = (status_at > 0) ? status_at - 2 : settle_min + $urandom_range(settle_max - settle_min);
           stopped_until($realtime + (last_rise + gap - $realtime) * $urandom_range(1000) / 1000.0);
           train_again();
         end
         stopped_until(last_rise + gap);
+        edges_at_rise = edges;
         stop_ended(SIDE);
         for (int i = 0; i < unstable; i++) begin
           cycle(4.0 + $urandom_range(8000) / 1000.0);

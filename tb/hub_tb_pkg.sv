@@ -434,10 +434,18 @@ package hub_tb_pkg;
   int settle_max;
   int phy_pulse_max;
 
-  // PhyStatus of one cycle at the second edge after rst_n rises, and the edge that carried it
+  // PhyStatus of one cycle at the second edge after rst_n rises, and the edge that carried it,
+  // counted from rst_n's rise or the clock's restart
   bit status_earliest [SIDES];
   realtime status_capture [SIDES];
   int status_edge [SIDES];
+
+  // a gap that the PHY takes as a restart whatever its length, with PhyStatus on this edge of the
+  // return, whether the last restart came from such a gap shorter than a stop, and the time at
+  // which each far end last saw the hub's advertisement begin
+  int pause_status_edge [SIDES];
+  bit restart_paused [SIDES];
+  realtime hub_advert_time [SIDES];
 
   bit pkt_acked [MAX_PACKETS];
   int pkt_resent [MAX_PACKETS];
@@ -602,6 +610,9 @@ package hub_tb_pkg;
       status_earliest[s] = 0;
       status_capture[s] = 0;
       status_edge[s] = 0;
+      pause_status_edge[s] = 0;
+      restart_paused[s] = 0;
+      hub_advert_time[s] = 0;
       train_shortest[s] = 0;
       aim_armed[s] = 0;
       aim_repeater[s] = 0;
