@@ -25,7 +25,10 @@ What the chip provides
        macro's clock pin latency in the timing views
    * - ``pclk_us``, ``pclk_dn0`` to ``pclk_dn3``
      - one clock from each PHY, routed from the die-edge PHY to the pins on the
-       macro's north (upstream) and south (downstream) edges
+       macro's north (upstream) and south (downstream) edges. A gap of more than 124 ns
+       may be taken as a stop (Taveuni-HUB specification, 'Minimum reset lengths'), and
+       the port then waits for PhyStatus, so the PHY must report PhyStatus after any such
+       gap
    * - ``rst_n``
      - the chip reset, asserted asynchronously for at least 100 ns
    * - PhyStatus

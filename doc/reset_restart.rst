@@ -51,13 +51,14 @@ straight on. The partition's domains are laid out once and are the same in each 
      - partition, top
      - ``pclk_dn``, ``pclk_us``
      - ``u_port_reset.u_control_sync``
-     - none, it clears ``toggle``, ``control_started`` and ``status_early``, which the first
-       ``clk_core`` cycle of each stop also clears
+     - none, it clears ``toggle``, ``control_started``, ``status_since_stop`` and
+       ``status_since_pause``. The first ``clk_core`` cycle of each stop also clears
+       ``status_since_stop``, and the monitor's pause mark ``status_since_pause``
    * - start reset (chip reset or stop flag)
      - partition, top
      - ``pclk_dn``, ``pclk_us``
      - ``u_port_reset.u_start_sync``
-     - none, it clears ``phy_status_q``, ``need_status`` and ``settle_top``
+     - none, it clears ``need_status`` and ``settle_top``
    * - hold reset (chip reset or hold)
      - partition, top
      - ``pclk_dn``, ``pclk_us``
@@ -155,15 +156,21 @@ to ``pclk_us``. Edge f is the ``clk_core`` edge at which the stop flag rises.
      - PCLK
      - at the last edge
      - RTL (``hub_port_reset``)
+   * - the monitor counts 8 ``clk_core`` cycles without a change of the synchronized toggle and
+       raises the pause mark for one cycle, which clears ``status_since_pause``
+     - ``clk_core``
+     - eight cycles before the stop flag would rise
+     - RTL (``hub_pclk_monitor``)
    * - the monitor counts 16 ``clk_core`` cycles without a change of the synchronized toggle
        and raises the stop flag at edge f
      - ``clk_core``
      - 17 to 21 cycles after the last PCLK edge
      - specification, ``hub_port_reset_tb``
-   * - a gap shorter than 16 cycles plus 3 for the synchronizer is no stop, and the port runs on
+   * - a gap of 124 ns or less is no stop, and the port runs on. A longer gap short of 152 ns
+       may be taken either way, with the flag up to two cycles after the clock has come back
      - ``clk_core``
-     - a 12-cycle gap
-     - ``hub_port_reset_tb``
+     - a 12-cycle gap, gaps of 129 to 148 ns
+     - ``hub_port_reset_tb``, run ``pauses``
    * - the port reset asserts without a clock through the start synchronizer, the settle count
        and both repeaters, and ``port_up`` falls
      - none
@@ -185,9 +192,10 @@ to ``pclk_us``. Edge f is the ``clk_core`` edge at which the stop flag rises.
      - PCLK
      - two edges later
      - RTL (``u_start_sync``)
-   * - a new PhyStatus is captured in ``phy_status_q``, or in ``status_early`` while the start
-       reset is still asserted, on the second PCLK edge after the restart (after ``rst_n``
-       rises at power-up) or later. One sampled while ``rst_n`` is low is ignored
+   * - a new PhyStatus is captured in ``status_since_stop`` and ``status_since_pause``, also
+       while the start reset is still asserted, on the second PCLK edge after the restart
+       (after ``rst_n`` rises at power-up) or later. One sampled while ``rst_n`` is low is
+       ignored
      - PCLK
      - one edge after PhyStatus
      - RTL, ``hub_port_reset_tb``
@@ -233,12 +241,34 @@ the first sample out of U0, so that the link's PCLK side has stopped its transmi
 move, while link training still keeps the link out of U0. The stop flag also clears the
 PhyStatus capture and the settle count, so every restart waits for a new PhyStatus and 16
 cycles, even when the port has run before, and a stop inside the settle count starts it again.
-A PhyStatus that comes while the start reset is still asserted is kept in ``status_early``, and
-the low bits of the count (``settle_low``) count from it while the start reset holds the top bit
-(``settle_top``).
-``status_early`` clears once the start reset ends, and it is held clear through the first
-``clk_core`` cycle of each stop (edge f to edge f + 1), so a restart that a second stop cuts short
-waits for a new PhyStatus too. A PhyStatus sampled before edge f + 1 is not taken for the restart.
+
+PhyStatus is kept in two flops, ``status_since_stop`` and ``status_since_pause``, from its
+capture until the next stop or pause, also while the start reset is still asserted, and the low
+bits of the count (``settle_low``) count from it while the start reset holds the top bit
+(``settle_top``). The first ``clk_core`` cycle of each stop (edge f to edge f + 1) clears
+``status_since_stop``, and the pause mark clears ``status_since_pause`` eight cycles earlier. So
+a restart that a second stop cuts short waits for a new PhyStatus too, and a PhyStatus sampled
+before the pause mark is not taken for the restart.
+
+A pause of 17 or 18 ``clk_core`` cycles raises the stop flag one or two cycles after the clock
+has come back. The first cycle of that stop can then clear ``status_since_stop`` on a PhyStatus
+taken on the second or third edge of the return, and ``status_since_pause``, cleared while the
+clock was still stopped, keeps it. The flag falls as soon as the monitor sees the toggle again,
+so its copy from the cycle before also holds ``port_up`` low until the release synchronizer
+shows the port reset. A pause of 8 to 16 cycles raises no flag and clears ``status_since_pause``
+alone, and ``status_since_stop`` keeps a PhyStatus seen since the last stop, so a restart that has
+had its PhyStatus is not sent back to wait for another.
+
+Both clears act on the reset pins straight from ``clk_core``, and each can be released against a
+PCLK edge. That flop can go metastable only when its input is 1 at that edge, which means a
+PhyStatus sampled there, and the other flop then takes the same edge cleanly. The stop flag
+needs 16 quiet samples of the toggle, so a pause that raises it has its clock stopped from before
+the pause mark until at least five cycles after the mark's release (three right after ``rst_n``,
+whose first two PCLK edges do not move the toggle), and ``status_since_pause`` takes every edge
+of the return cleanly. A pause mark released against an edge means that the clock came back
+before the flag could rise, and ``status_since_stop``, whose clear is then idle, takes that edge.
+The two releases are eight cycles apart, so they never meet one edge together. ``status_seen``
+is the OR of both flops, and the count starts from that edge either way.
 
 The run ``stop_restart`` of the system testbench's run list stops PCLKs under traffic, and the
 stop and restart campaign stops every PCLK at least 100 times a seed. Its
@@ -389,10 +419,17 @@ upstream link, and each partition its own.
        first sample out of U0 and the hold waits five cycles, so they have been still for 3.9
        ``clk_core`` cycles or more at edge f after a move out of U0, and 17 after a stop
    * - other, functional mode
-     - the stop flag and ``stopped_last`` into ``status_early``
-     - the first ``clk_core`` cycle of a stop clears ``status_early`` through its reset pin, while
-       the PCLK has had no edge for 16 ``clk_core`` cycles; one gate of the flag and its copy from
-       the cycle before, which never move it both ways on one edge
+     - the stop flag and ``stopped_last`` into ``status_since_stop``
+     - the first ``clk_core`` cycle of a stop clears ``status_since_stop`` through its reset pin.
+       The clear is one gate of the flag and its copy from the cycle before, which never move it
+       both ways on one edge. A flag raised after the clock has come back can release it against
+       a PCLK edge, which ``status_since_pause`` then takes cleanly
+   * - other, functional mode
+     - the pause mark (``pause_flag``) into ``status_since_pause``
+     - the pause mark clears ``status_since_pause`` through its reset pin from one flop. A pause
+       that goes on to a stop has its clock stopped around the mark's release, and a shorter
+       pause releases it against a PCLK edge only while ``status_since_stop`` takes that edge
+       cleanly
    * - reset, functional mode
      - ``rst_n``, the stop flag, ``hold_q``
      - they clear only the reset synchronizers of each domain, which release on their own clock
@@ -423,11 +460,12 @@ upstream link, and each partition its own.
 Reset pins behind no repeater
 -----------------------------
 
-The ten control flops of each port reset (``phy_status_q``, ``need_status``, ``status_early``,
-``control_started``, ``settle_low[0]`` to ``settle_low[3]``, ``settle_top`` and ``toggle``) stand behind no
-repeater. They are the
-port reset's own control on the PCLK, cleared by the start reset, the hold reset or the control
-reset, and they produce the release, so they cannot wait for it. The reset reports list them
+The ten control flops of each port reset (``need_status``, ``status_since_stop``,
+``status_since_pause``, ``control_started``, ``settle_low[0]`` to ``settle_low[3]``, ``settle_top``
+and ``toggle``) stand behind no repeater. They are the port reset's own control on the PCLK,
+cleared by the start reset, the hold reset or the control reset (the two PhyStatus flops by the
+control reset gated with the stop's first cycle or the pause mark), and they produce the
+release, so they cannot wait for it. The reset reports list them
 with this reason and fail on any other reset pin outside the trees. The PhyStatus sample
 ``phy_status_in`` has no reset. Their recovery and removal
 are timed with the synchronizer and repeater flops in the last table of each level.

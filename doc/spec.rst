@@ -692,7 +692,7 @@ first has released, and every flop after it have timed recovery and removal.
 A PCLK domain (each ``pclk_dn`` and ``pclk_us``) has two resets:
 
 - the control reset, from ``rst_n`` alone, clears the divided toggle that the
-  monitor watches and the PhyStatus kept while the stop flag holds the port reset.
+  monitor watches and the two flops that keep PhyStatus.
 - the port reset clears the rest of the domain. It is asserted by ``rst_n``, by the
   monitor's stop flag while the clock is stopped, and by a hold flag in ``clk_core``
   as the link state leaves U0. It is released 16 PCLK cycles after PhyStatus
@@ -713,12 +713,19 @@ PhyStatus and 16 cycles, even after the port has started before.
 
 The monitor in ``clk_core`` watches the divided toggle through a synchronizer. It
 declares the clock stopped after 16 ``clk_core`` cycles without a change and clears
-the flag as soon as toggles return. The port is reported up in ``clk_core``
+the flag as soon as toggles return. After 8 cycles without a change it raises a pause
+mark for one cycle. The port is reported up in ``clk_core``
 (``sts_port_up``, register ``PORT_STATUS``) only after the port reset's release has
-been synchronized back, and it is reported down in the cycle in which the stop flag
-or the hold asserts the port reset. PhyStatus is a pulse of one PCLK cycle or more, taken
+been synchronized back, and it is reported down from the cycle in which the stop flag
+or the hold asserts the port reset, also where a stop flag lasts a single cycle. PhyStatus is a pulse of one PCLK cycle or more, taken
 from the second PCLK edge after ``rst_n`` rises or the clock restarts, also while the stop
 flag still holds the port reset. One sampled while ``rst_n`` is low is ignored.
+
+PhyStatus is kept until the next stop or pause, in two flops that the control reset clears:
+``status_since_stop``, also cleared in the first ``clk_core`` cycle of a stop, and
+``status_since_pause``, also cleared by the pause mark. A pause of 17 or 18 ``clk_core``
+cycles can raise the stop flag after the clock has come back, and a PhyStatus of the return
+is then kept in ``status_since_pause``, whose clear came while the clock was still stopped.
 
 Reset distribution
 ------------------
@@ -800,8 +807,8 @@ slack, and fails on any miss. The targets are judged there only: the same report
 tree, on placement estimates, read up to 1.0 ns of spread on the widest trees of both
 levels where the routed level gives 0.35 ns, a difference not traced further. The ten
 control flops of each port reset
-(``phy_status_q``, ``need_status``, ``status_early``, ``control_started``, the settle
-count ``settle_low`` and ``settle_top``, and ``toggle``) stand behind no
+(``need_status``, ``status_since_stop``, ``status_since_pause``, ``control_started``, the
+settle count ``settle_low`` and ``settle_top``, and ``toggle``) stand behind no
 repeater: they are the port reset's own control on the PCLK, cleared by its start, hold
 or control reset, and they produce the release; the report lists them with this
 reason and fails on any other reset pin behind no repeater.
@@ -868,7 +875,9 @@ Minimum reset lengths
        clear pins act at once, and the time covers one full ``aclk`` cycle plus margin
    * - PCLK stopped
      - 16 ``clk_core`` cycles (128 ns) plus 3 for the synchronizer
-     - a shorter gap is not seen as a stop, and the port keeps running
+     - a gap of 124 ns or less is not seen as a stop, and the port keeps running. A gap
+       between may be taken either way, and its stop flag can rise up to two cycles after
+       the clock has come back, after which the port restarts as from any stop
    * - PhyStatus to release
      - 16 PCLK cycles
      - required by the plan for the PHY's clock to settle

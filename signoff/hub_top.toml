@@ -101,9 +101,16 @@ reason = "the chip reset goes straight to each partition, where only the reset s
 [[crossing]]
 scheme = "other"
 from = ["u_us_link.u_monitor.stop_flag", "u_us_link.u_port_reset.stopped_last"]
-to = ["u_us_link.u_port_reset.status_early"]
+to = ["u_us_link.u_port_reset.status_since_stop"]
 modes = ["func"]
-reason = "the first clk_core cycle of a stop clears the early PhyStatus through its reset pin, so that a restart cut by a second stop waits for a new PhyStatus. The PCLK has had no edge for 16 clk_core cycles by then, and the clear is one gate of the stop flag and its copy from the cycle before, which can never move the gate both ways on one edge, so it does not glitch (reset and restart document, 'Stop and restart'); hub_port_reset_tb cuts restarts after edges 2 to 7 and checks the release against the new PhyStatus"
+reason = "the first clk_core cycle of a stop clears status_since_stop, one of the two flops that keep PhyStatus, through its reset pin, so that a restart cut by a second stop waits for a new PhyStatus. The clear is one gate of the stop flag and its copy from the cycle before, which can never move the gate both ways on one edge, so it does not glitch. A stop flag raised after the PCLK has come back, from a pause of 17 or 18 clk_core cycles, can release it against a PCLK edge, and status_since_pause, cleared while that clock was still stopped, then takes the edge cleanly (reset and restart document, 'Stop and restart'); hub_port_reset_tb cuts restarts after edges 2 to 7 and pauses the PCLK for 129 to 148 ns"
+
+[[crossing]]
+scheme = "other"
+from = ["u_us_link.u_monitor.pause_flag"]
+to = ["u_us_link.u_port_reset.status_since_pause"]
+modes = ["func"]
+reason = "The pause mark clears status_since_pause, the other flop that keeps PhyStatus, through its reset pin straight from one flop in clk_core. A pause long enough to raise the stop flag keeps its PCLK stopped from before the mark until at least three clk_core cycles after its release, and a shorter pause can release it against a PCLK edge only while status_since_stop takes that edge cleanly (reset and restart document, 'Stop and restart')."
 
 [[crossing]]
 scheme = "reset"
