@@ -231,10 +231,10 @@ constraints, reports and pictures), found the cases below.
        partitions and a 498 um north strip, and no check looks at the aspect ratio.
      - medium
      - The partition's east column grows to 250 um (969 x 1,527 um); the top is 4,000 x
-       2,011 um. The floorplan check holds the top between 1.9:1 and 2.1:1.
+       2,090 um. The floorplan check holds the top between 1.9:1 and 2.1:1.
      - floorplan check, rule ``aspect ratio`` (seen to fail on the old outline,
        ``runs/hub_top/check_floorplan_old_outline.txt``)
-     - closed: 1.99:1
+     - closed: 1.91:1
    * - F2
      - Repair strung each reset repeater's net into chains of up to 46 buffer levels,
        whose insertion grows with the net, not the design.

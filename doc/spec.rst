@@ -1308,9 +1308,12 @@ for the clock tree and repair, with its SRAMs, at the target utilization: 52% fo
 ``hub_port`` and 54% for ``hub_top``. Utilization is a level's own cell and macro area
 over its own placeable core area, which at the top excludes the partitions. The plan's
 factors were 1.12 for scan and 1.18 for the tree and repair. The scan growth is counted
-from the netlist, since every flop is swapped for its scan twin (1.18 at both levels).
+from the netlist, since every flop is swapped for its scan twin (1.17 at both levels).
 The tree and repair grew the cells by 1.108 in the partition and 1.099 at the top from
-the scan netlist to the routed level, so both outlines use 1.10.
+the scan netlist to the routed level, so both outlines use 1.10. The top's outline plans
+50.7%, but its placement, with the pin buffers of the band, the spare cells and the tie
+cells, lands 3.6 points higher, so its height was set from the placed figure of a trial
+layout: 54.3% placed in the release build.
 
 .. list-table::
    :header-rows: 1
@@ -1323,28 +1326,28 @@ the scan netlist to the routed level, so both outlines use 1.10.
      - core (um)
      - die (um)
    * - ``hub_port``
-     - 289,312
-     - 341,218
-     - 375,340
+     - 306,788
+     - 360,001
+     - 396,001
      - 385,067
      - 962.88 x 1,519.56
      - 968.64 x 1,527.12
    * - ``hub_top``
-     - 673,288
-     - 791,398
-     - 870,538
+     - 753,939
+     - 880,570
+     - 968,627
      - 250,054
-     - 3,994.56 x 2,003.40
-     - 4,000.32 x 2,010.96
+     - 3,994.56 x 2,082.78
+     - 4,000.32 x 2,090.34
 
 The partition's width is set by its SRAM stack and its east column, and its height then
 follows from its area. The top's width is the partitions' row with its channels, and its
 height follows from the partitions and the top's own area. The top is held to an aspect
 ratio of 1.9:1 to 2.1:1, so the partition is made wide and short: with an east column of
-250 um the top is 1.99:1 (the floorplan check fails outside the range, and failed on the
+250 um the top is 1.91:1 (the floorplan check fails outside the range, and failed on the
 earlier outline of 3,641 x 2,302 um, 1.58:1). The outlines are within the goals of
-1.497 mm2 for the partition (1.479) and 8.13 mm2 for the top (8.044). The north strip is
-456 um high; the top's own logic is about 2.4 times its estimate of 15,000 cells.
+1.497 mm2 for the partition (1.479) and 9.04 mm2 for the top (8.362). The north strip is
+536 um high; the top's own logic is about 2.4 times its estimate of 15,000 cells.
 
 Partition ``hub_port``, 969 x 1,527 um. The four SRAMs (703 x 137 um, signal pins on
 the bottom edge in Metal2, supply pins upright on Metal4, Metal1 to Metal4 blocked)
@@ -1366,7 +1369,7 @@ Metal1 to Metal5. The grid uses Metal5 straps over the SRAMs and TopMetal1 for t
 pins. The scan ports stand at the east end of the south edge, beside the top's scan
 ports for the partition's chains.
 
-Top ``hub_top``, 4,000 x 2,011 um: the partitions stand west to east along the
+Top ``hub_top``, 4,000 x 2,090 um: the partitions stand west to east along the
 south edge with channels of 40 um and a band of 20 um under them for the
 top's PIPE and scan port buffers and antenna cells. The north strip holds
 the upstream PIPE pins and ``pclk_us`` logic at the centre, the two upstream SRAMs
