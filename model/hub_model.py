@@ -610,13 +610,15 @@ def resets():
 
 def pauses():
     """Pauses of 129 to 148 ns, which the monitor may or may not take as a stop, with the link out of U0
-    and PhyStatus on the second to fifth edge of the return; traffic both ways before and after."""
+    and PhyStatus on the second to fifth edge of the return, then stops of 200 to 203 ns with PhyStatus
+    late, on edge 150 or 151, after the link is back in U0; traffic both ways before and after."""
     case = Case("pauses", 5)
     for index in range(8):
         case.host_data(index % 4, 256, delay=10)
         case.device_data(index % 4, 256)
     case.quiet()
     case.pauses(129_000, 148_000, 2, 5)
+    case.pauses(200_000, 203_000, 150, 151)
     for index in range(8):
         case.host_data(index % 4, 256, delay=10)
         case.device_data(index % 4, 256)

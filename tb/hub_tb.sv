@@ -945,6 +945,7 @@ module hub_tb;
   realtime pause_up_time [SIDES];
   real pause_up_worst = 0;
   real pause_advert_worst = 0;
+  real pause_advert_first = 1000.0;
   int pause_count = 0;
 
   task automatic pause_poll();
@@ -1002,12 +1003,22 @@ module hub_tb;
           fail($sformatf("%s: PORT_STATUS did not read the port down and up again within 3 us", where));
         end else if (pause_up_time[side] > capture + 16.0 * phy_period[side] + 40.0 * period_ns) begin
           fail($sformatf("%s: port read up %0.1f PCLK cycles after the PhyStatus capture", where, up_cycles));
+        end else if (pause_up_time[side] < capture + 16.0 * phy_period[side]) begin
+          // the read completes after its sample, so an early read up is always a release before its time
+          fail($sformatf("%s: port read up %0.1f PCLK cycles after the PhyStatus capture, before its 16", where,
+                         up_cycles));
         end
         if (hub_advert_time[side] <= start) begin
           fail($sformatf("%s: no advertisement from the hub within 3 us", where));
         end else if (advert_cycles > 130.0) begin
           fail($sformatf("%s: the hub's advertisement %0.1f PCLK cycles after the PhyStatus capture", where,
                          advert_cycles));
+        end else if (advert_cycles < 16.0) begin
+          fail($sformatf("%s: the hub's advertisement %0.1f PCLK cycles after the PhyStatus capture, within its port reset",
+                         where, advert_cycles));
+        end
+        if (advert_cycles < pause_advert_first) begin
+          pause_advert_first = advert_cycles;
         end
         if (up_cycles > pause_up_worst) begin
           pause_up_worst = up_cycles;
@@ -1037,8 +1048,8 @@ module hub_tb;
         pause_running = 0;
       end
     join
-    $display("%0d pauses: port read up %0.1f and the hub's advertisement seen %0.1f PCLK cycles after the PhyStatus capture at most",
-             pause_count, pause_up_worst, pause_advert_worst);
+    $display("%0d pauses: port read up %0.1f and the hub's advertisement seen %0.1f PCLK cycles after the PhyStatus capture at most, the advertisement %0.1f at least",
+             pause_count, pause_up_worst, pause_advert_worst, pause_advert_first);
   endtask
 
   task automatic reset_access(input logic [31:0] data);
