@@ -371,7 +371,8 @@ module hub_port_reset_tb;
   // clock stops. Where a stop was taken the release comes 16 to 17 edges after the capture, or
   // after the hold's end in the PCLK domain if that is later. Without a stop the port keeps
   // running in U0 and is released 16 to 17 edges after the hold's end out of U0.
-  task automatic pause_trial(input bit moved, input real phase, input int gap, input int edge_number);
+  task automatic pause_trial(input bit moved, input real phase, input int gap, input int edge_number,
+                             input int second_gap = 0, input int second_after = 2);
     int      stops_before;
     int      resets_before;
     int      last_edge;
@@ -382,6 +383,9 @@ module hub_port_reset_tb;
     realtime last_time;
     string   where;
     where = $sformatf("pause of %0d ns at phase %0.1f ns, phystatus on edge %0d", gap, phase, edge_number);
+    if (second_gap > 0) begin
+      where = {where, $sformatf(", a pause of %0d ns %0d edges after the capture", second_gap, second_after)};
+    end
     if (moved) begin
       where = {where, ", out of U0"};
     end
@@ -394,8 +398,15 @@ module hub_port_reset_tb;
     end
     pulse_on_edge(last_edge, edge_number, capture_edge);
 
+    // a second pause, too short for a stop, a number of edges after the capture
+    if (second_gap > 0) begin
+      repeat (second_after) @(posedge pclk);
+      #0.5;
+      low_extra = real'(second_gap) - 2.0 * pclk_half;
+    end
+
     // a stop flag rises within 21 core cycles of the last edge
-    while ($realtime < last_time + 168.0) begin
+    while ($realtime < last_time + 168.0 + real'(second_gap)) begin
       @(posedge clk_core);
     end
     stop_taken = stops_seen != stops_before;
@@ -602,6 +613,25 @@ module hub_port_reset_tb;
     end
     $display("pauses of 129 to 148 ns: %0d trials, %0d taken as a stop, %0d left in reset", pause_trials, pause_stops,
              pause_misses);
+
+    // the same pauses with phystatus on the second or third edge, followed two or three edges
+    // after the capture by a pause of 72 to 120 ns, which raises the pause mark but no stop
+    pause_trials = 0;
+    pause_stops = 0;
+    pause_misses = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int gap = 136; gap <= 148; gap += 2) begin
+        for (int edge_number = 2; edge_number <= 3; edge_number++) begin
+          for (int second_gap = 72; second_gap <= 120; second_gap += 24) begin
+            for (int second_after = 2; second_after <= 3; second_after++) begin
+              pause_trial(0, 0.5 + 2.0 * phase, gap, edge_number, second_gap, second_after);
+            end
+          end
+        end
+      end
+    end
+    $display("pauses followed by a second pause: %0d trials, %0d taken as a stop, %0d left in reset", pause_trials,
+             pause_stops, pause_misses);
 
     // a restart cut short at or after phystatus on its second edge, then a stop of 200 to 400 ns
     // and phystatus 120 to 200 cycles into the next restart, at the corners and twice at random
