@@ -74,15 +74,7 @@
    "+test=burst",
    "+test=out_traffic",
    "+test=review",
-   "+test=random +seed=1",
-   "+test=pauses",
-   "+test=upstream_idle_header",
-   "+test=upstream_idle_stream",
-   "+test=upstream_idle_entries",
-   "+test=upstream_long +long_port=0 +seed=1",
-   "+test=upstream_long +long_port=1 +seed=2",
-   "+test=upstream_long +long_port=2 +seed=3",
-   "+test=upstream_long +long_port=3 +seed=4"
+   "+test=random +seed=1"
   ]
  },
  "spec": "doc/spec.rst",

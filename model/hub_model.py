@@ -432,7 +432,8 @@ def timeline(case, events):
 
 
 def stop_restart():
-    """Each PCLK stopped and restarted 100 times within 50,000 cycles under traffic both ways."""
+    """Each PCLK stopped and restarted 100 times within 50,000 cycles under traffic both ways, then the
+    pauses of the run pauses with no traffic."""
     case = Case("stop_restart", 3)
     rng = case.rng
     span = 50_000
@@ -466,6 +467,9 @@ def stop_restart():
     timeline(case, events)
     case.quiet(80000)
     case.phase(PH_RESTARTS, 90)
+    case.quiet()
+    case.pauses(129_000, 148_000, 2, 5)
+    case.pauses(200_000, 203_000, 150, 151)
     return case
 
 
