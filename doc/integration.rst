@@ -28,7 +28,8 @@ What the chip provides
        macro's north (upstream) and south (downstream) edges. A gap of more than 124 ns
        may be taken as a stop (Taveuni-HUB specification, 'Minimum reset lengths'), and
        the port then waits for PhyStatus, so the PHY must report PhyStatus after any such
-       gap
+       gap. After PhyStatus the clock must run for at least two more edges before a gap of
+       more than 48 ns
    * - ``rst_n``
      - the chip reset, asserted asynchronously for at least 100 ns
    * - PhyStatus

@@ -342,8 +342,8 @@ Testbench conventions
 
 The top-level testbench fills the points that the specification leaves open as follows.
 
-- A PCLK is stopped at its minimum length when no rising edge comes for 160 ns (one period and 152 ns), and a gap of 124 ns or less is not a stop. The run ``pauses`` also has gaps of 129 to 148 ns, with no packet in flight, which the hub may or may not take as a stop. The PHY takes each of them as a restart, and the link leaves U0 at a random point of the gap.
-- PhyStatus is a pulse of one to three PCLK cycles that comes at least 12 cycles after the clock restarts or ``rst_n`` rises, and the 16 cycles count from the first edge that captures it. After the last chip reset of the run ``resets`` it is one cycle at the second edge after ``rst_n`` rises, and in the run ``pauses`` it starts on the second to fifth edge of the return of a gap of 129 to 148 ns, and on the 150th or 151st of a stop of 200 to 203 ns.
+- A PCLK is stopped at its minimum length when no rising edge comes for 160 ns (one period and 152 ns), and a gap of 124 ns or less is not a stop. The run ``pauses``, and the end of the run ``stop_restart``, also have gaps of 129 to 148 ns, with no packet in flight, which the hub may or may not take as a stop. The PHY takes each of them as a restart, and the link leaves U0 at a random point of the gap.
+- PhyStatus is a pulse of one to three PCLK cycles that comes at least 12 cycles after the clock restarts or ``rst_n`` rises, and the 16 cycles count from the first edge that captures it. After the last chip reset of the run ``resets`` it is one cycle at the second edge after ``rst_n`` rises, and in those pauses it starts on the second to fifth edge of the return of a gap of 129 to 148 ns, and on the 150th or 151st of a stop of 200 to 203 ns.
 - The far end sends its advertisement once after each return to U0, in a cycle drawn for each restart from its own first U0 cycle to a few cycles past the hub's release, and link training never spends less than the shortest times out of U0 that the specification gives.
 - The hub's advertisement starts within 8 PCLK cycles of the later of its port's release and the return to U0.
 - A far end counts a packet as fully sent once the hub's PIPE input register has captured its last word.

@@ -253,11 +253,17 @@ before the pause mark is not taken for the restart.
 A pause of 17 or 18 ``clk_core`` cycles raises the stop flag one or two cycles after the clock
 has come back. The first cycle of that stop can then clear ``status_since_stop`` on a PhyStatus
 taken on the second or third edge of the return, and ``status_since_pause``, cleared while the
-clock was still stopped, keeps it. The flag falls as soon as the monitor sees the toggle again,
+clock was still stopped, keeps it. ``status_since_stop`` takes ``status_since_pause`` back at
+every edge, so the PhyStatus is in both flops again from the next edge on, before a second pause
+could clear ``status_since_pause``. A stop's own pause mark always comes eight cycles before its
+flag, so ``status_since_pause`` never holds a PhyStatus from before the stop. The flag falls as soon as the monitor sees the toggle again,
 so its copy from the cycle before also holds ``port_up`` low until the release synchronizer
 shows the port reset. A pause of 8 to 16 cycles raises no flag and clears ``status_since_pause``
 alone, and ``status_since_stop`` keeps a PhyStatus seen since the last stop, so a restart that has
-had its PhyStatus is not sent back to wait for another.
+had its PhyStatus is not sent back to wait for another. A second pause that starts on the edge
+right after the capture, before the late flag's clear has met an edge, still loses it, which is
+why the PHY must run its clock for two more edges after PhyStatus (integration notes, the PHY
+clocks).
 
 Both clears act on the reset pins straight from ``clk_core``, and each can be released against a
 PCLK edge. That flop can go metastable only when its input is 1 at that edge, which means a

@@ -725,7 +725,8 @@ PhyStatus is kept until the next stop or pause, in two flops that the control re
 ``status_since_stop``, also cleared in the first ``clk_core`` cycle of a stop, and
 ``status_since_pause``, also cleared by the pause mark. A pause of 17 or 18 ``clk_core``
 cycles can raise the stop flag after the clock has come back, and a PhyStatus of the return
-is then kept in ``status_since_pause``, whose clear came while the clock was still stopped.
+is then kept in ``status_since_pause``, whose clear came while the clock was still stopped,
+and taken back into ``status_since_stop`` at the next edge.
 
 Reset distribution
 ------------------
