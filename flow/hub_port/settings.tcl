@@ -167,10 +167,8 @@ set ::env(MIN_CLOCK_ROUTING_LAYER) Metal3
 # left the receive channel's mouth over capacity
 set ::env(GLOBAL_ROUTE_ADJUSTMENTS) {Metal2 0.45 Metal3 0.2 Metal4 0.05 Metal5 0.0}
 set ::env(GLOBAL_ROUTE_ITERATIONS) 100
-# rounds of repair and routing at most, each after the first routing every net again. Four left
-# one vertical edge over its adjusted capacity by one track in the south band, where the PIPE
-# input registers and the transmit SRAM's read data cross
-set ::env(GLOBAL_ROUTE_ROUNDS) 6
+# rounds of repair and routing at most, each after the first routing every net again
+set ::env(GLOBAL_ROUTE_ROUNDS) 4
 set ::env(EDGE_STRIP_LAYERS) {Metal2 Metal4}
 set ::env(EDGE_STRIP_REACH) 10
 # setup may miss by this much at global route and still go on to detailed routing
