@@ -164,8 +164,9 @@ set ::env(RESET_UNREPEATED) {
 # clock wires keep off Metal2, which the pins into the SRAM channels need
 set ::env(MIN_CLOCK_ROUTING_LAYER) Metal3
 # capacity kept back by layer for the detailed router; the stock 0.65 and 0.5 on Metal2 and Metal3
-# left the receive channel's mouth over capacity
-set ::env(GLOBAL_ROUTE_ADJUSTMENTS) {Metal2 0.45 Metal3 0.2 Metal4 0.05 Metal5 0.0}
+# left the receive channel's mouth over capacity, and 0.45 on Metal2 left one vertical edge of the
+# east column beside the transmit SRAMs over by a track
+set ::env(GLOBAL_ROUTE_ADJUSTMENTS) {Metal2 0.40 Metal3 0.2 Metal4 0.05 Metal5 0.0}
 set ::env(GLOBAL_ROUTE_ITERATIONS) 100
 # rounds of repair and routing at most, each after the first routing every net again
 set ::env(GLOBAL_ROUTE_ROUNDS) 4
