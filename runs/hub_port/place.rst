@@ -3,7 +3,7 @@ hub_port placement
 ==================
 
 The pictures ``place.png`` and ``route.png`` beside this record are now those of the release
-build of release 1.5 (run 103, ``runs/release_1_5.rst``); the figures below are those of the earlier run that
+build of release 1.5 (run 104, ``runs/release_1_5.rst``); the figures below are those of the earlier run that
 this record names.
 
 The partition was placed from the synthesized netlist of 14,930 cells and 3,372

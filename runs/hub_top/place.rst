@@ -3,7 +3,7 @@ hub_top placement
 =================
 
 The pictures ``place.png`` and ``route.png`` beside this record are now those of the release
-build of release 1.5 (run 103, ``runs/release_1_5.rst``); the figures below are those of the earlier run that
+build of release 1.5 (run 104, ``runs/release_1_5.rst``); the figures below are those of the earlier run that
 this record names.
 
 The top was placed from the synthesized netlist of 38,597 cells and 8,131 registers
