@@ -1312,9 +1312,9 @@ factors were 1.12 for scan and 1.18 for the tree and repair. The scan growth is 
 from the netlist, since every flop is swapped for its scan twin (1.17 at both levels).
 The tree and repair grew the cells by 1.108 in the partition and 1.099 at the top from
 the scan netlist to the routed level, so both outlines use 1.10. The top's outline plans
-50.7%, but its placement, with the pin buffers of the band, the spare cells and the tie
-cells, lands 3.6 points higher, so its height was set from the placed figure of a trial
-layout: 54.3% placed in the release build.
+50.7%, but its routed level, with the pin buffers of the band, the spare cells and the tie
+cells, ends nearer 54%, so its height was set from the routed figure of a trial layout: the
+release build places 52.5% and routes 54.5%.
 
 .. list-table::
    :header-rows: 1
