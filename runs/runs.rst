@@ -1007,3 +1007,37 @@ Sign-off and CI runs
        SIGNOFF OPEN with its mutants listed; ``--release``: SIGNOFF PASS for ``hub_port`` (31
        checks) and FAIL for ``hub_top`` on its mutants (``signoff/pending``)
      - ``release_1_4.rst``
+   * - 102
+     - ``ea34042``, by hand, scratch builds F1 and F2
+     - the top's outline for the revised die area limit: release 1.4's RTL with a core 2,060.10 um
+       high (F1), then the RTL of ``43a4538`` with 2,082.78 um (F2), and F2's partition signed off
+       without ``--record``
+     - F1 routed the top at 56.3%, +0.429 / +0.133 ns; F2 at 54.4%, +0.428 / +0.142 ns (top),
+       +0.318 / +0.105 ns (partition); F2's partition SIGNOFF PASS (30 checks)
+     - ``release_1_5.rst``
+   * - 103
+     - ``5dcb7f1``, then ``034a6d4`` and ``2a99809``
+     - clean checkout of the mended RTL, both levels to GDS; the partition signed off with
+       ``--record`` twice; the project checks
+     - partition +0.160 / +0.080 ns, top +0.279 / +0.140 ns (the flow's figures); the partition
+       FAILED its mutants (25 of 30 with the pause mark's mutants alive), then also its design
+       check (20 bench runs against at most 12); every project check passed but the boundary
+       report (4 of 2,848) and the flat correlation (3 of 24), the noise report included
+     - ``release_1_5.rst``
+   * - 104
+     - ``8f3c9db`` and ``7144036``, scratch builds from the clock tree stage, then ``2578a43``
+     - the mended RTL with the PhyStatus taken back; the partition's global route held back, six
+       rounds and other reserves tried from the same clock tree; then a clean checkout with 40% of
+       Metal2 kept back, both levels to GDS (the release build)
+     - held back with 1 gcell edge over (four rounds) and 4 (six rounds); from the clock tree
+       stage Metal2 at 40% left 0, Metal4 at 0% 26, density 0.53 2; the release build: partition
+       +0.116 / +0.067 ns, top +0.209 / +0.142 ns (the flow's figures), no gcell over, no router
+       violation, the top 52.5% placed
+     - ``release_1_5.rst``
+   * - 105
+     - ``f48e52a``, on run 104's build
+     - ``make signoff-hub_top SIGNOFF_FLAGS=--record``, then the project checks: floorplan, clock
+       and reset reports, flat timing, scan shift and its self-test, four-state check, IR drop,
+       boundary report, flat correlation, noise report with its self-test and parasitics check
+     - @RUN105@
+     - ``release_1_5.rst``
