@@ -1039,5 +1039,10 @@ Sign-off and CI runs
      - ``make signoff-hub_top SIGNOFF_FLAGS=--record``, then the project checks: floorplan, clock
        and reset reports, flat timing, scan shift and its self-test, four-state check, IR drop,
        boundary report, flat correlation, noise report with its self-test and parasitics check
-     - @RUN105@
+     - SIGNOFF OPEN for ``hub_port`` (28 checks passed, +0.186 / +0.072 ns, mutants 83.3% over
+       all modules) and ``hub_top`` (28 checks passed, +0.207 / +0.104 ns, mutants 83.3%, and its
+       partition's level open); flat timing (+0.205 / +0.134 ns), floorplan, clock and reset
+       reports, scan shift, four-state check and IR drop (0.581% / 0.496%) pass; the noise report
+       (3,996 sinks, one figure), the boundary report (4 of 2,848) and the flat correlation (3 of
+       24) fail (``signoff/pending``); ``--release`` not run
      - ``release_1_5.rst``
