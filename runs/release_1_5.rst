@@ -240,6 +240,15 @@ Project checks on the release build
   of at least 0.112 ns, which shows how near the edge these figures stand. The self-test and the
   parasitics check pass.
 
+Hand-off
+========
+
+``make handoff`` at ``b6f9d12`` on the release build: pass. The manifest names ``b6f9d12`` with a
+clean tree (``runs/handoff/manifest.txt``). The view check gives setup / hold for the top on the
+partition's views of +0.207 / +0.414 ns (slow) and +1.612 / +0.140 ns (fast), and for the top's
+own views under the integration constraints +0.211 / +0.399 ns (slow) and +1.611 / +0.128 ns
+(fast); all 21 clock arrivals of the integration constraints match the views.
+
 What was not run
 ================
 

@@ -1044,5 +1044,6 @@ Sign-off and CI runs
        partition's level open); flat timing (+0.205 / +0.134 ns), floorplan, clock and reset
        reports, scan shift, four-state check and IR drop (0.581% / 0.496%) pass; the noise report
        (3,996 sinks, one figure), the boundary report (4 of 2,848) and the flat correlation (3 of
-       24) fail (``signoff/pending``); ``--release`` not run
+       24) fail (``signoff/pending``); ``--release`` not run; ``make handoff`` at ``b6f9d12``
+       passes (top on the partition's views +0.207 / +0.140 ns, 21 clock arrivals matched)
      - ``release_1_5.rst``
