@@ -164,3 +164,11 @@ At ``fc0bda5``, with the pending list narrowed to failing items, the arbiter ben
 phases behind one task and ``bash`` and ``findutils`` among CI's packages, ``.ci/run`` passed from
 a fresh ``git clone`` with an empty ``HOME`` (exit 0) in 18 minutes 54 seconds, with the top's
 mutants open and 100 of 100 system bench runs passing.
+
+At ``b6f9d12``, with release 1.5's RTL, benches, layout settings and sign-off records, ``.ci/run``
+passed from a fresh ``git clone`` with an empty ``HOME`` (exit 0) in 19 minutes 2 seconds: the
+top's function checks with the mutants open (25 of 30 over all modules, listed), the partition
+through placement with every floorplan rule passing and both self-tests, the early constraint
+checks, the 13 unit benches, the 31 system bench runs from zero and from three random starts
+(124 of 124) with no listed miss, and the case files against the model. The commits after it
+change the README and run records only.
