@@ -204,8 +204,12 @@ for ``make signoff-hub_top SIGNOFF_FLAGS=--record``:
   from +0.097 to +0.072 ns; power from 181.2 to 180.5 mW.
 
 ``signoff run ... --release`` was not run at either level: its bar allows nothing open, and both
-levels are open on their mutants. ``signoff lock`` from the checkout beside the locked limits
-finds both limits files equal to the locked ones, and the sign-off's ``goals`` check holds the
+levels are open on their mutants. The record runs were made outside the checkout that sits
+beside the locked limits, so their lock check had nothing to compare; its line is left out of
+the excerpts ``runs/hub_*/signoff_report.txt``. The lock check alone (``signoff run ... --only
+lock``), run at ``ac0cd16`` from that checkout on the release build, passes at both levels
+(``runs/hub_*/lock_report.txt``), and ``signoff lock`` finds both limits files equal to the locked
+ones, and the sign-off's ``goals`` check holds the
 top's die area of 8.362 mm2 to the new limit of 9.04 mm2.
 
 Project checks on the release build
