@@ -172,3 +172,7 @@ through placement with every floorplan rule passing and both self-tests, the ear
 checks, the 13 unit benches, the 31 system bench runs from zero and from three random starts
 (124 of 124) with no listed miss, and the case files against the model. The commits after it
 change the README and run records only.
+
+At ``07b1601``, with the lock reports and the README's closed items, ``.ci/run`` passed again
+from a fresh ``git clone`` with an empty ``HOME`` (exit 0) in 18 minutes 48 seconds, with 124 of
+124 system bench runs and the top's mutants open and listed.
